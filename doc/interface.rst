@@ -23,7 +23,7 @@ Port        Dir    Description
 Both clocks must run while their reset is asserted. The core needs 8 ``clk`` cycles of ``rst_n`` low to reset every partition. After ``rst_n`` rises, ``desc_ready`` and the ``retN_ready`` ports stay low for at least 4 cycles. The APB side needs 4 ``pclk`` cycles of ``presetn`` low.
 
 Core reset alone
-   Every batch, allocation, vertex, configuration register and counter of the core is cleared. No port of the ``clk`` domain accepts a transfer while the core is in reset: ``desc_ready``, ``ret0_ready`` to ``ret3_ready`` are low and ``setup0_valid`` to ``setup3_valid`` are low from the first ``clk`` edge after ``rst_n`` falls until the core leaves reset. After reset the next descriptor gets tag 0 and its batch goes to assembler 0. The APB side is not reset. An APB access that is waiting for the core when ``rst_n`` falls, or that starts while the core is in reset, ends at once with ``apb_pslverr`` high and no effect. The core acts only on an access that starts after it has left reset.
+   Every batch, allocation, vertex, configuration register and counter of the core is cleared. No port of the ``clk`` domain accepts a transfer while the core is in reset: ``desc_ready``, ``ret0_ready`` to ``ret3_ready`` and ``setup0_valid`` to ``setup3_valid`` are low from the third ``clk`` edge after ``rst_n`` falls until the core leaves reset, because the reset reaches the partitions through two register stages. After reset the next descriptor gets tag 0 and its batch goes to assembler 0. The APB side is not reset. An APB access that is waiting for the core when ``rst_n`` falls, or that starts while the core is in reset, ends at once with ``apb_pslverr`` high and no effect. The core acts only on an access that starts after it has left reset.
 
 APB reset alone
    The APB slave returns to idle. The core keeps running, and its configuration registers and counters keep their values. An access that the APB reset cuts off may or may not have taken effect in the core. After ``presetn`` rises, the first access completes normally (it may take a few more ``pclk`` cycles while the clock-crossing handshake settles).
@@ -170,7 +170,7 @@ Port               Dir  Width   Description
 ``apb_pslverr``    out  1       Access failed, valid with ``apb_pready``
 ================== ==== ======= ==================================================
 
-All APB ports are in the ``pclk`` domain. Every access crosses into the ``clk`` domain, so it takes several ``pclk`` cycles (about 4 to 6). Accesses are taken one at a time, as APB3 requires. ``apb_pready`` is low while ``presetn`` is low.
+All APB ports are in the ``pclk`` domain. Every access crosses into the ``clk`` domain, so it takes several ``pclk`` cycles: about 5 from idle, and up to 10 when accesses follow each other, because the handshake must also see the acknowledge fall. Accesses are taken one at a time, as APB3 requires. ``apb_pready`` is low while ``presetn`` is low.
 
 ====== ===================== ====== =========== =====================================================
 Offset Register              Access Reset       Description

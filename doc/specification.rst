@@ -109,7 +109,7 @@ Top
 ---
 
 Request network
-   One 8-entry request queue for each assembler and one arbiter for each slice, in the middle of the spine. Each assembler's requests are forwarded in order, at most one a cycle, and each slice gets at most one read or write grant a cycle. A pending write wins the cycle, and reads take turns among the assemblers. The arbiter keeps a count of each slice's ``write_request`` pulses not yet granted.
+   One 8-entry request queue for each assembler and one arbiter for each slice, in the middle of the spine. Each assembler's requests are forwarded in order, at most one a cycle, and each slice gets at most one read or write grant a cycle. A ``write_request`` pulse wins the cycle in which it reaches the arbiter, so it is granted at once and no count of waiting writes is needed. Reads take turns among the assemblers.
 
 Read crossbar
    One source register under each slice drives a 512-bit bus along the spine. Under each slice a one-hot four-way select, driven by the requester field, feeds a destination register. The select never sees two sources for one requester, because every slice has the same read latency.

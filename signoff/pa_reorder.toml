@@ -1,0 +1,24 @@
+include = "signoff/pa_reorder.limits.toml"
+design = "designs/pa_reorder.json"
+
+[files]
+synth = "build/pa_reorder/synth.v"
+odb = "build/pa_reorder/final.odb"
+gds = "build/pa_reorder/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pa_reorder_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pa_reorder_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops after synthesis and are stitched after placement"
