@@ -85,7 +85,7 @@ bit 4 = 1     Vertex ``bits 3:0`` of the batch before this one in API order
 
 Bits 15:5 of an entry other than a restart must be zero. An entry that names a vertex at or above its batch's vertex count, or a vertex of the previous batch when ``refs_prev`` is clear or when no batch has gone before since reset, gives a vertex of unspecified value at setup. Triangles and flags are not affected.
 
-Acceptance. The core takes a descriptor beat only when all of these hold: ``intake_enable`` is set, fewer than ``window_limit`` batches are in the window, the connectivity store has room for the batch's entries (2,048 entries in all), and slice ``cluster`` has enough free vertex regions (one region for up to 8 vertices, two for 9 to 16). A descriptor that waits for room blocks the link. The last beat of a batch (the descriptor itself when ``entries`` is 0) is taken only after the slice has recorded the batch's allocation. When that beat is taken, the batch has its tag, and its vertices may be returned from the next cycle on.
+Acceptance. The core takes a descriptor beat only when all of these hold: ``intake_enable`` is set, fewer than ``window_limit`` batches are in the window, the connectivity store has room for the batch's entries (2,045 of its 2,048 entries can be held, because the partly filled word at the end of a batch is always written whole), and slice ``cluster`` has enough free vertex regions (one region for up to 8 vertices, two for 9 to 16). A descriptor that waits for room blocks the link. The last beat of a batch (the descriptor itself when ``entries`` is 0) is taken only after the slice has recorded the batch's allocation. When that beat is taken, the batch has its tag, and its vertices may be returned from the next cycle on.
 
 Tags. The tag of a batch is the number of descriptors taken since the core left reset, modulo ``WINDOW_DEPTH``. The front end keeps the same count and gives the tag to the cluster with the batch.
 

@@ -44,7 +44,7 @@ A batch has 1 to 16 vertices, shaded by one cluster, and 0 to 256 connectivity e
 
 Vertex storage is 256 slots of 512 bits in each slice, in 32 regions of 8 slots. A batch takes one region for up to 8 vertices and two for 9 to 16, always in the slice of its cluster. Vertex ``v`` of a batch with regions ``r0`` and ``r1`` lives in slot ``region[v / 8] * 8 + v % 8``, where ``region[0] = r0`` and ``region[1] = r1``. The return writer and the assembler use the same formula.
 
-The connectivity store is two 256x64 SRAMs, used as one circular buffer of 2,048 16-bit entries in API order. Word ``w`` (four entries) lives in bank ``w % 2`` at address ``w / 2``. Batches are packed entry by entry, not word by word. The window that can fill is the smallest of ``WINDOW_DEPTH``, the free regions and the connectivity store (60 batches of the 34-entry workload).
+The connectivity store is two 256x64 SRAMs, used as one circular buffer of 2,048 16-bit entries in API order. Word ``w`` (four entries) lives in bank ``w % 2`` at address ``w / 2``. Batches are packed entry by entry, not word by word. Three entries are kept spare, so at most 2,045 are held, because the write at a batch's end rewrites the rest of its last word and must never reach the oldest unread batch. The window that can fill is the smallest of ``WINDOW_DEPTH``, the free regions and the connectivity store (60 batches of the 34-entry workload).
 
 Life of a batch
 ~~~~~~~~~~~~~~~

@@ -135,6 +135,9 @@ module germander_pa (
 
   logic                  apb_request;
   logic                  apb_acknowledge;
+  logic                  apb_held_write;
+  logic [4:2]            apb_held_address;
+  logic [6:0]            apb_held_data;
   logic                  core_active;
   logic [31:0]           core_read_data;
 
@@ -483,14 +486,19 @@ module germander_pa (
     .scan_mode(scan_mode),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
-    .apb_paddr(apb_paddr[7:5]),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata[6:0]),
     .apb_prdata(apb_prdata),
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .request(apb_request),
     .acknowledge(apb_acknowledge),
     .core_active(core_active),
-    .core_read_data(core_read_data)
+    .core_read_data(core_read_data),
+    .held_write(apb_held_write),
+    .held_address(apb_held_address),
+    .held_data(apb_held_data)
   );
 
   pa_apb_core u_apb_core (
@@ -500,9 +508,9 @@ module germander_pa (
     .request(apb_request),
     .acknowledge(apb_acknowledge),
     .core_active(core_active),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr[4:2]),
-    .apb_pwdata(apb_pwdata[6:0]),
+    .apb_pwrite(apb_held_write),
+    .apb_paddr(apb_held_address),
+    .apb_pwdata(apb_held_data),
     .read_data(core_read_data),
     .intake_enable(intake_enable),
     .seq_check_enable(seq_check_enable),

@@ -71,7 +71,8 @@ module pa_apb_core (
   end
 
   // Take a request only once it has risen after reset. Address and data are
-  // held by the APB master for the whole access, so they cross unsynchronized.
+  // held in pclk flops from before the request rises until the next access,
+  // so they cross unsynchronized.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SETTLE;

@@ -5,14 +5,19 @@ module pa_apb_slave (
   input  logic        scan_mode,
   input  logic        apb_psel,
   input  logic        apb_penable,
-  input  logic [7:5]  apb_paddr,
+  input  logic        apb_pwrite,
+  input  logic [7:0]  apb_paddr,
+  input  logic [6:0]  apb_pwdata,
   output logic [31:0] apb_prdata,
   output logic        apb_pready,
   output logic        apb_pslverr,
   output logic        request,
   input  logic        acknowledge,
   input  logic        core_active,
-  input  logic [31:0] core_read_data
+  input  logic [31:0] core_read_data,
+  output logic        held_write,
+  output logic [4:2]  held_address,
+  output logic [6:0]  held_data
 );
 
   typedef enum logic [2:0] {
@@ -59,6 +64,17 @@ module pa_apb_slave (
     apb_prdata <= capture ? core_read_data : '0;
   end
 
+  // Hold the access in pclk flops from the request until the next access.
+  // The clk side reads them as held data, and an APB reset cannot change
+  // them while a request may still be seen.
+  always_ff @(posedge pclk) begin
+    if (state == IDLE && apb_psel) begin
+      held_write <= apb_pwrite;
+      held_address <= apb_paddr[4:2];
+      held_data <= apb_pwdata;
+    end
+  end
+
   // sequence each access
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
@@ -81,7 +97,7 @@ module pa_apb_slave (
         end
         IDLE: begin
           if (apb_psel) begin
-            if (!core_active_sync || apb_paddr != '0) begin
+            if (!core_active_sync || apb_paddr[7:5] != '0) begin
               error <= 1'b1;
               state <= RESPOND;
             end else begin
