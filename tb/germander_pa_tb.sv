@@ -1,0 +1,1592 @@
+// Germander-PA top-level testbench
+`timescale 1ns/1ps
+
+module germander_pa_tb;
+
+  import pa_pkg::*;
+  import pa_ref_model::*;
+  import pa_tb_stimulus::*;
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h04;
+  localparam logic [7:0] ADDR_WINDOW_LIMIT = 8'h08;
+  localparam logic [7:0] ADDR_STATUS = 8'h0C;
+  localparam logic [7:0] ADDR_BATCHES = 8'h10;
+  localparam logic [7:0] ADDR_TRIANGLES = 8'h14;
+  localparam logic [7:0] ADDR_RETURN_ERRORS = 8'h18;
+  localparam logic [7:0] ADDR_SEQ_ERRORS = 8'h1C;
+
+  localparam logic [31:0] ID_VALUE = 32'h4750_0000 | 32'(WINDOW_DEPTH);
+  localparam logic [31:0] STATUS_IDLE = 32'h0000_0100;
+
+  localparam int ERROR_LIMIT = 8;
+  localparam int STALL_LIMIT = 4000;
+  localparam int APB_TIMEOUT = 200;
+
+  // generate clocks and resets
+  real  period_ns = 1.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      $display("bench: clk period %0.3f ns", period_ns);
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // start pclk on an odd phase so that its edges never meet clk's
+  initial begin
+    #1.37;
+    forever begin
+      #2.5;
+      pclk = ~pclk;
+    end
+  end
+
+  // connect the design ports
+  logic             desc_valid;
+  logic             desc_ready;
+  logic [63:0]      desc_data;
+  logic [3:0]       ret_valid;
+  logic [3:0]       ret_ready;
+  logic [127:0]     ret_data [LINKS];
+  logic [TAG_W-1:0] ret_tag [LINKS];
+  logic [3:0]       ret_vertex [LINKS];
+  logic [3:0]       ret_last;
+  logic [3:0]       setup_valid;
+  logic [3:0]       setup_ready;
+  logic [511:0]     setup_data [LINKS];
+  logic [15:0]      setup_seq [LINKS];
+  logic [3:0]       setup_tri;
+  logic [3:0]       setup_end;
+  logic             apb_psel;
+  logic             apb_penable;
+  logic             apb_pwrite;
+  logic [7:0]       apb_paddr;
+  logic [31:0]      apb_pwdata;
+  logic [31:0]      apb_prdata;
+  logic             apb_pready;
+  logic             apb_pslverr;
+  logic [9:0]       scan_out;
+
+  // gate the bench drivers off while the traffic is stopped
+  bit               traffic_on = 1'b0;
+  logic             desc_valid_q = 1'b0;
+  logic [63:0]      desc_data_q = '0;
+  logic [3:0]       ret_valid_q = '0;
+  logic [127:0]     ret_data_q [LINKS] = '{default: '0};
+  logic [TAG_W-1:0] ret_tag_q [LINKS] = '{default: '0};
+  logic [3:0]       ret_vertex_q [LINKS] = '{default: '0};
+  logic [3:0]       ret_last_q = '0;
+  logic [3:0]       setup_ready_q = '0;
+
+  assign desc_valid = desc_valid_q & traffic_on;
+  assign desc_data = desc_data_q;
+  assign ret_valid = ret_valid_q & {LINKS{traffic_on}};
+  assign ret_data = ret_data_q;
+  assign ret_tag = ret_tag_q;
+  assign ret_vertex = ret_vertex_q;
+  assign ret_last = ret_last_q;
+  assign setup_ready = setup_ready_q & {LINKS{traffic_on}};
+
+  germander_pa dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(10'd0),
+    .scan_out(scan_out),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .ret0_valid(ret_valid[0]),
+    .ret0_ready(ret_ready[0]),
+    .ret0_data(ret_data[0]),
+    .ret0_tag(ret_tag[0]),
+    .ret0_vertex(ret_vertex[0]),
+    .ret0_last(ret_last[0]),
+    .ret1_valid(ret_valid[1]),
+    .ret1_ready(ret_ready[1]),
+    .ret1_data(ret_data[1]),
+    .ret1_tag(ret_tag[1]),
+    .ret1_vertex(ret_vertex[1]),
+    .ret1_last(ret_last[1]),
+    .ret2_valid(ret_valid[2]),
+    .ret2_ready(ret_ready[2]),
+    .ret2_data(ret_data[2]),
+    .ret2_tag(ret_tag[2]),
+    .ret2_vertex(ret_vertex[2]),
+    .ret2_last(ret_last[2]),
+    .ret3_valid(ret_valid[3]),
+    .ret3_ready(ret_ready[3]),
+    .ret3_data(ret_data[3]),
+    .ret3_tag(ret_tag[3]),
+    .ret3_vertex(ret_vertex[3]),
+    .ret3_last(ret_last[3]),
+    .setup0_valid(setup_valid[0]),
+    .setup0_ready(setup_ready[0]),
+    .setup0_data(setup_data[0]),
+    .setup0_seq(setup_seq[0]),
+    .setup0_tri(setup_tri[0]),
+    .setup0_end(setup_end[0]),
+    .setup1_valid(setup_valid[1]),
+    .setup1_ready(setup_ready[1]),
+    .setup1_data(setup_data[1]),
+    .setup1_seq(setup_seq[1]),
+    .setup1_tri(setup_tri[1]),
+    .setup1_end(setup_end[1]),
+    .setup2_valid(setup_valid[2]),
+    .setup2_ready(setup_ready[2]),
+    .setup2_data(setup_data[2]),
+    .setup2_seq(setup_seq[2]),
+    .setup2_tri(setup_tri[2]),
+    .setup2_end(setup_end[2]),
+    .setup3_valid(setup_valid[3]),
+    .setup3_ready(setup_ready[3]),
+    .setup3_data(setup_data[3]),
+    .setup3_seq(setup_seq[3]),
+    .setup3_tri(setup_tri[3]),
+    .setup3_end(setup_end[3]),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // hold the run state
+  string           test_name = "workload";
+  int              seed = 1;
+  pa_tb_random     rng;
+  pa_tb_generator  gen;
+  pa_model         model;
+  longint          cycle = 0;
+  longint          cycle_limit = 60000;
+  int              errors = 0;
+
+  // track the descriptor link
+  pa_batch         desc_queue[$];
+  pa_batch         desc_current = null;
+  int              desc_beat = 0;
+  int              desc_gap_left = 0;
+  int              desc_gap_percent = 0;
+  int              desc_gap_max = 1;
+  int              inflight_limit = 0;
+  bit              desc_waiting = 1'b0;
+  logic [63:0]     desc_offered = '0;
+  logic            desc_valid_next = 1'b0;
+  logic [63:0]     desc_data_next = '0;
+  int              descriptors_taken = 0;
+  int              batches_taken = 0;
+  int              batches_ended = 0;
+  longint          progress_cycle = 0;
+
+  // track the return links
+  pa_tb_return_job return_pool [LINKS][$];
+  pa_tb_return_job return_job [LINKS];
+  int              ret_beat [LINKS];
+  int              ret_gap_left [LINKS];
+  bit              ret_waiting [LINKS];
+  logic [132+TAG_W:0] ret_offered [LINKS];
+  int              ret_beats_taken [LINKS];
+  int              ret_beats_scheduled [LINKS];
+  logic [3:0]      ret_valid_next = '0;
+  logic [127:0]    ret_data_next [LINKS];
+  logic [TAG_W-1:0] ret_tag_next [LINKS];
+  logic [3:0]      ret_vertex_next [LINKS];
+  logic [3:0]      ret_last_next = '0;
+  int              ret_latency_min = 20;
+  int              ret_latency_max = 40;
+  bit              ret_mix = 1'b0;
+  bit              ret_shuffle = 1'b1;
+  bit              ret_hold = 1'b0;
+  int              ret_gap_percent = 0;
+  int              ret_gap_max = 1;
+
+  // track the setup links
+  bit              setup_waiting [LINKS];
+  logic [529:0]    setup_offered [LINKS];
+  int              setup_ready_percent [LINKS];
+  int              setup_stall_percent [LINKS];
+  int              setup_stall_max [LINKS];
+  int              setup_stall_left [LINKS];
+  bit              setup_force_low [LINKS];
+  logic [3:0]      setup_ready_next = '0;
+  int              setup_transfers [LINKS];
+  longint          triangles_total = 0;
+
+  // mark the throughput window by batches ended
+  int              steady_from_batch = -1;
+  int              steady_to_batch = -1;
+  longint          steady_start_cycle = 0;
+  longint          steady_end_cycle = 0;
+  longint          steady_start_triangles = 0;
+  longint          steady_end_triangles = 0;
+  realtime         steady_start_time = 0;
+  realtime         steady_end_time = 0;
+
+  // watch the core reset
+  int              reset_low_edges = 0;
+  int              reset_since_rise = 0;
+  bit              reset_seen = 1'b0;
+  int              reset_check_from = 4;
+
+  initial begin
+    for (int link = 0; link < LINKS; link++) begin
+      return_job[link] = null;
+      ret_beat[link] = 0;
+      ret_gap_left[link] = 0;
+      ret_waiting[link] = 1'b0;
+      ret_offered[link] = '0;
+      ret_beats_taken[link] = 0;
+      ret_beats_scheduled[link] = 0;
+      ret_data_next[link] = '0;
+      ret_tag_next[link] = '0;
+      ret_vertex_next[link] = '0;
+      setup_waiting[link] = 1'b0;
+      setup_offered[link] = '0;
+      setup_ready_percent[link] = 100;
+      setup_stall_percent[link] = 0;
+      setup_stall_max[link] = 1;
+      setup_stall_left[link] = 0;
+      setup_force_low[link] = 1'b0;
+      setup_transfers[link] = 0;
+    end
+  end
+
+  // report errors
+  function automatic void dump_state();
+    $display("bench state at cycle %0d: descriptors %0d, batches taken %0d, ended %0d, queued %0d",
+             cycle, descriptors_taken, batches_taken, batches_ended, desc_queue.size());
+    for (int link = 0; link < LINKS; link++) begin
+      $display("  link %0d: setup expected %0d, return jobs waiting %0d, ret beats %0d of %0d, ready %0b valid %0b",
+               link, model.pending(link), return_pool[link].size(), ret_beats_taken[link],
+               ret_beats_scheduled[link], ret_ready[link], setup_valid[link]);
+    end
+  endfunction
+
+  function automatic void fail_now(string message);
+    $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+    dump_state();
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void error(string message);
+    errors++;
+    $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      fail_now($sformatf("%0d errors, stopping", errors));
+    end
+  endfunction
+
+  // Schedule the returns of a batch when its last descriptor beat is taken. Malformed groups
+  // go right behind the first good vertex, while the batch is still open.
+  function automatic void schedule_returns(pa_batch batch);
+    int              order[$];
+    pa_tb_return_job scheduled[$];
+    pa_tb_return_job job;
+    longint          ready;
+    int              link;
+
+    link = int'(batch.cluster);
+    for (int vertex = 0; vertex < batch.vertices; vertex++) begin
+      order.push_back(vertex);
+    end
+
+    // shuffle the vertex order
+    if (ret_shuffle) begin
+      for (int position = order.size() - 1; position > 0; position--) begin
+        int other;
+        int swap;
+        other = rng.below(position + 1);
+        swap = order[position];
+        order[position] = order[other];
+        order[other] = swap;
+      end
+    end
+
+    ready = cycle + longint'(rng.range(ret_latency_min, ret_latency_max));
+    foreach (order[position]) begin
+      if (ret_mix) begin
+        ready = cycle + longint'(rng.range(ret_latency_min, ret_latency_max));
+      end
+      job = make_job(batch.tag, 4'(order[position]),
+                     vertex_data(batch.serial, batch.seq, 4'(order[position])), ready, batch.serial);
+      scheduled.push_back(job);
+    end
+
+    // repeat the first vertex with other data
+    if (batch.inject_duplicate != 0) begin
+      job = make_job(batch.tag, scheduled[0].vertex, junk(), ready, batch.serial);
+      job.errors = 1;
+      scheduled.insert(1, job);
+    end
+
+    // name a vertex at or above the count
+    if (batch.inject_out_of_range != 0 && batch.vertices < 16) begin
+      job = make_job(batch.tag, 4'(rng.range(batch.vertices, 15)), junk(), ready,
+                batch.serial);
+      job.errors = 1;
+      scheduled.insert(1, job);
+    end
+
+    // set the last flag on the first, second or third beat
+    if (batch.inject_early_last != 0) begin
+      job = make_job(batch.tag, 4'(rng.below(batch.vertices)), junk(), ready,
+                batch.serial);
+      job.beats = rng.range(1, 3);
+      job.errors = 1;
+      scheduled.insert(1, job);
+    end
+
+    // send four beats without the last flag and a lone beat with it, which are two drops
+    if (batch.inject_late_last != 0) begin
+      job = make_job(batch.tag, 4'(rng.below(batch.vertices)), junk(), ready,
+                batch.serial);
+      job.beats = 5;
+      job.errors = 2;
+      scheduled.insert(1, job);
+    end
+
+    // send the tag on a link whose slice does not hold it
+    if (batch.inject_foreign_tag == 1) begin
+      int other_link;
+      other_link = (link + rng.range(1, 3)) % LINKS;
+      job = make_job(batch.tag, 4'(rng.below(batch.vertices)), junk(), cycle,
+                batch.serial);
+      job.errors = 1;
+      return_pool[other_link].push_back(job);
+      ret_beats_scheduled[other_link] += job.beats;
+    end
+
+    // send a tag that no batch holds, half a window away
+    if (batch.inject_foreign_tag == 2) begin
+      job = make_job((batch.tag + WINDOW_DEPTH / 2) % WINDOW_DEPTH, 4'(rng.below(16)),
+                junk(), ready, batch.serial);
+      job.errors = 1;
+      scheduled.insert(1, job);
+    end
+
+    foreach (scheduled[position]) begin
+      return_pool[link].push_back(scheduled[position]);
+      ret_beats_scheduled[link] += scheduled[position].beats;
+    end
+  endfunction
+
+  // Make jobs here because Verilator 5.046 drops constructor arguments that are function calls.
+  function automatic pa_tb_return_job make_job(int tag, logic [3:0] vertex, logic [511:0] data,
+                                               longint ready, logic [31:0] serial);
+    pa_tb_return_job job;
+    job = new(tag, vertex, data, ready, serial);
+    return job;
+  endfunction
+
+  function automatic logic [511:0] junk();
+    logic [511:0] value;
+    for (int lane = 0; lane < 8; lane++) begin
+      value[64*lane +: 64] = rng.next64();
+    end
+    return value;
+  endfunction
+
+  function automatic pa_tb_return_job pick_return(int link);
+    int eligible[$];
+    int choice;
+    pa_tb_return_job job;
+    if (return_pool[link].size() == 0) begin
+      return null;
+    end
+    if (!ret_mix) begin
+      if (return_pool[link][0].ready_cycle > cycle) begin
+        return null;
+      end
+      return return_pool[link].pop_front();
+    end
+    foreach (return_pool[link][position]) begin
+      if (return_pool[link][position].ready_cycle <= cycle) begin
+        eligible.push_back(position);
+      end
+    end
+    if (eligible.size() == 0) begin
+      return null;
+    end
+    choice = eligible[rng.below(eligible.size())];
+    job = return_pool[link][choice];
+    return_pool[link].delete(choice);
+    return job;
+  endfunction
+
+  // drive the descriptor link
+  function automatic void step_descriptor();
+    bit taken;
+    bit may_start;
+    taken = desc_valid && desc_ready;
+
+    if (desc_waiting && (!desc_valid || desc_data != desc_offered)) begin
+      error("bench descriptor beat withdrawn before it was taken");
+    end
+
+    if (taken) begin
+      progress_cycle = cycle;
+      if (desc_current == null) begin
+        fail_now("descriptor beat taken with no batch in progress");
+      end
+      if (desc_beat == 0) begin
+        model.take(desc_current);
+        descriptors_taken++;
+      end
+      desc_beat++;
+      if (desc_beat == desc_current.beat_count()) begin
+        batches_taken++;
+        schedule_returns(desc_current);
+        desc_current = null;
+      end
+    end
+    desc_waiting = desc_valid && !desc_ready;
+    desc_offered = desc_data;
+
+    if (desc_valid_next && !taken) begin
+      return;
+    end
+
+    may_start = desc_queue.size() > 0
+                && (inflight_limit == 0 || batches_taken - batches_ended < inflight_limit);
+    // keep two ifs because Verilator 5.046 miscompiles a handle compare joined by &&
+    if (desc_current == null) begin
+      if (may_start) begin
+        desc_current = desc_queue.pop_front();
+        desc_beat = 0;
+      end
+    end
+
+    if (desc_current == null) begin
+      desc_valid_next = 1'b0;
+    end else if (desc_gap_left > 0) begin
+      desc_gap_left--;
+      desc_valid_next = 1'b0;
+    end else if (rng.chance(desc_gap_percent)) begin
+      desc_gap_left = rng.range(0, desc_gap_max - 1);
+      desc_valid_next = 1'b0;
+    end else begin
+      desc_valid_next = 1'b1;
+      desc_data_next = desc_current.beat(desc_beat);
+      end
+  endfunction
+
+  // drive one return link
+  function automatic void step_return(int link);
+    bit taken;
+    logic [132+TAG_W:0] offered;
+    pa_tb_return_job job;
+    taken = ret_valid[link] && ret_ready[link];
+    offered = {ret_data[link], ret_tag[link], ret_vertex[link], ret_last[link]};
+
+    if (ret_waiting[link] && (!ret_valid[link] || offered != ret_offered[link])) begin
+      error($sformatf("bench ret%0d beat withdrawn before it was taken", link));
+    end
+
+    if (taken) begin
+      progress_cycle = cycle;
+      ret_beats_taken[link]++;
+      ret_beat[link]++;
+      if (ret_beat[link] == return_job[link].beats) begin
+        model.return_errors += 32'(return_job[link].errors);
+        return_job[link] = null;
+      end
+    end
+    ret_waiting[link] = ret_valid[link] && !ret_ready[link];
+    ret_offered[link] = offered;
+
+    if (ret_valid_next[link] && !taken) begin
+      return;
+    end
+
+    // keep two ifs because Verilator 5.046 miscompiles a handle compare joined by &&
+    if (return_job[link] == null) begin
+      if (!ret_hold) begin
+        return_job[link] = pick_return(link);
+        ret_beat[link] = 0;
+      end
+    end
+    job = return_job[link];
+
+    if (job == null) begin
+      ret_valid_next[link] = 1'b0;
+    end else if (ret_gap_left[link] > 0) begin
+      ret_gap_left[link]--;
+      ret_valid_next[link] = 1'b0;
+    end else if (rng.chance(ret_gap_percent)) begin
+      ret_gap_left[link] = rng.range(0, ret_gap_max - 1);
+      ret_valid_next[link] = 1'b0;
+    end else begin
+      ret_valid_next[link] = 1'b1;
+      ret_data_next[link] = job.data[128*(ret_beat[link] % 4) +: 128];
+      ret_tag_next[link] = TAG_W'(job.tag);
+      ret_vertex_next[link] = job.vertex;
+      ret_last_next[link] = (ret_beat[link] == job.beats - 1);
+    end
+  endfunction
+
+  // check one setup link against the model and drive its ready
+  function automatic void step_setup(int link);
+    logic [529:0]    offered;
+    setup_transfer_t wanted;
+    string           message;
+    offered = {setup_data[link], setup_seq[link], setup_tri[link], setup_end[link]};
+
+    if (setup_waiting[link] && !setup_valid[link]) begin
+      error($sformatf("setup%0d_valid fell before its transfer was taken (seq 0x%04h)", link,
+                      setup_offered[link][17:2]));
+    end else if (setup_waiting[link] && offered != setup_offered[link]) begin
+      error($sformatf("setup%0d changed while waiting: seq 0x%04h tri %0b end %0b -> seq 0x%04h tri %0b end %0b%s",
+                      link, setup_offered[link][17:2], setup_offered[link][1],
+                      setup_offered[link][0], setup_seq[link], setup_tri[link], setup_end[link],
+                      (setup_offered[link][529:18] != setup_data[link]) ? ", data changed" : ""));
+    end
+
+    if (setup_valid[link] && model.pending(link) == 0) begin
+      error($sformatf("setup%0d_valid high with no transfer expected (seq 0x%04h tri %0b end %0b)",
+                      link, setup_seq[link], setup_tri[link], setup_end[link]));
+    end else if (setup_valid[link] && setup_ready[link]) begin
+      progress_cycle = cycle;
+      setup_transfers[link]++;
+      message = model.compare(link, setup_data[link], setup_seq[link], setup_tri[link],
+                              setup_end[link], wanted);
+      if (message != "") begin
+        error(message);
+      end
+      if (wanted.closes_triangle) begin
+        triangles_total++;
+      end
+      if (wanted.last) begin
+        batches_ended++;
+        if (batches_ended % 100 == 0) begin
+          $display("bench: %0d batches and %0d triangles through setup at cycle %0d",
+                   batches_ended, triangles_total, cycle);
+        end
+      end
+    end
+    setup_waiting[link] = setup_valid[link] && !setup_ready[link];
+    setup_offered[link] = offered;
+
+    // choose the ready for the next edge
+    if (setup_stall_left[link] > 0) begin
+      setup_stall_left[link]--;
+      setup_ready_next[link] = 1'b0;
+    end else if (setup_force_low[link]) begin
+      setup_ready_next[link] = 1'b0;
+    end else if (rng.chance(setup_stall_percent[link])) begin
+      setup_stall_left[link] = rng.range(0, setup_stall_max[link] - 1);
+      setup_ready_next[link] = 1'b0;
+    end else begin
+      setup_ready_next[link] = rng.chance(setup_ready_percent[link]);
+    end
+  endfunction
+
+  // Check that the clk-domain ports are quiet once the third edge of a core reset
+  // has passed (the value seen at the fourth edge), and the readies for four more
+  // edges after rst_n rises.
+  function automatic void check_reset_ports();
+    if (!rst_n) begin
+      reset_low_edges++;
+      reset_since_rise = 0;
+      reset_seen = 1'b1;
+      if (reset_low_edges >= reset_check_from) begin
+        if (desc_ready || ret_ready != 0 || setup_valid != 0) begin
+          error($sformatf("edge %0d after rst_n fell: desc_ready %0b ret_ready %04b setup_valid %04b",
+                          reset_low_edges, desc_ready, ret_ready, setup_valid));
+        end
+      end
+    end else begin
+      reset_low_edges = 0;
+      if (reset_seen) begin
+        reset_since_rise++;
+        if (desc_ready || ret_ready != 0) begin
+          error($sformatf("edge %0d after rst_n rose: desc_ready %0b ret_ready %04b",
+                          reset_since_rise, desc_ready, ret_ready));
+        end
+        if (reset_since_rise >= 4) begin
+          reset_seen = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void stop_drivers();
+    desc_current = null;
+    desc_waiting = 1'b0;
+    desc_gap_left = 0;
+    desc_valid_next = 1'b0;
+    for (int link = 0; link < LINKS; link++) begin
+      return_job[link] = null;
+      ret_waiting[link] = 1'b0;
+      ret_gap_left[link] = 0;
+      ret_valid_next[link] = 1'b0;
+      setup_waiting[link] = 1'b0;
+      setup_stall_left[link] = 0;
+      setup_ready_next[link] = 1'b0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    check_reset_ports();
+
+    if (!traffic_on) begin
+      stop_drivers();
+      progress_cycle = cycle;
+    end else begin
+      step_descriptor();
+      for (int link = 0; link < LINKS; link++) begin
+        step_return(link);
+        step_setup(link);
+      end
+
+      // stamp the throughput window
+      if (steady_from_batch >= 0 && batches_ended >= steady_from_batch
+          && steady_start_cycle == 0) begin
+        steady_start_cycle = cycle;
+        steady_start_triangles = triangles_total;
+        steady_start_time = $realtime;
+      end
+      if (steady_to_batch >= 0 && batches_ended >= steady_to_batch && steady_end_cycle == 0) begin
+        steady_end_cycle = cycle;
+        steady_end_triangles = triangles_total;
+        steady_end_time = $realtime;
+      end
+
+      if (cycle - progress_cycle > longint'(STALL_LIMIT) && work_left()) begin
+        fail_now($sformatf("no transfer on any link for %0d cycles with work left", STALL_LIMIT));
+      end
+    end
+
+    if (cycle > cycle_limit) begin
+      fail_now($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+    end
+
+    desc_valid_q <= desc_valid_next;
+    desc_data_q <= desc_data_next;
+    ret_valid_q <= ret_valid_next;
+    ret_last_q <= ret_last_next;
+    setup_ready_q <= setup_ready_next;
+    for (int link = 0; link < LINKS; link++) begin
+      ret_data_q[link] <= ret_data_next[link];
+      ret_tag_q[link] <= ret_tag_next[link];
+      ret_vertex_q[link] <= ret_vertex_next[link];
+    end
+  end
+
+  function automatic bit work_left();
+    if (desc_current != null) begin
+      return 1'b1;
+    end
+    if (desc_queue.size() > 0 || model.pending_total() > 0) begin
+      return 1'b1;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      if (return_job[link] != null) begin
+        return 1'b1;
+      end
+      if (return_pool[link].size() > 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // run the APB master, one access at a time
+  int          apb_requests = 0;
+  int          apb_completions = 0;
+  bit          apb_request_write = 1'b0;
+  logic [7:0]  apb_request_address = '0;
+  logic [31:0] apb_request_data = '0;
+  logic [31:0] apb_result_data = '0;
+  bit          apb_result_error = 1'b0;
+  bit          apb_result_aborted = 1'b0;
+  int          apb_phase = 0;
+  int          apb_wait = 0;
+  int          apb_reset_edges = 0;
+  int          apb_reset_check_from = 4;
+  logic        apb_psel_q = 1'b0;
+  logic        apb_penable_q = 1'b0;
+  logic        apb_pwrite_q = 1'b0;
+  logic [7:0]  apb_paddr_q = '0;
+  logic [31:0] apb_pwdata_q = '0;
+
+  assign apb_psel = apb_psel_q;
+  assign apb_penable = apb_penable_q;
+  assign apb_pwrite = apb_pwrite_q;
+  assign apb_paddr = apb_paddr_q;
+  assign apb_pwdata = apb_pwdata_q;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_reset_edges++;
+      if (apb_reset_edges >= apb_reset_check_from && apb_pready) begin
+        error("apb_pready high while presetn is low");
+      end
+      if (apb_phase != 0) begin
+        apb_result_aborted = 1'b1;
+        apb_result_error = 1'b0;
+        apb_completions++;
+        apb_phase = 0;
+      end
+      apb_psel_q <= 1'b0;
+      apb_penable_q <= 1'b0;
+    end else begin
+      apb_reset_edges = 0;
+      case (apb_phase)
+        0: begin
+          if (apb_requests != apb_completions) begin
+            apb_psel_q <= 1'b1;
+            apb_penable_q <= 1'b0;
+            apb_pwrite_q <= apb_request_write;
+            apb_paddr_q <= apb_request_address;
+            apb_pwdata_q <= apb_request_data;
+            apb_phase = 1;
+          end
+        end
+        1: begin
+          apb_penable_q <= 1'b1;
+          apb_wait = 0;
+          apb_phase = 2;
+        end
+        default: begin
+          if (apb_pready) begin
+            apb_result_data = apb_prdata;
+            apb_result_error = apb_pslverr;
+            apb_result_aborted = 1'b0;
+            apb_psel_q <= 1'b0;
+            apb_penable_q <= 1'b0;
+            apb_completions++;
+            apb_phase = 0;
+          end else begin
+            apb_wait++;
+            if (apb_wait > APB_TIMEOUT) begin
+              fail_now($sformatf("APB access to 0x%02h took more than %0d pclk cycles",
+                                 apb_request_address, APB_TIMEOUT));
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  task automatic apb_post(bit write, logic [7:0] address, logic [31:0] data);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_requests++;
+  endtask
+
+  task automatic apb_finish(output logic [31:0] data, output bit failed, output bit aborted);
+    while (apb_completions != apb_requests) begin
+      @(posedge pclk);
+    end
+    data = apb_result_data;
+    failed = apb_result_error;
+    aborted = apb_result_aborted;
+  endtask
+
+  task automatic apb_access(bit write, logic [7:0] address, logic [31:0] write_data,
+                            output logic [31:0] data, output bit failed);
+    bit aborted;
+    apb_post(write, address, write_data);
+    apb_finish(data, failed, aborted);
+    if (aborted) begin
+      error($sformatf("APB access to 0x%02h cut off with presetn high", address));
+    end
+  endtask
+
+  task automatic apb_read(logic [7:0] address, output logic [31:0] data);
+    bit failed;
+    apb_access(1'b0, address, '0, data, failed);
+    if (failed) begin
+      error($sformatf("APB read of 0x%02h ended with PSLVERR", address));
+    end
+  endtask
+
+  task automatic apb_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit failed;
+    apb_access(1'b1, address, data, ignored, failed);
+    if (failed) begin
+      error($sformatf("APB write of 0x%08h to 0x%02h ended with PSLVERR", data, address));
+    end
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data != expected) begin
+      error($sformatf("%s (0x%02h) reads 0x%08h, expected 0x%08h", name, address, data,
+                      expected));
+    end
+  endtask
+
+  // write CONTROL and steer the model's sequence check with it
+  task automatic write_control(logic [31:0] value);
+    apb_write(ADDR_CONTROL, value);
+    model.seq_check_enable = value[1];
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_drained(string phase);
+    while (work_left()) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+    $display("bench: %s drained at cycle %0d (%0d batches, %0d triangles)", phase, cycle,
+             batches_ended, triangles_total);
+  endtask
+
+  // wait until the descriptor link has stopped taking beats for a while
+  task automatic wait_intake_blocked(int quiet);
+    int last_count;
+    int still;
+    still = 0;
+    last_count = -1;
+    while (still < quiet) begin
+      @(posedge clk);
+      if (descriptors_taken == last_count && desc_valid) begin
+        still++;
+      end else begin
+        still = 0;
+      end
+      last_count = descriptors_taken;
+    end
+  endtask
+
+  task automatic expect_idle();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    apb_read(ADDR_STATUS, status);
+    while (status != STATUS_IDLE && polls < 20) begin
+      wait_cycles(20);
+      apb_read(ADDR_STATUS, status);
+      polls++;
+    end
+    if (status != STATUS_IDLE) begin
+      error($sformatf("STATUS reads 0x%08h after the stream ended, expected 0x%08h", status,
+                      STATUS_IDLE));
+    end
+  endtask
+
+  task automatic expect_counters();
+    expect_register(ADDR_BATCHES, model.batches, "BATCHES");
+    expect_register(ADDR_TRIANGLES, model.triangles, "TRIANGLES");
+    expect_register(ADDR_RETURN_ERRORS, model.return_errors, "RETURN_ERRORS");
+    expect_register(ADDR_SEQ_ERRORS, model.seq_errors, "SEQ_ERRORS");
+  endtask
+
+  task automatic finish_run();
+    wait_drained("stream");
+    expect_idle();
+    expect_counters();
+    for (int link = 0; link < LINKS; link++) begin
+      $display("bench: ret%0d took %0d of %0d beats, setup%0d took %0d transfers", link,
+               ret_beats_taken[link], ret_beats_scheduled[link], link, setup_transfers[link]);
+      if (ret_beats_taken[link] != ret_beats_scheduled[link]) begin
+        error($sformatf("ret%0d took %0d beats of %0d", link, ret_beats_taken[link],
+                        ret_beats_scheduled[link]));
+      end
+    end
+    $display("bench: %0d batches, %0d triangles, %0d return errors, %0d sequence errors",
+             model.batches, model.triangles, model.return_errors, model.seq_errors);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors != 0) begin
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // reset and bring up both clock domains
+  task automatic power_on();
+    reset_check_from = 4;
+    #0.3;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (6) @(posedge pclk);
+    #1.1;
+    presetn = 1'b1;
+    apb_reset_check_from = 2;
+    wait_cycles(16);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    reset_check_from = 4;
+    wait_cycles(40);
+    traffic_on = 1'b1;
+    $display("bench: out of reset at cycle %0d", cycle);
+  endtask
+
+  // drop every batch in flight, as the front end does when the core is reset
+  function automatic void abandon_stream();
+    desc_queue.delete();
+    for (int link = 0; link < LINKS; link++) begin
+      return_pool[link].delete();
+      ret_beats_taken[link] = 0;
+      ret_beats_scheduled[link] = 0;
+    end
+    model.reset();
+    gen.restart();
+    descriptors_taken = 0;
+    batches_taken = 0;
+    batches_ended = 0;
+    triangles_total = 0;
+  endfunction
+
+  function automatic void set_ready_all(int percent, int stall_percent, int stall_max);
+    for (int link = 0; link < LINKS; link++) begin
+      setup_ready_percent[link] = percent;
+      setup_stall_percent[link] = stall_percent;
+      setup_stall_max[link] = stall_max;
+    end
+  endfunction
+
+  // give each link its own random ready pattern
+  function automatic void set_ready_random();
+    for (int link = 0; link < LINKS; link++) begin
+      setup_ready_percent[link] = 55 + 12 * link;
+      setup_stall_percent[link] = 1 + link;
+      setup_stall_max[link] = 10 + 20 * link;
+    end
+  endfunction
+
+  function automatic void push(pa_batch batch);
+    desc_queue.push_back(batch);
+  endfunction
+
+  function automatic void print_throughput(string figure);
+    longint window_cycles;
+    longint window_triangles;
+    window_cycles = steady_end_cycle - steady_start_cycle;
+    window_triangles = steady_end_triangles - steady_start_triangles;
+    if (steady_start_cycle == 0 || steady_end_cycle == 0 || window_cycles <= 0) begin
+      error("throughput window was not reached");
+      return;
+    end
+    $display("bench: %0d triangles in %0d cycles between batch %0d and batch %0d", window_triangles,
+             window_cycles, steady_from_batch, steady_to_batch);
+    $display("FIGURE %s %0d", figure, (window_triangles * 1000) / window_cycles);
+    if (test_name == "workload") begin
+      $display("FIGURE steady_start_ns %0.1f", steady_start_time);
+      $display("FIGURE steady_end_ns %0.1f", steady_end_time);
+    end
+  endfunction
+
+  // send a tube of 16-vertex rings, one ring per batch, clusters in turn
+  task automatic run_tube(int count, bit as_list, string figure);
+    gen.junk = 1'b0;
+    gen.next_seq = 16'h0100;
+    ret_latency_min = 30;
+    ret_latency_max = 30;
+    ret_mix = 1'b0;
+    set_ready_all(100, 0, 1);
+    steady_from_batch = 16;
+    steady_to_batch = count - 8;
+    push(gen.ring_batch(0, as_list));
+    for (int ring = 1; ring < count; ring++) begin
+      push(gen.tube_batch(ring % LINKS, as_list));
+    end
+    wait_drained("tube");
+    print_throughput(figure);
+  endtask
+
+  task automatic test_random_traffic(int count);
+    gen.min_vertices = 1;
+    gen.max_vertices = 16;
+    gen.min_entries = 0;
+    gen.max_entries = 60;
+    gen.stray_percent = 3;
+    desc_gap_percent = 20;
+    desc_gap_max = 6;
+    ret_mix = 1'b1;
+    ret_latency_min = 2;
+    ret_latency_max = 150;
+    ret_gap_percent = 20;
+    ret_gap_max = 5;
+    set_ready_random();
+    for (int number = 0; number < count; number++) begin
+      push(gen.random_batch());
+    end
+  endtask
+
+  // hold every return, offer more batches than fit and count those taken
+  task automatic expect_capacity(int offered, int fits, string resource);
+    int start_count;
+    int start_descriptors;
+    logic [31:0] status;
+    start_count = batches_taken;
+    start_descriptors = descriptors_taken;
+    ret_hold = 1'b1;
+    for (int number = 0; number < offered; number++) begin
+      push(gen.random_batch());
+    end
+    wait_intake_blocked(300);
+    $display("bench: %s full with %0d batches taken", resource, batches_taken - start_count);
+    if (batches_taken - start_count != fits || descriptors_taken - start_descriptors != fits) begin
+      error($sformatf("%s: %0d batches taken (%0d descriptors) while returns were held, expected %0d",
+                      resource, batches_taken - start_count, descriptors_taken - start_descriptors,
+                      fits));
+    end
+    apb_read(ADDR_STATUS, status);
+    if (status != 32'(fits)) begin
+      error($sformatf("%s: STATUS reads 0x%08h with %0d batches in the window", resource, status,
+                      fits));
+    end
+    ret_hold = 1'b0;
+    wait_drained(resource);
+  endtask
+
+  task automatic test_random_seed2();
+    // fill the window entries
+    gen.cluster = -1;
+    gen.min_vertices = 1;
+    gen.max_vertices = 8;
+    gen.min_entries = 0;
+    gen.max_entries = 8;
+    ret_mix = 1'b1;
+    ret_latency_min = 1;
+    ret_latency_max = 40;
+    set_ready_random();
+    expect_capacity(WINDOW_DEPTH + 6, WINDOW_DEPTH, "window");
+
+    // fill the vertex regions of one slice
+    gen.cluster = 0;
+    gen.min_vertices = 1;
+    gen.max_vertices = 1;
+    gen.max_entries = 0;
+    push(gen.random_batch());
+    wait_drained("separator");
+    gen.cluster = 1;
+    gen.min_vertices = 9;
+    gen.max_vertices = 16;
+    gen.max_entries = 6;
+    expect_capacity(20, 16, "regions of slice 1");
+
+    // fill the connectivity store
+    gen.cluster = -1;
+    gen.min_vertices = 1;
+    gen.max_vertices = 8;
+    gen.min_entries = 200;
+    gen.max_entries = 200;
+    gen.restart_percent = 0;
+    expect_capacity(13, 10, "connectivity store");
+    gen.restart_percent = 6;
+
+    // fill the window behind one stalled setup link
+    $display("bench: setup2 stalled");
+    gen.min_entries = 0;
+    gen.max_entries = 40;
+    gen.max_vertices = 16;
+    desc_gap_percent = 10;
+    desc_gap_max = 4;
+    setup_force_low[2] = 1'b1;
+    for (int number = 0; number < 120; number++) begin
+      push(gen.random_batch());
+    end
+    wait_intake_blocked(200);
+    $display("bench: intake blocked with %0d batches taken, releasing setup2", batches_taken);
+    setup_force_low[2] = 1'b0;
+    wait_drained("setup stall");
+
+    // slow the returns down
+    $display("bench: slow returns");
+    ret_latency_min = 100;
+    ret_latency_max = 900;
+    for (int number = 0; number < 100; number++) begin
+      push(gen.random_batch());
+    end
+    wait_drained("slow returns");
+  endtask
+
+  task automatic test_empty();
+    int shape;
+    gen.min_entries = 3;
+    gen.max_entries = 24;
+    gen.restart_percent = 3;
+    ret_mix = 1'b1;
+    ret_latency_min = 2;
+    ret_latency_max = 60;
+    set_ready_all(80, 2, 12);
+    shape = 0;
+    push(gen.empty_batch(shape++));
+    for (int number = 0; number < 90; number++) begin
+      if (number >= 40 && number < 52) begin
+        push(gen.empty_batch(shape++));
+      end else if (rng.chance(40)) begin
+        push(gen.empty_batch(shape++));
+      end else begin
+        push(gen.random_batch());
+      end
+    end
+    push(gen.empty_batch(0));
+    wait_drained("empty batches");
+    $display("bench: %0d of %0d batches gave no triangle", model.empty_batches, model.taken);
+    if (model.empty_batches < 12) begin
+      error("too few batches without a triangle");
+    end
+  endtask
+
+  task automatic test_bank_stress();
+    gen.cluster = 0;
+    gen.kind = int'(TYPE_LIST);
+    gen.min_vertices = 16;
+    gen.max_vertices = 16;
+    gen.min_entries = 54;
+    gen.max_entries = 60;
+    gen.restart_percent = 0;
+    gen.refs_prev_percent = 60;
+    gen.prev_percent = 40;
+    ret_mix = 1'b0;
+    ret_latency_min = 1;
+    ret_latency_max = 3;
+    set_ready_all(100, 0, 1);
+    for (int number = 0; number < 80; number++) begin
+      push(gen.random_batch());
+    end
+  endtask
+
+  task automatic test_seq_wrap();
+    gen.next_seq = 16'hFFFF - 16'd90;
+    gen.min_entries = 6;
+    gen.max_entries = 40;
+    ret_mix = 1'b1;
+    ret_latency_min = 2;
+    ret_latency_max = 250;
+    ret_gap_percent = 10;
+    ret_gap_max = 3;
+    set_ready_random();
+    if (gen.next_seq + 16'd220 > gen.next_seq) begin
+      error("the sequence numbers of this stream do not wrap");
+    end
+    for (int number = 0; number < 220; number++) begin
+      gen.cluster = rng.below(2);
+      if (rng.chance(80)) begin
+        gen.min_vertices = 9;
+        gen.max_vertices = 16;
+      end else begin
+        gen.min_vertices = 1;
+        gen.max_vertices = 8;
+      end
+      push(gen.random_batch());
+    end
+  endtask
+
+  task automatic test_slow_conn();
+    gen.min_vertices = 2;
+    gen.max_vertices = 5;
+    gen.min_entries = 48;
+    gen.max_entries = 64;
+    gen.restart_percent = 3;
+    desc_gap_percent = 70;
+    desc_gap_max = 12;
+    ret_mix = 1'b0;
+    ret_latency_min = 1;
+    ret_latency_max = 2;
+    set_ready_all(100, 0, 1);
+    for (int number = 0; number < 40; number++) begin
+      push(gen.random_batch());
+    end
+  endtask
+
+  task automatic test_errors();
+    pa_batch batch;
+    // mix malformed returns with good ones
+    gen.min_vertices = 1;
+    gen.max_vertices = 15;
+    gen.max_entries = 30;
+    inflight_limit = 8;
+    ret_mix = 1'b0;
+    ret_shuffle = 1'b1;
+    ret_latency_min = 0;
+    ret_latency_max = 0;
+    set_ready_random();
+    for (int number = 0; number < 80; number++) begin
+      batch = gen.random_batch();
+      batch.inject_duplicate = int'(rng.chance(30));
+      batch.inject_out_of_range = int'(rng.chance(30));
+      batch.inject_foreign_tag = rng.chance(30) ? rng.range(1, 2) : 0;
+      batch.inject_early_last = int'(rng.chance(20));
+      batch.inject_late_last = int'(rng.chance(15));
+      push(batch);
+    end
+    wait_drained("return errors");
+    if (model.return_errors == 0) begin
+      error("no return error was injected");
+    end
+    expect_counters();
+
+    // break the sequence with the check on
+    $display("bench: sequence breaks with the check on");
+    for (int number = 0; number < 30; number++) begin
+      if (rng.chance(25)) begin
+        gen.next_seq += 16'(rng.range(2, 60000));
+      end
+      push(gen.random_batch());
+    end
+    wait_drained("checked sequence");
+    if (model.seq_errors == 0) begin
+      error("no sequence break was injected");
+    end
+    expect_register(ADDR_SEQ_ERRORS, model.seq_errors, "SEQ_ERRORS");
+
+    // break the sequence with the check off
+    $display("bench: sequence breaks with the check off");
+    write_control(32'h1);
+    for (int number = 0; number < 30; number++) begin
+      if (rng.chance(25)) begin
+        gen.next_seq -= 16'(rng.range(1, 9));
+      end
+      push(gen.random_batch());
+    end
+    wait_drained("unchecked sequence");
+    write_control(32'h3);
+    for (int number = 0; number < 10; number++) begin
+      if (number == 3) begin
+        gen.next_seq += 16'd7;
+      end
+      push(gen.random_batch());
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit          failed;
+    bit          aborted;
+    bit          first_failed;
+
+    apb_write(ADDR_WINDOW_LIMIT, 32'd40);
+    test_random_traffic(200);
+    while (!(batches_ended >= 30)) begin
+      @(posedge clk);
+    end
+
+    // reset the core while a CONTROL write waits for it
+    $display("bench: core reset at cycle %0d with %0d batches ended", cycle, batches_ended);
+    apb_post(1'b1, ADDR_CONTROL, 32'h0);
+    @(posedge pclk);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    traffic_on = 1'b0;
+    abandon_stream();
+    $display("bench: rst_n low at %0.1f ns", $realtime);
+    apb_finish(data, failed, aborted);
+    if (!failed || aborted) begin
+      error("CONTROL write waiting when the core entered reset did not end with PSLVERR");
+    end
+
+    // access the registers while the core is in reset
+    apb_access(1'b1, ADDR_WINDOW_LIMIT, 32'd5, data, failed);
+    if (!failed) begin
+      error("WINDOW_LIMIT write during core reset did not end with PSLVERR");
+    end
+    apb_access(1'b0, ADDR_ID, '0, data, failed);
+    if (!failed) begin
+      error("ID read during core reset did not end with PSLVERR");
+    end
+    wait_cycles(8);
+
+    // start an access in the first pclk cycle after rst_n rises
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    $display("bench: core reset released at cycle %0d", cycle);
+    apb_post(1'b1, ADDR_WINDOW_LIMIT, 32'd9);
+    apb_finish(data, first_failed, aborted);
+    if (first_failed) begin
+      $display("bench: first access after reset ended with PSLVERR");
+    end else begin
+      $display("bench: first access after reset ended normally");
+    end
+    wait_cycles(40);
+
+    // expect reset values, and the first write only if it ended normally
+    expect_register(ADDR_CONTROL, 32'h3, "CONTROL");
+    expect_register(ADDR_WINDOW_LIMIT, first_failed ? 32'(WINDOW_DEPTH) : 32'd9, "WINDOW_LIMIT");
+    expect_register(ADDR_STATUS, STATUS_IDLE, "STATUS");
+    expect_counters();
+    apb_write(ADDR_WINDOW_LIMIT, 32'(WINDOW_DEPTH));
+
+    // send a fresh stream from tag 0 and assembler 0
+    $display("bench: fresh stream after core reset");
+    traffic_on = 1'b1;
+    test_random_traffic(120);
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    logic [31:0] batches_before;
+    bit          failed;
+    bit          aborted;
+
+    apb_write(ADDR_WINDOW_LIMIT, 32'd48);
+    test_random_traffic(220);
+    while (!(batches_ended >= 40)) begin
+      @(posedge clk);
+    end
+    apb_read(ADDR_BATCHES, batches_before);
+
+    // reset the APB side in the middle of an access
+    $display("bench: APB reset at cycle %0d", cycle);
+    apb_post(1'b0, ADDR_STATUS, '0);
+    @(posedge pclk);
+    #1.1;
+    presetn = 1'b0;
+    apb_finish(data, failed, aborted);
+    repeat (6) @(posedge pclk);
+    #1.1;
+    presetn = 1'b1;
+
+    // read right after presetn rises
+    apb_access(1'b0, ADDR_WINDOW_LIMIT, '0, data, failed);
+    if (failed || data != 32'd48) begin
+      error($sformatf("first access after APB reset: WINDOW_LIMIT 0x%08h%s, expected 48", data,
+                      failed ? " with PSLVERR" : ""));
+    end
+    expect_register(ADDR_CONTROL, 32'h3, "CONTROL");
+    apb_read(ADDR_BATCHES, data);
+    if (data < batches_before) begin
+      error($sformatf("BATCHES went from %0d to %0d across the APB reset", batches_before, data));
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    bit          failed;
+    int          start_count;
+    longint      upper_triangles;
+    longint      lower_triangles;
+    int          upper_batches;
+    int          lower_batches;
+    pa_tb_return_job job;
+
+    // check reset values and address decode
+    $display("bench: reset values");
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(8'h03, ID_VALUE, "ID at offset 0x03");
+    expect_register(ADDR_CONTROL, 32'h3, "CONTROL");
+    expect_register(ADDR_WINDOW_LIMIT, 32'(WINDOW_DEPTH), "WINDOW_LIMIT");
+    expect_register(ADDR_STATUS, STATUS_IDLE, "STATUS");
+    expect_counters();
+
+    // write the read-only registers
+    apb_write(ADDR_ID, 32'h0);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+    expect_register(ADDR_STATUS, STATUS_IDLE, "STATUS after a write");
+
+    // stop and restart the intake
+    $display("bench: CONTROL");
+    write_control(32'hFFFF_FFFF);
+    expect_register(ADDR_CONTROL, 32'h3, "CONTROL after writing all ones");
+    write_control(32'h2);
+    expect_register(ADDR_CONTROL, 32'h2, "CONTROL");
+    wait_cycles(10);
+    ret_latency_min = 5;
+    ret_latency_max = 30;
+    ret_mix = 1'b1;
+    start_count = descriptors_taken;
+    for (int number = 0; number < 4; number++) begin
+      push(gen.random_batch());
+    end
+    wait_cycles(200);
+    if (descriptors_taken != start_count || !desc_valid) begin
+      error($sformatf("%0d descriptors taken with intake_enable clear", descriptors_taken - start_count));
+    end
+    expect_register(ADDR_STATUS, STATUS_IDLE, "STATUS with intake stopped");
+    write_control(32'h3);
+    wait_drained("intake resumed");
+
+    // limit the window
+    $display("bench: WINDOW_LIMIT");
+    apb_write(ADDR_WINDOW_LIMIT, 32'd4);
+    expect_register(ADDR_WINDOW_LIMIT, 32'd4, "WINDOW_LIMIT");
+    gen.max_entries = 12;
+    expect_capacity(9, 4, "window limited to 4");
+    apb_write(ADDR_WINDOW_LIMIT, 32'd0);
+    expect_register(ADDR_WINDOW_LIMIT, 32'(WINDOW_DEPTH), "WINDOW_LIMIT written 0");
+    apb_write(ADDR_WINDOW_LIMIT, 32'(WINDOW_DEPTH + 1));
+    expect_register(ADDR_WINDOW_LIMIT, 32'(WINDOW_DEPTH), "WINDOW_LIMIT written depth + 1");
+    apb_write(ADDR_WINDOW_LIMIT, 32'h7F);
+    expect_register(ADDR_WINDOW_LIMIT, 32'(WINDOW_DEPTH), "WINDOW_LIMIT written 0x7F");
+    apb_write(ADDR_WINDOW_LIMIT, 32'hFFFF_FF81);
+    expect_register(ADDR_WINDOW_LIMIT, 32'd1, "WINDOW_LIMIT written 0xFFFFFF81");
+    expect_capacity(3, 1, "window limited to 1");
+    apb_write(ADDR_WINDOW_LIMIT, 32'(WINDOW_DEPTH - 1));
+    expect_register(ADDR_WINDOW_LIMIT, 32'(WINDOW_DEPTH - 1), "WINDOW_LIMIT");
+    apb_write(ADDR_WINDOW_LIMIT, 32'(WINDOW_DEPTH));
+    expect_register(ADDR_WINDOW_LIMIT, 32'(WINDOW_DEPTH), "WINDOW_LIMIT");
+
+    // make every counter non-zero, then clear them one at a time
+    $display("bench: counters");
+    gen.next_seq += 16'd5;
+    push(gen.random_batch());
+    wait_drained("sequence break");
+    job = make_job(5, 4'd0, '0, cycle, 32'hFFFF_FFFF);
+    job.errors = 1;
+    return_pool[2].push_back(job);
+    ret_beats_scheduled[2] += job.beats;
+    wait_drained("stray vertex");
+    wait_cycles(20);
+    expect_counters();
+    if (model.batches == 0 || model.triangles == 0 || model.return_errors == 0
+        || model.seq_errors == 0) begin
+      error("a counter is still zero before the clear test");
+    end
+    apb_write(ADDR_BATCHES, 32'hDEAD_BEEF);
+    model.batches = 0;
+    expect_counters();
+    apb_write(ADDR_TRIANGLES, 32'h0);
+    model.triangles = 0;
+    expect_counters();
+    apb_write(ADDR_RETURN_ERRORS, 32'h1);
+    model.return_errors = 0;
+    expect_counters();
+    apb_write(ADDR_SEQ_ERRORS, 32'hFFFF_FFFF);
+    model.seq_errors = 0;
+    expect_counters();
+
+    // Clear while triangles flow. The count afterwards must lie between the triangles taken
+    // after the write completed and those taken shortly before it started.
+    $display("bench: counter clear with traffic");
+    gen.max_entries = 60;
+    gen.min_entries = 20;
+    ret_latency_min = 5;
+    ret_latency_max = 20;
+    for (int number = 0; number < 60; number++) begin
+      push(gen.random_batch());
+    end
+    while (!(batches_ended >= 10)) begin
+      @(posedge clk);
+    end
+    upper_triangles = triangles_total;
+    upper_batches = batches_ended;
+    wait_cycles(16);
+    apb_write(ADDR_TRIANGLES, 32'h0);
+    lower_triangles = triangles_total;
+    apb_write(ADDR_BATCHES, 32'h0);
+    lower_batches = batches_taken;
+    if (!work_left()) begin
+      error("stream ended before the counters were cleared");
+    end
+    wait_drained("clear with traffic");
+    wait_cycles(20);
+    apb_read(ADDR_TRIANGLES, data);
+    if (longint'(data) < triangles_total - lower_triangles
+        || longint'(data) > triangles_total - upper_triangles) begin
+      error($sformatf("TRIANGLES reads %0d after a clear in traffic, expected %0d to %0d", data,
+                      triangles_total - lower_triangles, triangles_total - upper_triangles));
+    end
+    model.triangles = data;
+    apb_read(ADDR_BATCHES, data);
+    if (int'(data) < batches_taken - lower_batches || int'(data) > batches_ended - upper_batches)
+    begin
+      error($sformatf("BATCHES reads %0d after a clear in traffic, expected %0d to %0d", data,
+                      batches_taken - lower_batches, batches_ended - upper_batches));
+    end
+    model.batches = data;
+
+    // access unmapped offsets
+    $display("bench: unmapped offsets");
+    for (int offset = 32; offset < 256; offset += 4) begin
+      apb_access(1'b0, 8'(offset), '0, data, failed);
+      if (!failed || data != 0) begin
+        error($sformatf("read of unmapped offset 0x%02h: data 0x%08h, PSLVERR %0b", offset, data,
+                        failed));
+      end
+    end
+    for (int offset = 32; offset < 256; offset += 36) begin
+      apb_access(1'b1, 8'(offset), 32'h0, data, failed);
+      if (!failed) begin
+        error($sformatf("write to unmapped offset 0x%02h ended without PSLVERR", offset));
+      end
+    end
+    expect_register(ADDR_CONTROL, 32'h3, "CONTROL after unmapped writes");
+    expect_register(ADDR_WINDOW_LIMIT, 32'(WINDOW_DEPTH), "WINDOW_LIMIT after unmapped writes");
+  endtask
+
+  // run the selected test
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    rng = new(longint'(seed));
+    gen = new(rng);
+    model = new();
+    $display("bench: test %s, seed %0d", test_name, seed);
+
+    power_on();
+
+    case (test_name)
+      "workload": begin
+        cycle_limit = 30000;
+        run_tube(128, 1'b0, "triangles_per_kcycle");
+      end
+      "list_mesh": begin
+        cycle_limit = 30000;
+        run_tube(64, 1'b1, "list_triangles_per_kcycle");
+      end
+      "random": begin
+        cycle_limit = 60000;
+        if (seed == 2) begin
+          test_random_seed2();
+        end else begin
+          test_random_traffic(300);
+        end
+      end
+      "empty": begin
+        test_empty();
+      end
+      "bank_stress": begin
+        test_bank_stress();
+      end
+      "seq_wrap": begin
+        test_seq_wrap();
+      end
+      "slow_conn": begin
+        test_slow_conn();
+      end
+      "errors": begin
+        test_errors();
+      end
+      "core_reset": begin
+        test_core_reset();
+      end
+      "apb_reset": begin
+        test_apb_reset();
+      end
+      "registers": begin
+        test_registers();
+      end
+      default: begin
+        fail_now($sformatf("unknown test %s", test_name));
+      end
+    endcase
+
+    finish_run();
+  end
+
+endmodule
