@@ -57,12 +57,14 @@ Life of a batch
 #. The dispatch queue streams a header and the connectivity words to the assembler, which fetches the vertices, sends triangles to setup and reports ``done`` when every fetch of the batch has returned.
 #. A batch's regions are freed when it is done and either the next batch is done, or the next batch has been released with ``refs_prev`` clear. The next batch may read the regions until then. Its connectivity room is freed, in API order, when its dispatch queue has read its last word.
 
-``done`` carries no tag. Each assembler handles its batches in order, so the reorder pops the oldest entry of that assembler's retired queue for each ``done``.
+``done`` carries no tag and is pulsed exactly once for every batch, also for a batch that fetches nothing. Each assembler handles its batches in order, so the reorder marks the oldest not-done entry of that assembler's retired queue for each ``done``. The entry stays in its queue, holding its regions, until a pointer that walks the queues in API order frees it under the rule above. Each retired queue holds 32 entries, and release waits while the next assembler's queue is full.
+
+Because a batch's regions wait for the next batch, a slice must have at least twice the regions of the largest batch (4 of its 32). With fewer, both ordering models deadlock. The last batch before a pause keeps its regions until the next batch arrives.
 
 Ordering rules
 ~~~~~~~~~~~~~~
 
-These rules are checked by the Murphi models in ``model/`` and by the testbench.
+These rules are checked by the two Murphi models (see the ordering-model document) and by the testbench. They apply to entries that the interface defines. An entry that names a vertex of the previous batch while ``refs_prev`` is clear may read a slot that another open batch owns. Its vertex is unspecified, and the bank stays safe because the top's arbiter orders every access.
 
 * A tag is given to at most one batch at a time. It is reused only after its batch has been released.
 * A region belongs to at most one batch at a time, from allocation until it is freed.
