@@ -9,6 +9,10 @@ gds = "build/pa_reorder/final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# the rest of the design, simulated around this partition by the top-level bench
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pa_reorder_func.sdc"]

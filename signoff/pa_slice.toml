@@ -9,6 +9,10 @@ gds = "build/pa_slice/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# the rest of the design, simulated around this partition by the top-level bench
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pa_slice_func.sdc"]
