@@ -12,6 +12,12 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+[[macro]]
+name = "pa_slice"
+
+[[macro]]
+name = "pa_reorder"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/germander_pa_func.sdc"]
@@ -25,3 +31,51 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after synthesis and are stitched after placement"
+
+# budgets that the specification leaves to the implementation
+[[timing.port]]
+name = "setup*_ready"
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "ret*_ready"
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "desc_ready"
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "apb_*"
+input_ns = [0.0, 2.000]
+output_ns = [0.0, 2.000]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.000]
+output_ns = [0.0, 4.000]
+
+[[timing.port]]
+name = "setup*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "ret*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]

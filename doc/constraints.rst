@@ -1,0 +1,206 @@
+Timing constraints
+==================
+
+Germander-PA is timed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Each level has one SDC file for each mode in ``constraints/``: ``<level>_func.sdc`` for functional operation and ``<level>_shift.sdc`` for scan shift. The files are in ps and fF, the units of the ASAP7 Liberty. The flow reads the functional file in every OpenROAD stage, and sign-off reads both.
+
+Clocks and modes
+----------------
+
+========= ====== ============= ============== =======================
+Clock     Port   Period (func) Period (shift) Levels
+========= ====== ============= ============== =======================
+``clk``   clk    1000 ps       10000 ps       all three
+``pclk``  pclk   5000 ps       10000 ps       ``germander_pa`` only
+========= ====== ============= ============== =======================
+
+Every clock has 30 ps of setup and 8 ps of hold uncertainty in both modes. In ``func`` the two clocks are asynchronous. In ``shift`` the tester drives both from one source, so the shift file gives them the same waveform and times every path between them, the scan chain's one change of clock included.
+
+Case analysis sets the mode. ``scan_en`` and ``scan_mode`` are held at 0 in ``func`` and at 1 in ``shift``. Note that an ICG whose ``SE`` is held at 1 passes no clock edge in OpenSTA, so the flow's own shift analysis shows the registers behind clock gates as unconstrained. Sign-off times them.
+
+Common settings
+---------------
+
+========================= ==================================================================
+Setting                   Value
+========================= ==================================================================
+On-chip variation         0.95 early and 1.05 late on cell and net delays
+Fakeram macros            0.90 early and 1.10 late on their cell delays
+Driving cell              ``BUFx2_ASAP7_75t_R`` on every input, clocks included
+Load                      5 fF on every port
+Port budget reference     mean clock arrival of the level's registers (``at_mean_arrival``)
+========================= ==================================================================
+
+The fakeram views are characterized at the typical corner only, so their arcs take twice the derate of the standard cells. A partition's views are written from its functional file without the driving cells, because ``write_timing_model`` would count the clock port's driving cell into every arc and hide hold at the top. Port delays count from the mean clock arrival, so that a budget keeps its meaning once the clock tree is built. Before the tree the reference is the ideal clock edge. Every budget below has a minimum of 0 ps.
+
+Top-level port budgets
+----------------------
+
+The top's link budgets are the specification's. A ready signal runs along the same wires as the data of its link, in the other direction, and meets the same logic outside, so it gets the budget of its link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 12 42
+
+   * - Ports
+     - Dir
+     - Budget
+     - Reason
+   * - ``setupN_valid/data/seq/tri/end``
+     - out
+     - 600 ps
+     - setup links, north edge
+   * - ``setupN_ready``
+     - in
+     - 600 ps
+     - ready of the setup link
+   * - ``retN_valid/data/tag/vertex/last``
+     - in
+     - 450 ps
+     - shader return links, south edge
+   * - ``retN_ready``
+     - out
+     - 450 ps
+     - ready of the return link
+   * - ``desc_valid``, ``desc_data``
+     - in
+     - 400 ps
+     - descriptor link, west edge
+   * - ``desc_ready``
+     - out
+     - 400 ps
+     - ready of the descriptor link
+   * - ``apb_*``
+     - both
+     - 2000 ps
+     - 40% of the ``pclk`` period
+   * - ``scan_in``, ``scan_out``
+     - both
+     - 400 ps
+     - 40% of the period, 4000 ps in ``shift``
+
+The APB master and its interconnect sit in a slow peripheral domain. Splitting the 5 ns period 40/20/40 gives the master the same 2 ns that the slave takes, and leaves the slave 1 ns for a few gates of decode, which is ample.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered at the partition edge, and the top registers each spine link close to the partition. Of the 970 ps that a cycle leaves after uncertainty, the partition keeps 400 ps for its port register and the wire to its pin, and the top takes the rest for its own register, its wire and the setup time. A partition therefore sees 600 ps outside on every spine port.
+
+The descriptor, return and setup links pass the top without registers, so the partition's budget is the top's budget plus the top's own wire. The spine is about 85 um wide, and a return or setup link crosses it on M4 or M5 with two repeaters, which takes about 80 ps at the slow corner. The descriptor link reaches the reorder from the west edge over about 50 ps of wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 8 10 32
+
+   * - Level
+     - Ports
+     - Dir
+     - Budget
+     - Derivation
+   * - both
+     - ``rst_n`` and every spine port
+     - both
+     - 600 ps
+     - 1000 less the 400 kept inside
+   * - ``pa_slice``
+     - ``slice_id``
+     - in
+     - 600 ps
+     - tied off, timed as a spine port
+   * - ``pa_slice``
+     - ``ret_valid/data/tag/vertex/last``
+     - in
+     - 530 ps
+     - 450 outside and 80 across the spine
+   * - ``pa_slice``
+     - ``ret_ready``
+     - out
+     - 530 ps
+     - 450 outside and 80 across the spine
+   * - ``pa_slice``
+     - ``setup_valid/data/seq/tri/end``
+     - out
+     - 680 ps
+     - 600 outside and 80 in the top
+   * - ``pa_slice``
+     - ``setup_ready``
+     - in
+     - 680 ps
+     - 600 outside and 80 in the top
+   * - ``pa_reorder``
+     - ``desc_valid``, ``desc_data``
+     - in
+     - 450 ps
+     - 400 outside and 50 in the top
+   * - ``pa_reorder``
+     - ``desc_ready``
+     - out
+     - 450 ps
+     - 400 outside and 50 in the top
+   * - both
+     - ``scan_in``, ``scan_out``
+     - both
+     - 400 ps
+     - 40% of the period, 4000 ps in ``shift``
+
+A partition's ``rst_n`` comes from a register of the top's reset distribution placed near the partition, so it is a synchronous input with the budget of a spine port. The slice's port registers must reach its north pins in the 290 ps that the setup link leaves. Leave at least 50 ps of slack on the pass-through ports, because the planned ECO raises the top's budgets to 650, 500 and 450 ps.
+
+Scan ports
+----------
+
+The scan ports take 40% of the period each way in both modes. Stitching starts each chain near its scan input and ends it near its scan output, so the rest of the period is ample for the first and last segment. The chains carry no data in ``func``, but ``SDFHx1`` checks its scan input whatever ``SE`` holds, so the flow times the chains and repairs them for hold together with the functional paths.
+
+Crossings and asynchronous inputs
+---------------------------------
+
+The top has two clock domains and two asynchronous resets. Every crossing is bounded with ``set_max_delay -ignore_clock_latency`` at one ``clk`` period (1000 ps, the shorter of the two), and its hold check is removed with ``set_false_path -hold``. There are no clock groups, so a path between the domains that is not listed here is still timed and shows as a violation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 10 26
+
+   * - From
+     - To
+     - Bound
+     - Reason
+   * - ``rst_n``
+     - RESETN of ``u_core_reset.u_sync.stage1_reg`` and ``stage2_reg``
+     - 1000 ps
+     - asynchronous assertion of the core reset
+   * - ``presetn``
+     - RESETN of ``u_apb_slave.u_reset_sync.stage1_reg`` and ``stage2_reg``
+     - 1000 ps
+     - asynchronous assertion of the APB reset
+   * - request (``pclk``)
+     - ``u_apb_core.u_request_sync.stage1_reg/D``
+     - 1000 ps
+     - two-flop synchronizer
+   * - acknowledge (``clk``)
+     - ``u_apb_slave.u_acknowledge_sync.stage1_reg/D``
+     - 1000 ps
+     - two-flop synchronizer
+   * - core reset state (``clk``)
+     - ``u_apb_slave.u_core_active_sync.stage1_reg/D``
+     - 1000 ps
+     - two-flop synchronizer
+   * - read data (``clk``)
+     - ``apb_prdata*_reg/D``
+     - 1000 ps
+     - held while acknowledge is high
+   * - ``apb_held_*_reg`` (``pclk``)
+     - ``clk`` registers
+     - 1000 ps
+     - held through the access
+
+The two resets have an input delay of 0 ps, because a bound that starts at a port counts the port's input delay and should cover only the on-chip path. The shift file keeps the two reset bounds and drops the others, since the clocks are timed together there. The partitions have one clock and no crossings.
+
+Scan chains
+-----------
+
+The flow swaps every flop for a scan flop at the floorplan, except the reset synchronizers' asynchronous flops, and stitches the chains by location after global placement. Each partition has two chains. The top has ten, one in front of each partition chain, and its ``pclk`` flops come first in their chain, so that a chain changes clock at most once. No chain ends on a synchronizer's first stage.
+
+``SDFHx1`` has only an inverted output, so every flop inverts the bit that it shifts. ``build/<level>/scan_chains.txt`` gives, for each chain, its scan input, its end, its flop count and whether it inverts (an odd count), followed by the flops from the scan input on. At the top a chain ends on a partition's scan input and continues in that partition's file.
+
+Checking the constraints
+------------------------
+
+After ``make synth LEVEL=<level>`` you can hold a level's constraints to its limits before layout with ``signoff run signoff/<level>.toml --early build/<level>/synth.v``. The port budgets above must also stand as ``[[timing.port]]`` entries in the level's configuration, or the check reports them as missing.

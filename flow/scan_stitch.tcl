@@ -1,0 +1,230 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set sync_first_stage *stage1_reg
+
+# Trace a flop's clock back to its port, through any clock gate
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set gate [[$net getFirstOutput] getInst]
+    set net [[$gate findITerm CLK] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Find the centre of a port or an instance pin
+proc pin_centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Measure the distance from a flop to a point, along the routing grid
+proc distance {inst point} {
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+}
+
+# Order flops in bands 5 um high, alternating direction, and run the order so that the hops from
+# the chain's start point and to its end point are short
+proc serpentine {flops start_point end_point} {
+  set band_height [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set band [expr {$y / $band_height}]
+    lappend keyed [list $inst $band [expr {$band % 2 ? -$x : $x}]]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+    lappend ordered [lindex $item 0]
+  }
+  set first [lindex $ordered 0]
+  set last [lindex $ordered end]
+  if {[distance $last $start_point] + [distance $first $end_point]
+      < [distance $first $start_point] + [distance $last $end_point]} {
+    set ordered [lreverse $ordered]
+  }
+  return $ordered
+}
+
+# Collect the chains from the scan ports
+# At the top, the RTL ties each scan input to a partition's chain, and the top's flops go in front of it.
+set chains {}
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set tail [$block findBTerm "scan_out\[$chain\]"]
+  set end [$tail getName]
+  foreach iterm [$head getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set tail $iterm
+      set end "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set start [pin_centre [$block findBTerm "scan_in\[$chain\]"]]
+  lappend chains [dict create head $head tail $tail end $end start $start flops {}]
+}
+set chain_count [llength $chains]
+if {$chain_count == 0} {
+  error "scan_stitch: no scan_in ports"
+}
+
+# Collect the scan flops
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+
+# Group the chains by where they end, a partition at the top or the level's own ports
+set groups {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set end [dict get [lindex $chains $chain] end]
+  if {[string first / $end] < 0} {
+    dict lappend groups ports $chain
+  } else {
+    dict lappend groups [string range $end 0 [expr {[string last / $end] - 1}]] $chain
+  }
+}
+
+# Give each flop to the group that ends nearest, then cut each group's flops into strips from
+# west to east, one strip a chain
+set group_flops {}
+foreach inst $scan_flops {
+  set nearest {}
+  set best {}
+  dict for {key members} $groups {
+    set gap [distance $inst [pin_centre [dict get [lindex $chains [lindex $members 0]] tail]]]
+    if {$best eq {} || $gap < $best} {
+      set best $gap
+      set nearest $key
+    }
+  }
+  dict lappend group_flops $nearest [list $inst [lindex [$inst getLocation] 0]]
+}
+set chains_flops {}
+dict for {key members} $groups {
+  if {![dict exists $group_flops $key]} {
+    continue
+  }
+  set by_x [lsort -integer -index 1 [dict get $group_flops $key]]
+  set index 0
+  foreach item $by_x {
+    set chain [lindex $members [expr {$index * [llength $members] / [llength $by_x]}]]
+    dict lappend chains_flops $chain [lindex $item 0]
+    incr index
+  }
+}
+
+# Order each chain: other clocks first, then clk, so that a chain changes clock at most once
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {![dict exists $chains_flops $chain]} {
+    continue
+  }
+  set domains {}
+  foreach inst [dict get $chains_flops $chain] {
+    dict lappend domains [clock_port $inst] $inst
+  }
+  set start_point [dict get [lindex $chains $chain] start]
+  set end_point [pin_centre [dict get [lindex $chains $chain] tail]]
+  set ordered {}
+  foreach domain [lsort [dict keys $domains]] {
+    if {$domain ne "clk"} {
+      lappend ordered {*}[serpentine [dict get $domains $domain] $start_point $end_point]
+    }
+  }
+  if {[dict exists $domains clk]} {
+    lappend ordered {*}[serpentine [dict get $domains clk] $start_point $end_point]
+  }
+
+  # Move synchronizer first stages off the end, where the chain would fan out from them
+  set moves 0
+  while {[string match $sync_first_stage [[lindex $ordered end] getName]] && $moves < [llength $ordered]} {
+    set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+    incr moves
+  }
+  lset chains $chain [dict replace [lindex $chains $chain] flops $ordered]
+}
+
+# Connect each chain, scan input first
+foreach entry $chains {
+  set previous [dict get $entry head]
+  foreach inst [dict get $entry flops] {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  if {[llength [dict get $entry flops]] == 0} {
+    continue
+  }
+
+  # Hand the last flop's output to the chain's end, and drop a tie cell that is left driving nothing
+  set tail [dict get $entry tail]
+  set old_net [$tail getNet]
+  $tail disconnect
+  $tail connect $previous
+  if {[llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {[string match TIE* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+
+# Check each chain by walking it from its scan input
+set chain 0
+foreach entry $chains {
+  set net [dict get $entry head]
+  set walked {}
+  while {1} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend next [$iterm getInst]
+      }
+    }
+    if {[llength $next] == 0} {
+      break
+    }
+    if {[llength $next] > 1 || [llength $walked] > [llength $scan_flops]} {
+      error "scan_stitch: chain $chain forks or loops after [llength $walked] flops"
+    }
+    lappend walked [lindex $next 0]
+    set net [[[lindex $next 0] findITerm QN] getNet]
+  }
+  set tail [dict get $entry tail]
+  if {$walked ne [dict get $entry flops] || [$tail getNet] ne $net} {
+    error "scan_stitch: chain $chain does not run from scan_in\[$chain\] to [dict get $entry end]"
+  }
+  if {[llength $walked] > 0 && [string match $sync_first_stage [[lindex $walked end] getName]]} {
+    error "scan_stitch: chain $chain ends on the synchronizer stage [[lindex $walked end] getName]"
+  }
+  incr chain
+}
+set stitched 0
+foreach entry $chains {
+  incr stitched [llength [dict get $entry flops]]
+}
+if {$stitched != [llength $scan_flops]} {
+  error "scan_stitch: [expr {[llength $scan_flops] - $stitched}] scan flops are in no chain"
+}
+
+# Record the chains for the shift simulation
+# Every SDFH stores and drives its scan input inverted, so a chain inverts when it holds an odd number of flops.
+set stream [open $build_dir/scan_chains.txt w]
+puts $stream "# $level scan chains: chain, scan input, end, flops, inverting (1) or not (0), then the flops from the scan input on"
+set chain 0
+foreach entry $chains {
+  set flops [dict get $entry flops]
+  set end [dict get $entry end]
+  puts $stream "chain $chain scan_in\[$chain\] $end [llength $flops] [expr {[llength $flops] % 2}]"
+  foreach inst $flops {
+    puts $stream "  [string map {\\ {}} [$inst getName]]"
+  }
+  puts "scan_stitch: chain $chain has [llength $flops] flops and ends at $end"
+  incr chain
+}
+close $stream
