@@ -87,7 +87,7 @@ Read port
    The forwarded operation from the top is registered (edge 2 of the fetch pipeline) and drives the bank address and enables. For a read, the bank data and the requester and buffer index are registered at the slice's south edge at edge 4 and sent to the top's crossbar. For a write, the oldest staged vertex is written and its staging register freed.
 
 Assembler
-   Takes batches from the dispatch link into an 8-word buffer (credits back to the reorder), decodes the entries and issues at most one fetch a cycle for every entry that is not a restart. Each fetch reserves the next entry of a 12-entry vertex buffer, which is filled in order. An output stage takes vertices in entry order, holds the two vertices that a strip or fan reuses, swaps the first two vertices of every odd strip triangle, and sends one vertex a cycle to setup. The header's triangle count marks the last triangle for ``setup_end``. A batch with no triangle sends its one end transfer after all its entries have been decoded. The assembler pulses ``done`` when every fetch of its current batch has returned, and pulses ``triangle_sent`` when the third vertex of a triangle is taken by setup. Fetches hold credits for the top's request queue (8).
+   Takes batches from the dispatch link into an 8-word buffer (credits back to the reorder), decodes the entries and issues at most one fetch a cycle for every entry that is not a restart. Each fetch reserves the next entry of a 12-entry vertex buffer, which is filled in order. An output stage takes vertices in entry order, holds the two vertices that a strip or fan reuses, swaps the first two vertices of every odd strip triangle, and sends one vertex a cycle to setup. The output stage has two entries, the port register and a skid register, so ``setup_ready`` reaches only those two, their clock gates and a few valid flops, and the stage above them waits on the skid register alone. The header's triangle count marks the last triangle for ``setup_end``. A batch with no triangle sends its one end transfer after all its entries have been decoded. The assembler pulses ``done`` when every fetch of its current batch has returned, and pulses ``triangle_sent`` when the third vertex of a triangle is taken by setup. Fetches hold credits for the top's request queue (8).
 
 Reorder
 -------

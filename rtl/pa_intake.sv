@@ -21,11 +21,15 @@ module pa_intake
   input  logic                      region_have_one,
   input  logic                      region_have_two,
   input  logic [(1 << REGION_W)-1:0] region_lowest,
-  output logic                      region_take,
   output logic [(1 << REGION_W)-1:0] region_take_mask,
 
   output logic                      allocate,
   output logic [8:0]                allocate_entries,
+  output logic [1:0]                batch_slice,
+  output logic [TAG_W-1:0]          batch_tag,
+  output logic [REGION_W-1:0]       batch_region0,
+  output logic [REGION_W-1:0]       batch_region1,
+  output logic [3:0]                batch_vertices,
   output logic                      alloc_valid,
   output logic [1:0]                alloc_slice,
   output logic [TAG_W-1:0]          alloc_tag,
@@ -79,7 +83,13 @@ module pa_intake
   logic [REGIONS-1:0]  first_region;
   logic [REGIONS-1:0]  second_region;
   logic [TAG_W-1:0]    next_tag;
+  logic [1:0]          allocate_slice;
+  logic [TAG_W-1:0]    allocate_tag;
+  logic [REGION_W-1:0] allocate_region0;
+  logic [REGION_W-1:0] allocate_region1;
+  logic [3:0]          allocate_vertices;
   logic                batch_clk;
+  logic                alloc_clk;
 
   logic                take;
   logic [7:0]          beats_left;
@@ -188,10 +198,16 @@ module pa_intake
     end
   end
 
-  // record the batch and send the allocation
+  // allocation, valid while allocate is set
   assign allocate = state == ALLOCATE;
   assign allocate_entries = desc_entries;
+  assign allocate_slice = desc_cluster;
+  assign allocate_tag = next_tag;
+  assign allocate_region0 = region_index(first_region);
+  assign allocate_region1 = desc_vertices[3] ? region_index(region_lowest) : '0;
+  assign allocate_vertices = desc_vertices;
 
+  // record the batch until it is written
   pa_clock_gate u_batch_gate (
     .clk(clk),
     .enable(allocate),
@@ -200,11 +216,11 @@ module pa_intake
   );
 
   always_ff @(posedge batch_clk) begin
-    alloc_slice <= desc_cluster;
-    alloc_tag <= next_tag;
-    alloc_region0 <= region_index(first_region);
-    alloc_region1 <= desc_vertices[3] ? region_index(region_lowest) : '0;
-    alloc_vertices <= desc_vertices;
+    batch_slice <= allocate_slice;
+    batch_tag <= allocate_tag;
+    batch_region0 <= allocate_region0;
+    batch_region1 <= allocate_region1;
+    batch_vertices <= allocate_vertices;
     second_region <= desc_vertices[3] ? region_lowest : '0;
     finish_seq <= desc_seq;
     finish_type <= desc_type;
@@ -212,14 +228,30 @@ module pa_intake
     finish_refs_prev <= desc_refs_prev;
   end
 
+  // Register the allocation ports on their own clock gate, apart from the batch copies that the
+  // window and the region lists read, so that the port pins carry no internal load. The separate
+  // gate also stops synthesis from merging the two sets.
+  pa_clock_gate u_alloc_gate (
+    .clk(clk),
+    .enable(allocate),
+    .test_enable(scan_en),
+    .gated_clk(alloc_clk)
+  );
+
+  always_ff @(posedge alloc_clk) begin
+    alloc_slice <= allocate_slice;
+    alloc_tag <= allocate_tag;
+    alloc_region0 <= allocate_region0;
+    alloc_region1 <= allocate_region1;
+    alloc_vertices <= allocate_vertices;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_valid <= 1'b0;
-      region_take <= 1'b0;
       next_tag <= '0;
     end else begin
       alloc_valid <= allocate;
-      region_take <= allocate;
       if (allocate) begin
         next_tag <= next_tag == TAG_W'(WINDOW_DEPTH - 1) ? '0 : next_tag + TAG_W'(1);
       end
@@ -231,7 +263,7 @@ module pa_intake
   // Take the beats. The last one waits for the slice's acknowledge, and
   // ready for it is decided from the beats taken at the port this cycle.
   assign take = desc_valid && desc_ready;
-  assign acked = ack_seen || alloc_ack[alloc_slice];
+  assign acked = ack_seen || alloc_ack[batch_slice];
 
   always_comb begin
     ready_next = 1'b0;
@@ -385,7 +417,7 @@ module pa_intake
     if (rst_n) begin
       assert (!(offered && desc_entries > 9'd256))
         else $error("descriptor with more than 256 entries");
-      assert (alloc_ack == '0 || (state == TAKE && !ack_seen && alloc_ack == 4'(1) << alloc_slice))
+      assert (alloc_ack == '0 || (state == TAKE && !ack_seen && alloc_ack == 4'(1) << batch_slice))
         else $error("unexpected allocation acknowledge %b", alloc_ack);
     end
   end

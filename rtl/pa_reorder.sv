@@ -64,6 +64,11 @@ module pa_reorder
 
   logic                    allocate;
   logic [8:0]              allocate_entries;
+  logic [1:0]              batch_slice;
+  logic [TAG_W-1:0]        batch_tag;
+  logic [REGION_W-1:0]     batch_region0;
+  logic [REGION_W-1:0]     batch_region1;
+  logic [3:0]              batch_vertices;
   logic [CONN_PTR_W:0]     conn_room;
   logic                    conn_write;
   logic [WORD_W-1:0]       conn_write_word;
@@ -165,10 +170,14 @@ module pa_reorder
     .region_have_one(region_have_one),
     .region_have_two(region_have_two),
     .region_lowest(region_lowest),
-    .region_take(region_take),
     .region_take_mask(region_take_mask),
     .allocate(allocate),
     .allocate_entries(allocate_entries),
+    .batch_slice(batch_slice),
+    .batch_tag(batch_tag),
+    .batch_region0(batch_region0),
+    .batch_region1(batch_region1),
+    .batch_vertices(batch_vertices),
     .alloc_valid(alloc_valid),
     .alloc_slice(alloc_slice),
     .alloc_tag(alloc_tag),
@@ -190,6 +199,16 @@ module pa_reorder
     .seq_error(seq_error)
   );
 
+  // Register the take outside the intake, so that synthesis cannot merge it with alloc_valid,
+  // which must drive the port pin alone.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      region_take <= 1'b0;
+    end else begin
+      region_take <= allocate;
+    end
+  end
+
   pa_region_lists u_region_lists (
     .clk(clk),
     .rst_n(reset_n),
@@ -199,7 +218,7 @@ module pa_reorder
     .have_two(region_have_two),
     .lowest(region_lowest),
     .take(region_take),
-    .take_slice(alloc_slice),
+    .take_slice(batch_slice),
     .take_regions(region_take_mask),
     .free(free),
     .free_slice(free_slice),
@@ -215,16 +234,16 @@ module pa_reorder
     .scan_en(scan_en),
     .allocate(allocate),
     .finish(finish),
-    .finish_tag(alloc_tag),
+    .finish_tag(batch_tag),
     .finish_seq(finish_seq),
-    .finish_slice(alloc_slice),
-    .finish_vertices(alloc_vertices),
+    .finish_slice(batch_slice),
+    .finish_vertices(batch_vertices),
     .finish_type(finish_type),
     .finish_entries(finish_entries),
     .finish_triangles(finish_triangles),
     .finish_refs_prev(finish_refs_prev),
-    .finish_region0(alloc_region0),
-    .finish_region1(alloc_region1),
+    .finish_region0(batch_region0),
+    .finish_region1(batch_region1),
     .complete_valid(complete_valid_in),
     .complete_tag(complete_tag_in),
     .head(head),

@@ -238,12 +238,13 @@ module pa_triangle_output
     end
   end
 
-  // advance against setup_ready
-  logic advance;
+  // advance while the skid register is empty
+  logic skid_valid;
   logic go;
+  logic offer;
 
-  assign advance = !setup_valid || setup_ready;
-  assign go = act && (advance || !send);
+  assign go = act && (!skid_valid || !send);
+  assign offer = go && send;
   assign token_pop = go && (take_vertex || head_kind != TOKEN_VERTEX);
   assign release_head = go && take_vertex;
   assign batch_pop = token_pop && head_last;
@@ -295,9 +296,32 @@ module pa_triangle_output
     hold1 <= head_data;
   end
 
-  // setup output register
-  logic setup_third;
-  logic setup_clk;
+  // select the offered vertex
+  logic [VERTEX_BITS-1:0] item_data;
+
+  always_comb begin
+    case (source)
+      FROM_HOLD0: item_data = hold0;
+      FROM_HOLD1: item_data = hold1;
+      default: item_data = head_data;
+    endcase
+  end
+
+  // Catch the offered transfer in the skid register while setup stalls the port register. The
+  // stage above then waits on skid_valid alone, so setup_ready reaches only the registers below.
+  logic                   advance;
+  logic                   skid_load;
+  logic                   skid_clk;
+  logic [VERTEX_BITS-1:0] skid_data;
+  logic [15:0]            skid_seq;
+  logic                   skid_tri;
+  logic                   skid_end;
+  logic                   skid_third;
+  logic                   setup_third;
+  logic                   setup_clk;
+
+  assign advance = !setup_valid || setup_ready;
+  assign skid_load = setup_valid && !setup_ready && !skid_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -305,25 +329,38 @@ module pa_triangle_output
       setup_tri <= 1'b0;
       setup_end <= 1'b0;
       setup_third <= 1'b0;
+      skid_valid <= 1'b0;
       triangle_sent <= 1'b0;
     end else begin
       triangle_sent <= setup_valid && setup_ready && setup_third;
+      skid_valid <= setup_valid && !setup_ready && (skid_valid || offer);
       if (advance) begin
-        setup_valid <= go && send;
-        setup_tri <= send_tri;
-        setup_end <= send_end;
-        setup_third <= send_third;
+        setup_valid <= skid_valid || offer;
+        setup_tri <= skid_valid ? skid_tri : send_tri;
+        setup_end <= skid_valid ? skid_end : send_end;
+        setup_third <= skid_valid ? skid_third : send_third;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      setup_seq <= seq;
-    end
+  // skid register, read only while skid_valid is set
+  pa_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= item_data;
+    skid_seq <= seq;
+    skid_tri <= send_tri;
+    skid_end <= send_end;
+    skid_third <= send_third;
   end
 
-  // Gate the wide register with the advance so that setup_ready reaches one clock gate instead of 512 muxes.
+  // Gate the wide port register with the advance so that setup_ready reaches one clock gate
+  // instead of 512 muxes.
   pa_clock_gate u_setup_gate (
     .clk(clk),
     .enable(advance),
@@ -332,17 +369,20 @@ module pa_triangle_output
   );
 
   always_ff @(posedge setup_clk) begin
-    case (source)
-      FROM_HOLD0: setup_data <= hold0;
-      FROM_HOLD1: setup_data <= hold1;
-      default: setup_data <= head_data;
-    endcase
+    if (skid_valid) begin
+      setup_data <= skid_data;
+      setup_seq <= skid_seq;
+    end else begin
+      setup_data <= item_data;
+      setup_seq <= seq;
+    end
   end
 
   // batch order
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(head_valid && batch_count == '0)) else $error("entry token with no batch");
+      assert (!(skid_valid && !setup_valid)) else $error("skid register holds a transfer behind an empty port register");
     end
   end
 
