@@ -74,6 +74,7 @@ module germander_pa_tb;
   logic             apb_pready;
   logic             apb_pslverr;
   logic [9:0]       scan_out;
+  logic             scan_mode = 1'b0;
 
   // gate the bench drivers off while the traffic is stopped
   bit               traffic_on = 1'b0;
@@ -100,7 +101,7 @@ module germander_pa_tb;
     .rst_n(rst_n),
     .pclk(pclk),
     .presetn(presetn),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_en(1'b0),
     .scan_in(10'd0),
     .scan_out(scan_out),
@@ -599,7 +600,10 @@ module germander_pa_tb;
   // has passed (the value seen at the fourth edge), and the readies for four more
   // edges after rst_n rises.
   function automatic void check_reset_ports();
-    if (!rst_n) begin
+    if (scan_mode) begin
+      reset_low_edges = 0;
+      reset_seen = 1'b0;
+    end else if (!rst_n) begin
       reset_low_edges++;
       reset_since_rise = 0;
       reset_seen = 1'b1;
@@ -732,7 +736,7 @@ module germander_pa_tb;
   assign apb_pwdata = apb_pwdata_q;
 
   always @(posedge pclk) begin
-    if (!presetn) begin
+    if (!presetn && !scan_mode) begin
       apb_reset_edges++;
       if (apb_reset_edges >= apb_reset_check_from && apb_pready) begin
         error("apb_pready high while presetn is low");
@@ -1069,18 +1073,10 @@ module germander_pa_tb;
     set_ready_random();
     expect_capacity(WINDOW_DEPTH + 6, WINDOW_DEPTH, "window");
 
-    // fill the vertex regions of one slice
-    gen.cluster = 0;
-    gen.min_vertices = 1;
-    gen.max_vertices = 1;
-    gen.max_entries = 0;
-    push(gen.random_batch());
-    wait_drained("separator");
-    gen.cluster = 1;
-    gen.min_vertices = 9;
-    gen.max_vertices = 16;
-    gen.max_entries = 6;
-    expect_capacity(20, 16, "regions of slice 1");
+    // fill the vertex regions of each slice
+    for (int step = 0; step < LINKS; step++) begin
+      expect_regions((step + 1) % LINKS, 16);
+    end
 
     // fill the connectivity store
     gen.cluster = -1;
@@ -1116,6 +1112,29 @@ module germander_pa_tb;
       push(gen.random_batch());
     end
     wait_drained("slow returns");
+
+    // every region must have come back after the traffic
+    ret_latency_min = 1;
+    ret_latency_max = 40;
+    gen.min_entries = 0;
+    for (int slice = 0; slice < LINKS; slice++) begin
+      expect_regions(slice, 9);
+    end
+  endtask
+
+  // fill the regions of one slice behind a separator batch that holds a region of another
+  task automatic expect_regions(int slice, int most_vertices);
+    gen.cluster = (slice + LINKS - 1) % LINKS;
+    gen.min_vertices = 1;
+    gen.max_vertices = 1;
+    gen.max_entries = 0;
+    push(gen.random_batch());
+    wait_drained("separator");
+    gen.cluster = slice;
+    gen.min_vertices = 9;
+    gen.max_vertices = most_vertices;
+    gen.max_entries = 6;
+    expect_capacity(20, 16, $sformatf("regions of slice %0d", slice));
   endtask
 
   task automatic test_empty();
@@ -1144,6 +1163,40 @@ module germander_pa_tb;
     if (model.empty_batches < 12) begin
       error("too few batches without a triangle");
     end
+    push_done_backlog();
+  endtask
+
+  // Give assembler 0 a long list and then three batches with no entries, while the other
+  // assemblers run short lists on the same slice, so that its fetches wait at the bank and the
+  // three batches are decoded before the list's last fetch returns.
+  task automatic push_done_backlog();
+    pa_batch batch;
+    $display("bench: batches without fetches behind a slow list");
+    ret_mix = 1'b0;
+    ret_latency_min = 1;
+    ret_latency_max = 2;
+    set_ready_all(100, 0, 1);
+    while ((model.taken + desc_queue.size()) % LINKS != 0) begin
+      push(gen.empty_batch(0));
+    end
+    for (int number = 0; number < 4 * LINKS; number++) begin
+      if (number == 0) begin
+        batch = gen.start(0, 2, TYPE_LIST, 1'b0);
+        for (int position = 0; position < 60; position++) begin
+          batch.entries.push_back(16'(rng.below(2)));
+        end
+      end else if (number % LINKS == 0) begin
+        batch = gen.start(1 + rng.below(LINKS - 1), 1, TYPE_LIST, 1'b0);
+      end else begin
+        batch = gen.start(0, 2, TYPE_LIST, 1'b0);
+        for (int position = 0; position < 28; position++) begin
+          batch.entries.push_back(16'(rng.below(2)));
+        end
+      end
+      gen.finish(batch);
+      push(batch);
+    end
+    wait_drained("fetchless batches");
   endtask
 
   task automatic test_bank_stress();
@@ -1161,6 +1214,21 @@ module germander_pa_tb;
     ret_latency_max = 3;
     set_ready_all(100, 0, 1);
     for (int number = 0; number < 80; number++) begin
+      push(gen.random_batch());
+    end
+    wait_drained("bank stress");
+
+    // Keep setup slower than the return link, so that slice 0 runs out of regions and each
+    // freed region is reused at once while the next batch may still read it.
+    $display("bench: back references under region pressure");
+    gen.min_vertices = 9;
+    gen.max_vertices = 9;
+    gen.refs_prev_percent = 50;
+    gen.prev_percent = 50;
+    gen.min_entries = 100;
+    gen.max_entries = 120;
+    set_ready_all(40, 2, 20);
+    for (int number = 0; number < 60; number++) begin
       push(gen.random_batch());
     end
   endtask
@@ -1266,6 +1334,20 @@ module germander_pa_tb;
       end
       push(gen.random_batch());
     end
+    wait_drained("sequence check restored");
+
+    // return every vertex from the cycle after the last beat is taken
+    $display("bench: returns right behind the last descriptor beat");
+    gen.min_entries = 0;
+    gen.max_entries = 4;
+    inflight_limit = 0;
+    ret_shuffle = 1'b0;
+    set_ready_all(100, 0, 1);
+    for (int number = 0; number < 40; number++) begin
+      push(gen.random_batch());
+    end
+    wait_drained("early returns");
+    expect_counters();
   endtask
 
   task automatic test_core_reset();
@@ -1368,6 +1450,75 @@ module germander_pa_tb;
     if (data < batches_before) begin
       error($sformatf("BATCHES went from %0d to %0d across the APB reset", batches_before, data));
     end
+    wait_drained("APB reset traffic");
+
+    // hold both resets off with scan_mode, then access the registers under them
+    $display("bench: presetn and rst_n low with scan_mode high");
+    scan_mode = 1'b1;
+    repeat (3) @(posedge pclk);
+    #1.1;
+    presetn = 1'b0;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (6) @(posedge pclk);
+    expect_register(ADDR_ID, ID_VALUE, "ID with both resets held off");
+    expect_register(ADDR_WINDOW_LIMIT, 32'd48, "WINDOW_LIMIT with both resets held off");
+    expect_register(ADDR_CONTROL, 32'h3, "CONTROL with both resets held off");
+    expect_counters();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    #1.1;
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    scan_mode = 1'b0;
+    expect_register(ADDR_WINDOW_LIMIT, 32'd48, "WINDOW_LIMIT after scan_mode falls");
+
+    // keep the stream going across the held resets
+    test_random_traffic(20);
+  endtask
+
+  // Stall one setup link under a list whose words all fit the assembler, then expect STATUS
+  // to show an empty window and no idle until the link runs again.
+  task automatic expect_held_not_idle(int link);
+    pa_batch     batch;
+    logic [31:0] status;
+    int          polls;
+    while ((model.taken + desc_queue.size()) % LINKS != link) begin
+      push(gen.empty_batch(0));
+    end
+    batch = gen.start(rng.below(LINKS), 16, TYPE_LIST, 1'b0);
+    for (int position = 0; position < 28; position++) begin
+      batch.entries.push_back(16'(rng.below(16)));
+    end
+    gen.finish(batch);
+    setup_force_low[link] = 1'b1;
+    push(batch);
+
+    // wait for the release, then let the dispatch words settle
+    while (batch.index < 0) begin
+      @(posedge clk);
+    end
+    polls = 0;
+    apb_read(ADDR_STATUS, status);
+    while (status[6:0] != 7'd0 && polls < 40) begin
+      wait_cycles(20);
+      apb_read(ADDR_STATUS, status);
+      polls++;
+    end
+    wait_cycles(100);
+    for (int poll = 0; poll < 3; poll++) begin
+      apb_read(ADDR_STATUS, status);
+      if (status != 32'h0) begin
+        error($sformatf("STATUS reads 0x%08h with a batch held behind setup%0d, expected 0x00000000",
+                        status, link));
+      end
+      wait_cycles(30);
+    end
+    setup_force_low[link] = 1'b0;
+    wait_drained("held batch");
+    expect_idle();
   endtask
 
   task automatic test_registers();
@@ -1505,6 +1656,10 @@ module germander_pa_tb;
                       batches_taken - lower_batches, batches_ended - upper_batches));
     end
     model.batches = data;
+
+    // A batch whose fetches wait behind a stalled setup link is dispatched and not yet done.
+    $display("bench: STATUS with a batch held behind setup1");
+    expect_held_not_idle(1);
 
     // access unmapped offsets
     $display("bench: unmapped offsets");
