@@ -89,7 +89,9 @@
   "model": "tb/pa_ref_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "pa_slice",
+    "pa_reorder"
   ],
   "platform": "asap7",
   "flow": {

@@ -3,7 +3,7 @@ Germander-PA interface
 
 Germander-PA takes vertex batches that four shader clusters shade out of order, releases the batches in API order and sends their triangles to setup on four links. This document gives what you see at the top-level ports and registers of ``germander_pa``. It is complete enough to build a testbench and a reference model from. The partitions' own ports are in the specification.
 
-All sizes that depend on the reorder window are set by ``WINDOW_DEPTH`` in the package ``pa_pkg``. ``TAG_W`` is ``$clog2(WINDOW_DEPTH)``. The released design uses ``WINDOW_DEPTH`` = 64, so ``TAG_W`` = 6.
+All sizes that depend on the reorder window are set by ``WINDOW_DEPTH`` in the package ``pa_pkg``. ``TAG_W`` is ``$clog2(WINDOW_DEPTH)``. The design uses ``WINDOW_DEPTH`` = 32, so ``TAG_W`` = 5. The choice is recorded with the first synthesis counts in the run records.
 
 Clocks and resets
 -----------------
@@ -175,7 +175,7 @@ All APB ports are in the ``pclk`` domain. Every access crosses into the ``clk`` 
 ====== ===================== ====== =========== =====================================================
 Offset Register              Access Reset       Description
 ====== ===================== ====== =========== =====================================================
-0x00   ``ID``                RO     0x4750_0040 Bits 31:16 are 0x4750, bits 15:0 are ``WINDOW_DEPTH``
+0x00   ``ID``                RO     0x4750_0020 Bits 31:16 are 0x4750, bits 15:0 are ``WINDOW_DEPTH``
 0x04   ``CONTROL``           RW     0x0000_0003 Bit 0 ``intake_enable``: descriptors are taken.
                                                 Bit 1 ``seq_check_enable``. Other bits read 0
 0x08   ``WINDOW_LIMIT``      RW     ``WINDOW_   Bits 6:0: most batches held in the window. A value

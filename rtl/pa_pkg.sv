@@ -2,7 +2,7 @@
 package pa_pkg;
 
   // reorder window, accepted range 32 to 96
-  localparam int WINDOW_DEPTH = 64;
+  localparam int WINDOW_DEPTH = 32;
   localparam int TAG_W = $clog2(WINDOW_DEPTH);
   localparam int COUNT_W = $clog2(WINDOW_DEPTH + 1);
 

@@ -1421,7 +1421,7 @@ module germander_pa_tb;
     bit          failed;
     bit          aborted;
 
-    apb_write(ADDR_WINDOW_LIMIT, 32'd48);
+    apb_write(ADDR_WINDOW_LIMIT, 32'd24);
     test_random_traffic(220);
     while (!(batches_ended >= 40)) begin
       @(posedge clk);
@@ -1441,8 +1441,8 @@ module germander_pa_tb;
 
     // read right after presetn rises
     apb_access(1'b0, ADDR_WINDOW_LIMIT, '0, data, failed);
-    if (failed || data != 32'd48) begin
-      error($sformatf("first access after APB reset: WINDOW_LIMIT 0x%08h%s, expected 48", data,
+    if (failed || data != 32'd24) begin
+      error($sformatf("first access after APB reset: WINDOW_LIMIT 0x%08h%s, expected 24", data,
                       failed ? " with PSLVERR" : ""));
     end
     expect_register(ADDR_CONTROL, 32'h3, "CONTROL");
@@ -1463,7 +1463,7 @@ module germander_pa_tb;
     rst_n = 1'b0;
     repeat (6) @(posedge pclk);
     expect_register(ADDR_ID, ID_VALUE, "ID with both resets held off");
-    expect_register(ADDR_WINDOW_LIMIT, 32'd48, "WINDOW_LIMIT with both resets held off");
+    expect_register(ADDR_WINDOW_LIMIT, 32'd24, "WINDOW_LIMIT with both resets held off");
     expect_register(ADDR_CONTROL, 32'h3, "CONTROL with both resets held off");
     expect_counters();
     @(posedge clk);
@@ -1473,7 +1473,7 @@ module germander_pa_tb;
     presetn = 1'b1;
     repeat (4) @(posedge pclk);
     scan_mode = 1'b0;
-    expect_register(ADDR_WINDOW_LIMIT, 32'd48, "WINDOW_LIMIT after scan_mode falls");
+    expect_register(ADDR_WINDOW_LIMIT, 32'd24, "WINDOW_LIMIT after scan_mode falls");
 
     // keep the stream going across the held resets
     test_random_traffic(20);
