@@ -97,3 +97,25 @@ endif
 # Run the top-level bench through the sign-off tool
 bench:
 	signoff run signoff/germander_pa.toml --only bench
+
+# Continuous integration: function checks, the slice through placement, early constraint checks
+CI_OUT := $(BUILD)/ci
+function_checks := lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-function ci-early $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
+
+ci:
+	$(MAKE) -j 6 THREADS=4 ci-function-pa_slice ci-function-pa_reorder ci-function-germander_pa ci-flow synth-pa_reorder synth-germander_pa
+	$(MAKE) THREADS=4 ci-early
+
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/$*.toml --only $(function_checks) -j 3 --out $(CI_OUT)/$*_function
+
+early_input = $(if $(filter pa_slice,$(1)),$(BUILD)/$(1)/3_place.odb,$(BUILD)/$(1)/synth.v)
+
+ci-early: $(addprefix ci-early-,$(LEVELS))
+
+$(addprefix ci-early-,$(LEVELS)): ci-early-%:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/$*.toml --early $(call early_input,$*) -j $(THREADS) --out $(CI_OUT)/$*_early

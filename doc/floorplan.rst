@@ -1,0 +1,196 @@
+Floorplan
+=========
+
+Germander-PA is laid out as one row of five hardened partitions above a spine. The reorder stands at the west end of the row and the four attribute slices follow it, all upright. The spine runs along the south edge under the row and holds the top's own cells: the read crossbar, the request network, the completion routing and the APB slave at its west end. The shader return links enter from the south, each under its slice, and the setup links leave to the north, each above its slice. Every other port is on the west edge.
+
+This document derives the sizes that the flow scripts use and gives the rules that the floorplan check holds them to. Sizes come from the first synthesis of each level. Every partition is sized for 53% utilization, which is the standard-cell area of the floorplan netlist (scan flops swapped in, taps included where noted) over the core's rows, that is the core less the macros and their halos.
+
+Outlines
+--------
+
+================ ================ ================ ======== ========= ============ ===========
+Level            Die (um)         Core (um)        Cells    Area um2  Rows um2     Utilization
+================ ================ ================ ======== ========= ============ ===========
+``pa_slice``     117.504 x 169.56 116.424 x 168.48 37,634   7,069.0   13,301       53.1%
+``pa_reorder``   57.024 x 169.56  55.944 x 168.48  22,914   4,122.9   7,776        53.0%
+``germander_pa`` 563.328 x 257.04 560.736 x 254.88 23,875   4,109.7   49,097       8.4%
+================ ================ ================ ======== ========= ============ ===========
+
+The cells and area are those of the floorplan netlist without taps. Taps add 0.5% in each partition. The top's utilization is that of the spine and is low by design, because the spine is sized by its wires.
+
+Every partition has a core margin of 0.54 um (two rows) on all sides. The margin keeps the rails and their via stacks clear of the edge pins, which pdngen otherwise cannot connect at the south edge.
+
+Attribute slice
+---------------
+
+The four ``fakeram_256x128`` banks (16.72 um by 84.0 um, pins on one vertical edge on M4) stand in two columns against the west and east edges of the core, two banks high. Bank ``b`` holds vertex bits ``128*b+127 : 128*b``, so banks 0 and 1 take the west column and banks 2 and 3 the east column. The west banks are mirrored (``MY``) and the east banks are upright (``R0``), so that every pin edge faces the logic in the middle column. A halo of 2 um on the pin side keeps cells out of the banks' pin access.
+
+The height is set by the banks. Each bank sits on the 0.048 um grid of its M4 pins, the lower one at 0.576 um and the upper one abutting it at 84.576 um, so the core takes 168.48 um (624 rows). The width follows from the area.
+
+=============================================== ==============
+Step                                            Value
+=============================================== ==============
+Floorplan cell area                             7,069.0 um2
+Rows needed at 53%                              13,338 um2
+Middle column, 13,338 um2 over 168.48 um        79.2 um
+Banks and halos, 2 x (16.72 + 2.0)              37.44 um
+Core width                                      116.6 um
+Die width, to the nearest 0.432 um step         117.504 um
+Rows actually available                         13,301 um2
+=============================================== ==============
+
+The fakeram inputs need 50 ps of hold at every corner, which takes about five buffers an input once the clock tree is built. A bank has 138 data, address and control inputs, so its hold buffers (``BUFx2``, 0.073 um2) need about 50 um2 near its pin edge. At 53% a strip of 5 um beside the pin edge has about 200 um2 free, so the halo is kept at 2 um and no extra keep-out is drawn.
+
+All pins lie between the bank columns, in the 78.98 um between the halos. The 532 setup pins (``setup_*``) are on the north edge, 0.148 um apart, and the top takes them straight up to its own ``setupN_*`` pins. The other 1,319 pins are on the south edge, 0.060 um apart and alternately on M3 and M5, so that pins on one layer are 0.120 um apart. From west to east the south edge carries these groups, in the order in which the spine meets them.
+
+#. ``clk``, ``rst_n``, ``slice_id``, ``scan_*``
+#. the links to the reorder (``alloc_*``, ``complete_*``, ``write_request``, ``dispatch_*``, ``done``) and the event pulses
+#. the request network (``fetch_*``, ``bank_*``) and the control of both data buses
+#. ``read_data`` and ``vertex_data``, interleaved bit by bit from bit 0
+#. the return link (``ret_*``), which the top takes straight down to its ``retN_*`` pins
+
+Reorder
+-------
+
+The reorder has the slice's height, so that the partition row is straight at both edges. Its two ``fakeram_256x64`` banks (16.72 um by 42.0 um) stand in the north corners of the core, the west one mirrored, so that both pin edges face the logic between and below them. Each bank sits on its 0.048 um pin grid, rounded down so that it stays inside the core.
+
+=============================================== ==============
+Step                                            Value
+=============================================== ==============
+Floorplan cell area                             4,122.9 um2
+Rows needed at 53%                              7,779 um2
+Banks and halos, 2 x 18.72 x 44.0               1,647 um2
+Core width, (7,779 + 1,647) over 168.48 um      55.95 um
+Die width, to the nearest 0.432 um step         57.024 um
+Rows actually available                         7,776 um2
+=============================================== ==============
+
+The 66 descriptor pins (``desc_*``) are on the west edge below the west bank, 1.86 um apart on M4 and M6. The 354 spine pins are on the south edge, 0.147 um apart on M3 and M5. From west to east they carry the control and status of the APB end, the allocation, then the acknowledge, completion and dispatch links of slices 0 to 3 in turn.
+
+Top
+---
+
+The spine must carry about 2,100 crossbar wires and 400 control wires across its middle on M2, M4 and M6. At about 30 usable horizontal tracks per um this needs 83.3 um. The spine is given 85.32 um of rows (316 rows), from the core edge at 1.08 um to the partition row at 86.40 um.
+
+The partitions stand on a grid of 0.432 um in x and 8.64 um in y. These are the smallest steps on which the M3 and M5 tracks and the sites repeat in x, and the M4 and M6 tracks and the rows repeat in y, so every partition pin lands on a track of the top. The outline follows from the row.
+
+=============================================== ==============
+Item                                            Width (um)
+=============================================== ==============
+West margin                                     1.296
+``u_reorder``                                   57.024
+Four channels                                   4 x 4.32
+``u_slice0`` to ``u_slice3``                    4 x 117.504
+East bay                                        16.416
+East margin                                     1.296
+Die                                             563.328
+=============================================== ==============
+
+The die is 257.04 um high (1.08 um margins, 85.32 um of spine and the 169.56 um partitions), which gives an aspect of 2.19. The partitions fix the width, so the die is as close to 2:1 as they allow.
+
+No partition has pins on its east or west edge, so a channel needs only the 2 um halo on each side. It is 4.32 um wide, the smallest 0.432 um step above 4 um. Each channel and the whole partition band are covered by placement blockages, so the top's cells stay in the spine.
+
+The east bay is kept for a later change, in which the return link of cluster 3 moves to the east edge. The spine's east end and the lowest 140 um of the east edge hold no partition, pin or blockage. The bay is 16.416 um wide, so that its rows are 14.4 um long after the halo and take taps without a blockage. Above 140 um the bay is blocked.
+
+Each ``retN_*`` pin is on the south edge directly under the matching ``ret_*`` pin of slice N, on the same layer. Each ``setupN_*`` pin is on the north edge directly above the matching ``setup_*`` pin, and each ``desc_*`` pin is on the west edge level with the reorder's pin. The clocks, resets, scan ports and APB ports are on the west edge beside the spine.
+
+Power grid
+----------
+
+============================ ================== ============ ============ =========================
+Layer                        Use                Width (um)   Pitch (um)   Levels
+============================ ================== ============ ============ =========================
+M1, M2                       rails              0.018        0.54         all, the top in the spine
+M5                           straps             0.12         5.4          all, the top in the spine
+M6                           straps             0.288        5.4          all, the top in the spine
+M7                           straps             0.544        10.8         top
+M8, M9                       mesh               1.6          21.6         top
+============================ ================== ============ ============ =========================
+
+In a partition the M6 straps are the supply pins. The banks' M4 rails join the M5 straps over them through a macro grid with a 2 um halo. At the top the abstracts block M1 to M6, so the spine's straps stop at the partitions, and a macro grid joins every partition's M6 pins to the M7 straps. The M9 straps are the top's supply pins.
+
+pdngen's default via arrays above M6 break the deck's cut spacing, so each connection there has its own cut pitch.
+
+============ ========== ============ ================ ===============
+Connection   Cut (um)   Pitch (um)   Spacing (um)     Deck minimum
+============ ========== ============ ================ ===============
+M6 to M7     0.032      0.078        0.046            0.045
+M7 to M8     0.032      0.078        0.046            0.045
+M8 to M9     0.040      0.114        0.074            0.057
+============ ========== ============ ================ ===============
+
+The platform gives M8 and M9 no resistance, which stops any drop analysis. The top's grid stage sets them to 8.4e-3 and 8.9e-3, the values of the extraction rules, and the databases from then on carry them.
+
+Routing layers
+--------------
+
+The partitions route signals on M2 to M6 and clocks on M4 to M6, with their supply pins on M6. The top routes signals on M2 to M7 and clocks on M4 to M7, and keeps M8 and M9 for the mesh. Each floorplan stage writes these limits into its database.
+
+Placement
+---------
+
+Global placement is timing driven at a target density of 0.70, with one site of padding on each side of every cell. The scan enable reaches every scan flop (13,000 in a slice), and with that net in place every resized flop makes the parasitics estimator rebuild its Steiner tree, which holds placement for most of an hour. The place stage therefore takes the scan enable's loads off the net before global placement, and afterwards joins them again through a tree of ``BUFx4f_ASAP7_75t_R`` buffers, each driving the 24 nearest loads. The chains are then stitched, the ports buffered, slew and load repaired and the cells legalized.
+
+A net that joins a port straight to a partition pin (the return, setup and descriptor links and the partitions' scan outputs) is left unbuffered and unrepaired from the start of placement. A buffer on such a net would have to be legalized into the spine, far from both of its ends, while the wire itself is short or runs straight across the spine. The scan input links are released just before the stitch, which puts the top's own flops on them.
+
+The place stage fails when a constraint names an object that the netlist lacks, when ``check_setup`` finds an unconstrained endpoint, an unclocked register or a loop, when a macro is unplaced, not fixed, turned, outside the core or overlapping another, or when a supply pin is on no supply net or a supply net is not whole. These checks run right after global placement, and the supplies are checked again after legalization.
+
+============= =========== ============= ========= ========= ========== ========
+Level         Utilization WNS (ps)      TNS (ps)  Overflow  Runtime    Memory
+============= =========== ============= ========= ========= ========== ========
+pa_slice      54.9%       -240.5        -47,813   0.100     8 min      1.8 GB
+pa_reorder    54.4%       0.0           0         0.099     4 min      1.4 GB
+============= =========== ============= ========= ========= ========== ========
+
+Slack is at the slow corner with the 5% derate, ideal clocks and placement parasitics. Runtime and memory are those of the place stage on two threads. Every failing path of the slice starts at ``setup_ready``, which arrives 680 ps into the cycle and then passes about ten gates into the vertex buffer's and output stage's control. Its register-to-register and output paths meet timing with 56 ps to spare. Each stage writes ``reports/place_timing.rpt``, ``reports/place_area.rpt`` and a picture, ``reports/place.png``, into the level's build folder.
+
+Partition views
+---------------
+
+The top reads each partition as a macro from its views, ``views/<level>.lef`` and ``views/<level>_<corner>.lib`` in the partition's build folder. They are written from the placed database. Each corner is written in an OpenROAD session of its own, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top. A run over several corners therefore starts one session for each. The views are timed from the functional constraints with every ``set_driving_cell`` removed, since ``write_timing_model`` would count the clock port's driving cell into every arc. The LEF blocks every layer that the partition uses, M1 to M6, over the whole core.
+
+Floorplan check
+---------------
+
+``flow/check_floorplan.tcl`` reads the placed database and the floorplan database of the level in ``BUILD_DIR`` and fails on any of the following.
+
+============== ======================================================================================
+Check          Rule
+============== ======================================================================================
+utilization    Partitions within 53 +- 1.5% at the floorplan, taps included, and at most 62% placed
+macros         The expected count, fixed, in the orientation and corner given above. At the top, the
+               row order, one row height, channels above 0 and at most 12 um, a spine of at least
+               85 um and a die aspect between 1.8 and 2.3
+pins           Every pin placed on its edge, between the slice's bank columns, on M6 or below in a
+               partition and M7 or below at the top, clear of other pins on its layer. At the top,
+               in line with the partition pin on the same layer, and none in the lowest 140 um of the
+               east edge
+keepouts       No cell within 2 um of a macro, every row under 14 um blocked. At the top, every
+               channel blocked, no cell in the partition band west of the bay, and no macro,
+               blockage or pin in the bay below 140 um
+routing        The routing limit of the level, supply pins on M6 in a partition, M7, M8 and M9
+               straps at the top, and the cut spacing above in every via array of the grid
+chains         Two chains in a partition and ten at the top, each from ``scan_in[k]`` to
+               ``scan_out[k]`` (at the top, into partition ``k / 2`` and out again), every scan flop
+               in exactly one chain, none ending on a synchronizer's first stage, partition chains
+               within 10% of each other in length, and ``scan_en`` reaching every scan flop
+============== ======================================================================================
+
+With ``CHECK_FAULTS=1`` the check instead spoils a fresh copy of the placed design once for each check (a macro turned, a pin moved to the east edge, a cell moved into a halo, a third of the rows removed, the routing limit raised, a scan input cut) and passes only if every fault is caught by its own check.
+
+Running the stages
+------------------
+
+Each stage is an OpenROAD script that reads ``LEVEL``, ``BUILD_DIR`` and ``THREADS`` from the environment and is run from the repository's root.
+
+.. code-block:: sh
+
+   export LEVEL=pa_slice BUILD_DIR=build/pa_slice THREADS=4
+   openroad -exit -no_init -threads $THREADS flow/floorplan_pa_slice.tcl
+   openroad -exit -no_init -threads $THREADS flow/pdn_partition.tcl
+   openroad -exit -no_init -threads $THREADS flow/place.tcl
+   openroad -exit -no_init -threads $THREADS flow/abstract.tcl
+   openroad -exit -no_init -threads $THREADS flow/check_floorplan.tcl
+   CHECK_FAULTS=1 openroad -exit -no_init -threads $THREADS flow/check_floorplan.tcl
+
+The top uses ``flow/floorplan_germander_pa.tcl`` and ``flow/pdn_top.tcl`` and needs both partitions' views first.
