@@ -37,8 +37,11 @@ module pa_conn_store
 
   logic [1:0]        read_first;
   logic [1:0]        granted;
-  logic [WORD_W-1:0] granted_word;
-  logic [WORD_W-1:0] operation_word;
+  logic              granted_parity;
+  logic [3:0]        read_pick;
+  logic [7:0]        read_address [4][2];
+  logic [7:0]        write_address [2];
+  logic [7:0]        picked_address [2];
   logic [1:0]        room_turn;
   logic [8:0]        freed_entries;
 
@@ -61,19 +64,20 @@ module pa_conn_store
   logic              stage2_parity;
   logic [127:0]      word_pair;
 
-  // round-robin read grant, writes win the cycle
+  // round-robin read pick
   always_comb begin
-    read_grant = '0;
-    granted = read_first;
+    read_pick = '0;
     for (int step = 3; step >= 0; step--) begin
-      if (!write && read_request[2'(read_first + step)]) begin
-        read_grant = 4'(1) << 2'(read_first + step);
-        granted = 2'(read_first + step);
+      if (read_request[2'(read_first + step)]) begin
+        read_pick = 4'(1) << 2'(read_first + step);
       end
     end
   end
 
-  assign granted_word = read_word[granted*WORD_W +: WORD_W];
+  // writes win the cycle
+  assign read_grant = write ? 4'b0000 : read_pick;
+  assign granted = {read_pick[3] || read_pick[2], read_pick[3] || read_pick[1]};
+  assign granted_parity = read_word[granted*WORD_W];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,9 +87,28 @@ module pa_conn_store
     end
   end
 
-  // Word w sits in bank w % 2 at w / 2, so words w and w + 1 of one
-  // operation always fall in different banks.
-  assign operation_word = write ? write_word : granted_word;
+  // Word w sits in bank w % 2 at w / 2, so words w and w + 1 of one operation always fall in
+  // different banks. Bank 0 takes (w + 1) / 2. The sum is formed for every queue ahead of the
+  // grant, so that the grant drives a one-hot select and no carry chain.
+  for (genvar queue = 0; queue < 4; queue++) begin : g_address
+    logic [WORD_W-1:0] word;
+
+    assign word = read_word[queue*WORD_W +: WORD_W];
+    assign read_address[queue][0] = word[WORD_W-1:1] + 8'(word[0]);
+    assign read_address[queue][1] = word[WORD_W-1:1];
+  end
+
+  assign write_address[0] = write_word[WORD_W-1:1] + 8'(write_word[0]);
+  assign write_address[1] = write_word[WORD_W-1:1];
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      picked_address[bank] = '0;
+      for (int queue = 0; queue < 4; queue++) begin
+        picked_address[bank] = picked_address[bank] | ({8{read_pick[queue]}} & read_address[queue][bank]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,14 +120,15 @@ module pa_conn_store
         bank_enable[0] <= !write_word[0] || write_both;
         bank_enable[1] <= write_word[0] || write_both;
       end else begin
-        bank_enable <= {2{read_grant != '0}};
+        bank_enable <= {2{read_pick != '0}};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_address[0] <= operation_word[WORD_W-1:1] + 8'(operation_word[0]);
-    bank_address[1] <= operation_word[WORD_W-1:1];
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_address[bank] <= write ? write_address[bank] : picked_address[bank];
+    end
   end
 
   pa_clock_gate u_write_gate (
@@ -145,7 +169,7 @@ module pa_conn_store
     stage1_queue <= granted;
     stage1_offset <= read_offset[granted*2 +: 2];
     stage1_lanes <= read_lanes[granted*3 +: 3];
-    stage1_parity <= granted_word[0];
+    stage1_parity <= granted_parity;
     stage2_queue <= stage1_queue;
     stage2_offset <= stage1_offset;
     stage2_lanes <= stage1_lanes;

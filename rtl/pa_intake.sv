@@ -299,6 +299,20 @@ module pa_intake
     end
   end
 
+  // Register the store's write request a cycle ahead, apart from the beat's other loads, so that
+  // the bank operation select starts from a flop of its own.
+  logic expect_next;
+
+  assign expect_next = allocate || (expect_descriptor && !port_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      conn_write <= 1'b0;
+    end else begin
+      conn_write <= take && !expect_next;
+    end
+  end
+
   // sequence check on the taken descriptor
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -372,7 +386,6 @@ module pa_intake
     end
   end
 
-  assign conn_write = conn_beat;
   assign conn_write_word = write_pointer[CONN_PTR_W-1:2];
   assign conn_write_both = 3'(offset) + lanes > 3'd4;
   assign conn_write_high = rotated;
@@ -417,6 +430,7 @@ module pa_intake
     if (rst_n) begin
       assert (!(offered && desc_entries > 9'd256))
         else $error("descriptor with more than 256 entries");
+      assert (conn_write == conn_beat) else $error("store write look-ahead differs from the taken beat");
       assert (alloc_ack == '0 || (state == TAKE && !ack_seen && alloc_ack == 4'(1) << batch_slice))
         else $error("unexpected allocation acknowledge %b", alloc_ack);
     end

@@ -52,7 +52,16 @@ module pa_slice_queue #(
     end
   end
 
-  assign full = count == COUNT_W'(DEPTH);
+  // Register full one cycle ahead, so that a producer reads it straight from a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full <= 1'b0;
+    end else if (pop) begin
+      full <= 1'b0;
+    end else if (push) begin
+      full <= count == COUNT_W'(DEPTH - 1);
+    end
+  end
 
   for (genvar p = 0; p < PEEK; p++) begin : g_front
     assign front[p] = slots[p];
@@ -63,6 +72,7 @@ module pa_slice_queue #(
     if (rst_n) begin
       assert (!(push && full)) else $error("push into a full queue");
       assert (!(pop && count == '0)) else $error("pop from an empty queue");
+      assert (full == (count == COUNT_W'(DEPTH))) else $error("full look-ahead differs from the count");
     end
   end
 

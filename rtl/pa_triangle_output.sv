@@ -79,6 +79,20 @@ module pa_triangle_output
     .full(token_full)
   );
 
+  // Keep the queue depth up to three as a thermometer in flops, so that the action below does not
+  // wait for a compare of the count.
+  logic [2:0] token_depth;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_depth <= '0;
+    end else if (token_push && !token_pop) begin
+      token_depth <= {token_depth[1:0], 1'b1};
+    end else if (token_pop && !token_push) begin
+      token_depth <= {token_count > 5'd3, token_depth[2:1]};
+    end
+  end
+
   // primitive state
   logic [1:0] phase;
   logic [1:0] step;
@@ -96,7 +110,7 @@ module pa_triangle_output
   logic       lookahead_known;
   logic       lookahead_complete;
 
-  assign head_valid = token_count != '0;
+  assign head_valid = token_depth[0];
   assign head_kind = tokens[0][1:0];
   assign head_last = tokens[0][2];
   assign strip = kind == TYPE_STRIP;
@@ -110,11 +124,11 @@ module pa_triangle_output
     lookahead_complete = 1'b0;
     if (head_last) begin
       lookahead_complete = 1'b0;
-    end else if (token_count < 5'd2) begin
+    end else if (!token_depth[1]) begin
       lookahead_known = 1'b0;
     end else if (tokens[1][1:0] != TOKEN_VERTEX || tokens[1][2]) begin
       lookahead_complete = 1'b0;
-    end else if (token_count < 5'd3) begin
+    end else if (!token_depth[2]) begin
       lookahead_known = 1'b0;
     end else begin
       lookahead_complete = tokens[2][1:0] == TOKEN_VERTEX;
@@ -326,9 +340,6 @@ module pa_triangle_output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       setup_valid <= 1'b0;
-      setup_tri <= 1'b0;
-      setup_end <= 1'b0;
-      setup_third <= 1'b0;
       skid_valid <= 1'b0;
       triangle_sent <= 1'b0;
     end else begin
@@ -336,9 +347,6 @@ module pa_triangle_output
       skid_valid <= setup_valid && !setup_ready && (skid_valid || offer);
       if (advance) begin
         setup_valid <= skid_valid || offer;
-        setup_tri <= skid_valid ? skid_tri : send_tri;
-        setup_end <= skid_valid ? skid_end : send_end;
-        setup_third <= skid_valid ? skid_third : send_third;
       end
     end
   end
@@ -359,14 +367,30 @@ module pa_triangle_output
     skid_third <= send_third;
   end
 
-  // Gate the wide port register with the advance so that setup_ready reaches one clock gate
-  // instead of 512 muxes.
+  // Gate the port register and its flags with the advance so that setup_ready reaches one clock
+  // gate instead of 515 muxes. Reset opens the gate as well, so that the flags start cleared.
   pa_clock_gate u_setup_gate (
     .clk(clk),
-    .enable(advance),
+    .enable(advance || !rst_n),
     .test_enable(scan_en),
     .gated_clk(setup_clk)
   );
+
+  always_ff @(posedge setup_clk) begin
+    if (!rst_n) begin
+      setup_tri <= 1'b0;
+      setup_end <= 1'b0;
+      setup_third <= 1'b0;
+    end else if (skid_valid) begin
+      setup_tri <= skid_tri;
+      setup_end <= skid_end;
+      setup_third <= skid_third;
+    end else begin
+      setup_tri <= send_tri;
+      setup_end <= send_end;
+      setup_third <= send_third;
+    end
+  end
 
   always_ff @(posedge setup_clk) begin
     if (skid_valid) begin
@@ -382,6 +406,8 @@ module pa_triangle_output
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(head_valid && batch_count == '0)) else $error("entry token with no batch");
+      assert (token_depth == {token_count > 5'd2, token_count > 5'd1, token_count > 5'd0})
+        else $error("token depth look-ahead differs from the count");
       assert (!(skid_valid && !setup_valid)) else $error("skid register holds a transfer behind an empty port register");
     end
   end

@@ -56,14 +56,17 @@ module pa_vertex_buffer
   logic [VBUF_DEPTH-1:0][VERTEX_BITS-1:0] entries;
   logic [VBUF_DEPTH-1:0]                  filled;
   logic [VBUF_DEPTH-1:0]                  head;
+  logic [VBUF_DEPTH-1:0]                  fill;
 
   for (genvar i = 0; i < VBUF_DEPTH; i++) begin : g_entry
     logic                   entry_clk;
     logic [VERTEX_BITS-1:0] entry;
 
+    assign fill[i] = port_valid && 32'(port_buffer) == i;
+
     pa_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(port_valid && 32'(port_buffer) == i),
+      .enable(fill[i]),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -77,7 +80,7 @@ module pa_vertex_buffer
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         filled[i] <= 1'b0;
-      end else if (port_valid && 32'(port_buffer) == i) begin
+      end else if (fill[i]) begin
         filled[i] <= 1'b1;
       end else if (release_head && head[i]) begin
         filled[i] <= 1'b0;
@@ -93,7 +96,24 @@ module pa_vertex_buffer
     end
   end
 
-  assign head_filled = |(head & filled);
+  // Look ahead at the entry that will be the head, so that the output stage reads head_filled
+  // from a flop. The release only picks between the two candidates, and a released entry never
+  // lies under the advanced head.
+  logic [VBUF_DEPTH-1:0] head_advanced;
+  logic [VBUF_DEPTH-1:0] filled_after;
+
+  assign head_advanced = {head[VBUF_DEPTH-2:0], head[VBUF_DEPTH-1]};
+  assign filled_after = filled | fill;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_filled <= 1'b0;
+    end else if (release_head) begin
+      head_filled <= |(head_advanced & filled_after);
+    end else begin
+      head_filled <= |(head & filled_after);
+    end
+  end
 
   // reserve in order, fill in order, release in order
   logic [VBUF_W-1:0]   fill_index;
@@ -122,7 +142,7 @@ module pa_vertex_buffer
       end
 
       if (release_head) begin
-        head <= {head[VBUF_DEPTH-2:0], head[VBUF_DEPTH-1]};
+        head <= head_advanced;
       end
 
       if (reserve) begin
@@ -141,6 +161,7 @@ module pa_vertex_buffer
       assert (!(port_valid && port_buffer != fill_index)) else $error("vertex returned out of order");
       assert (!(release_head && !head_filled)) else $error("release of an empty entry");
       assert (!(reserve && !space)) else $error("reserve with no free entry");
+      assert (head_filled == |(head & filled)) else $error("head filled look-ahead differs from the entry flags");
     end
   end
 
