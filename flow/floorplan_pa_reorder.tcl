@@ -15,7 +15,7 @@ if {[regexp {STA-\d+\] .*(not found|no valid objects)} $sdc_log]} {
 # Outline
 # The height matches the slice, so that the partitions stand in one row at the top.
 set margin 0.54
-set core_width 55.944
+set core_width 49.896
 set core_height 168.48
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
