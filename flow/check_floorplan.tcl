@@ -205,15 +205,18 @@ proc check_macros {block} {
       }
     }
     pa_reorder {
-      foreach inst $found orient {MY R0} {
+      # both banks stacked in the north-west corner, pins facing east
+      set top_edge [$core yMax]
+      foreach inst [lsort -decreasing -command {apply {{a b} {
+          expr {[[$a getBBox] yMax] - [[$b getBBox] yMax]}}}} $found] {
         set box [$inst getBBox]
-        if {[$inst getOrient] ne $orient} {
-          fail macros "[$inst getName] is [$inst getOrient], expected $orient"
+        if {[$inst getOrient] ne "MY"} {
+          fail macros "[$inst getName] is [$inst getOrient], expected MY so that its pins face the logic"
         }
-        set side_gap [expr {$orient eq "MY" ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
-        if {[$core yMax] - [$box yMax] > $tolerance || $side_gap > $tolerance} {
-          fail macros "[$inst getName] is not in its north corner"
+        if {$top_edge - [$box yMax] > $tolerance || [$box xMin] - [$core xMin] > $tolerance} {
+          fail macros "[$inst getName] is not stacked in the north-west corner"
         }
+        set top_edge [$box yMin]
       }
     }
     germander_pa {

@@ -15,7 +15,7 @@ if {[regexp {STA-\d+\] .*(not found|no valid objects)} $sdc_log]} {
 # Outline
 # The height matches the slice, so that the partitions stand in one row at the top.
 set margin 0.54
-set core_width 49.896
+set core_width 41.256
 set core_height 168.48
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -44,12 +44,16 @@ if {[llength $banks] != 2} {
 set bank_width 16.72
 set bank_height 42.0
 set west_x $margin
-set east_x [expr {$margin + $core_width - $bank_width}]
+# Stack both banks in the north-west corner, mirrored so that their pins face the logic to the east.
+# Side by side they would leave a gap under 14 um between them, whose rows get no taps and which
+# the bank pins' logic cannot then use.
 # Keep the banks on the 0.048 um grid of their M4 pins
 # The position is rounded down here, because place_macro would round it up past the core.
-set bank_y [expr {floor(($margin + $core_height - $bank_height) / 0.048) * 0.048}]
-place_macro -macro_name [lindex $banks 0] -location [list $west_x $bank_y] -orientation MY
-place_macro -macro_name [lindex $banks 1] -location [list $east_x $bank_y] -orientation R0
+set upper_y [expr {floor(($margin + $core_height - $bank_height) / 0.048) * 0.048}]
+set lower_y [expr {$upper_y - $bank_height}]
+place_macro -macro_name [lindex $banks 0] -location [list $west_x $upper_y] -orientation MY
+place_macro -macro_name [lindex $banks 1] -location [list $west_x $lower_y] -orientation MY
+set bank_y $lower_y
 
 # Place pins
 # place_pin reports every pin that it moves onto a track, which is all of them here.
@@ -80,7 +84,7 @@ proc place_edge_pins {names edge start end layers} {
   puts "placed [llength $names] pins on the $edge edge, [format %.3f $step] um apart"
 }
 
-# Put the descriptor link on the west edge, below the west bank
+# Put the descriptor link on the west edge, below the banks
 set halo 2.0
 set west {}
 foreach pattern {desc_valid desc_ready desc_data*} {

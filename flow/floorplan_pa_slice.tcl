@@ -15,7 +15,7 @@ if {[regexp {STA-\d+\] .*(not found|no valid objects)} $sdc_log]} {
 # Outline
 # A margin of two rows keeps the rails and their vias clear of the edge pins.
 set margin 0.54
-set core_width 106.056
+set core_width 100.008
 set core_height 168.48
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
