@@ -12,13 +12,38 @@ if {[regexp {STA-\d+\] .*(not found|no valid objects)} $sdc_log]} {
   error "constraints/${level}_func.sdc names objects that the netlist does not have"
 }
 
+# Count the cell area with every flop at the size of its scan twin
+set block [ord::get_db_block]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavor]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
+}
+
 # Outline
-# The height matches the slice, so that the partitions stand in one row at the top.
+# The height matches the slice, so that the partitions stand in one row at the top. The width
+# gives the cells 53% of the rows left beside the bank column, whose halo lies on its east and
+# south sides, and is rounded to the top's 0.432 um grid.
+set utilization 0.53
 set margin 0.54
-set core_width 41.256
 set core_height 168.48
-set die_width [expr {$core_width + 2 * $margin}]
+set bank_width 16.72
+set bank_height 42.0
+set halo 2.0
+set grid 0.432
+set keep_out [expr {($bank_width + $halo) * (2 * $bank_height + $halo)}]
+set core_needed [expr {($cell_area / $utilization + $keep_out) / $core_height}]
+set die_width [format %.3f [expr {round(($core_needed + 2 * $margin) / $grid) * $grid}]]
+set core_width [expr {$die_width - 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan $level: %.1f um2 of cells with scan flops, die %.3f x %.3f um" \
+  $cell_area $die_width $die_height]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -28,9 +53,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # A partition routes signals up to M6 and leaves M7 and above to the top.
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-# Place the connectivity banks in the north corners
-# The west bank is mirrored, so that both pin edges face the logic between them.
-set block [ord::get_db_block]
+# Place the connectivity banks
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -41,8 +64,6 @@ set banks [lsort -dictionary $banks]
 if {[llength $banks] != 2} {
   error "expected 2 connectivity banks, found [llength $banks]"
 }
-set bank_width 16.72
-set bank_height 42.0
 set west_x $margin
 # Stack both banks in the north-west corner, mirrored so that their pins face the logic to the east.
 # Side by side they would leave a gap under 14 um between them, whose rows get no taps and which
@@ -85,7 +106,6 @@ proc place_edge_pins {names edge start end layers} {
 }
 
 # Put the descriptor link on the west edge, below the banks
-set halo 2.0
 set west {}
 foreach pattern {desc_valid desc_ready desc_data*} {
   lappend west {*}[port_names $pattern]

@@ -12,13 +12,37 @@ if {[regexp {STA-\d+\] .*(not found|no valid objects)} $sdc_log]} {
   error "constraints/${level}_func.sdc names objects that the netlist does not have"
 }
 
+# Count the cell area with every flop at the size of its scan twin
+set block [ord::get_db_block]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavor]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
+}
+
 # Outline
-# A margin of two rows keeps the rails and their vias clear of the edge pins.
+# Two banks stacked set the height. The width gives the cells 53% of the rows between the bank
+# columns and is rounded to the 0.432 um grid on which the top places its partitions. A margin of
+# two rows keeps the rails and their vias clear of the edge pins.
+set utilization 0.53
 set margin 0.54
-set core_width 100.008
 set core_height 168.48
-set die_width [expr {$core_width + 2 * $margin}]
+set bank_width 16.72
+set halo 2.0
+set grid 0.432
+set middle_width [expr {$cell_area / $utilization / $core_height}]
+set die_width [expr {$middle_width + 2 * ($bank_width + $halo) + 2 * $margin}]
+set die_width [format %.3f [expr {round($die_width / $grid) * $grid}]]
+set core_width [expr {$die_width - 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan $level: %.1f um2 of cells with scan flops, die %.3f x %.3f um" \
+  $cell_area $die_width $die_height]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -31,7 +55,6 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Place the vertex banks
 # Bank b holds vertex bits 128b upward, so banks 0 and 1 take the west column and 2 and 3 the east.
 # The west pair is mirrored so that every bank has its pin edge towards the logic.
-set block [ord::get_db_block]
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
@@ -42,7 +65,6 @@ set banks [lsort -dictionary $banks]
 if {[llength $banks] != 4} {
   error "expected 4 vertex banks, found [llength $banks]"
 }
-set bank_width 16.72
 set west_x $margin
 set east_x [expr {$margin + $core_width - $bank_width}]
 
@@ -79,7 +101,6 @@ proc place_edge_pins {names y x_start x_end} {
   puts "placed [llength $names] pins at y = $y, [format %.3f $step] um apart"
 }
 
-set halo 2.0
 set pin_start [expr {$west_x + $bank_width + $halo}]
 set pin_end [expr {$east_x - $halo}]
 

@@ -23,6 +23,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Join the memories' M4 rails to the M5 straps over them
+# A strap that ends over a memory's edge, beyond its rails, gets no via there, and pdngen says so for
+# every rail. Those notes are expected and left out of the log.
+suppress_message PDN 110
 set memories {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]

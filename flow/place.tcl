@@ -265,8 +265,13 @@ puts [format "place $level: utilization %.1f%%" $utilization]
 puts "place $level: writing $build_dir/3_place.odb"
 write_db $build_dir/3_place.odb
 
-# Save a picture of the placement, drawn off screen at 0.25 um a pixel or 1000 pixels wide
+# Save pictures of the placement, drawn off screen at 0.25 um a pixel or 1000 pixels wide
+# Cells smaller than a pixel are not drawn, so a wider die also gets its south-west corner in detail.
 set ::env(QT_QPA_PLATFORM) offscreen
 set resolution [expr {max(0.25, [[$block getDieArea] dx] / 1.0e6)}]
 save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $report_dir/place.png
+if {$resolution > 0.25} {
+  save_image -area {0 0 150 100} -resolution 0.15 -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} $report_dir/place_detail.png
+}
