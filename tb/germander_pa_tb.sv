@@ -1276,8 +1276,65 @@ module germander_pa_tb;
     end
   endtask
 
+  // offer one stray vertex on a link, which the slice must drop and count
+  function automatic void push_stray(int link, int tag, logic [3:0] vertex);
+    pa_tb_return_job job;
+    job = make_job(tag, vertex, junk(), cycle, 32'hFFFF_FFFF);
+    job.errors = 1;
+    return_pool[link].push_back(job);
+    ret_beats_scheduled[link] += job.beats;
+  endfunction
+
+  // Send every tag on every link while no batch is in the window. Each vertex must be dropped,
+  // whether its tag was never allocated in that slice or all its vertices have arrived.
+  task automatic expect_tags_closed(string phase);
+    logic [31:0] errors_start;
+    if (work_left()) begin
+      error($sformatf("%s: stray vertices sent while batches are in flight", phase));
+    end
+    errors_start = model.return_errors;
+    for (int tag = 0; tag < WINDOW_DEPTH; tag++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        push_stray(link, tag, 4'd0);
+        push_stray(link, tag, 4'(rng.range(1, 15)));
+      end
+    end
+    wait_drained(phase);
+    wait_cycles(20);
+    $display("bench: %s: %0d stray vertices sent", phase, model.return_errors - errors_start);
+    expect_counters();
+  endtask
+
+  // Cycle each tag through every slice, then repeat the tags once all their vertices are in.
+  task automatic test_closed_tags();
+    pa_batch batch;
+    $display("bench: returns after completion for every tag and slice");
+    inflight_limit = 0;
+    ret_mix = 1'b0;
+    ret_latency_min = 0;
+    ret_latency_max = 4;
+    for (int round = 0; round < LINKS; round++) begin
+      for (int number = 0; number < WINDOW_DEPTH; number++) begin
+        batch = gen.start((model.taken + desc_queue.size() + round) % LINKS, rng.range(1, 16),
+                          2'(rng.below(4)), 1'b0);
+        for (int position = rng.below(7); position > 0; position--) begin
+          batch.entries.push_back(gen.random_vertex(batch));
+        end
+        gen.finish(batch);
+        push(batch);
+      end
+      wait_drained($sformatf("tag round %0d", round));
+      expect_tags_closed($sformatf("closed tags, round %0d", round));
+    end
+  endtask
+
   task automatic test_errors();
     pa_batch batch;
+
+    // no tag is open before the first descriptor
+    $display("bench: stray vertices before any allocation");
+    expect_tags_closed("tags never allocated");
+
     // mix malformed returns with good ones
     gen.min_vertices = 1;
     gen.max_vertices = 15;
@@ -1348,6 +1405,8 @@ module germander_pa_tb;
     end
     wait_drained("early returns");
     expect_counters();
+
+    test_closed_tags();
   endtask
 
   task automatic test_core_reset();
@@ -1409,9 +1468,12 @@ module germander_pa_tb;
     expect_counters();
     apb_write(ADDR_WINDOW_LIMIT, 32'(WINDOW_DEPTH));
 
+    // drop every tag after the reset
+    traffic_on = 1'b1;
+    expect_tags_closed("tags after core reset");
+
     // send a fresh stream from tag 0 and assembler 0
     $display("bench: fresh stream after core reset");
-    traffic_on = 1'b1;
     test_random_traffic(120);
   endtask
 
