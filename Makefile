@@ -39,7 +39,7 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 	  yosys -q -l $(BUILD)/$*/synth.log -c flow/synth.tcl
 
 # Give the top its partitions' views
-views = $(if $(filter germander_pa,$(1)),$(foreach part,$(PARTITIONS),$(wildcard $(BUILD)/$(part)/views/*)))
+views = $(if $(filter germander_pa,$(1)),$(foreach part,$(PARTITIONS),$(wildcard $(BUILD)/$(part)/views/*.lef $(BUILD)/$(part)/views/*.lib)))
 top_needs = $(if $(filter germander_pa,$(1)),$(addprefix abstract-,$(PARTITIONS)))
 
 # Floorplan and swap in scan flops
@@ -85,6 +85,7 @@ check_command = $(if $(filter %.py,$(1)),python3 $(1),$(if $(filter %.tcl,$(1)),
 ci-flow: place-pa_slice
 	@test -n "$(check_floorplan)" || { echo "ci-flow: flow/check_floorplan.* is missing"; exit 1; }
 	$(call stage_env,pa_slice) $(call check_command,$(check_floorplan))
+	$(call stage_env,pa_slice) CHECK_FAULTS=1 $(call check_command,$(check_floorplan))
 
 # Check the protocol models
 -include model/model.mk

@@ -71,4 +71,4 @@ The plan was reviewed before design work by readers who had no part in it and sa
      - minor
      - About 2,100 crossbar and 400 control wires at 30 usable tracks per um need 83 um of spine, and the plan gave 80 um.
      - A spine of about 85 um, recomputed with the die after the first synthesis.
-     - Global-route congestion report of the top at the first floorplan (see the run records).
+     - Global route of the placed top: no overflow on any layer, M2, M4 and M6 at 30%, 30% and 26% (run record of the final placement).

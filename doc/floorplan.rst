@@ -3,7 +3,7 @@ Floorplan
 
 Germander-PA is laid out as one row of five hardened partitions above a spine. The reorder stands at the west end of the row and the four attribute slices follow it, all upright. The spine runs along the south edge under the row and holds the top's own cells: the read crossbar, the request network, the completion routing and the APB slave at its west end. The shader return links enter from the south, each under its slice, and the setup links leave to the north, each above its slice. Every other port is on the west edge.
 
-This document derives the sizes that the flow scripts use and gives the rules that the floorplan check holds them to. Sizes come from the first synthesis of each level. Every partition is sized for 53% utilization, which is the standard-cell area of the floorplan netlist (scan flops swapped in, taps included where noted) over the core's rows, that is the core less the macros and their halos.
+This document derives the sizes that the flow scripts use and gives the rules that the floorplan check holds them to. Every partition is sized for 53% utilization, which is the standard-cell area of the floorplan netlist, with every flop counted at the size of its scan twin, over the core's rows, that is the core less the macros and their halos. The floorplan scripts apply this rule to the netlist that they read, so the outlines follow synthesis. The numbers below are those of the netlists at ``WINDOW_DEPTH`` = 32.
 
 Outlines
 --------
@@ -11,12 +11,11 @@ Outlines
 ================ ================ ================ ======== ========= ============ ===========
 Level            Die (um)         Core (um)        Cells    Area um2  Rows um2     Utilization
 ================ ================ ================ ======== ========= ============ ===========
-``pa_slice``     117.504 x 169.56 116.424 x 168.48 37,634   7,069.0   13,301       53.1%
-``pa_reorder``   57.024 x 169.56  55.944 x 168.48  22,914   4,122.9   7,776        53.0%
-``germander_pa`` 563.328 x 257.04 560.736 x 254.88 23,875   4,109.7   49,097       8.4%
+``pa_slice``     111.024 x 169.56 109.944 x 168.48 32,054   6,493.3   12,209       53.2%
+``pa_reorder``   46.656 x 169.56  45.576 x 168.48  19,086   3,230.5   6,065        53.3%
 ================ ================ ================ ======== ========= ============ ===========
 
-The cells and area are those of the floorplan netlist without taps. Taps add 0.5% in each partition. The top's utilization is that of the spine and is low by design, because the spine is sized by its wires.
+The cells and area are those of the floorplan netlist without taps. Taps add about 0.5% in each partition. The top's outline follows from its partitions and is derived below.
 
 Every partition has a core margin of 0.54 um (two rows) on all sides. The margin keeps the rails and their via stacks clear of the edge pins, which pdngen otherwise cannot connect at the south edge.
 
@@ -30,18 +29,18 @@ The height is set by the banks. Each bank sits on the 0.048 um grid of its M4 pi
 =============================================== ==============
 Step                                            Value
 =============================================== ==============
-Floorplan cell area                             7,069.0 um2
-Rows needed at 53%                              13,338 um2
-Middle column, 13,338 um2 over 168.48 um        79.2 um
+Cell area, flops as scan flops                  6,493.3 um2
+Rows needed at 53%                              12,252 um2
+Middle column, 12,252 um2 over 168.48 um        72.7 um
 Banks and halos, 2 x (16.72 + 2.0)              37.44 um
-Core width                                      116.6 um
-Die width, to the nearest 0.432 um step         117.504 um
-Rows actually available                         13,301 um2
+Die width with the margins                      111.3 um
+Die width, to the nearest 0.432 um step         111.024 um
+Rows available                                  12,209 um2
 =============================================== ==============
 
 The fakeram inputs need 50 ps of hold at every corner, which takes about five buffers an input once the clock tree is built. A bank has 138 data, address and control inputs, so its hold buffers (``BUFx2``, 0.073 um2) need about 50 um2 near its pin edge. At 53% a strip of 5 um beside the pin edge has about 200 um2 free, so the halo is kept at 2 um and no extra keep-out is drawn.
 
-All pins lie between the bank columns, in the 78.98 um between the halos. The 532 setup pins (``setup_*``) are on the north edge, 0.148 um apart, and the top takes them straight up to its own ``setupN_*`` pins. The other 1,319 pins are on the south edge, 0.060 um apart and alternately on M3 and M5, so that pins on one layer are 0.120 um apart. From west to east the south edge carries these groups, in the order in which the spine meets them.
+All pins lie between the bank columns, in the 72.5 um between the halos. The 532 setup pins (``setup_*``) are on the north edge, 0.136 um apart, and the top takes them straight up to its own ``setupN_*`` pins. The other 1,316 pins are on the south edge, 0.055 um apart and alternately on M3 and M5, so that pins on one layer are 0.110 um apart, more than two M5 tracks. From west to east the south edge carries these groups, in the order in which the spine meets them.
 
 #. ``clk``, ``rst_n``, ``slice_id``, ``scan_*``
 #. the links to the reorder (``alloc_*``, ``complete_*``, ``write_request``, ``dispatch_*``, ``done``) and the event pulses
@@ -52,20 +51,20 @@ All pins lie between the bank columns, in the 78.98 um between the halos. The 53
 Reorder
 -------
 
-The reorder has the slice's height, so that the partition row is straight at both edges. Its two ``fakeram_256x64`` banks (16.72 um by 42.0 um) stand in the north corners of the core, the west one mirrored, so that both pin edges face the logic between and below them. Each bank sits on its 0.048 um pin grid, rounded down so that it stays inside the core.
+The reorder has the slice's height, so that the partition row is straight at both edges. Its two ``fakeram_256x64`` banks (16.72 um by 42.0 um) stand stacked in the north-west corner of the core, both mirrored, so that their pin edges face the logic to the east. Side by side in the two north corners they would leave less than 14 um between them at this width, a gap whose rows take no taps. The upper bank sits on its 0.048 um pin grid, rounded down so that it stays inside the core, and the lower bank abuts it.
 
 =============================================== ==============
 Step                                            Value
 =============================================== ==============
-Floorplan cell area                             4,122.9 um2
-Rows needed at 53%                              7,779 um2
-Banks and halos, 2 x 18.72 x 44.0               1,647 um2
-Core width, (7,779 + 1,647) over 168.48 um      55.95 um
-Die width, to the nearest 0.432 um step         57.024 um
-Rows actually available                         7,776 um2
+Cell area, flops as scan flops                  3,230.5 um2
+Rows needed at 53%                              6,095 um2
+Bank column and halo, 18.72 x 86.0              1,610 um2
+Core width, (6,095 + 1,610) over 168.48 um      45.7 um
+Die width, to the nearest 0.432 um step         46.656 um
+Rows available                                  6,065 um2
 =============================================== ==============
 
-The 66 descriptor pins (``desc_*``) are on the west edge below the west bank, 1.86 um apart on M4 and M6. The 354 spine pins are on the south edge, 0.147 um apart on M3 and M5. From west to east they carry the control and status of the APB end, the allocation, then the acknowledge, completion and dispatch links of slices 0 to 3 in turn.
+The 66 descriptor pins (``desc_*``) are on the west edge below the banks, 1.22 um apart on M4 and M6. The 349 spine pins are on the south edge, 0.119 um apart on M3 and M5. From west to east they carry the control and status of the APB end, the allocation, then the acknowledge, completion and dispatch links of slices 0 to 3 in turn.
 
 Top
 ---
@@ -78,19 +77,19 @@ The partitions stand on a grid of 0.432 um in x and 8.64 um in y. These are the 
 Item                                            Width (um)
 =============================================== ==============
 West margin                                     1.296
-``u_reorder``                                   57.024
+``u_reorder``                                   46.656
 Four channels                                   4 x 4.32
-``u_slice0`` to ``u_slice3``                    4 x 117.504
+``u_slice0`` to ``u_slice3``                    4 x 111.024
 East bay                                        16.416
 East margin                                     1.296
-Die                                             563.328
+Die                                             527.040
 =============================================== ==============
 
-The die is 257.04 um high (1.08 um margins, 85.32 um of spine and the 169.56 um partitions), which gives an aspect of 2.19. The partitions fix the width, so the die is as close to 2:1 as they allow.
+The die is 257.04 um high (1.08 um margins, 85.32 um of spine and the 169.56 um partitions), which gives an aspect of 2.05. The floorplan script reads the partitions' widths from their views, so the top's outline follows them. The spine's utilization is low by design, about 9%, because the spine is sized by its wires.
 
 No partition has pins on its east or west edge, so a channel needs only the 2 um halo on each side. It is 4.32 um wide, the smallest 0.432 um step above 4 um. Each channel and the whole partition band are covered by placement blockages, so the top's cells stay in the spine.
 
-The east bay is kept for a later change, in which the return link of cluster 3 moves to the east edge. The spine's east end and the lowest 140 um of the east edge hold no partition, pin or blockage. The bay is 16.416 um wide, so that its rows are 14.4 um long after the halo and take taps without a blockage. Above 140 um the bay is blocked.
+The east bay is kept for a later change, in which the return link of cluster 3 moves to the east edge. The spine's east end and the lowest 140 um of the east edge hold no partition, signal pin or blockage, and only the power mesh crosses them as it crosses the whole die. The bay is 16.416 um wide, so that its rows are 14.4 um long after the halo and take taps without a blockage. Above 140 um the bay's rows and taps are removed, so no cell goes there. A blockage would not do, because one over rows that hold taps fails the legality check.
 
 Each ``retN_*`` pin is on the south edge directly under the matching ``ret_*`` pin of slice N, on the same layer. Each ``setupN_*`` pin is on the north edge directly above the matching ``setup_*`` pin, and each ``desc_*`` pin is on the west edge level with the reorder's pin. The clocks, resets, scan ports and APB ports are on the west edge beside the spine.
 
@@ -119,7 +118,7 @@ M7 to M8     0.032      0.078        0.046            0.045
 M8 to M9     0.040      0.114        0.074            0.057
 ============ ========== ============ ================ ===============
 
-The platform gives M8 and M9 no resistance, which stops any drop analysis. The top's grid stage sets them to 8.4e-3 and 8.9e-3, the values of the extraction rules, and the databases from then on carry them.
+The platform gives M8 and M9 no resistance, which stops any drop analysis. The top's grid stage sets them to 8.4e-3 and 8.9e-3, the values of the extraction rules, and the databases from then on carry them. The static drop is judged at sign-off against 1% in each partition and 2% at the top, and these stages do not analyse it.
 
 Routing layers
 --------------
@@ -129,7 +128,7 @@ The partitions route signals on M2 to M6 and clocks on M4 to M6, with their supp
 Placement
 ---------
 
-Global placement is timing driven at a target density of 0.70, with one site of padding on each side of every cell. The scan enable reaches every scan flop (13,000 in a slice), and with that net in place every resized flop makes the parasitics estimator rebuild its Steiner tree, which holds placement for most of an hour. The place stage therefore takes the scan enable's loads off the net before global placement, and afterwards joins them again through a tree of ``BUFx4f_ASAP7_75t_R`` buffers, each driving the 24 nearest loads. The chains are then stitched, the ports buffered, slew and load repaired and the cells legalized.
+Global placement is timing driven at a target density of 0.70, with one site of padding on each side of every cell. The scan enable reaches every scan flop (about 12,500 in a slice), and with that net in place every resized flop makes the parasitics estimator rebuild its Steiner tree, which holds placement for most of an hour. The place stage therefore takes the scan enable's loads off the net before global placement, and afterwards joins them again through a tree of ``BUFx4f_ASAP7_75t_R`` buffers, each driving the 24 nearest loads. The chains are then stitched, the ports buffered, slew and load repaired and the cells legalized.
 
 A net that joins a port straight to a partition pin (the return, setup and descriptor links and the partitions' scan outputs) is left unbuffered and unrepaired from the start of placement. A buffer on such a net would have to be legalized into the spine, far from both of its ends, while the wire itself is short or runs straight across the spine. The scan input links are released just before the stitch, which puts the top's own flops on them.
 
@@ -138,11 +137,12 @@ The place stage fails when a constraint names an object that the netlist lacks, 
 ============= =========== ============= ========= ========= ========== ========
 Level         Utilization WNS (ps)      TNS (ps)  Overflow  Runtime    Memory
 ============= =========== ============= ========= ========= ========== ========
-pa_slice      54.9%       -240.5        -47,813   0.100     8 min      1.8 GB
-pa_reorder    54.4%       0.0           0         0.099     4 min      1.4 GB
+pa_slice      55.0%       0 (+36.3)     0         0.098     7 min      1.7 GB
+pa_reorder    54.7%       0 (+82.0)     0         0.099     4 min      1.2 GB
+germander_pa  10.4%       0 (+55.8)     0         0.098     11 min     2.9 GB
 ============= =========== ============= ========= ========= ========== ========
 
-Slack is at the slow corner with the 5% derate, ideal clocks and placement parasitics. Runtime and memory are those of the place stage on two threads. Every failing path of the slice starts at ``setup_ready``, which arrives 680 ps into the cycle and then passes about ten gates into the vertex buffer's and output stage's control. Its register-to-register and output paths meet timing with 56 ps to spare. Each stage writes ``reports/place_timing.rpt``, ``reports/place_area.rpt`` and a picture, ``reports/place.png``, into the level's build folder.
+Slack is at the slow corner with the 5% derate, ideal clocks and placement parasitics, with the worst slack in brackets where it is positive. Runtime and memory are those of the place stage, on two threads for the partitions and four for the top. All three levels meet timing after placement. Each stage writes ``reports/place_timing.rpt``, ``reports/place_area.rpt`` and a picture, ``reports/place.png``, into the level's build folder, and the top also a detail of its south-west corner, ``reports/place_detail.png``, where the cells are large enough to be drawn.
 
 Partition views
 ---------------
@@ -157,7 +157,7 @@ Floorplan check
 ============== ======================================================================================
 Check          Rule
 ============== ======================================================================================
-utilization    Partitions within 53 +- 1.5% at the floorplan, taps included, and at most 62% placed
+utilization    Partitions within 1.5 points of 53% at the floorplan, taps included, and at most 62% placed
 macros         The expected count, fixed, in the orientation and corner given above. At the top, the
                row order, one row height, channels above 0 and at most 12 um, a spine of at least
                85 um and a die aspect between 1.8 and 2.3
@@ -167,7 +167,7 @@ pins           Every pin placed on its edge, between the slice's bank columns, o
                east edge
 keepouts       No cell within 2 um of a macro, every row under 14 um blocked. At the top, every
                channel blocked, no cell in the partition band west of the bay, and no macro,
-               blockage or pin in the bay below 140 um
+               blockage or signal pin in the bay below 140 um
 routing        The routing limit of the level, supply pins on M6 in a partition, M7, M8 and M9
                straps at the top, and the cut spacing above in every via array of the grid
 chains         Two chains in a partition and ten at the top, each from ``scan_in[k]`` to

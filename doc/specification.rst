@@ -267,3 +267,10 @@ Throughput
 ----------
 
 Each assembler sends one vertex a cycle and a triangle needs three, so the peak is four triangles per three cycles. The workload is a closed tube of 16-vertex rings, one ring per batch. Each batch is a strip of 34 entries between the previous ring and its own, which gives 32 triangles and one new vertex per two triangles. It needs 75% of the links' peak (1,000 of 1,333 triangles per 1,000 cycles). A strip fetches one vertex a triangle, so a slice's read port is about one third busy, and its return link carries 64 beats for every batch of its cluster.
+
+Floorplan, power and budgets
+----------------------------
+
+Data moves from south to north. Returns enter each slice from the south, vertices cross between slices in the spine below the partition row, and each setup link leaves its slice to the north edge directly above it. The partitions stand in one row, ``u_reorder`` at the west end and ``u_slice0`` to ``u_slice3`` after it, all upright, with channels of 4.32 um between them. The spine is 85.32 um high, set by the 2,100 crossbar and 400 control wires that cross its middle. An east bay and the lowest 140 um of the east edge are kept free for the later move of cluster 3's return link. Each partition is sized for 53% utilization of its rows with scan flops in place. The floorplan document derives every size and gives the power grid (rails and M5/M6 straps in the partitions, M7 to M9 at the top, with the 3% static drop shared as 2% at the top and 1% in each partition).
+
+The port budgets at the top are the limits above. The partitions' budgets follow from the top floorplan: a spine port keeps 400 ps inside its partition, and the links that pass the top without registers keep what the outside budget and the top's wire leave. The constraints document derives each of them and gives every exception with its reason.

@@ -1,7 +1,7 @@
 First synthesis and the window depth
 ====================================
 
-The three levels were synthesized at the slow corner with the project flow at commit ``4111432`` (``make synth-<level>``), once for each window depth of 32, 64 and 96 (``WINDOW_DEPTH`` in ``pa_pkg``). The counts are standard cells after mapping, before placement, from ``synth_stat.txt``.
+The three levels were synthesized at the slow corner with the project flow at commit ``4111432`` (``make synth-<level>``, in scratch build folders for 32 and 96), once for each window depth of 32, 64 and 96 (``WINDOW_DEPTH`` in ``pa_pkg``). The counts are standard cells after mapping, before placement, from ``synth_stat.txt``.
 
 ============ ============================= ============================= ============================= ==================
 Depth        Slice cells / flops / um2     Reorder cells / flops / um2   Top cells / flops / um2       Whole design
@@ -17,4 +17,4 @@ The slice is the reason for the excess. Its largest modules at depth 64 were the
 
 The tube workload keeps its figure at depth 32: 1,146 triangles per 1,000 cycles, the same as at 64 (bench build of the depth-32 RTL, run ``test=workload``).
 
-What was not done: no placed count exists yet for depth 32 at every level, so the placed total, which grows with repair and tree buffers, is not known here.
+The placed total at depth 32 is 182,818 cells (see the record of the final placement). It grows further with the clock trees and hold buffers, which were not built yet.

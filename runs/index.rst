@@ -1,0 +1,21 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. Records: ``synthesis_window_depth.rst``, ``placement_setup_ready.rst``, ``placement_depth32.rst``, ``placement_final.rst``.
+
+=================== ============== ============ ============= ========== ======== ======= ======= ==========
+Run                 Commit, depth  Level        Stage reached WNS (ps)   TNS (ps) Hold    DRC     Area (um2)
+=================== ============== ============ ============= ========== ======== ======= ======= ==========
+synthesis sweep     4111432, 32-96 all          synthesis     see record n/a      not run not run see record
+first placement     4111432, 64    pa_slice     placement     -290.5     -49,021  not run not run 7,310
+first placement     4111432, 64    pa_reorder   placement     0.0        0        not run not run 4,223
+depth 32 (r1)       f5b3f73, 32    pa_slice     placement     -113.8     -6,124   not run not run n/a
+depth 32 (r1)       f5b3f73, 32    pa_reorder   placement     -164.7     -6,152   not run not run n/a
+depth 32 (r1)       f5b3f73, 32    germander_pa placement     0.0        0        not run not run 4,646
+final               4531342, 32    pa_slice     placement     0.0        0        not run not run 6,718
+final               4531342, 32    pa_reorder   placement     0.0        0        not run not run 3,316
+final               4531342, 32    germander_pa placement     0.0        0        not run not run 4,639
+final, global route 4531342, 32    germander_pa global route  n/a        n/a      not run not run overflow 0
+=================== ============== ============ ============= ========== ======== ======= ======= ==========
+
+The global placer stopped at an overflow of 0.19 to 0.20 in every run, its own target.
