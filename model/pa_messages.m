@@ -160,7 +160,7 @@ var
   owner : array [slice_t] of array [region_t] of index_t;
   tag_owner : array [tag_t] of index_t;
 
--- Link helpers
+-- Link procedures
 
 procedure push_alloc(var link : alloc_link_t; message : alloc_t);
 begin

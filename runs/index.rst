@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. Records: ``synthesis_window_depth.rst``, ``placement_setup_ready.rst``, ``placement_depth32.rst``, ``placement_final.rst``.
+One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32" and "Placement of every level at window depth 32".
 
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 Run                 Commit, depth  Level        Stage reached WNS (ps)   TNS (ps) Hold    DRC     Area (um2)

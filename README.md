@@ -4,20 +4,20 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 ![Placed top level: the reorder and four slices in one row above the spine](runs/germander_pa_place.png)
 
-**Status.** The design is not signed off. Every level is synthesized and placed at full size on its designed floorplan with no setup violation at the slow corner, and the RTL passes its bench, coverage and mutant checks at every level. Clock trees, routing, GDS and the full sign-off run are not done yet, and RTL freeze is not declared. The layout figures below come from the flow of commit `4531342` on the RTL of commit `ffa0683` (`runs/placement_final.rst`), and the bench, coverage and mutant figures from commit `906a1a9`; `runs/` has the records.
+**Status.** The design is not signed off. Every level is synthesized and placed at full size on its designed floorplan with no setup violation at the slow corner, and the RTL passes its bench, coverage and mutant checks at every level. Clock trees, routing, GDS and the full sign-off run are not done yet, and RTL freeze is not declared. The layout figures below come from the flow of commit `4531342` on the RTL of commit `ffa0683` (run record "Placement of every level at window depth 32"), and the bench, coverage and mutant figures from commit `906a1a9`; `runs/` has the records.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 ns | placed WNS 0.0 ps at every level: worst slack +36.3 ps (slice), +82.0 ps (reorder), +55.8 ps (top) | `make BUILD=build/final place-<level>`, `runs/placement_final.rst` |
+| Core clock, slow corner | 1.0 ns | placed WNS 0.0 ps at every level: worst slack +36.3 ps (slice), +82.0 ps (reorder), +55.8 ps (top) | `make BUILD=build/final place-<level>`, final placement record |
 | APB clock | 5.0 ns, asynchronous | constrained, crossings bounded; timed in the top's placed report | same |
 | Scan shift | 10 ns | SDC written for every level; not yet timed after placement | `constraints/*_shift.sdc` |
 | Uncertainty | 30 ps setup, 8 ps hold | in every SDC; early check passes | `signoff run --early` (CI) |
 | Port budgets (base) | setup out 600, return in 450, descriptors in 400 ps | in the SDC; placed top meets them against the partition views | same |
 | Throughput, tube workload | at least 1,000 triangles per 1,000 cycles | 1,146 | bench `test=workload` |
 | Throughput, list mesh | reported only | 731 | bench `test=list_mesh` |
-| Size | about 120,000 placed cells | 182,818 placed cells (slice 33,869 four times, reorder 19,424, top 27,918, taps aside) | `runs/placement_final.rst` |
+| Size | about 120,000 placed cells | 182,818 placed cells (slice 33,869 four times, reorder 19,424, top 27,918, taps aside) | final placement record |
 | SRAMs | 18 | 16 vertex banks and 2 connectivity banks | floorplan check |
 | Partition utilization | 53% | 53.6% slice, 54.0% reorder at the floorplan (55.0% and 54.7% placed) | `flow/check_floorplan.tcl` |
 | Outline | about 2:1, long sides north and south | 527.04 x 257.04 um, 2.05:1 | top floorplan |
@@ -28,7 +28,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 | Core skew across the hierarchy | at most 100 ps | not measured: no clock tree yet | open |
 | Static IR drop | 3% per rail (2% top, 1% partition) | not measured | open |
 
-The size is over the requirement at every window depth tried (32, 64 and 96); depth 32 comes nearest, and `runs/synthesis_window_depth.rst` gives the counts and the cause.
+The size is over the requirement at every window depth tried (32, 64 and 96); depth 32 comes nearest, and the run record "First synthesis and the window depth" gives the counts and the cause.
 
 ## Sign-off state
 
