@@ -72,3 +72,23 @@ The plan was reviewed before design work by readers who had no part in it and sa
      - About 2,100 crossbar and 400 control wires at 30 usable tracks per um need 83 um of spine, and the plan gave 80 um.
      - A spine of about 85 um, recomputed with the die after the first synthesis.
      - Global route of the placed top: no overflow on any layer, M2, M4 and M6 at 30%, 30% and 26% (run record of the final placement).
+   * - R13
+     - serious
+     - A batch's completion is sent when its last vertex arrives, the bank write of that vertex waits behind reads, and the released batch's fetch of that vertex reads the slot's old contents.
+     - Already in the design: the arbiter grants a write in the cycle its request arrives, ahead of every read, a slice writes its two staged vertices oldest first, and ``complete`` is sent in the cycle of the closing vertex's write grant (specification, Return writer).
+     - ``test=bank_stress`` (the head batch's last vertex held back and returned while three setup links are in the middle of batches that read slice 0, reached 24 times, data hash checked).
+   * - R14
+     - serious
+     - A core reset alone returns the reorder's tag count to 0 while the front end keeps counting, so returns carry tags that have no allocation and the block hangs; stale returns of the old tag 0 are taken as the new batch's vertices.
+     - The interface now requires the front end to restart its count with the core and the clusters, front end and setup to drop all outstanding work before ``rst_n`` rises. A stale return that arrives afterwards for a tag with no open batch is dropped and counted.
+     - ``test=core_reset`` (mid-traffic reset, 13 stale vertices replayed after it and counted in ``RETURN_ERRORS``, then a fresh stream from tag 0).
+   * - R15
+     - serious
+     - The setup link's 350 ps counts from the slice's port register, but a clock that reaches slice 3 about 0.5 ns after the pin makes the output miss unless the chip's I/O clock is matched to the tree.
+     - Every port budget counts from the mean clock arrival at the level's registers (``at_mean_arrival``), so the tree's insertion delay is inside the budget, and the integration notes give the latency at each corner that the chip's clock must match.
+     - Sign-off timing of every level with the routed tree; the flat timing and skew scripts across the hierarchy.
+   * - R16
+     - serious
+     - A ``rst_n`` pulse shorter than a ``pclk`` period resets the core without the ``pclk`` synchronizer seeing it, so a waiting APB access keeps its request high and PREADY never rises.
+     - The core stays in reset for 32 ``clk`` cycles after its synchronizer releases it, more than four ``pclk`` periods, so the APB side always sees the reset and ends the access with PSLVERR.
+     - ``test=core_reset`` (ten 1 ns pulses at five ``pclk`` phases with an access waiting, a PREADY watchdog, and an access in the first ``pclk`` cycle after the core is back).

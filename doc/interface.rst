@@ -20,10 +20,10 @@ Port        Dir    Description
                    through a synchronizer in the ``pclk`` domain.
 =========== ====== ================================================================
 
-Both clocks must run while their reset is asserted. The core needs 8 ``clk`` cycles of ``rst_n`` low to reset every partition. After ``rst_n`` rises, ``desc_ready`` and the ``retN_ready`` ports stay low for at least 4 cycles. The APB side needs 4 ``pclk`` cycles of ``presetn`` low.
+Both clocks must run while their reset is asserted. A pulse of ``rst_n`` of any length resets the whole core, because the synchronizer is cleared asynchronously and the core then stays in reset for 32 ``clk`` cycles after the synchronizer releases it. That is more than four ``pclk`` periods, so the APB side always sees the core's reset. After ``rst_n`` rises, ``desc_ready`` and the ``retN_ready`` ports stay low for at least 34 cycles. The APB side needs 4 ``pclk`` cycles of ``presetn`` low.
 
 Core reset alone
-   Every batch, allocation, vertex, configuration register and counter of the core is cleared. No port of the ``clk`` domain accepts a transfer while the core is in reset: ``desc_ready``, ``ret0_ready`` to ``ret3_ready`` and ``setup0_valid`` to ``setup3_valid`` are low from the third ``clk`` edge after ``rst_n`` falls until the core leaves reset, because the reset reaches the partitions through two register stages. After reset the next descriptor gets tag 0 and its batch goes to assembler 0. The APB side is not reset. An APB access that is waiting for the core when ``rst_n`` falls, or that starts while the core is in reset, ends at once with ``apb_pslverr`` high and no effect. The core acts only on an access that starts after it has left reset.
+   Every batch, allocation, vertex, configuration register and counter of the core is cleared. No port of the ``clk`` domain accepts a transfer while the core is in reset: ``desc_ready``, ``ret0_ready`` to ``ret3_ready`` and ``setup0_valid`` to ``setup3_valid`` are low from the third ``clk`` edge after ``rst_n`` falls until the core leaves reset, because the reset reaches the partitions through two register stages. After reset the next descriptor gets tag 0 and its batch goes to assembler 0. The front end must restart its tag count at 0 with the core, and the front end, the clusters and setup must discard all outstanding work before ``rst_n`` rises, because a return of a batch from before the reset would be taken as a vertex of the new batch with the same tag. A return beat that arrives after the reset for a tag that has no open batch is dropped and counted in ``RETURN_ERRORS`` like any other unknown tag. The APB side is not reset. An APB access that is waiting for the core when ``rst_n`` falls, or that starts while the core is in reset, ends within 5 ``pclk`` cycles with ``apb_pslverr`` high and no effect. The core's reset state reaches the APB side through a two-stage synchronizer, so two windows follow. An access whose ``apb_pready`` would have risen within 4 ``pclk`` cycles after ``rst_n`` falls may instead complete normally: the core had already taken it, and the reset then clears its effect with the rest of the core. The APB side learns that the core has left reset up to 2 ``pclk`` cycles after the ``retN_ready`` ports rise (``desc_ready`` rises with them when a descriptor is offered), and an access that starts before then ends with ``apb_pslverr`` high and no effect. The core acts only on an access that starts after it has left reset.
 
 APB reset alone
    The APB slave returns to idle. The core keeps running, and its configuration registers and counters keep their values. An access that the APB reset cuts off may or may not have taken effect in the core. After ``presetn`` rises, the first access completes normally (it may take a few more ``pclk`` cycles while the clock-crossing handshake settles).

@@ -120,7 +120,7 @@ Completion routing
    Allocation, acknowledge, ``complete``, dispatch, credits and ``done`` between the reorder and the slices, each with one register near its source and one near its destination.
 
 APB and configuration
-   An APB3 slave in the ``pclk`` domain passes each access to the ``clk`` domain by a four-phase request and acknowledge handshake through ``pa_sync``. The core's reset state (a flop set one cycle after the core leaves reset) is synchronized into ``pclk``. An access that finds the core in reset, or that sees the core enter reset while it waits for the acknowledge, ends at once with PSLVERR. The ``clk`` side acts only on a request that rises after its own reset ends. After the APB reset the slave waits three cycles for its synchronizers to settle and then until it sees the acknowledge low, before it raises a new request. The synchronizers have no reset, so every side that reads one waits for it to settle after its own reset. Configuration registers and counters live in the ``clk`` domain.
+   An APB3 slave in the ``pclk`` domain passes each access to the ``clk`` domain by a four-phase request and acknowledge handshake through ``pa_sync``. The core's reset state (a flop set one cycle after the core leaves reset) is synchronized into ``pclk``. An access that finds the core in reset, or that sees the core enter reset while it waits for the acknowledge, ends with PSLVERR within 5 ``pclk`` cycles. The interface gives the two windows that the synchronizer leaves around a core reset. The core's reset is stretched to 32 ``clk`` cycles after its synchronizer releases it, so that even a short ``rst_n`` pulse lasts long enough for the ``pclk`` side to see it. The ``clk`` side acts only on a request that rises after its own reset ends. After the APB reset the slave waits three cycles for its synchronizers to settle and then until it sees the acknowledge low, before it raises a new request. The synchronizers have no reset, so every side that reads one waits for it to settle after its own reset. Configuration registers and counters live in the ``clk`` domain.
 
 Partition ports
 ---------------

@@ -41,10 +41,12 @@ module germander_pa_tb;
   end
 
   // start pclk on an odd phase so that its edges never meet clk's
+  localparam real PCLK_NS = 5.0;
+
   initial begin
     #1.37;
     forever begin
-      #2.5;
+      #(PCLK_NS / 2.0);
       pclk = ~pclk;
     end
   end
@@ -227,6 +229,25 @@ module germander_pa_tb;
   int              setup_transfers [LINKS];
   longint          triangles_total = 0;
 
+  // hold back the last vertex of chosen batches until they reach the head of the window
+  localparam int LATE_HOLD_LIMIT = 3000;
+  localparam int LATE_BUSY_WAIT = 64;
+
+  pa_tb_return_job late_jobs[$];
+  pa_batch         late_batches[$];
+  longint          late_since[$];
+  longint          late_head_since[$];
+  int              late_total = 0;
+  int              late_reached = 0;
+  int              late_forced = 0;
+  int              late_busy[LINKS+1];
+  bit              batch_started[int];
+  int              batch_cluster[int];
+  pa_batch         batch_by_serial[int];
+  int              vertices_in[int];
+  int              setup_batch_transfers[LINKS];
+  int              setup_batch_serial[LINKS];
+
   // mark the throughput window by batches ended
   int              steady_from_batch = -1;
   int              steady_to_batch = -1;
@@ -237,11 +258,67 @@ module germander_pa_tb;
   realtime         steady_start_time = 0;
   realtime         steady_end_time = 0;
 
-  // watch the core reset
-  int              reset_low_edges = 0;
-  int              reset_since_rise = 0;
-  bit              reset_seen = 1'b0;
-  int              reset_check_from = 4;
+  // Watch the core reset. The ports must be quiet from the value seen at the fourth clk edge
+  // after rst_n falls, and the readies for READY_LOW_EDGES edges after it rises. The core counts
+  // as out of reset once all four retN_ready are high. desc_ready joins them only while a
+  // descriptor is offered, because the core keeps it low on an empty link.
+  localparam int RESET_QUIET_EDGE = 4;
+  localparam int READY_LOW_EDGES = 34;
+  localparam int RESET_EXIT_LIMIT = 64;
+
+  // bound the APB accesses around a core reset, in pclk cycles
+  localparam int REFUSE_CYCLES = 5;
+  localparam int TAKEN_CYCLES = 4;
+  localparam int LEARN_CYCLES = 2;
+
+  bit              reset_open = 1'b0;
+  bit              reset_released = 1'b0;
+  int              reset_fall_edges = 0;
+  int              reset_rise_edges = 0;
+  int              reset_exit_edge = 0;
+  int              reset_exit_min = 0;
+  int              reset_exit_max = 0;
+  int              core_resets = 0;
+  realtime         reset_fall_time = 0;
+  realtime         reset_rise_time = 0;
+  bit              readies_dropped = 1'b0;
+  bit              readies_up = 1'b1;
+  realtime         readies_time = 0;
+  event            readies_rose;
+
+  always @(negedge rst_n) begin
+    if (!scan_mode) begin
+      reset_open = 1'b1;
+      reset_released = 1'b0;
+      reset_fall_edges = 0;
+      reset_rise_edges = 0;
+      reset_fall_time = $realtime;
+      readies_dropped = (ret_ready == 4'h0);
+      readies_up = 1'b0;
+    end
+  end
+
+  always @(posedge rst_n) begin
+    reset_released = 1'b1;
+    reset_rise_edges = 0;
+    reset_rise_time = $realtime;
+  end
+
+  // stamp the moment the readies rise again, from which the model lets writes take effect
+  always @(desc_ready or desc_valid or ret_ready) begin
+    if (!readies_up && ret_ready == 4'h0) begin
+      readies_dropped = 1'b1;
+    end
+    if (reset_released && readies_dropped && !readies_up && (desc_ready || !desc_valid)
+        && ret_ready == 4'hF) begin
+      readies_up = 1'b1;
+      readies_time = $realtime;
+      -> readies_rose;
+      if (model != null) begin
+        model.leave_reset();
+      end
+    end
+  end
 
   initial begin
     for (int link = 0; link < LINKS; link++) begin
@@ -263,6 +340,11 @@ module germander_pa_tb;
       setup_stall_left[link] = 0;
       setup_force_low[link] = 1'b0;
       setup_transfers[link] = 0;
+      setup_batch_transfers[link] = 0;
+      setup_batch_serial[link] = -1;
+    end
+    for (int links = 0; links <= LINKS; links++) begin
+      late_busy[links] = 0;
     end
   end
 
@@ -274,6 +356,9 @@ module germander_pa_tb;
       $display("  link %0d: setup expected %0d, return jobs waiting %0d, ret beats %0d of %0d, ready %0b valid %0b",
                link, model.pending(link), return_pool[link].size(), ret_beats_taken[link],
                ret_beats_scheduled[link], ret_ready[link], setup_valid[link]);
+    end
+    if (late_jobs.size() > 0) begin
+      $display("  %0d vertices held back for the head of the window", late_jobs.size());
     end
   endfunction
 
@@ -303,7 +388,9 @@ module germander_pa_tb;
 
     link = int'(batch.cluster);
     for (int vertex = 0; vertex < batch.vertices; vertex++) begin
-      order.push_back(vertex);
+      if (vertex != batch.late_vertex) begin
+        order.push_back(vertex);
+      end
     end
 
     // shuffle the vertex order
@@ -316,6 +403,20 @@ module germander_pa_tb;
         order[position] = order[other];
         order[other] = swap;
       end
+    end
+
+    // keep the late vertex out of the pool until step_late releases it
+    if (batch.late_vertex >= 0 && batch.late_vertex < batch.vertices) begin
+      job = make_job(batch.tag, 4'(batch.late_vertex),
+                     vertex_data(batch.serial, batch.seq, 4'(batch.late_vertex)), cycle,
+                     batch.serial);
+      job.late = 1'b1;
+      late_jobs.push_back(job);
+      late_batches.push_back(batch);
+      late_since.push_back(cycle);
+      late_head_since.push_back(-1);
+      late_total++;
+      ret_beats_scheduled[link] += job.beats;
     end
 
     ready = cycle + longint'(rng.range(ret_latency_min, ret_latency_max));
@@ -451,6 +552,9 @@ module germander_pa_tb;
       desc_beat++;
       if (desc_beat == desc_current.beat_count()) begin
         batches_taken++;
+        model.open(desc_current);
+        batch_cluster[int'(desc_current.serial)] = int'(desc_current.cluster);
+        batch_by_serial[int'(desc_current.serial)] = desc_current;
         schedule_returns(desc_current);
         desc_current = null;
       end
@@ -486,6 +590,117 @@ module germander_pa_tb;
       end
   endfunction
 
+  // count the setup links in the middle of a batch of one cluster
+  function automatic int links_mid_batch(int cluster);
+    int count;
+    count = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (setup_batch_transfers[link] > 0 && batch_cluster.exists(setup_batch_serial[link])) begin
+        if (batch_cluster[setup_batch_serial[link]] == cluster) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // let the model judge a group of beats that a link has taken
+  function automatic void finish_return(int link, pa_tb_return_job job);
+    int drops;
+    int busy;
+    drops = model.return_group(link, job.tag, int'(job.vertex), job.beats);
+    if (drops != job.errors) begin
+      error($sformatf("ret%0d tag %0d vertex %0d, %0d beats: the model drops %0d vertices, the stimulus meant %0d",
+                      link, job.tag, job.vertex, job.beats, drops, job.errors));
+    end
+    if (drops == 0) begin
+      if (vertices_in.exists(int'(job.serial))) begin
+        vertices_in[int'(job.serial)]++;
+      end else begin
+        vertices_in[int'(job.serial)] = 1;
+      end
+    end
+
+    // count a late vertex taken while other batches of its slice are read
+    if (job.late) begin
+      busy = links_mid_batch(link);
+      late_busy[busy]++;
+      if (busy > 0 && !batch_started.exists(int'(job.serial))) begin
+        late_reached++;
+      end
+    end
+  endfunction
+
+  // check that the batches taken after this one have all their vertices
+  function automatic bit followers_in(pa_batch batch);
+    for (int offset = 1; offset < LINKS; offset++) begin
+      int serial;
+      serial = int'(batch.serial) + offset;
+      if (batch_by_serial.exists(serial)) begin
+        if (!vertices_in.exists(serial)) begin
+          return 1'b0;
+        end
+        if (vertices_in[serial] != batch_by_serial[serial].vertices) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Release a held vertex once the batch before it has reached setup, so that its own batch is
+  // the head, and the batches after it are complete, so that they follow it in a burst. Wait
+  // for two setup links in the middle of batches of the same slice, and lower that by one every
+  // LATE_BUSY_WAIT cycles, because nothing else is released while the vertex is held.
+  function automatic void step_late();
+    int position;
+    position = 0;
+    while (position < late_jobs.size()) begin
+      pa_batch         batch;
+      pa_tb_return_job job;
+      bit              head;
+      bit              rest;
+      bit              forced;
+      int              busy;
+      int              wanted;
+      batch = late_batches[position];
+      job = late_jobs[position];
+      head = 1'b1;
+      if (batch.previous != null) begin
+        head = batch_started.exists(int'(batch.previous.serial));
+      end
+      rest = (batch.vertices == 1);
+      if (vertices_in.exists(int'(batch.serial))) begin
+        rest = (vertices_in[int'(batch.serial)] == batch.vertices - 1);
+      end
+      rest = rest && followers_in(batch);
+      forced = (cycle - late_since[position] > longint'(LATE_HOLD_LIMIT));
+      if (head && rest && late_head_since[position] < 0) begin
+        late_head_since[position] = cycle;
+      end
+      busy = links_mid_batch(int'(batch.cluster));
+      wanted = 2;
+      if (late_head_since[position] >= 0) begin
+        wanted -= int'((cycle - late_head_since[position]) / longint'(LATE_BUSY_WAIT));
+      end
+      if ((head && rest && busy >= wanted) || forced) begin
+        if (forced) begin
+          late_forced++;
+          $display("bench: vertex %0d of batch %0d sent after %0d cycles without reaching the head",
+                   job.vertex, batch.serial, LATE_HOLD_LIMIT);
+        end
+        job.ready_cycle = cycle;
+        return_pool[int'(batch.cluster)].push_front(job);
+        late_jobs.delete(position);
+        late_batches.delete(position);
+        late_since.delete(position);
+        late_head_since.delete(position);
+      end else begin
+        position++;
+      end
+    end
+  endfunction
+
   // drive one return link
   function automatic void step_return(int link);
     bit taken;
@@ -503,7 +718,7 @@ module germander_pa_tb;
       ret_beats_taken[link]++;
       ret_beat[link]++;
       if (ret_beat[link] == return_job[link].beats) begin
-        model.return_errors += 32'(return_job[link].errors);
+        finish_return(link, return_job[link]);
         return_job[link] = null;
       end
     end
@@ -571,7 +786,11 @@ module germander_pa_tb;
       if (wanted.closes_triangle) begin
         triangles_total++;
       end
+      batch_started[int'(wanted.serial)] = 1'b1;
+      setup_batch_serial[link] = int'(wanted.serial);
+      setup_batch_transfers[link]++;
       if (wanted.last) begin
+        setup_batch_transfers[link] = 0;
         batches_ended++;
         if (batches_ended % 100 == 0) begin
           $display("bench: %0d batches and %0d triangles through setup at cycle %0d",
@@ -596,35 +815,50 @@ module germander_pa_tb;
     end
   endfunction
 
-  // Check that the clk-domain ports are quiet once the third edge of a core reset
-  // has passed (the value seen at the fourth edge), and the readies for four more
-  // edges after rst_n rises.
   function automatic void check_reset_ports();
     if (scan_mode) begin
-      reset_low_edges = 0;
-      reset_seen = 1'b0;
-    end else if (!rst_n) begin
-      reset_low_edges++;
-      reset_since_rise = 0;
-      reset_seen = 1'b1;
-      if (reset_low_edges >= reset_check_from) begin
-        if (desc_ready || ret_ready != 0 || setup_valid != 0) begin
+      reset_open = 1'b0;
+      return;
+    end
+    if (!reset_open) begin
+      return;
+    end
+    reset_fall_edges++;
+    if (reset_released) begin
+      reset_rise_edges++;
+    end
+
+    // note the edge at which the core comes back
+    if (reset_released && reset_rise_edges > READY_LOW_EDGES && (desc_ready || !desc_valid)
+        && ret_ready == 4'hF) begin
+      reset_open = 1'b0;
+      reset_exit_edge = reset_rise_edges;
+      if (core_resets == 0 || reset_exit_edge < reset_exit_min) begin
+        reset_exit_min = reset_exit_edge;
+      end
+      if (reset_exit_edge > reset_exit_max) begin
+        reset_exit_max = reset_exit_edge;
+      end
+      core_resets++;
+      return;
+    end
+
+    if (reset_fall_edges >= RESET_QUIET_EDGE
+        && (!reset_released || reset_rise_edges <= READY_LOW_EDGES)) begin
+      if (desc_ready || ret_ready != 0 || setup_valid != 0) begin
+        if (reset_released) begin
+          error($sformatf("edge %0d after rst_n rose: desc_ready %0b ret_ready %04b setup_valid %04b",
+                          reset_rise_edges, desc_ready, ret_ready, setup_valid));
+        end else begin
           error($sformatf("edge %0d after rst_n fell: desc_ready %0b ret_ready %04b setup_valid %04b",
-                          reset_low_edges, desc_ready, ret_ready, setup_valid));
+                          reset_fall_edges, desc_ready, ret_ready, setup_valid));
         end
       end
-    end else begin
-      reset_low_edges = 0;
-      if (reset_seen) begin
-        reset_since_rise++;
-        if (desc_ready || ret_ready != 0) begin
-          error($sformatf("edge %0d after rst_n rose: desc_ready %0b ret_ready %04b",
-                          reset_since_rise, desc_ready, ret_ready));
-        end
-        if (reset_since_rise >= 4) begin
-          reset_seen = 1'b0;
-        end
-      end
+    end
+    if (reset_released && reset_rise_edges >= RESET_EXIT_LIMIT) begin
+      error($sformatf("desc_ready %0b ret_ready %04b at edge %0d after rst_n rose, the core has not come back",
+                      desc_ready, ret_ready, reset_rise_edges));
+      reset_open = 1'b0;
     end
   endfunction
 
@@ -641,6 +875,7 @@ module germander_pa_tb;
       setup_waiting[link] = 1'b0;
       setup_stall_left[link] = 0;
       setup_ready_next[link] = 1'b0;
+      setup_batch_transfers[link] = 0;
     end
   endfunction
 
@@ -657,6 +892,7 @@ module germander_pa_tb;
         step_return(link);
         step_setup(link);
       end
+      step_late();
 
       // stamp the throughput window
       if (steady_from_batch >= 0 && batches_ended >= steady_from_batch
@@ -696,7 +932,7 @@ module germander_pa_tb;
     if (desc_current != null) begin
       return 1'b1;
     end
-    if (desc_queue.size() > 0 || model.pending_total() > 0) begin
+    if (desc_queue.size() > 0 || model.pending_total() > 0 || late_jobs.size() > 0) begin
       return 1'b1;
     end
     for (int link = 0; link < LINKS; link++) begin
@@ -721,6 +957,11 @@ module germander_pa_tb;
   bit          apb_result_aborted = 1'b0;
   int          apb_phase = 0;
   int          apb_wait = 0;
+  int          apb_timeout = APB_TIMEOUT;
+  realtime     apb_setup_time = 0;
+  realtime     apb_enable_time = 0;
+  realtime     apb_done_time = 0;
+  realtime     apb_pready_time = 0;
   int          apb_reset_edges = 0;
   int          apb_reset_check_from = 4;
   logic        apb_psel_q = 1'b0;
@@ -734,6 +975,10 @@ module germander_pa_tb;
   assign apb_pwrite = apb_pwrite_q;
   assign apb_paddr = apb_paddr_q;
   assign apb_pwdata = apb_pwdata_q;
+
+  always @(posedge apb_pready) begin
+    apb_pready_time = $realtime;
+  end
 
   always @(posedge pclk) begin
     if (!presetn && !scan_mode) begin
@@ -759,12 +1004,14 @@ module germander_pa_tb;
             apb_pwrite_q <= apb_request_write;
             apb_paddr_q <= apb_request_address;
             apb_pwdata_q <= apb_request_data;
+            apb_setup_time = $realtime;
             apb_phase = 1;
           end
         end
         1: begin
           apb_penable_q <= 1'b1;
           apb_wait = 0;
+          apb_enable_time = $realtime;
           apb_phase = 2;
         end
         default: begin
@@ -774,13 +1021,14 @@ module germander_pa_tb;
             apb_result_aborted = 1'b0;
             apb_psel_q <= 1'b0;
             apb_penable_q <= 1'b0;
+            apb_done_time = $realtime;
             apb_completions++;
             apb_phase = 0;
           end else begin
             apb_wait++;
-            if (apb_wait > APB_TIMEOUT) begin
+            if (apb_wait > apb_timeout) begin
               fail_now($sformatf("APB access to 0x%02h took more than %0d pclk cycles",
-                                 apb_request_address, APB_TIMEOUT));
+                                 apb_request_address, apb_timeout));
             end
           end
         end
@@ -796,9 +1044,7 @@ module germander_pa_tb;
   endtask
 
   task automatic apb_finish(output logic [31:0] data, output bit failed, output bit aborted);
-    while (apb_completions != apb_requests) begin
-      @(posedge pclk);
-    end
+    wait (apb_completions == apb_requests);
     data = apb_result_data;
     failed = apb_result_error;
     aborted = apb_result_aborted;
@@ -807,6 +1053,12 @@ module germander_pa_tb;
   task automatic apb_access(bit write, logic [7:0] address, logic [31:0] write_data,
                             output logic [31:0] data, output bit failed);
     bit aborted;
+
+    // Start no sooner than LEARN_CYCLES after the readies rise, because the APB side may
+    // refuse an access until then.
+    if (readies_up && $realtime < readies_time + LEARN_CYCLES * PCLK_NS) begin
+      #(readies_time + LEARN_CYCLES * PCLK_NS - $realtime);
+    end
     apb_post(write, address, write_data);
     apb_finish(data, failed, aborted);
     if (aborted) begin
@@ -828,6 +1080,8 @@ module germander_pa_tb;
     apb_access(1'b1, address, data, ignored, failed);
     if (failed) begin
       error($sformatf("APB write of 0x%08h to 0x%02h ended with PSLVERR", data, address));
+    end else begin
+      model.write_register(address, data);
     end
   endtask
 
@@ -924,7 +1178,6 @@ module germander_pa_tb;
 
   // reset and bring up both clock domains
   task automatic power_on();
-    reset_check_from = 4;
     #0.3;
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -935,7 +1188,6 @@ module germander_pa_tb;
     wait_cycles(16);
     #(period_ns * 0.3);
     rst_n = 1'b1;
-    reset_check_from = 4;
     wait_cycles(40);
     traffic_on = 1'b1;
     $display("bench: out of reset at cycle %0d", cycle);
@@ -949,6 +1201,10 @@ module germander_pa_tb;
       ret_beats_taken[link] = 0;
       ret_beats_scheduled[link] = 0;
     end
+    late_jobs.delete();
+    late_batches.delete();
+    late_since.delete();
+    late_head_since.delete();
     model.reset();
     gen.restart();
     descriptors_taken = 0;
@@ -1218,6 +1474,8 @@ module germander_pa_tb;
     end
     wait_drained("bank stress");
 
+    test_late_head_vertex(24);
+
     // Keep setup slower than the return link, so that slice 0 runs out of regions and each
     // freed region is reused at once while the next batch may still read it.
     $display("bench: back references under region pressure");
@@ -1230,6 +1488,58 @@ module germander_pa_tb;
     set_ready_all(40, 2, 20);
     for (int number = 0; number < 60; number++) begin
       push(gen.random_batch());
+    end
+  endtask
+
+  // Every fourth batch is a short list that names its vertex 15 in every triangle, and that
+  // vertex is held back until the batch is the head of the window and the three long lists
+  // before it are read from slice 0 on the other assemblers. A completion sent before the
+  // vertex is in the bank would give setup the slot's old contents.
+  task automatic test_late_head_vertex(int rounds);
+    int start_total;
+    int start_reached;
+    int start_forced;
+    int reached;
+    $display("bench: late last vertex of the head batch");
+    start_total = late_total;
+    start_reached = late_reached;
+    start_forced = late_forced;
+    for (int links = 0; links <= LINKS; links++) begin
+      late_busy[links] = 0;
+    end
+
+    // make the long lists outlast the return link, so that the late batch's other vertices
+    // are in by the time it reaches the head
+    gen.cluster = 0;
+    gen.kind = int'(TYPE_LIST);
+    gen.min_vertices = 16;
+    gen.max_vertices = 16;
+    gen.min_entries = 150;
+    gen.max_entries = 180;
+    gen.restart_percent = 0;
+    gen.refs_prev_percent = 60;
+    gen.prev_percent = 40;
+    inflight_limit = 0;
+    ret_mix = 1'b0;
+    ret_shuffle = 1'b1;
+    ret_latency_min = 1;
+    ret_latency_max = 3;
+    set_ready_all(100, 0, 1);
+    for (int round = 0; round < rounds; round++) begin
+      for (int number = 1; number < LINKS; number++) begin
+        push(gen.random_batch());
+      end
+      push(gen.late_batch(0, 12));
+    end
+    wait_drained("late head vertices");
+
+    reached = late_reached - start_reached;
+    $display("bench: %0d of %0d late vertices written while setup links were in the middle of slice 0 batches, %0d sent without reaching the head",
+             reached, late_total - start_total, late_forced - start_forced);
+    $display("bench: setup links in the middle of a slice 0 batch as the late vertex was taken: 0:%0d 1:%0d 2:%0d 3:%0d 4:%0d",
+             late_busy[0], late_busy[1], late_busy[2], late_busy[3], late_busy[4]);
+    if (late_total - start_total != rounds || reached * 4 < rounds * 3) begin
+      error($sformatf("late head vertex reached %0d times for %0d batches", reached, rounds));
     end
   endtask
 
@@ -1409,12 +1719,321 @@ module germander_pa_tb;
     test_closed_tags();
   endtask
 
-  task automatic test_core_reset();
+  // keep some of the returns that a core reset cuts off, to offer them again afterwards
+  function automatic void keep_stale_returns(ref pa_tb_return_job stale[$], ref int stale_links[$]);
+    pa_tb_return_job job;
+    pa_tb_return_job copy;
+    int              left;
+    stale.delete();
+    stale_links.delete();
+    for (int link = 0; link < LINKS; link++) begin
+      // keep the rest of a vertex cut off between its beats
+      job = return_job[link];
+      if (job != null) begin
+        left = job.beats - ret_beat[link];
+        if (left > 0 && left <= 4) begin
+          copy = make_job(job.tag, job.vertex, job.data >> (128 * ret_beat[link]), 0, job.serial);
+          copy.beats = left;
+          copy.errors = 1;
+          stale.push_back(copy);
+          stale_links.push_back(link);
+        end
+      end
+
+      // keep two whole vertices that were still waiting
+      for (int position = 0; position < 2 && position < return_pool[link].size(); position++) begin
+        job = return_pool[link][position];
+        copy = make_job(job.tag, job.vertex, job.data, 0, job.serial);
+        copy.errors = 1;
+        stale.push_back(copy);
+        stale_links.push_back(link);
+      end
+    end
+
+    // add vertex 0 of tag 0, which the first new batch will use
+    copy = make_job(0, 4'd0, junk(), 0, 32'hFFFF_FFFF);
+    copy.errors = 1;
+    stale.push_back(copy);
+    stale_links.push_back(0);
+  endfunction
+
+  // Offer the stale returns before the first new descriptor. No tag is open, so each group
+  // of beats is one dropped vertex.
+  task automatic send_stale_returns(pa_tb_return_job stale[$], int stale_links[$]);
+    int beats;
+    if (model.taken != 0 || desc_queue.size() != 0) begin
+      error("stale returns sent after a descriptor");
+    end
+    beats = 0;
+    foreach (stale[position]) begin
+      stale[position].ready_cycle = cycle;
+      return_pool[stale_links[position]].push_back(stale[position]);
+      ret_beats_scheduled[stale_links[position]] += stale[position].beats;
+      beats += stale[position].beats;
+    end
+    wait_drained("stale returns");
+    wait_cycles(20);
+    $display("bench: %0d stale vertices (%0d beats) offered after the core reset", stale.size(),
+             beats);
+    if (stale.size() < 4) begin
+      error($sformatf("only %0d stale vertices were left at the core reset", stale.size()));
+    end
+    if (model.return_errors != 32'(stale.size())) begin
+      error($sformatf("the model counts %0d drops for %0d stale vertices", model.return_errors,
+                      stale.size()));
+    end
+    expect_register(ADDR_RETURN_ERRORS, 32'(stale.size()), "RETURN_ERRORS after stale returns");
+  endtask
+
+  // Judge the access that has just ended against the last core reset and return 1 when it
+  // completed normally. An access waiting as rst_n fell may complete only if its PREADY rose
+  // within TAKEN_CYCLES of the fall. An access that starts before the readies rise must be
+  // refused, one that starts up to LEARN_CYCLES after them may be, and a later one must
+  // complete. Every refusal ends within REFUSE_CYCLES of the fall or of its own start.
+  function automatic bit judge_reset_access(string name, bit failed);
+    realtime after_fall;
+    realtime took;
+    realtime after_readies;
+    after_fall = apb_done_time - reset_fall_time;
+    took = apb_done_time - apb_setup_time;
+    after_readies = apb_setup_time - readies_time;
+
+    // waiting as rst_n fell
+    if (apb_setup_time < reset_fall_time && apb_done_time > reset_fall_time) begin
+      if (failed && after_fall > REFUSE_CYCLES * PCLK_NS) begin
+        error($sformatf("%s waiting when rst_n fell ended with PSLVERR %0.1f ns after the fall, more than %0d pclk cycles",
+                        name, after_fall, REFUSE_CYCLES));
+      end else if (!failed && apb_pready_time - reset_fall_time > TAKEN_CYCLES * PCLK_NS) begin
+        error($sformatf("%s waiting when rst_n fell completed normally, PREADY rose %0.1f ns after the fall, more than %0d pclk cycles",
+                        name, apb_pready_time - reset_fall_time, TAKEN_CYCLES));
+      end
+      return !failed;
+    end
+
+    // started with the core in reset
+    if (apb_setup_time > reset_fall_time && (!readies_up || after_readies < 0.0)) begin
+      if (!failed) begin
+        error($sformatf("%s started %0.1f ns after rst_n fell, with the core in reset, ended without PSLVERR",
+                        name, apb_setup_time - reset_fall_time));
+      end else if (took > REFUSE_CYCLES * PCLK_NS) begin
+        error($sformatf("%s started with the core in reset ended with PSLVERR %0.1f ns after it started, more than %0d pclk cycles",
+                        name, took, REFUSE_CYCLES));
+      end
+      return !failed;
+    end
+
+    // started while the APB side may not yet know that the core is back
+    if (apb_setup_time > reset_fall_time && after_readies <= LEARN_CYCLES * PCLK_NS) begin
+      if (failed && took > REFUSE_CYCLES * PCLK_NS) begin
+        error($sformatf("%s started %0.1f ns after the readies rose ended with PSLVERR %0.1f ns after it started, more than %0d pclk cycles",
+                        name, after_readies, took, REFUSE_CYCLES));
+      end
+      return !failed;
+    end
+
+    if (failed) begin
+      error($sformatf("%s started %0.1f ns after the readies rose, more than %0d pclk cycles, ended with PSLVERR",
+                      name, after_readies, LEARN_CYCLES));
+    end
+    return !failed;
+  endfunction
+
+  // tally the accesses around the core resets
+  int      waiting_taken = 0;
+  int      waiting_refused = 0;
+  realtime idle_delay = 0;
+  realtime follow_delay = 0;
+  int      probes[LEARN_CYCLES+2];
+  int      probes_refused[LEARN_CYCLES+2];
+
+  // Start an access to WINDOW_LIMIT at pclk edge edge_number after the readies rise. It may be
+  // refused up to LEARN_CYCLES after them, and must complete after that.
+  task automatic probe_after_reset(bit write, logic [31:0] value, int edge_number);
     logic [31:0] data;
     bit          failed;
     bit          aborted;
-    bit          first_failed;
+    string       access;
+    realtime     after_readies;
+    access = "read";
+    if (write) begin
+      access = "write";
+    end
+    if (!readies_up) begin
+      @(readies_rose);
+    end
+    for (int edge_count = 1; edge_count < edge_number; edge_count++) begin
+      @(posedge pclk);
+      #0.1;
+    end
+    apb_post(write, ADDR_WINDOW_LIMIT, value);
+    apb_finish(data, failed, aborted);
+    after_readies = apb_setup_time - readies_time;
+    $display("bench: %s of WINDOW_LIMIT started at pclk edge %0d, %0.1f ns after the readies rose and %0.1f ns after rst_n rose: PSLVERR %0b",
+             access, edge_number, after_readies, apb_setup_time - reset_rise_time, failed);
 
+    // make sure the access started at the edge meant
+    if (after_readies <= real'(edge_number - 1) * PCLK_NS
+        || after_readies > real'(edge_number) * PCLK_NS) begin
+      error($sformatf("%s of WINDOW_LIMIT meant for pclk edge %0d after the readies started %0.1f ns after them",
+                      access, edge_number, after_readies));
+    end
+    probes[edge_number]++;
+    if (failed) begin
+      probes_refused[edge_number]++;
+    end
+
+    if (aborted) begin
+      error($sformatf("%s of WINDOW_LIMIT after the core reset cut off", access));
+    end else if (judge_reset_access($sformatf("%s of WINDOW_LIMIT", access), failed)) begin
+      if (write) begin
+        model.write_register(ADDR_WINDOW_LIMIT, value);
+      end else if (data != model.register_value(ADDR_WINDOW_LIMIT)) begin
+        error($sformatf("WINDOW_LIMIT reads 0x%08h after the core reset, expected 0x%08h", data,
+                        model.register_value(ADDR_WINDOW_LIMIT)));
+      end
+    end
+  endtask
+
+  // Read WINDOW_LIMIT back to back from inside the core's reset until a read completes.
+  task automatic poll_until_back(int limit);
+    logic [31:0] data;
+    bit          failed;
+    bit          aborted;
+    int          refused;
+    refused = 0;
+    failed = 1'b1;
+    while (failed && refused < limit) begin
+      apb_post(1'b0, ADDR_WINDOW_LIMIT, '0);
+      apb_finish(data, failed, aborted);
+      if (aborted) begin
+        error("poll of WINDOW_LIMIT cut off");
+      end
+      if (judge_reset_access("poll of WINDOW_LIMIT", failed)) begin
+        if (data != model.register_value(ADDR_WINDOW_LIMIT)) begin
+          error($sformatf("WINDOW_LIMIT reads 0x%08h after the core reset, expected 0x%08h", data,
+                          model.register_value(ADDR_WINDOW_LIMIT)));
+        end
+      end else begin
+        refused++;
+      end
+    end
+    $display("bench: %0d polls refused, the first completed poll started %0.1f ns after the readies rose",
+             refused, apb_setup_time - readies_time);
+    if (failed) begin
+      error($sformatf("no poll of WINDOW_LIMIT completed in %0d tries", limit));
+    end
+  endtask
+
+  // Pulse rst_n low for 1 ns, offset ns after PENABLE rises on an APB access (before it, in
+  // the SETUP phase, when negative), which follows a read of ID at once when follow is set.
+  // Then start a CONTROL write inside the core's reset and a probe at pclk edge probe_edge
+  // after the readies rise, and expect reset values and no lasting effect of any write made
+  // before the core was back.
+  task automatic pulse_reset_in_access(bit write, real offset, bit follow, int probe_edge,
+                                       int number);
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [31:0] batches_low;
+    logic [31:0] batches_high;
+    bit          failed;
+    bit          aborted;
+    realtime     fall_time;
+    int          in_flight;
+    string       access;
+    string       kind;
+
+    access = "read";
+    if (write) begin
+      access = "write";
+    end
+    kind = "";
+    if (follow) begin
+      kind = " on a following access";
+    end
+    address = write ? ADDR_WINDOW_LIMIT : ADDR_BATCHES;
+    if (follow) begin
+      expect_register(ADDR_ID, ID_VALUE, "ID before the pulse");
+    end
+    batches_low = model.batches;
+    apb_post(write, address, 32'(3 + number));
+    wait (apb_phase == 1);
+    #(PCLK_NS + offset);
+    if (!apb_psel || apb_penable != (offset > 0.0) || apb_pready) begin
+      error($sformatf("pulse %0d: the access to 0x%02h is not waiting (PSEL %0b PENABLE %0b PREADY %0b)",
+                      number, address, apb_psel, apb_penable, apb_pready));
+    end
+    fall_time = $realtime;
+    in_flight = batches_taken - batches_ended;
+    batches_high = model.batches + 32'(in_flight);
+    rst_n = 1'b0;
+    traffic_on = 1'b0;
+    abandon_stream();
+    #1.0;
+    rst_n = 1'b1;
+    apb_finish(data, failed, aborted);
+    $display("bench: pulse %0d at %0.1f ns, %0.1f ns from the PENABLE edge%s, %0d batches in flight: %s of 0x%02h ended %0.1f ns later, PSLVERR %0b",
+             number, fall_time, offset, kind, in_flight, access,
+             address, apb_done_time - fall_time, failed);
+    $display("bench: pulse %0d: PREADY rose %0.1f ns after the fall, and about %0.1f ns after it without a reset",
+             number, apb_pready_time - fall_time,
+             apb_enable_time + (follow ? follow_delay : idle_delay) - fall_time);
+
+    // a write taken before the fall is cleared by the reset, a read returns the old count
+    if (aborted) begin
+      error($sformatf("pulse %0d: %s of 0x%02h cut off", number, access, address));
+    end else if (judge_reset_access($sformatf("pulse %0d: %s of 0x%02h", number, access, address),
+                                    failed)) begin
+      waiting_taken++;
+      if (write) begin
+        model.write_register(address, 32'(3 + number));
+      end else begin
+        $display("bench: pulse %0d: BATCHES read before the reset returned %0d, %0d to %0d expected",
+                 number, data, batches_low, batches_high);
+        if (data < batches_low || data > batches_high) begin
+          error($sformatf("pulse %0d: BATCHES read before the reset returned %0d, expected %0d to %0d",
+                          number, data, batches_low, batches_high));
+        end
+      end
+    end else begin
+      waiting_refused++;
+    end
+
+    // start an access well inside the 32 cycles that the core stays in reset
+    apb_post(1'b1, ADDR_CONTROL, 32'h0);
+    apb_finish(data, failed, aborted);
+    $display("bench: CONTROL write started %0.1f ns after rst_n rose: PSLVERR %0b, ended %0.1f ns after it started",
+             apb_setup_time - reset_rise_time, failed, apb_done_time - apb_setup_time);
+    if (apb_setup_time > reset_rise_time + 30.0 * period_ns) begin
+      error($sformatf("pulse %0d: CONTROL write started %0.1f ns after rst_n rose, too late to fall inside the reset",
+                      number, apb_setup_time - reset_rise_time));
+    end
+    if (judge_reset_access($sformatf("pulse %0d: CONTROL write", number), failed)) begin
+      model.write_register(ADDR_CONTROL, 32'h0);
+    end
+
+    // probe as the core comes back, then expect reset values and no effect of the writes
+    if (write) begin
+      probe_after_reset(1'b0, '0, probe_edge);
+    end else begin
+      probe_after_reset(1'b1, 32'(20 + number), probe_edge);
+    end
+    expect_register(ADDR_WINDOW_LIMIT, model.register_value(ADDR_WINDOW_LIMIT),
+                    "WINDOW_LIMIT after the pulse");
+    expect_register(ADDR_CONTROL, model.register_value(ADDR_CONTROL), "CONTROL after the pulse");
+    expect_register(ADDR_STATUS, STATUS_IDLE, "STATUS after the pulse");
+    expect_counters();
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0]     data;
+    bit              failed;
+    bit              aborted;
+    pa_tb_return_job stale[$];
+    int              stale_links[$];
+    real             idle_offsets[7];
+    real             follow_offsets[4];
+
+    apb_timeout = 64;
     apb_write(ADDR_WINDOW_LIMIT, 32'd40);
     test_random_traffic(200);
     while (!(batches_ended >= 30)) begin
@@ -1427,53 +2046,103 @@ module germander_pa_tb;
     @(posedge pclk);
     @(posedge clk);
     #(period_ns * 0.3);
+    keep_stale_returns(stale, stale_links);
     rst_n = 1'b0;
     traffic_on = 1'b0;
     abandon_stream();
-    $display("bench: rst_n low at %0.1f ns", $realtime);
+    $display("bench: rst_n low at %0.1f ns, front end tag count back at %0d", $realtime,
+             model.taken);
     apb_finish(data, failed, aborted);
-    if (!failed || aborted) begin
-      error("CONTROL write waiting when the core entered reset did not end with PSLVERR");
+    $display("bench: CONTROL write waiting when rst_n fell ended %0.1f ns after the fall: PSLVERR %0b",
+             apb_done_time - reset_fall_time, failed);
+    if (aborted) begin
+      error("CONTROL write waiting when the core entered reset cut off");
+    end else if (judge_reset_access("CONTROL write", failed)) begin
+      model.write_register(ADDR_CONTROL, 32'h0);
     end
 
     // access the registers while the core is in reset
     apb_access(1'b1, ADDR_WINDOW_LIMIT, 32'd5, data, failed);
-    if (!failed) begin
-      error("WINDOW_LIMIT write during core reset did not end with PSLVERR");
-    end
+    void'(judge_reset_access("WINDOW_LIMIT write during core reset", failed));
     apb_access(1'b0, ADDR_ID, '0, data, failed);
-    if (!failed) begin
-      error("ID read during core reset did not end with PSLVERR");
-    end
+    void'(judge_reset_access("ID read during core reset", failed));
     wait_cycles(8);
 
-    // start an access in the first pclk cycle after rst_n rises
+    // start an access in the first pclk cycle after rst_n rises, still inside the core's reset
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
     $display("bench: core reset released at cycle %0d", cycle);
     apb_post(1'b1, ADDR_WINDOW_LIMIT, 32'd9);
-    apb_finish(data, first_failed, aborted);
-    if (first_failed) begin
-      $display("bench: first access after reset ended with PSLVERR");
-    end else begin
-      $display("bench: first access after reset ended normally");
-    end
+    apb_finish(data, failed, aborted);
+    $display("bench: WINDOW_LIMIT write started %0.1f ns after rst_n rose: PSLVERR %0b",
+             apb_setup_time - reset_rise_time, failed);
+    void'(judge_reset_access("WINDOW_LIMIT write right after rst_n rose", failed));
+
+    // poll across the core's return to the ports
+    poll_until_back(40);
     wait_cycles(40);
 
-    // expect reset values, and the first write only if it ended normally
-    expect_register(ADDR_CONTROL, 32'h3, "CONTROL");
-    expect_register(ADDR_WINDOW_LIMIT, first_failed ? 32'(WINDOW_DEPTH) : 32'd9, "WINDOW_LIMIT");
+    // expect reset values and no effect of the writes during the reset
+    expect_register(ADDR_CONTROL, model.register_value(ADDR_CONTROL), "CONTROL");
+    expect_register(ADDR_WINDOW_LIMIT, model.register_value(ADDR_WINDOW_LIMIT), "WINDOW_LIMIT");
     expect_register(ADDR_STATUS, STATUS_IDLE, "STATUS");
     expect_counters();
-    apb_write(ADDR_WINDOW_LIMIT, 32'(WINDOW_DEPTH));
 
-    // drop every tag after the reset
+    // offer returns cut off by the reset, then every tag, before the first new descriptor
     traffic_on = 1'b1;
+    send_stale_returns(stale, stale_links);
     expect_tags_closed("tags after core reset");
 
     // send a fresh stream from tag 0 and assembler 0
     $display("bench: fresh stream after core reset");
+    test_random_traffic(40);
+    wait_drained("stream after core reset");
+    expect_counters();
+
+    // time PREADY from PENABLE on an access from idle and on one that follows another
+    wait_cycles(50);
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    idle_delay = apb_pready_time - apb_enable_time;
+    expect_register(ADDR_ID, ID_VALUE, "ID right after another access");
+    follow_delay = apb_pready_time - apb_enable_time;
+    $display("bench: PREADY rises %0.1f ns after PENABLE from idle and %0.1f ns on a following access",
+             idle_delay, follow_delay);
+
+    // Pulse rst_n during APB accesses, most of them with traffic in flight. Late pulses find
+    // accesses that the core has already taken. A following access waits longer for the
+    // handshake, so pulsed in its SETUP phase its PREADY would rise after the window in which
+    // the core may already have taken it.
+    idle_offsets = '{0.3, 1.3, 2.3, 3.3, 4.3, 7.3, 9.3};
+    follow_offsets = '{2.3, 0.3, -4.7, -2.7};
+    for (int number = 0; number < 22; number++) begin
+      if (number % 3 != 0) begin
+        traffic_on = 1'b1;
+        test_random_traffic(16);
+        while (!(batches_ended >= 3)) begin
+          @(posedge clk);
+        end
+      end
+      if (number < 14) begin
+        pulse_reset_in_access(number % 2 == 0, idle_offsets[number / 2], 1'b0, 1 + number % 3,
+                              number);
+      end else begin
+        pulse_reset_in_access(number % 2 == 0, follow_offsets[(number - 14) / 2], 1'b1,
+                              1 + number % 3, number);
+      end
+    end
+    $display("bench: %0d core resets, the readies seen high at edge %0d to %0d after rst_n rose",
+             core_resets, reset_exit_min, reset_exit_max);
+    $display("bench: %0d accesses waiting as rst_n fell completed and %0d were refused",
+             waiting_taken, waiting_refused);
+    for (int edge_number = 1; edge_number <= LEARN_CYCLES + 1; edge_number++) begin
+      $display("bench: %0d of %0d probes at pclk edge %0d after the readies rose were refused",
+               probes_refused[edge_number], probes[edge_number], edge_number);
+    end
+
+    // send a fresh stream after the last pulse
+    $display("bench: fresh stream after the pulses");
+    traffic_on = 1'b1;
     test_random_traffic(120);
   endtask
 

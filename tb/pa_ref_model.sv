@@ -64,6 +64,9 @@ package pa_ref_model;
     int          inject_early_last;
     int          inject_late_last;
 
+    // hold this vertex back until the batch reaches the head of the window
+    int          late_vertex;
+
     function new();
       serial = 0;
       seq = 0;
@@ -83,6 +86,7 @@ package pa_ref_model;
       inject_foreign_tag = 0;
       inject_early_last = 0;
       inject_late_last = 0;
+      late_vertex = -1;
     endfunction
 
     function int beat_count();
@@ -179,6 +183,15 @@ package pa_ref_model;
     logic [31:0]      return_errors;
     logic [31:0]      seq_errors;
 
+    // configuration registers, held at their reset values while the core is in reset
+    logic [31:0]      control;
+    logic [31:0]      window_limit;
+    bit               in_reset;
+
+    // open batches of every slice, keyed on link * WINDOW_DEPTH + tag
+    int               open_vertices[int];
+    logic [15:0]      open_arrived[int];
+
     function new();
       seq_check_enable = 1;
       reset();
@@ -186,16 +199,104 @@ package pa_ref_model;
 
     // clear everything on a core reset, CONTROL included
     function void reset();
+      in_reset = 1;
       taken = 0;
       empty_batches = 0;
       previous = null;
       seq_known = 0;
       seq_expected = 0;
       seq_check_enable = 1;
+      control = 32'h3;
+      window_limit = 32'(WINDOW_DEPTH);
       for (int link = 0; link < LINKS; link++) begin
         expected[link].delete();
       end
+      open_vertices.delete();
+      open_arrived.delete();
       clear_counters();
+    endfunction
+
+    // the core is back at its ports once the readies rise
+    function void leave_reset();
+      in_reset = 0;
+    endfunction
+
+    // Apply a write that ended without PSLVERR. A write that ends normally while the core is
+    // in reset was taken just before rst_n fell, and the reset clears it with the rest.
+    function void write_register(logic [7:0] address, logic [31:0] data);
+      if (in_reset) begin
+        return;
+      end
+      case (address[7:2])
+        6'h01: begin
+          control = data & 32'h3;
+          seq_check_enable = data[1];
+        end
+        6'h02: begin
+          if (data[6:0] == 7'd0 || int'(data[6:0]) > WINDOW_DEPTH) begin
+            window_limit = 32'(WINDOW_DEPTH);
+          end else begin
+            window_limit = 32'(data[6:0]);
+          end
+        end
+        6'h04: batches = 0;
+        6'h05: triangles = 0;
+        6'h06: return_errors = 0;
+        6'h07: seq_errors = 0;
+        default: begin
+        end
+      endcase
+    endfunction
+
+    // give the value a read must return, for every register but STATUS
+    function logic [31:0] register_value(logic [7:0] address);
+      case (address[7:2])
+        6'h00: return 32'h4750_0000 | 32'(WINDOW_DEPTH);
+        6'h01: return control;
+        6'h02: return window_limit;
+        6'h04: return batches;
+        6'h05: return triangles;
+        6'h06: return return_errors;
+        6'h07: return seq_errors;
+        default: return 32'h0;
+      endcase
+    endfunction
+
+    // open the batch's tag in its slice once its last descriptor beat is taken
+    function void open(pa_batch batch);
+      int key;
+      key = int'(batch.cluster) * WINDOW_DEPTH + batch.tag;
+      open_vertices[key] = batch.vertices;
+      open_arrived[key] = '0;
+    endfunction
+
+    // Count the vertices dropped by one group of beats that a link took, the last flag on the
+    // final beat only. A group longer than four beats is judged at its fourth beat, where the
+    // flag is clear, and the beats after it form a group of their own.
+    function int return_group(int link, int tag, int vertex, int beats);
+      int key;
+      int drops;
+      drops = 0;
+      while (beats > 4) begin
+        drops++;
+        beats -= 4;
+      end
+      key = link * WINDOW_DEPTH + tag;
+      if (beats < 4) begin
+        drops++;
+      end else if (!open_vertices.exists(key)) begin
+        drops++;
+      end else if (vertex >= open_vertices[key] || open_arrived[key][vertex]) begin
+        drops++;
+      end else begin
+        open_arrived[key][vertex] = 1'b1;
+        if (open_arrived[key] == 16'((32'd1 << open_vertices[key]) - 1)) begin
+          open_vertices.delete(key);
+          open_arrived.delete(key);
+        end
+      end
+      return_errors += 32'(drops);
+      return drops;
     endfunction
 
     function void clear_counters();

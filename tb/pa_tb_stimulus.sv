@@ -56,6 +56,7 @@ package pa_tb_stimulus;
     int           errors;
     longint       ready_cycle;
     logic [31:0]  serial;
+    bit           late;
 
     function new(int tag_value, logic [3:0] vertex_number, logic [511:0] vertex_value,
                  longint ready, logic [31:0] batch_serial);
@@ -66,6 +67,7 @@ package pa_tb_stimulus;
       errors = 0;
       ready_cycle = ready;
       serial = batch_serial;
+      late = 1'b0;
     endfunction
   endclass
 
@@ -161,6 +163,22 @@ package pa_tb_stimulus;
       strip.push_back(16'h00);
       batch = start(cluster_number, 16, as_list ? TYPE_LIST : TYPE_STRIP, 1'b1);
       fill(batch, strip, as_list);
+      finish(batch);
+      return batch;
+    endfunction
+
+    // build a short list that names vertex 15 in every triangle and hold that vertex back
+    function pa_batch late_batch(int cluster_number, int count);
+      pa_batch batch;
+      batch = start(cluster_number, 16, TYPE_LIST, 1'b0);
+      for (int position = 0; position < count; position++) begin
+        if (position % 3 == 0) begin
+          batch.entries.push_back(16'd15);
+        end else begin
+          batch.entries.push_back(16'(rng.below(15)));
+        end
+      end
+      batch.late_vertex = 15;
       finish(batch);
       return batch;
     endfunction
