@@ -44,7 +44,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports ret*_ready]
 set setup_outputs [get_ports {setup*_valid setup*_data setup*_seq setup*_tri setup*_end}]
 set_output_delay {*}$core_outside -max 600 $setup_outputs
 set_output_delay {*}$core_outside -min 0 $setup_outputs
-set_input_delay {*}$core_outside -max 600 [get_ports setup*_ready]
+set_input_delay {*}$core_outside -max 400 [get_ports setup*_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports setup*_ready]
 
 # Budget the APB, 40% of the pclk period each way

@@ -33,7 +33,7 @@ set outside [at_mean_arrival clk]
 # Budget the spine links and the partition reset, registered in the top near the reorder
 set spine_inputs [get_ports {rst_n alloc_ack complete_valid complete_tag dispatch_credit done intake_enable seq_check_enable window_limit}]
 set spine_outputs [get_ports {alloc_valid alloc_slice alloc_tag alloc_region0 alloc_region1 alloc_vertices dispatch_valid dispatch_header dispatch_data window_count idle batch_released seq_error}]
-set_input_delay {*}$outside -max 600 $spine_inputs
+set_input_delay {*}$outside -max 400 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 600 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs

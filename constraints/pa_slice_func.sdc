@@ -33,7 +33,7 @@ set outside [at_mean_arrival clk]
 # Budget the spine links and the partition reset, registered in the top near the slice
 set spine_inputs [get_ports {rst_n slice_id alloc_valid alloc_tag alloc_region0 alloc_region1 alloc_vertices bank_* fetch_credit vertex_* dispatch_valid dispatch_header dispatch_data}]
 set spine_outputs [get_ports {alloc_ack complete_* write_request read_* fetch_valid fetch_slice fetch_slot fetch_buffer dispatch_credit done return_error triangle_sent}]
-set_input_delay {*}$outside -max 600 $spine_inputs
+set_input_delay {*}$outside -max 400 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 600 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
@@ -49,7 +49,7 @@ set_output_delay {*}$outside -min 0 [get_ports ret_ready]
 set setup_outputs [get_ports {setup_valid setup_data setup_seq setup_tri setup_end}]
 set_output_delay {*}$outside -max 680 $setup_outputs
 set_output_delay {*}$outside -min 0 $setup_outputs
-set_input_delay {*}$outside -max 680 [get_ports setup_ready]
+set_input_delay {*}$outside -max 480 [get_ports setup_ready]
 set_input_delay {*}$outside -min 0 [get_ports setup_ready]
 
 # Budget the scan chain ports, 40% of the clk period each way

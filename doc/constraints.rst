@@ -35,7 +35,7 @@ The fakeram views are characterized at the typical corner only, so their arcs ta
 Top-level port budgets
 ----------------------
 
-The top's link budgets are the specification's. A ready signal runs along the same wires as the data of its link, in the other direction, and meets the same logic outside, so it gets the budget of its link.
+The top's link budgets are the specification's. The return and descriptor readies run along the same wires as the data of their links, in the other direction, and meet the same logic outside, so they get the budget of their link. The setup readies get 40% of the period. Inside the slice, ``setup_ready`` drives the enable of the output stage's clock gates, and a clock gate sees the clock about 185 ps before the registers behind it (its own delay and the subtree below it). With 600 ps outside, the placed slice with its clock tree missed that enable by 203 ps. Setup drives its ready from a register in the setup unit, directly above the slice, so 400 ps is ample for it.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +51,8 @@ The top's link budgets are the specification's. A ready signal runs along the sa
      - setup links, north edge
    * - ``setupN_ready``
      - in
-     - 600 ps
-     - ready of the setup link
+     - 400 ps
+     - 40% of the period
    * - ``retN_valid/data/tag/vertex/last``
      - in
      - 450 ps
@@ -83,7 +83,7 @@ The APB master and its interconnect sit in a slow peripheral domain. Splitting t
 Partition port budgets
 ----------------------
 
-Every partition port is registered at the partition edge, and the top registers each spine link close to the partition. Of the 970 ps that a cycle leaves after uncertainty, the partition keeps 400 ps for its port register and the wire to its pin, and the top takes the rest for its own register, its wire and the setup time. A partition therefore sees 600 ps outside on every spine port.
+The top registers each spine link close to the partition. A spine output of a partition comes from a register at its edge. Of the 970 ps that a cycle leaves after uncertainty, the partition keeps 400 ps for that register and the wire to its pin, and the top takes the rest for its own register, its wire and the setup time, so a spine output sees 600 ps outside. A spine input can drive a clock gate's enable inside the partition (``vertex_valid``, for example, loads the vertex buffer's port register), and the clock gate sees the clock about 185 ps before the registers that set the budget's reference. A spine input therefore gets 400 ps outside, which leaves the partition 570 ps, and the top's register under the partition needs only its clock-to-output delay and about 50 um of wire.
 
 The descriptor, return and setup links pass the top without registers, so the partition's budget is the top's budget plus the top's own wire. The spine is about 85 um wide, and a return or setup link crosses it on M4 or M5 with two repeaters, which takes about 80 ps at the slow corner. The descriptor link reaches the reorder from the west edge over about 50 ps of wire.
 
@@ -97,15 +97,20 @@ The descriptor, return and setup links pass the top without registers, so the pa
      - Budget
      - Derivation
    * - both
-     - ``rst_n`` and every spine port
-     - both
+     - ``rst_n`` and every spine input
+     - in
+     - 400 ps
+     - the top's register under the partition and its wire
+   * - both
+     - every spine output
+     - out
      - 600 ps
      - 1000 less the 400 kept inside
    * - ``pa_slice``
      - ``slice_id``
      - in
-     - 600 ps
-     - tied off, timed as a spine port
+     - 400 ps
+     - tied off, timed as a spine input
    * - ``pa_slice``
      - ``ret_valid/data/tag/vertex/last``
      - in
@@ -124,8 +129,8 @@ The descriptor, return and setup links pass the top without registers, so the pa
    * - ``pa_slice``
      - ``setup_ready``
      - in
-     - 680 ps
-     - 600 outside and 80 in the top
+     - 480 ps
+     - 400 outside and 80 in the top
    * - ``pa_reorder``
      - ``desc_valid``, ``desc_data``
      - in

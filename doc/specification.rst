@@ -273,4 +273,20 @@ Floorplan, power and budgets
 
 Data moves from south to north. Returns enter each slice from the south, vertices cross between slices in the spine below the partition row, and each setup link leaves its slice to the north edge directly above it. The partitions stand in one row, ``u_reorder`` at the west end and ``u_slice0`` to ``u_slice3`` after it, all upright, with channels of 4.32 um between them. The spine is 85.32 um high, set by the 2,100 crossbar and 400 control wires that cross its middle. An east bay and the lowest 140 um of the east edge are kept free for the later move of cluster 3's return link. Each partition is sized for 53% utilization of its rows with scan flops in place. The floorplan document derives every size and gives the power grid (rails and M5/M6 straps in the partitions, M7 to M9 at the top, with the 3% static drop shared as 2% at the top and 1% in each partition).
 
-The port budgets at the top are the limits above. The partitions' budgets follow from the top floorplan: a spine port keeps 400 ps inside its partition, and the links that pass the top without registers keep what the outside budget and the top's wire leave. The constraints document derives each of them and gives every exception with its reason.
+The port budgets at the top are the limits above. The partitions' budgets follow from the top floorplan: a spine output keeps 400 ps inside its partition, a spine input 570 ps, and the links that pass the top without registers keep what the outside budget and the top's wire leave. The constraints document derives each of them and gives every exception with its reason.
+
+The implementation is held to these targets beyond timing:
+
+=============================== ==========================================================
+Target                          Limit
+=============================== ==========================================================
+Core clock skew                 100 ps between any two registers of the whole design,
+                                partitions included, at each corner
+Clock latency at the ports      every port budget counts from the mean clock arrival at
+                                the level's registers, and chip integration matches its
+                                I/O clock to that latency (integration notes)
+SLVT cells                      at most 25% of the placed logic cells of each level
+Partition utilization           53% of the rows at the floorplan, with scan flops
+Channels between partitions     at most 12 um
+Static IR drop                  2% at the top and 1% in each partition, 3% in all
+=============================== ==========================================================

@@ -14,9 +14,15 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "pa_slice"
+lef = "build/pa_slice/views/pa_slice.lef"
+gds = "build/pa_slice/final.gds"
+lib = { slow = "build/pa_slice/views/pa_slice_slow.lib", typical = "build/pa_slice/views/pa_slice_typical.lib", fast = "build/pa_slice/views/pa_slice_fast.lib" }
 
 [[macro]]
 name = "pa_reorder"
+lef = "build/pa_reorder/views/pa_reorder.lef"
+gds = "build/pa_reorder/final.gds"
+lib = { slow = "build/pa_reorder/views/pa_reorder_slow.lib", typical = "build/pa_reorder/views/pa_reorder_typical.lib", fast = "build/pa_reorder/views/pa_reorder_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -35,7 +41,7 @@ reason = "scan flops replace the functional flops after synthesis and are stitch
 # budgets that the specification leaves to the implementation
 [[timing.port]]
 name = "setup*_ready"
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "ret*_ready"

@@ -49,5 +49,5 @@ output_ns = [0.0, 4.000]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.600]

@@ -34,8 +34,11 @@ input_ns = [0.0, 0.530]
 output_ns = [0.0, 0.530]
 
 [[timing.port]]
+name = "setup_ready"
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
 name = "setup_*"
-input_ns = [0.0, 0.680]
 output_ns = [0.0, 0.680]
 
 [[timing.port]]
@@ -54,5 +57,5 @@ output_ns = [0.0, 4.000]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.600]
