@@ -8,14 +8,17 @@ BUILD := build
 STAGE := python3 flow/stage.py run
 export THREADS
 
-.PHONY: synth floorplan pdn place abstract ci-flow model bench
-.PHONY: $(foreach stage,synth floorplan pdn place,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS))
+.PHONY: synth floorplan pdn place cts route final abstract ci-flow model bench
+.PHONY: $(foreach stage,synth floorplan pdn place cts route final,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS))
 .SECONDEXPANSION:
 
 synth: synth-$(LEVEL)
 floorplan: floorplan-$(LEVEL)
 pdn: pdn-$(LEVEL)
 place: place-$(LEVEL)
+cts: cts-$(LEVEL)
+route: route-$(LEVEL)
+final: final-$(LEVEL)
 abstract: abstract-$(LEVEL)
 
 # Collect the inputs that every OpenROAD stage of a level reads
@@ -39,7 +42,7 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 	  yosys -q -l $(BUILD)/$*/synth.log -c flow/synth.tcl
 
 # Give the top its partitions' views
-views = $(if $(filter germander_pa,$(1)),$(foreach part,$(PARTITIONS),$(wildcard $(BUILD)/$(part)/views/*.lef $(BUILD)/$(part)/views/*.lib)))
+views = $(if $(filter germander_pa,$(1)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/$(part).lef $(foreach corner,slow fast,$(BUILD)/$(part)/views/$(part)_$(corner).lib $(BUILD)/$(part)/views/$(part)_latency_$(corner).txt)))
 top_needs = $(if $(filter germander_pa,$(1)),$(addprefix abstract-,$(PARTITIONS)))
 
 # Floorplan and swap in scan flops
@@ -67,14 +70,41 @@ $(addprefix place-,$(LEVELS)): place-%: pdn-%
 	  --settings LEVEL=$* \
 	  -- $(call stage_env,$*) $(call openroad_run,$*,place,place)
 
-# Write the partition views for the top, one corner a session
-view_corners := slow fast
+# Build the clock tree, then repair timing against it in a session of its own
+$(addprefix cts-,$(LEVELS)): cts-%: place-%
+	@$(STAGE) $(BUILD)/$*/cts.stamp \
+	  --inputs $(call flow_inputs,$*) flow/cts.tcl flow/cts_repair.tcl $(if $(filter germander_pa,$*),flow/cts_partitions.tcl) $(BUILD)/$*/3_place.odb $(call views,$*) \
+	  --outputs $(BUILD)/$*/4_cts.odb \
+	  --settings LEVEL=$* \
+	  -- sh -c '$(call stage_env,$*) $(call openroad_run,$*,cts,cts) && $(call stage_env,$*) $(call openroad_run,$*,cts_repair,cts_repair)'
+
+# Route globally and in detail, then fill the rows
+$(addprefix route-,$(LEVELS)): route-%: cts-%
+	@$(STAGE) $(BUILD)/$*/route.stamp \
+	  --inputs $(call flow_inputs,$*) flow/route.tcl $(BUILD)/$*/4_cts.odb $(call views,$*) \
+	  --outputs $(BUILD)/$*/5_route.odb \
+	  --settings LEVEL=$* \
+	  -- $(call stage_env,$*) $(call openroad_run,$*,route,route)
+
+# Write the final database, netlist, parasitics and GDS
+final_outputs = $(addprefix $(BUILD)/$(1)/final.,odb def v spef gds)
+partition_gds = $(if $(filter germander_pa,$(1)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds))
+
+$(addprefix final-,$(LEVELS)): final-%: route-%
+	@$(STAGE) $(BUILD)/$*/final.stamp \
+	  --inputs $(call flow_inputs,$*) flow/final.tcl flow/stream.sh $(BUILD)/$*/5_route.odb $(call views,$*) $(call partition_gds,$*) \
+	  --outputs $(call final_outputs,$*) \
+	  --settings LEVEL=$* \
+	  -- sh -c '$(call stage_env,$*) $(call openroad_run,$*,final,final) && $(call stage_env,$*) flow/stream.sh'
+
+# Write the partition views for the top from the routed partition, one corner a session
+view_corners := slow typical fast
 view_runs = $(foreach corner,$(view_corners),$(call stage_env,$(1)) CORNERS=$(corner) $(call openroad_run,$(1),abstract_$(corner),abstract) &&) true
 
-$(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
+$(addprefix abstract-,$(PARTITIONS)): abstract-%: final-%
 	@$(STAGE) $(BUILD)/$*/abstract.stamp \
-	  --inputs $(call flow_inputs,$*) flow/abstract.tcl $(BUILD)/$*/3_place.odb \
-	  --outputs $(BUILD)/$*/views/$*.lef $(foreach corner,$(view_corners),$(BUILD)/$*/views/$*_$(corner).lib) \
+	  --inputs $(call flow_inputs,$*) flow/abstract.tcl $(BUILD)/$*/final.odb $(BUILD)/$*/final.spef \
+	  --outputs $(BUILD)/$*/views/$*.lef $(foreach corner,$(view_corners),$(BUILD)/$*/views/$*_$(corner).lib $(BUILD)/$*/views/$*_latency_$(corner).txt) \
 	  --settings LEVEL=$* \
 	  -- sh -c '$(call view_runs,$*)'
 
@@ -120,3 +150,60 @@ ci-early: $(addprefix ci-early-,$(LEVELS))
 $(addprefix ci-early-,$(LEVELS)): ci-early-%:
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/$*.toml --early $(call early_input,$*) -j $(THREADS) --out $(CI_OUT)/$*_early
+
+# Sign off every level from a clean checkout, then run the project's own checks
+# A level that misses still lets the others and the checks run; the target fails at the end.
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: signoff $(addprefix signoff-,$(LEVELS)) checks
+
+signoff:
+	@status=0; \
+	for target in signoff-pa_slice signoff-pa_reorder signoff-germander_pa checks; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+$(addprefix signoff-,$(PARTITIONS)): signoff-%: abstract-%
+	signoff run signoff/$*.toml -j $(THREADS)
+
+signoff-germander_pa: final-germander_pa
+	signoff run signoff/germander_pa.toml -j $(THREADS)
+
+# Run the project's own checks on every level's final netlist, parasitics and database
+flat_checks := flat_timing clock_skew
+layout_checks := slvt_share utilization channels
+simulation_checks := scan_shift four_state
+check_corners := slow fast
+final_levels := $(addprefix final-,$(LEVELS))
+
+checks:
+	@status=0; \
+	for corner in $(check_corners); do \
+	  for check in $(flat_checks); do \
+	    CORNER=$$corner sta -threads $(THREADS) -no_init -exit checks/$$check.tcl || status=1; \
+	  done; \
+	done; \
+	for check in $(layout_checks); do \
+	  openroad -threads $(THREADS) -no_init -exit checks/$$check.tcl || status=1; \
+	done; \
+	for check in $(simulation_checks); do \
+	  checks/$$check.sh || status=1; \
+	done; \
+	exit $$status
+
+# Show that every own check fails on a spoiled input
+checks-faults:
+	@status=0; \
+	for check in $(flat_checks); do \
+	  FAULT=1 CORNER=slow sta -threads $(THREADS) -no_init -exit checks/$$check.tcl; \
+	  test $$? -eq 1 || { echo "checks-faults: $$check passed a spoiled input"; status=1; }; \
+	done; \
+	for check in $(layout_checks); do \
+	  FAULT=1 openroad -threads $(THREADS) -no_init -exit checks/$$check.tcl; \
+	  test $$? -eq 1 || { echo "checks-faults: $$check passed a spoiled input"; status=1; }; \
+	done; \
+	for check in $(simulation_checks); do \
+	  FAULT=1 checks/$$check.sh; \
+	  test $$? -eq 1 || { echo "checks-faults: $$check passed a spoiled input"; status=1; }; \
+	done; \
+	exit $$status

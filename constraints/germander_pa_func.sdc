@@ -54,11 +54,20 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 2000 [get_ports {apb_prdata apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata apb_pready apb_pslverr}]
 
-# Budget the scan chain ports, 40% of the clk period each way
+# Budget the scan chain ports
+# In this mode the chains carry no data, so the chip ties the scan inputs and does not read the
+# scan outputs. The inputs keep 40% of the period. The outputs keep 10%, because a chain that ends
+# in a slice crosses up to 450 um of spine to the west edge after the slice's own 570 ps.
 set_input_delay {*}$core_outside -max 400 [get_ports scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
-set_output_delay {*}$core_outside -max 400 [get_ports scan_out]
+set_output_delay {*}$core_outside -max 100 [get_ports scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
+
+# Leave the scan inputs out of the APB clock's timing
+# A chain that starts among the APB flops reads its scan input through their SI pins, which this
+# mode never selects (scan_en is held low), and the two clocks are asynchronous here. The clk
+# budget of the port against the much shorter pclk tree made a path of 112 ps negative slack.
+set_false_path -from [get_ports scan_in] -to [get_clocks pclk]
 
 # Time the asynchronous resets from the clock edge
 set_input_delay {*}$core_outside 0 [get_ports rst_n]

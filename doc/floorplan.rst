@@ -178,6 +178,15 @@ chains         Two chains in a partition and ten at the top, each from ``scan_in
 
 With ``CHECK_FAULTS=1`` the check instead spoils a fresh copy of the placed design once for each check (a macro turned, a pin moved to the east edge, a cell moved into a halo, a third of the rows removed, the routing limit raised, a scan input cut) and passes only if every fault is caught by its own check.
 
+Clock trees
+-----------
+
+Every level builds its register tree with the tree builder from low-threshold buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``, ``_L``), with clusters of at most 24 sinks and 40 um across. Clock wires are estimated on M5, whose resistance is about a third of the platform's default for clocks, and they route on M4 and up. Each clock gate starts a branch of its own, and the builder adds delay at the root of the ungated registers so that both kinds of branch reach their registers together.
+
+The memories are taken off the clock net before the tree is built and are clocked from its root: one ``BUFx12f`` at the clock port feeds one ``BUFx12f`` beside each memory's clock pin. A memory therefore sees the clock about 100 ps (slow corner) before the registers. Its inputs need 50 ps of hold at every corner, and on the register tree a memory needed about five hold buffers on each of its 138 inputs, while its setup and read paths have several hundred picoseconds to spare. Hung on a leaf of the register tree instead, the slice's banks took 6,514 hold buffers and ran out of the repair's buffer budget.
+
+The top builds its own tree in the same way and feeds the five partitions by a branch of its own: a chain of ``BUFx12f`` from the clock port to the middle of the row, one buffer every 60 um, and from there one chain to each partition's clock pin. A partition's registers see the clock at its pin plus its own latency, which its abstract stage writes for the slow corner next to its views. The tree stage then balances the two sides at the slow corner: where a partition's registers are early, delay buffers go in front of its pin, and where they are late, delay buffers go in front of every root of the top's own tree. It stops once every partition is within 10 ps of the top's mean.
+
 Running the stages
 ------------------
 
@@ -189,6 +198,11 @@ Each stage is an OpenROAD script that reads ``LEVEL``, ``BUILD_DIR`` and ``THREA
    openroad -exit -no_init -threads $THREADS flow/floorplan_pa_slice.tcl
    openroad -exit -no_init -threads $THREADS flow/pdn_partition.tcl
    openroad -exit -no_init -threads $THREADS flow/place.tcl
+   openroad -exit -no_init -threads $THREADS flow/cts.tcl
+   openroad -exit -no_init -threads $THREADS flow/cts_repair.tcl
+   openroad -exit -no_init -threads $THREADS flow/route.tcl
+   openroad -exit -no_init -threads $THREADS flow/final.tcl
+   flow/stream.sh
    openroad -exit -no_init -threads $THREADS flow/abstract.tcl
    openroad -exit -no_init -threads $THREADS flow/check_floorplan.tcl
    CHECK_FAULTS=1 openroad -exit -no_init -threads $THREADS flow/check_floorplan.tcl

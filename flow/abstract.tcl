@@ -16,8 +16,15 @@ set corner [lindex $corners 0]
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-puts "abstract $level $corner: reading $build_dir/3_place.odb"
-load_design $build_dir/3_place.odb
+# Read the routed partition, or with ABSTRACT_SOURCE=cts the one with its clock tree, so that the top
+# can start before the partition is routed
+if {[info exists ::env(ABSTRACT_SOURCE)] && $::env(ABSTRACT_SOURCE) eq "cts"} {
+  set source_db $build_dir/4_cts.odb
+} else {
+  set source_db $build_dir/final.odb
+}
+puts "abstract $level $corner: reading $source_db"
+load_design $source_db
 
 # Read the constraints without driving cells
 # A driving cell on the clock port would be counted into every arc of the model.
@@ -40,6 +47,7 @@ puts $stream [join $kept "\n"]
 close $stream
 puts "abstract $level $corner: dropped $dropped set_driving_cell commands"
 
+set ::clock_tree_built 1
 utl::teeStringBegin
 read_sdc $view_sdc
 set sdc_log [utl::teeStringEnd]
@@ -58,11 +66,23 @@ if {[regexp {set_driving_cell} $written]} {
   error "a driving cell is still set after filtering $source_sdc"
 }
 
-# Write the timing model with ideal clocks
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+# Write the timing model with the tree's latency in every arc
+set_propagated_clock [all_clocks]
+if {$source_db eq "$build_dir/final.odb"} {
+  read_spef $build_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -scene $corner -library_name ${level}_${corner} $view_dir/${level}_${corner}.lib
 puts "abstract $level $corner: wrote $view_dir/${level}_${corner}.lib"
+
+# Record the mean clock latency at the registers
+# The top's tree feeds the partition's clock pin this much earlier than its own registers.
+set latency [mean_clock_arrival clk]
+set stream [open $view_dir/${level}_latency_${corner}.txt w]
+puts $stream [format "%.1f" $latency]
+close $stream
+puts [format "abstract $level $corner: mean register clock latency %.1f ps" $latency]
 
 # Write the LEF, the same from every corner's session
 set lef $view_dir/$level.lef

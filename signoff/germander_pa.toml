@@ -57,10 +57,14 @@ input_ns = [0.0, 2.000]
 output_ns = [0.0, 2.000]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "scan_*"

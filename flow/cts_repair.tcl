@@ -1,0 +1,65 @@
+# Timing repair with the clock tree built
+
+source flow/common.tcl
+
+puts "cts_repair $level: reading $build_dir/4_1_cts_tree.odb"
+load_design $build_dir/4_1_cts_tree.odb
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+
+# Read the constraints with the tree built
+# The port budgets now count from the mean arrival at the registers at every corner.
+set ::clock_tree_built 1
+utl::teeStringBegin
+read_sdc constraints/${level}_func.sdc
+set sdc_log [utl::teeStringEnd]
+if {[regexp {STA-\d+\] .*(not found|no valid objects)} $sdc_log]} {
+  error "constraints/${level}_func.sdc names objects that the netlist does not have"
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report timing at both corners
+proc report_slack {stage path} {
+  global corners level
+  set stream [open $path a]
+  foreach corner $corners {
+    set line [format "%s %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $stage $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+    puts $stream $line
+    puts "cts_repair $level: $line"
+  }
+  close $stream
+}
+set timing_report $report_dir/cts_timing.rpt
+file delete $timing_report
+report_slack "tree built" $timing_report
+
+# Repair setup, then hold at every corner
+# The hold margin covers the few picoseconds by which routing and flat timing at the top read
+# hold worse than the placed estimate.
+repair_design
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 8 -allow_setup_violations
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Report the result
+estimate_parasitics -placement
+report_slack "repaired" $timing_report
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -format full_clock_expanded -digits 1 >> $timing_report
+  report_checks -path_delay min -scenes $corner -format full_clock_expanded -digits 1 >> $timing_report
+}
+set tree_report $report_dir/cts_tree_repaired.rpt
+file delete $tree_report
+foreach corner $corners {
+  report_clock_latency -scenes $corner -digits 1 >> $tree_report
+  report_clock_skew -setup -scenes $corner -digits 1 >> $tree_report
+}
+
+puts "cts_repair $level: writing $build_dir/4_cts.odb"
+write_db $build_dir/4_cts.odb

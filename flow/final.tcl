@@ -1,0 +1,72 @@
+# Final database, parasitics and reports
+
+source flow/common.tcl
+
+puts "final $level: reading $build_dir/5_route.odb"
+load_design $build_dir/5_route.odb
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+
+# Give the scan enable tree's nets names of their own
+# Each tree buffer and its output net share a name, which a Verilog netlist cannot hold.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match scan_en_tree_* $name] && [$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final $level: renamed $renamed scan enable nets"
+
+# Write the routed design first
+# Extraction drops the router's patches from the database, so every layout file is written before it.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+puts "final $level: wrote final.odb, final.def and final.v"
+
+# Extract parasitics
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+puts "final $level: wrote final.spef"
+
+# Read constraints with the tree built
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc constraints/${level}_func.sdc
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
+
+# Report timing at both corners
+set timing_report $report_dir/final_timing.rpt
+set stream [open $timing_report w]
+puts $stream "level $level, routed, extracted parasitics, derate 0.95 early and 1.05 late"
+foreach corner $corners {
+  puts $stream [format "%s setup: worst slack %.1f ps, tns %.1f ps" $corner \
+    [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max]]
+  puts $stream [format "%s hold: worst slack %.1f ps, tns %.1f ps" $corner \
+    [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+}
+close $stream
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -format full_clock_expanded -digits 1 >> $timing_report
+  report_checks -path_delay min -scenes $corner -format full_clock_expanded -digits 1 >> $timing_report
+  report_clock_latency -scenes $corner -digits 1 >> $timing_report
+  report_clock_skew -setup -scenes $corner -digits 1 >> $timing_report
+}
+foreach corner $corners {
+  puts [format "final $level: %s setup %.1f ps, hold %.1f ps" $corner \
+    [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
+}
+
+# Report slew, capacitance and fanout limits
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+
+# Save a picture of the routed layout
+set ::env(QT_QPA_PLATFORM) offscreen
+set resolution [expr {max(0.25, [[$block getDieArea] dx] / 1.0e6)}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $report_dir/final.png
