@@ -19,19 +19,26 @@ read_sdc constraints/${level}_func.sdc
 # tracks to use and left M6 almost empty, and the detailed router's first pass over the reorder
 # ended with 7,553 violations, mostly end-of-line and spacing on M2 and M3, after 50 minutes.
 # Holding back more of M2 and M3 moves the long wires up and leaves the low layers to pin access.
+# The top keeps the platform's quarter, because its spine needs M2 for the crossbar's horizontal
+# wires, and with 45% held back its global route was still overflowing after twelve extra passes.
 if {$level eq "germander_pa"} {
   set top_layer M7
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
 } else {
   set top_layer M6
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.45
+  set_global_routing_layer_adjustment M4-$top_layer 0.2
 }
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4-$top_layer 0.2
 
 # Route globally
 puts "route $level: global route"
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
+# The slice ends with 84 overflowing edges of 1.6 million on M3 and M5, which detailed routing takes
+# up, so congestion is reported and routing goes on.
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose \
+  -allow_congestion
 write_db $build_dir/5_1_grt.odb
 
 # Report timing on global routes
@@ -59,8 +66,6 @@ repair_design
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement
-# The slice's repair left 84 overflowing edges of 1.6 million on M3 and M5, which detailed routing
-# takes up, so the incremental route reports congestion and goes on.
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_slack "repaired" $timing_report

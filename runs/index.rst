@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32" and "Placement of every level at window depth 32".
+One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32" and "Clock trees and the first routing of every level".
 
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 Run                 Commit, depth  Level        Stage reached WNS (ps)   TNS (ps) Hold    DRC     Area (um2)
@@ -16,6 +16,13 @@ final               4531342, 32    pa_slice     placement     0.0        0      
 final               4531342, 32    pa_reorder   placement     0.0        0        not run not run 3,316
 final               4531342, 32    germander_pa placement     0.0        0        not run not run 4,639
 final, global route 4531342, 32    germander_pa global route  n/a        n/a      not run not run overflow 0
+tree, leaf memories before d22bc15 pa_slice    clock tree    n/a        n/a      failed  not run n/a
+tree                d22bc15, 32    pa_slice     clock tree    +2.9       0        +3.9    not run 7,306
+tree                d22bc15, 32    pa_reorder   clock tree    +5.3       0        +6.0    not run 3,696
+tree                d22bc15, 32    germander_pa clock tree    -196.8     -516.7   -19.7   not run 4,851
+global route        d22bc15, 32    pa_reorder   global route  +8.0       0        -8.0    running overflow 0
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
+
+The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, both after repair. The failed tree is the one whose hold repair ran out of buffers.
 
 The global placer stopped at an overflow of 0.19 to 0.20 in every run, its own target.
