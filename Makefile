@@ -154,7 +154,7 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%:
 # Sign off every level from a clean checkout, then run the project's own checks
 # A level that misses still lets the others and the checks run; the target fails at the end.
 SIGNOFF_OUT := $(BUILD)/signoff
-.PHONY: signoff $(addprefix signoff-,$(LEVELS)) checks
+.PHONY: signoff $(addprefix signoff-,$(LEVELS)) checks checks-faults
 
 signoff:
 	@status=0; \
@@ -174,7 +174,6 @@ flat_checks := flat_timing clock_skew
 layout_checks := slvt_share utilization channels
 simulation_checks := scan_shift four_state
 check_corners := slow fast
-final_levels := $(addprefix final-,$(LEVELS))
 
 checks:
 	@status=0; \

@@ -13,6 +13,12 @@ fail() {
   exit 1
 }
 
+# Stop a run that cannot judge the design, with a status of its own
+stop() {
+  echo "four_state: FAIL, cannot run: $*"
+  exit 2
+}
+
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -24,7 +30,7 @@ netlist_source() {
 }
 
 for level in $levels; do
-  [ -f "$(netlist_source $level)" ] || fail "no netlist $(netlist_source $level)"
+  [ -f "$(netlist_source $level)" ] || stop "no netlist $(netlist_source $level)"
 done
 
 # Write the netlist of a placed or routed database
@@ -60,7 +66,7 @@ for level in $levels; do
   if [ "${source##*.}" = odb ]; then
     DATABASE=$source NETLIST=$work/$level.raw.v \
       openroad -exit -no_init -threads 1 -log "$work/$level.write.log" "$work/write_netlist.tcl" > /dev/null \
-      || fail "cannot write the netlist of $source"
+      || stop "cannot write the netlist of $source"
   else
     cp "$source" "$work/$level.raw.v"
   fi
@@ -72,7 +78,8 @@ for level in $levels; do
 done
 
 # Generate the cell models from the slow-corner Liberty
-lib_dir=${FLOW_HOME:?is not set}/platforms/asap7/lib/NLDM
+[ -n "${FLOW_HOME:-}" ] || stop "FLOW_HOME is not set"
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 {
   for flavor in RVT LVT SLVT; do
     for file in AO_${flavor}_SS_nldm_211120.lib.gz INVBUF_${flavor}_SS_nldm_220122.lib.gz \
@@ -84,7 +91,7 @@ lib_dir=${FLOW_HOME:?is not set}/platforms/asap7/lib/NLDM
   echo "write_verilog -noattr $work/cells.v"
 } > "$work/cells.ys"
 echo "four_state: generating cell models"
-yosys -q -l "$work/cells.log" -s "$work/cells.ys" > /dev/null || fail "yosys could not read the Liberty (see $work/cells.log)"
+yosys -q -l "$work/cells.log" -s "$work/cells.ys" > /dev/null || stop "yosys could not read the Liberty (see $work/cells.log)"
 
 # Add the kit cells that Liberty gives no function, and empty physical-only cells
 kit_models="tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv"
@@ -100,7 +107,7 @@ for master in $(grep -v -x -F -f "$work/modelled.txt" "$work/masters.txt" || tru
     *) missing="$missing $master" ;;
   esac
 done
-[ -z "$missing" ] || fail "no model for$missing"
+[ -z "$missing" ] || stop "no model for$missing"
 
 # Take the reset away from one control flop when FAULT=1
 # Its D pin is tied to its own output, so the flop keeps the unknown value it starts with.
@@ -117,7 +124,7 @@ if [ "${FAULT:-0}" = 1 ]; then
     }
     { print }
     END { if (spoiled != 1 || output == "") exit 1 }' "$work/$fault_level.v" "$work/$fault_level.v" > "$work/$fault_level.fault.v" \
-    || fail "cannot find $fault_flop in $fault_level"
+    || stop "cannot find $fault_flop in $fault_level"
   mv "$work/$fault_level.fault.v" "$work/$fault_level.v"
 fi
 
@@ -129,12 +136,15 @@ done
 echo "four_state: building with iverilog"
 build_start=$SECONDS
 iverilog -g2012 -s four_state_tb -o "$work/four_state_tb.vvp" $sources > "$work/build.log" 2>&1 \
-  || fail "iverilog could not build the simulation (see $work/build.log)"
+  || stop "iverilog could not build the simulation (see $work/build.log)"
 echo "four_state: built in $((SECONDS - build_start)) s"
 
 # Reset from unknown and run idle
 run_start=$SECONDS
 stdbuf -oL vvp -n "$work/four_state_tb.vvp" 2>&1 | tee "$work/run.log" || true
 echo "four_state: simulated in $((SECONDS - run_start)) s, $((SECONDS - start)) s in all"
-grep -q '^four_state_tb: PASS' "$work/run.log" || fail "see $work/run.log"
+if ! grep -q '^four_state_tb: PASS' "$work/run.log"; then
+  grep -q 'FAIL' "$work/run.log" || stop "the simulation ended without a verdict (see $work/run.log)"
+  fail "see $work/run.log"
+fi
 echo "four_state: PASS"

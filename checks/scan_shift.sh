@@ -13,6 +13,12 @@ fail() {
   exit 1
 }
 
+# Stop a run that cannot judge the design, with a status of its own
+stop() {
+  echo "scan_shift: FAIL, cannot run: $*"
+  exit 2
+}
+
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -30,8 +36,8 @@ chain_record() {
 }
 
 for level in $levels; do
-  [ -f "$(netlist_source $level)" ] || fail "no netlist $(netlist_source $level)"
-  [ -f "$(chain_record $level)" ] || fail "no chain record $(chain_record $level)"
+  [ -f "$(netlist_source $level)" ] || stop "no netlist $(netlist_source $level)"
+  [ -f "$(chain_record $level)" ] || stop "no chain record $(chain_record $level)"
 done
 
 # Write the netlist of a placed or routed database
@@ -67,7 +73,7 @@ for level in $levels; do
   if [ "${source##*.}" = odb ]; then
     DATABASE=$source NETLIST=$work/$level.raw.v \
       openroad -exit -no_init -threads 1 -log "$work/$level.write.log" "$work/write_netlist.tcl" > /dev/null \
-      || fail "cannot write the netlist of $source"
+      || stop "cannot write the netlist of $source"
   else
     cp "$source" "$work/$level.raw.v"
   fi
@@ -79,7 +85,8 @@ for level in $levels; do
 done
 
 # Generate the cell models from the slow-corner Liberty
-lib_dir=${FLOW_HOME:?is not set}/platforms/asap7/lib/NLDM
+[ -n "${FLOW_HOME:-}" ] || stop "FLOW_HOME is not set"
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 {
   for flavor in RVT LVT SLVT; do
     for file in AO_${flavor}_SS_nldm_211120.lib.gz INVBUF_${flavor}_SS_nldm_220122.lib.gz \
@@ -91,7 +98,7 @@ lib_dir=${FLOW_HOME:?is not set}/platforms/asap7/lib/NLDM
   echo "write_verilog -noattr $work/cells.v"
 } > "$work/cells.ys"
 echo "scan_shift: generating cell models"
-yosys -q -l "$work/cells.log" -s "$work/cells.ys" > /dev/null || fail "yosys could not read the Liberty (see $work/cells.log)"
+yosys -q -l "$work/cells.log" -s "$work/cells.ys" > /dev/null || stop "yosys could not read the Liberty (see $work/cells.log)"
 
 # Add the kit cells that Liberty gives no function, and empty physical-only cells
 kit_models="tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv"
@@ -107,7 +114,7 @@ for master in $(grep -v -x -F -f "$work/modelled.txt" "$work/masters.txt" || tru
     *) missing="$missing $master" ;;
   esac
 done
-[ -z "$missing" ] || fail "no model for$missing"
+[ -z "$missing" ] || stop "no model for$missing"
 
 # Expect each top chain to hold its own flops and the partition chain behind them
 awk -v top_netlist="$work/germander_pa.v" '
@@ -149,7 +156,7 @@ awk -v top_netlist="$work/germander_pa.v" '
       printf "pa_reorder[%d] %d %d\n", chain, count["pa_reorder", chain], invert["pa_reorder", chain]
     }
   }' "$(chain_record germander_pa)" "$(chain_record pa_slice)" "$(chain_record pa_reorder)" \
-  > "$work/expect.txt" || fail "cannot read the chain records"
+  > "$work/expect.txt" || stop "cannot read the chain records"
 cat "$work/expect.txt"
 
 # Bypass one flop in the middle of a chain's top section when FAULT=1
@@ -159,7 +166,7 @@ if [ "${FAULT:-0}" = 1 ]; then
     $1 == "chain" { inside = ($2 == chain); middle = int($5 / 2); index_in_chain = 0; next }
     inside { if (index_in_chain == middle) skipped = $1; if (index_in_chain == middle + 1) next_flop = $1; index_in_chain++ }
     END { print skipped, next_flop }' "$(chain_record germander_pa)")
-  [ -n "$next_flop" ] || fail "chain $fault_chain has too few top flops to spoil"
+  [ -n "$next_flop" ] || stop "chain $fault_chain has too few top flops to spoil"
   echo "scan_shift: FAULT=1: $next_flop takes its scan input from ahead of $skipped"
   awk -v skipped="$skipped" -v next_flop="$next_flop" '
     /^ [A-Za-z_][A-Za-z0-9_]* [^ ]+ +\(/ { name = $2; sub(/^\\/, "", name); sub(/_cell$/, "", name) }
@@ -170,7 +177,7 @@ if [ "${FAULT:-0}" = 1 ]; then
     }
     { print }
     END { if (spoiled != 1) exit 1 }' "$work/germander_pa.v" "$work/germander_pa.v" > "$work/germander_pa.fault.v" \
-    || fail "cannot find $skipped and $next_flop in the netlist"
+    || stop "cannot find $skipped and $next_flop in the netlist"
   mv "$work/germander_pa.fault.v" "$work/germander_pa.v"
 fi
 
@@ -188,16 +195,16 @@ case $simulator in
     # without it -Os still compiles for 10, while the shift runs in seconds either way.
     verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-PINMISSING -fno-dfg -CFLAGS -O0 \
       --top-module scan_shift_tb --Mdir "$work/obj" -o scan_shift_tb $sources > "$work/build.log" 2>&1 \
-      || fail "verilator could not build the simulation (see $work/build.log)"
+      || stop "verilator could not build the simulation (see $work/build.log)"
     run="$work/obj/scan_shift_tb"
     ;;
   icarus)
     iverilog -g2012 -s scan_shift_tb -o "$work/scan_shift_tb.vvp" $sources > "$work/build.log" 2>&1 \
-      || fail "iverilog could not build the simulation (see $work/build.log)"
+      || stop "iverilog could not build the simulation (see $work/build.log)"
     run="vvp -n $work/scan_shift_tb.vvp"
     ;;
   *)
-    fail "unknown simulator $simulator"
+    stop "unknown simulator $simulator"
     ;;
 esac
 echo "scan_shift: built in $((SECONDS - build_start)) s"
@@ -206,5 +213,8 @@ echo "scan_shift: built in $((SECONDS - build_start)) s"
 run_start=$SECONDS
 stdbuf -oL $run +expect="$work/expect.txt" 2>&1 | tee "$work/run.log" || true
 echo "scan_shift: simulated in $((SECONDS - run_start)) s, $((SECONDS - start)) s in all"
-grep -q '^scan_shift_tb: PASS' "$work/run.log" || fail "see $work/run.log"
+if ! grep -q '^scan_shift_tb: PASS' "$work/run.log"; then
+  grep -q 'FAIL' "$work/run.log" || stop "the simulation ended without a verdict (see $work/run.log)"
+  fail "see $work/run.log"
+fi
 echo "scan_shift: PASS"

@@ -71,25 +71,45 @@ foreach iterm $macro_pins {
   }
 
   lassign [$iterm getAvgXY] found x y
-  set name clkbuf_memory_$memory_count
-  set buffer [odb::dbInst_create $block $memory_buffer $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $memory_root_net
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
 
-  # Put the buffer outside the memory's halo, level with its pin
+  # Put the last buffer outside the memory's halo, level with its pin
   set memory_box [[$iterm getInst] getBBox]
   if {$x <= [$memory_box xMin] + 10} {
     set buffer_x [expr {[$memory_box xMin] - 3000}]
   } else {
     set buffer_x [expr {[$memory_box xMax] + 2500}]
   }
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
+
+  # Repeat the branch every 60 um on its way from the port
+  # Unbuffered, the 200 um to the slice's upper banks took 245 ps at the fast corner on the global
+  # routes, against 83 ps estimated on M5, and the memories lost their hold margin.
+  set from $memory_root_net
+  set length [expr {abs($buffer_x - $port_x) + abs($y - $port_y)}]
+  set stages [expr {max(1, int(ceil($length / 60000.0)))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set travelled [expr {$fraction * $length}]
+    set run_y [expr {abs($y - $port_y)}]
+    if {$travelled <= $run_y} {
+      set stage_x $port_x
+      set stage_y [expr {$port_y + ($y >= $port_y ? 1 : -1) * $travelled}]
+    } else {
+      set stage_x [expr {$port_x + ($buffer_x >= $port_x ? 1 : -1) * ($travelled - $run_y)}]
+      set stage_y $y
+    }
+    set name clkbuf_memory_${memory_count}_$stage
+    set buffer [odb::dbInst_create $block $memory_buffer $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($stage_x)}] [expr {int($stage_y)}]
+    $buffer setPlacementStatus PLACED
+    set from $net
+  }
+  $iterm connect $from
   incr memory_count
-  puts "cts $level: [[$iterm getInst] getName]/clk on $name, fed from [$memory_root_net getName]"
+  puts "cts $level: [[$iterm getInst] getName]/clk behind $stages buffers from [$memory_root_net getName]"
 }
 
 # Feed the partitions by a branch of their own

@@ -14,6 +14,14 @@ The first trees hung each memory's clock pin on the nearest leaf of the register
 
 Hanging the memories two levels higher left 122 of the reorder's write-data inputs short of hold at global route, because the connectivity banks' write registers sit behind a clock gate and see the clock about 45 ps before the register mean. The memories are now clocked from a buffer at the clock port, ahead of every register, and their inputs met hold before any repair (+30.9 ps at the fast corner on the reorder's worst write-data input).
 
+That branch first ran unbuffered from the port to a buffer beside each memory. On the slice's global routes the 200 um to an upper bank took 245 ps at the fast corner, against 83 ps estimated on M5 at placement, and 512 write-data inputs missed hold by up to 78.8 ps (total -26,207 ps)::
+
+   4   77.7   13.7   22.4   66.5 ^ clkbuf_memory_root/Y (BUFx12f_ASAP7_75t_L)
+   1   25.6   30.9  244.6  311.1 ^ clkbuf_memory_0/Y (BUFx12f_ASAP7_75t_L)
+                                  -78.8   slack (VIOLATED)
+
+The branch now has a buffer every 60 um (two to five for each bank), and the slice was run again from its clock tree. The reorder's run kept the unbuffered branch, whose 150 um met hold on its global routes.
+
 The tree stage also showed that the partitions' port budgets did not allow for clock gates. A clock gate sees the clock about 185 ps before the registers that set the budgets' reference, and ``setup_ready`` drives the output stage's gate enables through two gates::
 
    Startpoint: setup_ready (input port clocked by clk)

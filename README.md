@@ -76,5 +76,5 @@ Levels are `pa_slice`, `pa_reorder` and `germander_pa`. A stage runs again only 
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
 | `designs/`, `signoff/` | Sign-off design files, configurations, locked limits and the pending list |
 | `checks/` | The project's own checks of what `signoff` does not measure |
-| `doc/` | Specification, interface, integration notes, constraints, floorplan, ordering models, design review |
+| `doc/` | Specification, interface, integration notes, constraints, floorplan, the own checks, ordering models, design review |
 | `runs/` | Run records, layout pictures and report excerpts |
