@@ -60,13 +60,18 @@ Routing
 
 The first global route of the partitions used the platform's setting, a quarter of every layer's tracks held back. It put 57% of M3's tracks to use and left M6 almost empty, and the detailed router's first pass over the reorder took 50 minutes on four threads and ended with 7,553 violations, mostly end-of-line keep-outs and spacing on M2 and M3. Holding back 45% of M2 and M3 and 20% above moved wire up to M4 and M5 (the reorder's M5 use rose from 25% to 40%), with no overflow in the reorder and 84 overflowing edges of 1.6 million in the slice, which the router is left to take up. The first pass over the reorder then ended with 6,470 violations, a small gain. The top keeps the platform's quarter, because with 45% held back on M2 its spine's global route was still overflowing after twelve extra passes.
 
-==================== ============== ============== =====================================
-Level                Global route   Repaired, slow Detailed route
-                     overflow       / fast (ps)
-==================== ============== ============== =====================================
-``pa_reorder``       0              +8.0 / -8.0    first pass 6,470 violations, running
-``pa_slice``         84 edges       running        not reached
-``germander_pa``     running        running        not reached
-==================== ============== ============== =====================================
+==================== ============== ================ ================ ========================================
+Level                Global route   Before repair,   Repaired, slow   Detailed route
+                     overflow       slow / fast (ps) / fast (ps)
+==================== ============== ================ ================ ========================================
+``pa_reorder``       0              -39.3 / +0.3     +8.0 / -8.0      first pass 6,470 violations, second
+                                                                      pass at 1,824 after 80%, running
+``pa_slice``         58 edges       -169.8 / -17.5   running          not reached
+``germander_pa``     running        not reached      not reached      not reached
+==================== ============== ================ ================ ========================================
 
-Not run, or not finished: detailed routing at every level, extraction, GDS, the partitions' final views, every whole ``signoff run``, the flat timing and skew checks on routed data, power and drop analysis, DRC and LVS. The scan shift and four-state simulations pass on the placed netlists (scan shift: 14 of 14 chains; four-state: every control output known from ``clk`` edge 3) and have not been run on routed netlists.
+The slow figure is the worst setup slack at the slow corner and the fast figure the worst hold slack at the fast corner, on the global routes. The slice's worst setup path before repair is its ``read_data`` output, whose gated port register drives a long wire through a small inverter (-169.8 ps), and the repair that follows global routing was working on it. The top's global route had not converged after 22 extra passes when this record was written; its spine carries the crossbar and now also the clock branch, the hold buffers and the scan output buffers.
+
+The scan shift and four-state simulations were run again on this pass's placed netlists, with the stretched core reset in the top: the scan shift passes all 14 chains (the top's chains hold 2,892 to 7,126 flops, two of them inverting), and in the four-state run every control output is known from ``clk`` edge 3 and ``pclk`` edge 1, with the return readies first high at ``clk`` edge 57.
+
+Not run, or not finished: detailed routing at every level, extraction, GDS, the partitions' final views, every whole ``signoff run``, the flat timing and skew checks on routed data, power and drop analysis, DRC and LVS. The scan shift and four-state simulations have not been run on routed netlists.
