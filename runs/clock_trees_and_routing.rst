@@ -64,13 +64,19 @@ The first global route of the partitions used the platform's setting, a quarter 
 Level                Global route   Before repair,   Repaired, slow   Detailed route
                      overflow       slow / fast (ps) / fast (ps)
 ==================== ============== ================ ================ ========================================
-``pa_reorder``       0              -39.3 / +0.3     +8.0 / -8.0      first pass 6,470 violations, second
-                                                                      pass at 1,824 after 80%, running
+``pa_reorder``       0              -39.3 / +0.3     +8.0 / -8.0      6,470, 681 and 478 violations after
+                                                                      the first three passes, running
 ``pa_slice``         58 edges       -169.8 / -17.5   running          not reached
-``germander_pa``     running        not reached      not reached      not reached
+``germander_pa``     0              -655.8 / -97.4   running          not reached
 ==================== ============== ================ ================ ========================================
 
-The slow figure is the worst setup slack at the slow corner and the fast figure the worst hold slack at the fast corner, on the global routes. The slice's worst setup path before repair is its ``read_data`` output, whose gated port register drives a long wire through a small inverter (-169.8 ps), and the repair that follows global routing was working on it. The top's global route had not converged after 22 extra passes when this record was written; its spine carries the crossbar and now also the clock branch, the hold buffers and the scan output buffers.
+The slow figure is the worst setup slack at the slow corner and the fast figure the worst hold slack at the fast corner, on the global routes. The slice's worst setup path before repair is its ``read_data`` output, whose gated port register drives a long wire through a small inverter (-169.8 ps), and the repair that follows global routing was working on it. The top's global route needed 34 extra passes to clear its overflow, and its timing on those routes is far from closure: the crossbar's paths from source to destination register miss setup by up to 655.8 ps at the slow corner (total -258,597 ps), and hold misses by up to 97.4 ps at the fast corner::
+
+   Endpoint                               Delay   Delay   Slack
+   u_crossbar/vertex_data[915]_reg/D (SDFHx1_ASAP7_75t_R) 1585.73 2241.56 -655.84 (VIOLATED)
+   u_crossbar/vertex_data[923]_reg/D (SDFHx1_ASAP7_75t_R) 1594.51 2209.73 -615.21 (VIOLATED)
+
+The placement's repeaters on the 512-bit broadcast buses were sized for the estimated wire of every layer, and the global routes carry many of those nets on M2 and M3 with detours around the congestion. The buses need their own layers, M4 to M7, before global routing, and the spine's congestion needs its cause found on the congestion map before the next run. The repair on these routes was still running when this record was written.
 
 The scan shift and four-state simulations were run again on this pass's placed netlists, with the stretched core reset in the top: the scan shift passes all 14 chains (the top's chains hold 2,892 to 7,126 flops, two of them inverting), and in the four-state run every control output is known from ``clk`` edge 3 and ``pclk`` edge 1, with the return readies first high at ``clk`` edge 57.
 

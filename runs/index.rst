@@ -21,8 +21,10 @@ tree                d22bc15, 32    pa_slice     clock tree    +2.9       0      
 tree                d22bc15, 32    pa_reorder   clock tree    +5.3       0        +6.0    not run 3,696
 tree                d22bc15, 32    germander_pa clock tree    -196.8     -516.7   -19.7   not run 4,851
 global route        d22bc15, 32    pa_reorder   global route  +8.0       0        -8.0    running overflow 0
+global route        d22bc15, 32    pa_slice     global route  -169.8     -1,320   -17.5   not run overflow 58
+global route        d22bc15, 32    germander_pa global route  -655.8     -258,597 -97.4   not run overflow 0
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
-The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, both after repair. The failed tree is the one whose hold repair ran out of buffers.
+The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
 
 The global placer stopped at an overflow of 0.19 to 0.20 in every run, its own target.

@@ -36,7 +36,7 @@ The size is over the requirement at every window depth tried (32, 64 and 96); de
 
 The project's own checks are in `checks/` and run by `make checks`: flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, a scan shift simulation through every chain and a four-state simulation in Icarus. `make checks-faults` runs each on a spoiled input and passes only if each fails. On the placed netlists of this pass the scan shift simulation passes all 14 chains and the four-state simulation finds every control output known from `clk` edge 3. On the placed databases of commit `4531342` the SLVT, utilization and channel checks pass, and flat timing failed on the unbuffered scan outputs of the slices (-452 ps), which the top's tree stage now buffers. None of the checks has run on routed data.
 
-Known weak points: the top's hold on the links that pass it into a slice needs a negative minimum input delay in the slice's constraints, which means repairing the slice again; the slice spends 5,639 hold buffers, mostly on scan links between differently gated branches; detailed routing of the partitions converges slowly (the reorder's first pass ended with 6,470 violations after about 45 minutes on five threads), and the slice's south pins at 0.055 um are not yet proven by the detailed router; the top was run against the partitions' clock-tree-stage views; IR drop is judged over all of the top's straps, not at bump positions; the mutants that survive (listed in each run's `mutants.csv`) include tag-table close logic in the slice that no port can observe.
+Known weak points: on the top's global routes, which needed 34 extra passes to clear their overflow, the crossbar's broadcast buses miss setup by up to 655.8 ps at the slow corner, because many of them run on M2 and M3 with detours, and hold misses by up to 97.4 ps at the fast corner before repair; the top's hold on the links that pass it into a slice needs a negative minimum input delay in the slice's constraints, which means repairing the slice again; the slice spends 5,639 hold buffers, mostly on scan links between differently gated branches; detailed routing of the partitions converges slowly (the reorder's first three passes ended with 6,470, 681 and 478 violations, about 45 minutes a pass on five threads), and the slice's south pins at 0.055 um are not yet proven by the detailed router; the top was run against the partitions' clock-tree-stage views; IR drop is judged over all of the top's straps, not at bump positions; the mutants that survive (listed in each run's `mutants.csv`) include tag-table close logic in the slice that no port can observe.
 
 ## Work items
 
