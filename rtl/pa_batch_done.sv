@@ -70,11 +70,20 @@ module pa_batch_done
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push_late && batches == 3'(DEPTH))) else $error("done queue overflow");
       assert (!(returned && outstanding == '0)) else $error("return with no fetch outstanding");
     end
   end
+`endif
 
 endmodule

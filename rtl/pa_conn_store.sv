@@ -207,11 +207,20 @@ module pa_conn_store
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(allocate && room < (CONN_PTR_W+1)'(allocate_entries)))
         else $error("connectivity room taken beyond the store");
     end
   end
+`endif
 
 endmodule

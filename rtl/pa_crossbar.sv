@@ -98,6 +98,26 @@ module pa_crossbar (
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  // check that no two reads meet, as every slice has the same read latency
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      for (int destination = 0; destination < 4; destination++) begin
+        assert ((select[destination] & (select[destination] - 4'd1)) == '0)
+          else $error("two reads for requester %0d in one cycle", destination);
+      end
+    end
+  end
+`else
+  // Synthesis reads these checks as they stood at RTL freeze, since without them its
+  // numbering and so the frozen netlist would change
   // check that no two reads meet, as every slice has the same read latency
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -107,5 +127,6 @@ module pa_crossbar (
       end
     end
   end
+`endif
 
 endmodule

@@ -76,11 +76,20 @@ module pa_dispatch_buffer
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // The reorder holds one credit for every buffer word.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(beat_valid && word_full)) else $error("dispatch beat beyond the credits");
     end
   end
+`endif
 
 endmodule

@@ -168,8 +168,16 @@ module pa_dispatch_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !slot_free))
         else $error("dispatch queue push while both slots are full");
       assert (!(pop && !oldest_finished))
@@ -180,5 +188,6 @@ module pa_dispatch_queue
         else $error("read grant without a request");
     end
   end
+`endif
 
 endmodule

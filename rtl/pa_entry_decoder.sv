@@ -150,9 +150,17 @@ module pa_entry_decoder
     fetch_buffer <= buffer_next;
   end
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // dispatch framing
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(word_valid && in_batch && remaining != '0 && word_header))
         else $error("header beat inside a batch");
       assert (!(word_valid && !in_batch && !word_header))
@@ -160,5 +168,6 @@ module pa_entry_decoder
       assert (credits <= 4'(FETCH_CREDITS)) else $error("fetch credit overflow");
     end
   end
+`endif
 
 endmodule

@@ -426,8 +426,16 @@ module pa_intake
 
   assign finish_triangles = triangle_count + 8'(beat_triangles);
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(offered && desc_entries > 9'd256))
         else $error("descriptor with more than 256 entries");
       assert (conn_write == conn_beat) else $error("store write look-ahead differs from the taken beat");
@@ -435,5 +443,6 @@ module pa_intake
         else $error("unexpected allocation acknowledge %b", alloc_ack);
     end
   end
+`endif
 
 endmodule

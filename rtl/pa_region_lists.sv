@@ -69,6 +69,28 @@ module pa_region_lists
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  // a region has one owner at a time
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && take) begin
+      assert ((free_mask[take_slice] & take_regions) == take_regions)
+        else $error("region taken twice in slice %0d", take_slice);
+    end
+    if (rst_n && reset_seen && free) begin
+      assert ((free_mask[free_slice] & returned) == '0)
+        else $error("region freed twice in slice %0d", free_slice);
+    end
+  end
+`else
+  // Synthesis reads these checks as they stood at RTL freeze, since without them its
+  // numbering and so the frozen netlist would change
   // a region has one owner at a time
   always_ff @(posedge clk) begin
     if (rst_n && take) begin
@@ -80,5 +102,6 @@ module pa_region_lists
         else $error("region freed twice in slice %0d", free_slice);
     end
   end
+`endif
 
 endmodule

@@ -95,12 +95,21 @@ module pa_release
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // the look-ahead matches the flags it stands for
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (head_ready == |(head & entry_ready))
         else $error("head ready look-ahead differs from the window flags");
     end
   end
+`endif
 
 endmodule

@@ -73,6 +73,26 @@ module pa_request_network (
     assign fetch_pop[queue] = queue_grant[queue] != '0;
   end
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  // check one grant per queue
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      for (int queue = 0; queue < 4; queue++) begin
+        assert ((queue_grant[queue] & (queue_grant[queue] - 4'd1)) == '0)
+          else $error("queue %0d granted by two slices", queue);
+      end
+    end
+  end
+`else
+  // Synthesis reads these checks as they stood at RTL freeze, since without them its
+  // numbering and so the frozen netlist would change
   // check one grant per queue
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -82,5 +102,6 @@ module pa_request_network (
       end
     end
   end
+`endif
 
 endmodule

@@ -73,14 +73,23 @@ module pa_request_queue #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // check credit use
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && count == (PTR_W+1)'(DEPTH)))
         else $error("request queue overflow");
       assert (!pop || head_valid)
         else $error("request queue popped while empty");
     end
   end
+`endif
 
 endmodule

@@ -109,6 +109,27 @@ module pa_retired_queues
       end
     end
 
+`ifndef SYNTHESIS
+    // Hold assertions until a reset has been seen, since registers may start at any value
+    logic reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_n) reset_seen <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen) begin
+        assert (!done[queue] || done_taken[queue])
+          else $error("done on assembler %0d with no batch outstanding", queue);
+        assert (!push[queue] || room[queue])
+          else $error("retired queue %0d overflow", queue);
+        assert (count[queue] == '0 || head_refs_prev[queue] == queue_oldest[queue][0])
+          else $error("retired queue %0d head flag differs from its entry", queue);
+      end
+    end
+`else
+    // Synthesis reads these checks as they stood at RTL freeze, since without them its
+    // numbering and so the frozen netlist would change
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (!done[queue] || done_taken[queue])
@@ -119,6 +140,7 @@ module pa_retired_queues
           else $error("retired queue %0d head flag differs from its entry", queue);
       end
     end
+`endif
   end
 
   // Free batch k once it is done and batch k + 1 is released and is done

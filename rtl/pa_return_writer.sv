@@ -306,12 +306,21 @@ module pa_return_writer
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // staging rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(write_grant && waiting == '0)) else $error("write grant with no staged vertex");
       assert (!(beat_valid && beat_count == '0 && busy[fill_index])) else $error("beat into a busy staging register");
     end
   end
+`endif
 
 endmodule

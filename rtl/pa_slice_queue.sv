@@ -67,13 +67,22 @@ module pa_slice_queue #(
     assign front[p] = slots[p];
   end
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // Producers check full before the pop is known, so a push never meets a full queue.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && full)) else $error("push into a full queue");
       assert (!(pop && count == '0)) else $error("pop from an empty queue");
       assert (full == (count == COUNT_W'(DEPTH))) else $error("full look-ahead differs from the count");
     end
   end
+`endif
 
 endmodule

@@ -402,14 +402,23 @@ module pa_triangle_output
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // batch order
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(head_valid && batch_count == '0)) else $error("entry token with no batch");
       assert (token_depth == {token_count > 5'd2, token_count > 5'd1, token_count > 5'd0})
         else $error("token depth look-ahead differs from the count");
       assert (!(skid_valid && !setup_valid)) else $error("skid register holds a transfer behind an empty port register");
     end
   end
+`endif
 
 endmodule

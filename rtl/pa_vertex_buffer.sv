@@ -155,14 +155,23 @@ module pa_vertex_buffer
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // Responses come back in fetch order, so each one must land on the next entry.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(port_valid && port_buffer != fill_index)) else $error("vertex returned out of order");
       assert (!(release_head && !head_filled)) else $error("release of an empty entry");
       assert (!(reserve && !space)) else $error("reserve with no free entry");
       assert (head_filled == |(head & filled)) else $error("head filled look-ahead differs from the entry flags");
     end
   end
+`endif
 
 endmodule

@@ -140,14 +140,23 @@ module pa_window
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold assertions until a reset has been seen, since registers may start at any value
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // a tag completes once, and only while its batch is in the window
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ((complete_set & complete) == '0)
         else $error("second completion of a window entry");
       assert (!(allocate && window_count == 7'(WINDOW_DEPTH)))
         else $error("allocation into a full window");
     end
   end
+`endif
 
 endmodule
