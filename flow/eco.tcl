@@ -42,30 +42,37 @@ foreach corner $corners {
 }
 set worst [report_slack "routed"]
 
-# Leave a clean design as it is, and report the misses of one that is not
-# The reroute after a repair costs as much as a whole detailed route here: its first pass over the
-# reorder ran at the pace of the route stage's first pass (a tenth of the work in 2 minutes on four
-# threads), and later passes follow. The misses are therefore reported, and the repair runs only
-# with ECO_REPAIR=1.
+# Report the misses, and repair the partitions
+# The top's reroute takes about 40 minutes a pass, so it repairs only with ECO_REPAIR=1.
 set eco_report $report_dir/eco_timing.rpt
 report_checks -path_delay min_max -group_path_count 20 -format end -digits 1 > $eco_report
-set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
-if {$worst >= 0 || !$repair} {
-  puts [expr {$worst >= 0 ? "eco $level: nothing to repair" : "eco $level: misses reported in $eco_report, not repaired"}]
+set repair [expr {$level ne "germander_pa"}]
+if {[info exists ::env(ECO_REPAIR)]} {
+  set repair [expr {$::env(ECO_REPAIR) eq "1"}]
+}
+if {!$repair} {
+  puts "eco $level: misses reported in $eco_report, not repaired"
   file copy -force $build_dir/5_route.odb $build_dir/6_eco.odb
   exit
 }
 
-# Repair hold, then setup, on the extracted parasitics
+# Repair slew, hold, then setup, on the extracted parasitics
 # Only the fill is taken out, so that new and resized cells find room next to their old places.
+# Both modes hold scan_en constant, so repair_design passes over the scan enable tree, whose
+# top net crosses the whole partition (1.04 ns of slew on the slice against 0.32); the case is
+# lifted while the design is repaired.
 remove_fillers
 set before [llength [$block getInsts]]
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
-repair_timing -hold -hold_margin 2 -allow_setup_violations
-repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer"
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 4 -allow_setup_violations
+repair_timing -setup -setup_margin 2 -sequence "sizeup,swap,buffer"
+report_slack "repaired"
 puts "eco $level: [expr {[llength [$block getInsts]] - $before}] cells added"
 
 # Legalize, then find the new, moved and resized cells

@@ -1,6 +1,9 @@
 include = "signoff/germander_pa.limits.toml"
 design = "designs/germander_pa.json"
 
+# the flat top holds about 216,000 cells, so every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/germander_pa/synth.v"
 odb = "build/germander_pa/final.odb"
