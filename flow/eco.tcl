@@ -42,14 +42,13 @@ foreach corner $corners {
 }
 set worst [report_slack "routed"]
 
-# Report the misses, and repair the partitions
-# The top's reroute takes about 40 minutes a pass, so it repairs only with ECO_REPAIR=1.
+# Report the misses, and repair them only with ECO_REPAIR=1
+# The reroute after a repair visits every window in the router's first three passes: on the slice,
+# 330 changed cells left 1,799 violations after a first pass of 47 minutes on three threads, and a
+# second pass took as long. Until it is cheaper, the repair runs on request.
 set eco_report $report_dir/eco_timing.rpt
 report_checks -path_delay min_max -group_path_count 20 -format end -digits 1 > $eco_report
-set repair [expr {$level ne "germander_pa"}]
-if {[info exists ::env(ECO_REPAIR)]} {
-  set repair [expr {$::env(ECO_REPAIR) eq "1"}]
-}
+set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
 if {!$repair} {
   puts "eco $level: misses reported in $eco_report, not repaired"
   file copy -force $build_dir/5_route.odb $build_dir/6_eco.odb
