@@ -19,6 +19,19 @@ foreach net [$block getNets] {
 }
 puts "final $level: renamed $renamed scan enable nets"
 
+# Rename nets that carry a port's name without its port
+# The top's scan outputs leave through buffers, so the net that still bears a port's name joins a
+# partition's pin to the first buffer; Verilog would read it as the port and give the port two drivers.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename "[$net getName]_link"
+    incr renamed
+  }
+}
+puts "final $level: renamed $renamed nets that bore a port's name"
+
 # Write the routed design first
 # Extraction drops the router's patches from the database, so every layout file is written before it.
 write_db $build_dir/final.odb
