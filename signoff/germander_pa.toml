@@ -42,12 +42,41 @@ name = "shift"
 sdc = ["constraints/germander_pa_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the functional flops after synthesis and are stitched after placement"
+reason = "scan flops replace the functional flops after synthesis and are stitched after placement; each top chain ends on a partition's scan input, which the partition reads only while shifting, so those pins are held at 0 as scan_en is"
 
 # budgets that the specification leaves to the implementation
+# the APB handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_request_reg", "apb_acknowledge_reg", "core_active_reg"]
+reason = "request, acknowledge and core reset state each cross as one register into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_held_address[*]_reg", "apb_held_data[*]_reg", "apb_held_write_reg"]
+reason = "the APB slave holds the access from the request until the acknowledge returns, and the core takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_read_data[*]_reg"]
+to = ["apb_prdata[*]_reg"]
+reason = "the core holds the read data while the acknowledge is high, and the APB slave captures it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1_reg", "u_core_reset.u_sync.stage2_reg"]
+reason = "the core reset is asserted at once and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_slave.u_reset_sync.stage1_reg", "u_apb_slave.u_reset_sync.stage2_reg"]
+reason = "the APB reset is asserted at once and released through its two-flop synchronizer"
+
 [[timing.port]]
 name = "setup*_ready"
 input_ns = [0.0, 0.400]
