@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level" and "Detailed routing and the partitions' first whole sign-off runs".
+One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs" and "The top's detailed routing and the whole sign-off runs of every level".
 
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 Run                 Commit, depth  Level        Stage reached WNS (ps)   TNS (ps) Hold    DRC     Area (um2)
@@ -16,7 +16,7 @@ final               4531342, 32    pa_slice     placement     0.0        0      
 final               4531342, 32    pa_reorder   placement     0.0        0        not run not run 3,316
 final               4531342, 32    germander_pa placement     0.0        0        not run not run 4,639
 final, global route 4531342, 32    germander_pa global route  n/a        n/a      not run not run overflow 0
-tree, leaf memories before d22bc15 pa_slice    clock tree    n/a        n/a      failed  not run n/a
+tree, leaf memories before d22bc15 pa_slice     clock tree    n/a        n/a      failed  not run n/a
 tree                d22bc15, 32    pa_slice     clock tree    +2.9       0        +3.9    not run 7,306
 tree                d22bc15, 32    pa_reorder   clock tree    +5.3       0        +6.0    not run 3,696
 tree                d22bc15, 32    germander_pa clock tree    -196.8     -516.7   -19.7   not run 4,851
@@ -29,11 +29,18 @@ global route        ea72c6e, 32    germander_pa global route  -41.1      -277.6 
 routed, sign-off    ea72c6e, 32    pa_reorder   GDS, sign-off -8.5       -8.5     -5.8    1       3,680
 routed, sign-off    ea72c6e, 32    pa_slice     GDS, sign-off -13.9      -18.6    -9.7    2       7,306
 routed, 2 passes    ea72c6e, 32    germander_pa detailed rte  not run    not run  not run 11,668  n/a
+ECO trial, stopped  ea5ea24, 32    pa_slice     ECO reroute   +4.8       0        +4.0    1,799   n/a
+ECO trial, stopped  ea5ea24, 32    pa_reorder   ECO reroute   +4.6       0        +4.0    not run n/a
+routed, 5 passes    2ade122, 32    germander_pa GDS, sign-off -167.0     -55,356  -4.1    496     n/a
+whole runs          2ade122, 32    pa_reorder   sign-off      -8.5       -8.5     -5.8    1       3,680
+whole runs          2ade122, 32    pa_slice     sign-off      -13.9      -18.6    -9.7    2       7,306
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
 
 The rows from commit ``ea72c6e`` are from the record "Detailed routing and the partitions' first whole sign-off runs"; global route rows are before repair, routed rows are on extracted parasitics, and DRC counts the detailed router's violations left (the reorder's GDS passed sign-off's DRC deck). The partitions' routed rows are their sign-off runs.
+
+The rows from commits ``ea5ea24`` and ``2ade122`` are from the record "The top's detailed routing and the whole sign-off runs of every level". The ECO trials' slack is after repair on the extracted parasitics, before the reroute that was stopped, and their DRC column is the violations after the reroute's first pass. The top's routed row is its final stage on extracted parasitics, with the router's violations after five passes. The whole runs' figures equal the earlier routed rows, because the partitions' layouts did not change.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the partitions' whole runs of this pass, against which later runs are compared.
 
