@@ -112,7 +112,7 @@ Level            Verdict          Passed                                        
                                   power, parasitics, corners
 ================ ================ ================================================ ==========================================
 
-Every partition failure is one that ``signoff/pending`` already named, so both partitions end OPEN. The partitions' figures equal those of the previous record, since their layouts are the same. The check lines are in ``pa_reorder_signoff.txt`` and ``pa_slice_signoff.txt``. The top's failures so far:
+The top's static IR drop, fed at the 150 bump points of its configuration, is 1.02% on VDD and 0.95% on VSS against its 2% share (the run's IR logs). Every partition failure is one that ``signoff/pending`` already named, so both partitions end OPEN. The partitions' figures equal those of the previous record, since their layouts are the same. The check lines are in ``pa_reorder_signoff.txt`` and ``pa_slice_signoff.txt``. The top's failures so far:
 
 .. code-block:: text
 

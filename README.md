@@ -4,7 +4,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 ![Routed top level: the reorder and four slices in one row above the spine, whose wiring is densest near the middle](runs/germander_pa_routed.png)
 
-**Status.** The design is not signed off. RTL freeze is declared at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) that 53% partition utilization and the 85.32 um spine give, as derived in the floorplan document; from here an RTL change needs a reason from a report, a review finding or a failing test. Every level now has a routed database and a GDS. The partitions' whole `signoff run`s at commit `2ade122` end SIGNOFF OPEN: every failure stands in `signoff/pending`. The top's whole run at the same commit had judged 23 checks when this README was written, and its DRC (276 windows) was still running; the rest of that run is not recorded here. The layout figures come from the flow at commit `2ade122` on the RTL of commit `2b43d95` (the one later RTL change, to the assertions, leaves every synthesized netlist byte-identical), and are recorded in the run record "The top's detailed routing and the whole sign-off runs of every level".
+**Status.** The design is not signed off. RTL freeze is declared at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) that 53% partition utilization and the 85.32 um spine give, as derived in the floorplan document; from here an RTL change needs a reason from a report, a review finding or a failing test. Every level now has a routed database and a GDS. The partitions' whole `signoff run`s at commit `2ade122` end SIGNOFF OPEN: every failure stands in `signoff/pending`. The top's whole run at the same commit had judged 24 checks when this README was written, and its DRC (276 windows) was still running; the rest of that run is not recorded here. The layout figures come from the flow at commit `2ade122` on the RTL of commit `2b43d95` (the one later RTL change, to the assertions, leaves every synthesized netlist byte-identical), and are recorded in the run record "The top's detailed routing and the whole sign-off runs of every level".
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | set in each stage; checked at placement | same |
 | SLVT share | at most 25% | 0.06% (slice), 0.12% (reorder), 0.03% (top) of the logic cells, final databases | `checks/slvt_share.tcl` (PASS) |
 | Core skew across the hierarchy | at most 100 ps | 114.1 ps at the slow corner, 85.2 ps at the fast corner, routed and extracted | `checks/clock_skew.tcl` (FAIL at slow) |
-| Static IR drop | 3% per rail (2% top, 1% partition) | reorder 0.40%, slice 0.61% (worst rail), sign-off runs; the top's IR result is in the unfinished run | partition sign-off runs |
+| Static IR drop | 3% per rail (2% top, 1% partition) | reorder 0.40%, slice 0.61% (worst rail), top 1.02% (VDD) and 0.95% (VSS) fed at the 150 bump points, sign-off runs (PASS) | sign-off runs and the top's IR log |
 
 The size is over the requirement at every window depth tried (32, 64 and 96); depth 32 comes nearest, and the run record "First synthesis and the window depth" gives the counts and the cause. The clock trees, the hold buffers and the repairs added 20% to the synthesized count.
 
@@ -38,7 +38,7 @@ The size is over the requirement at every window depth tried (32, 64 and 96); de
 |---|---|---|---|
 | `pa_reorder` | SIGNOFF OPEN | 22, among them DRC, LVS, equiv, crossings, gatesim, IR 0.40%, power 12.81 mW, bench, coverage, mutants | slack (-8.5 / -5.8 ps), electrical (scan enable tree slew 552 ps), clocks (79.3 ps at 5 pins, TT), routing (one M4 spacing fault), rtl |
 | `pa_slice` | SIGNOFF OPEN | 23, among them DRC, LVS, equiv, crossings, gatesim, IR 0.61%, power 31.43 mW, bench, coverage, mutants | slack (-13.9 / -9.7 ps), electrical (1.04 ns), routing (two M4 spacing faults), rtl |
-| `germander_pa` | unfinished at this README | 16 so far: lock, size, design, structure, equiv, bench, coverage, gatesim, grid, mutants, placement, crossings, power, parasitics, corners, sdc | slack (-167.0 ps setup, -4.1 ps hold, -525.9 ps shift hold), electrical (scan enable slew 3.11 ns, 2,754 unbuffered ports), clocks (99.6 ps at 116 crossbar clock pins, TT), macros (the slice's LEF changed between the clock-tree and routed views), constrained (one scan link from clk to pclk unbounded), LVS (62 shorts from the routing violations), rtl; not yet judged when this README was written: routing, DRC, IR, exceptions, levels, record |
+| `germander_pa` | unfinished at this README | 17 so far: lock, size, design, structure, equiv, bench, coverage, gatesim, grid, mutants, placement, crossings, power, parasitics, corners, sdc, IR (1.02%) | slack (-167.0 ps setup, -4.1 ps hold, -525.9 ps shift hold), electrical (scan enable slew 3.11 ns, 2,754 unbuffered ports), clocks (99.6 ps at 116 crossbar clock pins, TT), macros (the slice's LEF changed between the clock-tree and routed views), constrained (one scan link from clk to pclk unbounded), LVS (62 shorts from the routing violations), rtl; not yet judged when this README was written: routing, DRC, exceptions, levels, record |
 
 The check lines are in `runs/pa_reorder_signoff.txt`, `runs/pa_slice_signoff.txt` and the run record. The top's detailed route left 496 violations after five passes, nearly all in the crossbar's cluster in the middle of the spine, so its routing and DRC checks are expected to fail.
 
