@@ -9,7 +9,7 @@ STAGE := python3 flow/stage.py run
 export THREADS
 
 .PHONY: synth floorplan pdn place cts route eco final abstract ci-flow model bench
-.PHONY: $(foreach stage,synth floorplan pdn place cts route eco final,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS)) $(addprefix early-views-,$(PARTITIONS))
+.PHONY: $(foreach stage,synth floorplan pdn place cts route eco final,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS))
 .SECONDEXPANSION:
 
 synth: synth-$(LEVEL)
@@ -43,55 +43,53 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 	  yosys -q -l $(BUILD)/$*/synth.log -c flow/synth.tcl
 
 # Give the top its partitions' views
-# The top is placed, given its tree and routed against the views written from each partition's
-# clock-tree stage (views_early), so that it runs beside the partitions' routing. Its ECO and final
-# stages, and sign-off, read the views of the routed partitions (views).
+# Every stage of the top reads the views written from the routed partitions (views), so that the
+# database that it is placed and routed in holds the LEF that sign-off compares with. Views written
+# from the partitions' clock-tree stage differed from the routed ones in their implant-layer
+# obstructions, and their clock latency differs by some tens of picoseconds.
 views = $(if $(filter germander_pa,$(1)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/$(part).lef $(foreach corner,slow fast,$(BUILD)/$(part)/views/$(part)_$(corner).lib $(BUILD)/$(part)/views/$(part)_latency_$(corner).txt)))
-early_views = $(if $(filter germander_pa,$(1)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views_early/$(part).lef $(foreach corner,slow fast,$(BUILD)/$(part)/views_early/$(part)_$(corner).lib $(BUILD)/$(part)/views_early/$(part)_latency_$(corner).txt)))
 top_needs = $(if $(filter germander_pa,$(1)),$(addprefix abstract-,$(PARTITIONS)))
-top_needs_early = $(if $(filter germander_pa,$(1)),$(addprefix early-views-,$(PARTITIONS)))
-early_env = $(if $(filter germander_pa,$(1)),VIEWS=views_early)
 
 # Floorplan and swap in scan flops
-$(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-% $$(call top_needs_early,$$*)
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-% $$(call top_needs,$$*)
 	@$(STAGE) $(BUILD)/$*/floorplan.stamp \
 	  --inputs $(call flow_inputs,$*) $(wildcard flow/floorplan_*.tcl) flow/scan_replace.tcl \
-	    $(BUILD)/$*/synth.v $(call early_views,$*) \
+	    $(BUILD)/$*/synth.v $(call views,$*) \
 	  --outputs $(BUILD)/$*/1_floorplan.odb \
 	  --settings LEVEL=$* \
-	  -- $(call stage_env,$*) $(call early_env,$*) $(call openroad_run,$*,floorplan,floorplan_$*)
+	  -- $(call stage_env,$*) $(call openroad_run,$*,floorplan,floorplan_$*)
 
 # Build the power grid
 $(addprefix pdn-,$(LEVELS)): pdn-%: floorplan-%
 	@$(STAGE) $(BUILD)/$*/pdn.stamp \
-	  --inputs $(call flow_inputs,$*) $(wildcard flow/pdn*.tcl) $(BUILD)/$*/1_floorplan.odb $(call early_views,$*) \
+	  --inputs $(call flow_inputs,$*) $(wildcard flow/pdn*.tcl) $(BUILD)/$*/1_floorplan.odb $(call views,$*) \
 	  --outputs $(BUILD)/$*/2_pdn.odb \
 	  --settings LEVEL=$* \
-	  -- $(call stage_env,$*) $(call early_env,$*) $(call openroad_run,$*,pdn,$(call pdn_script,$*))
+	  -- $(call stage_env,$*) $(call openroad_run,$*,pdn,$(call pdn_script,$*))
 
 # Place globally and stitch the scan chains
 $(addprefix place-,$(LEVELS)): place-%: pdn-%
 	@$(STAGE) $(BUILD)/$*/place.stamp \
-	  --inputs $(call flow_inputs,$*) flow/place.tcl flow/scan_stitch.tcl $(BUILD)/$*/2_pdn.odb $(call early_views,$*) \
+	  --inputs $(call flow_inputs,$*) flow/place.tcl flow/scan_stitch.tcl $(BUILD)/$*/2_pdn.odb $(call views,$*) \
 	  --outputs $(BUILD)/$*/3_place.odb $(BUILD)/$*/scan_chains.txt \
 	  --settings LEVEL=$* \
-	  -- $(call stage_env,$*) $(call early_env,$*) $(call openroad_run,$*,place,place)
+	  -- $(call stage_env,$*) $(call openroad_run,$*,place,place)
 
 # Build the clock tree, then repair timing against it in a session of its own
 $(addprefix cts-,$(LEVELS)): cts-%: place-%
 	@$(STAGE) $(BUILD)/$*/cts.stamp \
-	  --inputs $(call flow_inputs,$*) flow/cts.tcl flow/cts_repair.tcl $(if $(filter germander_pa,$*),flow/cts_partitions.tcl) $(BUILD)/$*/3_place.odb $(call early_views,$*) \
+	  --inputs $(call flow_inputs,$*) flow/cts.tcl flow/cts_repair.tcl $(if $(filter germander_pa,$*),flow/cts_partitions.tcl) $(BUILD)/$*/3_place.odb $(call views,$*) \
 	  --outputs $(BUILD)/$*/4_cts.odb \
 	  --settings LEVEL=$* \
-	  -- sh -c '$(call stage_env,$*) $(call early_env,$*) $(call openroad_run,$*,cts,cts) && $(call stage_env,$*) $(call early_env,$*) $(call openroad_run,$*,cts_repair,cts_repair)'
+	  -- sh -c '$(call stage_env,$*) $(call openroad_run,$*,cts,cts) && $(call stage_env,$*) $(call openroad_run,$*,cts_repair,cts_repair)'
 
 # Route globally and in detail, then fill the rows
 $(addprefix route-,$(LEVELS)): route-%: cts-%
 	@$(STAGE) $(BUILD)/$*/route.stamp \
-	  --inputs $(call flow_inputs,$*) flow/route.tcl $(BUILD)/$*/4_cts.odb $(call early_views,$*) \
+	  --inputs $(call flow_inputs,$*) flow/route.tcl $(BUILD)/$*/4_cts.odb $(call views,$*) \
 	  --outputs $(BUILD)/$*/5_route.odb \
 	  --settings LEVEL=$* \
-	  -- $(call stage_env,$*) $(call early_env,$*) $(call openroad_run,$*,route,route)
+	  -- $(call stage_env,$*) $(call openroad_run,$*,route,route)
 
 # Repair the last timing misses on the extracted routed database
 # The top's ECO reads the routed partitions' views, in place of the clock-tree-stage views that it
@@ -113,16 +111,6 @@ $(addprefix final-,$(LEVELS)): final-%: eco-%
 	  --outputs $(call final_outputs,$*) \
 	  --settings LEVEL=$* \
 	  -- sh -c '$(call stage_env,$*) $(call openroad_run,$*,final,final) && $(call stage_env,$*) flow/stream.sh'
-
-# Write the partition views for the top's placement, tree and routing from the clock-tree stage
-early_view_runs = $(foreach corner,slow fast,$(call stage_env,$(1)) VIEWS=views_early ABSTRACT_SOURCE=cts CORNERS=$(corner) $(call openroad_run,$(1),early_views_$(corner),abstract) &&) true
-
-$(addprefix early-views-,$(PARTITIONS)): early-views-%: cts-%
-	@$(STAGE) $(BUILD)/$*/early_views.stamp \
-	  --inputs $(call flow_inputs,$*) flow/abstract.tcl $(BUILD)/$*/4_cts.odb \
-	  --outputs $(BUILD)/$*/views_early/$*.lef $(foreach corner,slow fast,$(BUILD)/$*/views_early/$*_$(corner).lib $(BUILD)/$*/views_early/$*_latency_$(corner).txt) \
-	  --settings LEVEL=$* \
-	  -- sh -c '$(call early_view_runs,$*)'
 
 # Write the partition views for the top from the routed partition, one corner a session
 view_corners := slow typical fast

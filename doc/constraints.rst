@@ -84,7 +84,7 @@ The top's link budgets are the specification's. The return and descriptor readie
      - 100 ps
      - 10% of the period, 4000 ps in ``shift``
 
-In ``func`` the chains carry no data, so the chip ties the scan inputs and does not read the scan outputs. A chain that ends in a slice leaves it after up to 570 ps and crosses up to 450 um of spine to the west edge, so the top's ``scan_out`` keeps 10% of the period there. A chain that starts among the APB flops reads ``scan_in`` through their scan inputs, which ``func`` never selects, so the top's functional file removes the paths from ``scan_in`` to ``pclk`` with a false path.
+In ``func`` the chains carry no data, so the chip ties the scan inputs and does not read the scan outputs. A chain that ends in a slice leaves it after up to 570 ps and crosses up to 450 um of spine to the west edge, so the top's ``scan_out`` keeps 10% of the period there. A chain that starts among the APB flops reads ``scan_in`` through their scan inputs, which ``func`` never selects. The tied ``scan_in`` is then an asynchronous input into ``pclk``, so the top's functional file bounds those paths at one ``pclk`` period (5000 ps) without clock latency and removes their hold check.
 
 The APB master and its interconnect sit in a slow peripheral domain. Splitting the 5 ns period 40/20/40 gives the master the same 2 ns that the slave takes, and leaves the slave 1 ns for a few gates of decode, which is ample.
 

@@ -146,7 +146,7 @@ The detailed router stops after 31 passes (its last pass is counted from 0, so t
 Placement
 ---------
 
-Global placement is timing driven at a target density of 0.70, with one site of padding on each side of every cell. The scan enable reaches every scan flop (about 12,500 in a slice), and with that net in place every resized flop makes the parasitics estimator rebuild its Steiner tree, which holds placement for most of an hour. The place stage therefore takes the scan enable's loads off the net before global placement, and afterwards joins them again through a tree of ``BUFx4f_ASAP7_75t_R`` buffers, each driving the 24 nearest loads. The chains are then stitched, the ports buffered, slew and load repaired and the cells legalized.
+Global placement is timing driven at a target density of 0.70 in the partitions and 0.35 at the top, with one site of padding on each side of every cell. The top's cells fill about a tenth of the spine's rows. At 0.70 the placer packed the crossbar at 50 to 60% into the upper 35 um of the spine, under the slices' pins, and left the lower 50 um empty, and the detailed router left 496 violations in that cluster after five passes. The lower target spreads the crossbar over the spine's height. The scan enable reaches every scan flop (about 12,500 in a slice), and with that net in place every resized flop makes the parasitics estimator rebuild its Steiner tree, which holds placement for most of an hour. The place stage therefore takes the scan enable's loads off the net before global placement, and afterwards joins them again through a tree of ``BUFx4f_ASAP7_75t_R`` buffers, each driving the 24 nearest loads. The chains are then stitched, the ports buffered, slew and load repaired and the cells legalized. Both modes hold the scan enable constant, which keeps the port buffer and the repair off its net, so at the top the case is lifted for that repair. Without it the top's tree started from the port's own driver and sign-off read 3.11 ns of slew at its first level. The partitions take the same repair at their next placement.
 
 A net that joins a port straight to a partition pin (the return, setup and descriptor links and the partitions' scan outputs) is left unbuffered and unrepaired from the start of placement. A buffer on such a net would have to be legalized into the spine, far from both of its ends, while the wire itself is short or runs straight across the spine. The scan input links are released just before the stitch, which puts the top's own flops on them.
 
@@ -165,7 +165,7 @@ Slack is at the slow corner with the 5% derate, ideal clocks and placement paras
 Partition views
 ---------------
 
-The top reads each partition as a macro from its views, ``views/<level>.lef`` and ``views/<level>_<corner>.lib`` in the partition's build folder, with the partition's mean register latency at each corner in ``views/<level>_latency_<corner>.txt``. They are written from the routed and extracted database. So that the top does not wait for its partitions' detailed routing, a first set (``views_early/``) is written from each partition's clock-tree stage with placement parasitics, and the top is floorplanned, placed, given its tree and routed against it. The top's ECO stage and its final stage then read the routed partitions' views, and the ECO repairs what the difference shows (a block's latency from its clock-tree stage can be some tens of picoseconds over its routed figure). Each corner is written in an OpenROAD session of its own, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top. A run over several corners therefore starts one session for each. The views are timed from the functional constraints with every ``set_driving_cell`` removed, since ``write_timing_model`` would count the clock port's driving cell into every arc. The LEF blocks every layer that the partition uses, M1 to M6, over the whole core.
+The top reads each partition as a macro from its views, ``views/<level>.lef`` and ``views/<level>_<corner>.lib`` in the partition's build folder, with the partition's mean register latency at each corner in ``views/<level>_latency_<corner>.txt``. They are written from the routed and extracted database, and every stage of the top reads them, so that the top waits for its partitions' routing. Views written from a partition's clock-tree stage (``ABSTRACT_SOURCE=cts``) let the top start earlier, but their LEF differs from the routed one in its implant-layer obstructions, which sign-off's macro check compares with the top's database, and their latency differs by some tens of picoseconds. Each corner is written in an OpenROAD session of its own, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top. A run over several corners therefore starts one session for each. The views are timed from the functional constraints with every ``set_driving_cell`` removed, since ``write_timing_model`` would count the clock port's driving cell into every arc. The LEF blocks every layer that the partition uses, M1 to M6, over the whole core.
 
 Floorplan check
 ---------------
@@ -203,7 +203,9 @@ Every level builds its register tree with the tree builder from low-threshold bu
 
 The memories are taken off the clock net before the tree is built and are clocked from its root: one ``BUFx12f`` at the clock port feeds one ``BUFx12f`` beside each memory's clock pin. A memory therefore sees the clock about 100 ps (slow corner) before the registers. Its inputs need 50 ps of hold at every corner, and on the register tree a memory needed about five hold buffers on each of its 138 inputs, while its setup and read paths have several hundred picoseconds to spare. Hung on a leaf of the register tree instead, the slice's banks took 6,514 hold buffers and ran out of the repair's buffer budget.
 
-The top builds its own tree in the same way and feeds the five partitions by a branch of its own: a chain of ``BUFx12f`` from the clock port to the middle of the row, one buffer every 60 um, and from there one chain to each partition's clock pin. A partition's registers see the clock at its pin plus its own latency, which its abstract stage writes for the slow corner next to its views. The tree stage then balances the two sides at the slow corner: where a partition's registers are early, delay buffers go in front of its pin, and where they are late, delay buffers go in front of every root of the top's own tree. It stops once every partition is within 10 ps of the top's mean.
+The top builds its own tree in the same way and feeds the five partitions by a branch of its own: a chain of ``BUFx12f`` from the clock port to the middle of the row, one buffer every 60 um, and from there one chain to each partition's clock pin. A partition's registers see the clock at its pin plus its own latency, which its abstract stage writes for each corner next to its views. The tree stage then balances the two sides on the mean of the slow and fast offsets, because the top's tree and the partition branch scale differently between the corners: where a partition's registers are early, delay buffers go in front of its pin, and where they are late, delay buffers go in front of every root of the top's own tree. It stops once every partition is within 15 ps of the top's mean.
+
+In ``shift`` the tester drives ``clk`` and ``pclk`` from one source, so the chain links and the synchronizers' data pins between the two domains are timed as paths of one clock. The ``pclk`` tree serves 56 registers and reached them about 600 ps (slow corner) ahead of the ``clk`` registers, which wait for the partitions, and those paths missed hold by up to 526 ps. The tree stage therefore also puts delay buffers in front of the ``pclk`` tree until its registers are within 15 ps of the ``clk`` registers' mean, by the same rule. In ``func`` the two clocks are asynchronous, their crossings are bounded without clock latency and the APB budgets count from the ``pclk`` registers' own mean arrival, so the delay changes nothing there.
 
 Running the stages
 ------------------

@@ -46,9 +46,8 @@ proc cell_libs {corner} {
 }
 
 # Locate the views that a partition's abstract stage writes
-# VIEWS=views_early names the views written from the partition's clock-tree stage, with which the top
-# is placed, given its tree and routed while the partitions are routed. The top's ECO and final
-# stages, and sign-off, read the views of the routed partitions (views).
+# The top reads the views of the routed partitions (views). VIEWS names another set, such as the one
+# that the abstract stage writes from a partition's clock-tree stage with ABSTRACT_SOURCE=cts.
 if {[info exists ::env(VIEWS)]} {
   set views $::env(VIEWS)
 } else {

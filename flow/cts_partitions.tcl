@@ -164,6 +164,63 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 puts "cts $level: $delay_count delay buffers inserted to balance the levels"
 
+# Balance the APB clock's registers against the core clock's
+# Shift drives clk and pclk from one tester source. pclk's tree is small, and its registers saw the
+# clock about 600 ps (slow corner) ahead of the core registers, which wait for the partitions; every
+# shift path from a pclk register into a clk register, the chain links and the synchronizers' data
+# pins alike, then missed hold by up to 526 ps. Delay buffers in front of pclk's tree bring its
+# registers to the clk registers' mean, by the same rule as the partitions above. In the functional
+# mode the two clocks are asynchronous and their crossings are bounded without clock latency, and the
+# APB budgets count from pclk's own mean arrival, so the delay costs nothing there.
+proc clock_register_means {clock_name} {
+  global register_clock_pins
+  set sum 0.0
+  set sum_fast 0.0
+  set count 0
+  foreach pin $register_clock_pins {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock_name} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set sum_fast [expr {$sum_fast + [get_property $pin arrival_min_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register is clocked by $clock_name alone"
+  }
+  return [list [expr {$sum / $count}] [expr {$sum_fast / $count}] $count]
+}
+set apb_clock_net [[$block findBTerm pclk] getNet]
+set apb_roots {}
+foreach iterm [$apb_clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend apb_roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+set apb_delay_count 0
+for {set round 1} {$round <= 8} {incr round} {
+  estimate_parasitics -placement
+  lassign [clock_register_means clk] core_slow core_fast core_count
+  lassign [clock_register_means pclk] apb_slow apb_fast apb_count
+  set offset [expr {(($core_slow - $apb_slow) + ($core_fast - $apb_fast)) / 2}]
+  puts [format "cts $level: round %d, %d clk registers at %.1f / %.1f ps, %d pclk registers at %.1f / %.1f ps (slow / fast), pclk early by %+.1f ps" \
+    $round $core_count $core_slow $core_fast $apb_count $apb_slow $apb_fast $offset]
+  if {$offset <= 15} {
+    break
+  }
+  set stages [expr {max(1, int(floor($offset / $delay_step)))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins $apb_roots] \
+      -buffer_name clkdelay_pclk_$apb_delay_count -net_name clkdelay_pclk_${apb_delay_count}_net
+    incr apb_delay_count
+  }
+}
+if {$offset < -15} {
+  error [format "pclk's registers are late by %.1f ps after the delay buffers" [expr {-$offset}]]
+}
+puts "cts $level: $apb_delay_count delay buffers in front of pclk's tree"
+
 # Buffer the partitions' scan outputs along their way to the west edge
 # Placement keeps every link between a port and a partition pin unbuffered, and repair does not
 # buffer a net that a partition drives. A chain's end crosses the spine to the west edge, up to

@@ -48,8 +48,13 @@ foreach iterm [$scan_enable getITerms] {
 puts "place $level: parked [llength $parked] scan enable loads"
 
 # Place globally, timing driven
-puts "place $level: global placement"
-global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+# The top's cells fill about a tenth of the spine's rows. At a target density of 0.70 the placer
+# packed the crossbar at 50 to 60% into the upper 35 um of the spine, under the slices' pins, and
+# left the lower 50 um empty; the detailed router then ended with 496 violations in that cluster
+# after five passes. A lower target spreads the crossbar over the spine's height.
+set density [expr {$level eq "germander_pa" ? 0.35 : 0.70}]
+puts "place $level: global placement at a target density of $density"
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 # Build the scan enable tree, one buffer for every 24 nearest loads
@@ -196,10 +201,21 @@ global_connect
 check_supplies $block -floorplanning
 
 # Buffer the ports and repair slew, load and fanout
+# The scan enable is held at 0 by case analysis, which keeps buffer_ports and repair_design off its
+# net. At the top its fanout tree spans the die from the port's own driver, and sign-off read
+# 3.11 ns of slew at the tree's first level, so there the case is lifted for this repair. The
+# partitions take the same repair at their next placement.
 puts "place $level: repair"
 estimate_parasitics -placement
+set lift_scan_enable [expr {$level eq "germander_pa"}]
+if {$lift_scan_enable} {
+  unset_case_analysis [get_ports scan_en]
+}
 buffer_ports
 repair_design
+if {$lift_scan_enable} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Repair setup at the slow corner
 # Placement alone left 114 ps (slice) and 165 ps (reorder) of setup in weak drivers on long nets;

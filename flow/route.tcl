@@ -122,10 +122,11 @@ if {!$from_drt} {
   # The router's first three passes rip up every net and take most of the time; later passes work only
   # on the windows that still have violations. Passes stop at 30, and whatever remains is reported in
   # route_drc.rpt and judged by sign-off's DRC, rather than left to run for hours. The last pass is
-  # counted from 0, so 2 gives three passes. The top stops after five passes for now, because each
-  # of its first three takes about 40 minutes on seven threads; it reports its violations after
+  # counted from 0, so 2 gives three passes. The top stops after 15 passes, because each of its first
+  # three takes 30 to 50 minutes on ten threads; five passes over the crossbar packed at a density of
+  # 0.70 left 496 violations, falling by about two thirds a pass. It reports its violations after
   # every pass, so that their places can be read while it runs.
-  set end_iteration [expr {$level eq "germander_pa" ? 4 : 30}]
+  set end_iteration [expr {$level eq "germander_pa" ? 14 : 30}]
   set report_step [expr {$level eq "germander_pa" ? 1 : 5}]
   detailed_route -output_drc $report_dir/route_drc.rpt \
     -droute_end_iter $end_iteration -drc_report_iter_step $report_step -verbose 1
