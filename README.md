@@ -65,8 +65,7 @@ The project needs the installed tools of its machine: Yosys (with `read_slang`),
 | `make place-<level>` | Floorplan with scan flops, power grid and placement (`build/<level>/3_place.odb`) |
 | `make cts-<level>`, `make route-<level>`, `make eco-<level>` | Clock tree and repair with it (`4_cts.odb`), then global and detailed routing and fill (`5_route.odb`), then the routed timing and its misses (`6_eco.odb`; `ECO_REPAIR=1` repairs them and reroutes) |
 | `make final-<level>` | Final database, DEF, netlist, SPEF and GDS (`build/<level>/final.*`) |
-| `make early-views-<partition>` | The partition's views from its clock-tree stage, with which the top is placed and routed |
-| `make abstract-<partition>` | The partition's LEF and Liberty views for the top from its routed database, one corner a session |
+| `make abstract-<partition>` | The partition's LEF and Liberty views for the top from its routed database, one corner a session; every stage of the top reads them |
 | `make signoff` | Every level to GDS, a whole `signoff run` at each, then `make checks`; hours, outside CI |
 | `make checks`, `make checks-faults` | The project's own checks on the final data, and each on a spoiled input |
 | `make model` | The two Murphi models of the ordering rules, outside CI |
