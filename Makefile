@@ -186,7 +186,7 @@ signoff-germander_pa: final-germander_pa
 
 # Run the project's own checks on every level's final netlist, parasitics and database
 flat_checks := flat_timing clock_skew
-layout_checks := slvt_share utilization channels
+layout_checks := slvt_share utilization channels port_buffers
 simulation_checks := scan_shift four_state
 check_corners := slow fast
 

@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off tool times the top against its partitions' Liberty views and times each partition separately. A path that crosses a partition boundary is therefore never timed whole there, and its skew figures count only the top's registers. The seven checks in ``checks/`` cover what it leaves out. Two of them link the three netlists into one flat design and time it, three measure the final databases, and two simulate the final netlists.
+The sign-off tool times the top against its partitions' Liberty views and times each partition separately. A path that crosses a partition boundary is therefore never timed whole there, and its skew figures count only the top's registers. The eight checks in ``checks/`` cover what it leaves out. Two of them link the three netlists into one flat design and time it, four measure the final databases, and two simulate the final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +31,10 @@ The sign-off tool times the top against its partitions' Liberty views and times 
      - ``openroad``
      - Channels between the partitions, their order and row, and the spine under them
      - Channels from 0 to 12 um, spine at least 85 um
+   * - ``port_buffers``
+     - ``openroad``
+     - Buffer behind each top port that is wired straight to a partition pin
+     - One buffer, and nothing else, on the partition pin's net
    * - ``scan_shift``
      - Verilator
      - Length and inversion of the 14 scan chains of the three netlists
@@ -65,6 +69,7 @@ You can also run a single check. Start the Tcl checks from the repository root, 
    openroad -threads 2 -no_init -exit checks/slvt_share.tcl
    openroad -threads 2 -no_init -exit checks/utilization.tcl
    openroad -threads 2 -no_init -exit checks/channels.tcl
+   openroad -threads 2 -no_init -exit checks/port_buffers.tcl
    checks/scan_shift.sh
    checks/four_state.sh
 
@@ -95,6 +100,7 @@ clock_skew     ``build/checks/clock_skew/<corner>.rpt``
 slvt_share     ``build/checks/slvt_share/slvt_share.rpt``
 utilization    ``build/checks/utilization/utilization.rpt``
 channels       ``build/checks/channels/channels.rpt``
+port_buffers   ``build/checks/port_buffers/port_buffers.rpt``
 scan_shift     ``build/checks_sim/scan_shift/run.log``, with ``build.log`` and ``expect.txt``
 four_state     ``build/checks_sim/four_state/run.log``, with ``build.log``
 ============== ============================================================================
@@ -141,7 +147,7 @@ Each input defaults to the final output of its level and can be given by an envi
      - flat
      - ``constraints/germander_pa_func.sdc``
    * - ``GERMANDER_PA_DB``, ``PA_SLICE_DB``, ``PA_REORDER_DB``
-     - ``slvt_share``, ``utilization`` (partitions), ``channels`` (top)
+     - ``slvt_share``, ``utilization`` (partitions), ``channels`` (top), ``port_buffers``
      - ``$BUILD/<level>/final.odb``
    * - ``PA_SLICE_FLOORPLAN_DB``, ``PA_REORDER_FLOORPLAN_DB``
      - ``utilization``
@@ -212,6 +218,11 @@ Channels
 * the spine, from the core's south edge to the partitions' south edge, is lower than the limit.
 
 The floorplan gives channels of 4.32 um and a spine of 85.32 um (Floorplan, section Top). Note that abutted partitions (a channel of 0 um) pass this check, while the floorplan check requires channels wider than 0 um.
+
+Port buffers
+------------
+
+The sign-off tool wants a buffer at every top port, and reads each partition as a macro, so it counts a port that is wired straight to a partition pin as unbuffered. Those ports (the return, setup and descriptor links, about 2,750) meet no cell of the top, because their partition pins lie at the die edge or across the spine (Floorplan, section Placement), and their buffer is the partition's own port buffer. ``port_buffers.tcl`` reads the top's final database and each partition's, finds every port whose net holds only that port and one partition pin, and fails unless the partition pin's net holds exactly one cell pin: the input of a buffer for an input, or the output of a buffer for an output. A pin met by several ports is judged once.
 
 Scan shift simulation
 ---------------------
@@ -302,6 +313,8 @@ With ``FAULT=1`` each check spoils its copy of the design and must then fail wit
      - a third of the rows removed from each database
    * - ``channels``
      - ``u_slice2`` moved 20 um east
+   * - ``port_buffers``
+     - the first link's buffer inside its partition swapped for an ``INVx2_ASAP7_75t_R``
    * - ``scan_shift``
      - in the middle of the top section of chain 3 (``FAULT_CHAIN``), one flop bypassed (the next flop takes its scan input from the flop before it)
    * - ``four_state``
