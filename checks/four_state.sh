@@ -113,7 +113,7 @@ done
 # Its D pin is tied to its own output, so the flop keeps the unknown value it starts with.
 if [ "${FAULT:-0}" = 1 ]; then
   fault_level=${FAULT_LEVEL:-pa_reorder}
-  fault_flop=${FAULT_FLOP:-u_intake/desc_ready_reg}
+  fault_flop=${FAULT_FLOP:-u_intake/desc_ready_inverted_reg}
   echo "four_state: FAULT=1: $fault_flop in $fault_level holds its own output"
   awk -v flop="$fault_flop" '
     /^ [A-Za-z_][A-Za-z0-9_]* [^ ]+ +\(/ { name = $2; sub(/^\\/, "", name); sub(/_cell$/, "", name) }

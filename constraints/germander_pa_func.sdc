@@ -84,16 +84,16 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn] -to [get_pins
 set_false_path -hold -from [get_ports presetn]
 
 # Bound the APB request, pclk to the clk synchronizer
-set_max_delay 1000 -ignore_clock_latency -to [get_pins u_apb_core.u_request_sync.stage1_reg/D]
-set_false_path -hold -to [get_pins u_apb_core.u_request_sync.stage1_reg/D]
+set_max_delay 1000 -ignore_clock_latency -to [get_pins u_apb_core.u_request_sync.stage1_inverted_reg/D]
+set_false_path -hold -to [get_pins u_apb_core.u_request_sync.stage1_inverted_reg/D]
 
 # Bound the APB acknowledge, clk to the pclk synchronizer
-set_max_delay 1000 -ignore_clock_latency -to [get_pins u_apb_slave.u_acknowledge_sync.stage1_reg/D]
-set_false_path -hold -to [get_pins u_apb_slave.u_acknowledge_sync.stage1_reg/D]
+set_max_delay 1000 -ignore_clock_latency -to [get_pins u_apb_slave.u_acknowledge_sync.stage1_inverted_reg/D]
+set_false_path -hold -to [get_pins u_apb_slave.u_acknowledge_sync.stage1_inverted_reg/D]
 
 # Bound the core reset state, clk to the pclk synchronizer
-set_max_delay 1000 -ignore_clock_latency -to [get_pins u_apb_slave.u_core_active_sync.stage1_reg/D]
-set_false_path -hold -to [get_pins u_apb_slave.u_core_active_sync.stage1_reg/D]
+set_max_delay 1000 -ignore_clock_latency -to [get_pins u_apb_slave.u_core_active_sync.stage1_inverted_reg/D]
+set_false_path -hold -to [get_pins u_apb_slave.u_core_active_sync.stage1_inverted_reg/D]
 
 # Bound the read data, clk to pclk
 # The clk side holds it while acknowledge is high, and the pclk side captures it after the synchronized acknowledge.

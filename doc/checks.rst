@@ -318,7 +318,7 @@ With ``FAULT=1`` each check spoils its copy of the design and must then fail wit
    * - ``scan_shift``
      - in the middle of the top section of chain 3 (``FAULT_CHAIN``), one flop bypassed (the next flop takes its scan input from the flop before it)
    * - ``four_state``
-     - the D pin of ``u_intake/desc_ready_reg`` in ``pa_reorder`` (``FAULT_FLOP``, ``FAULT_LEVEL``) tied to its ``QN`` output, which keeps the flop at the unknown value it starts with
+     - the D pin of ``u_intake/desc_ready_inverted_reg`` in ``pa_reorder`` (``FAULT_FLOP``, ``FAULT_LEVEL``) tied to its ``QN`` output, which keeps the flop at the unknown value it starts with
 
 The Tcl checks spoil the design in memory and write their report to a file whose name ends in ``_fault`` (``slow_fault.rpt``), and a spoiled run does not replace the real report. The simulations spoil their copy of a netlist in the work folder. That folder is cleared at the start of each run. Give a spoiled simulation another ``WORK`` if you want to keep the logs of the real run.
 

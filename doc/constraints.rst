@@ -184,15 +184,15 @@ The top has two clock domains and two asynchronous resets. Every crossing is bou
      - 1000 ps
      - asynchronous assertion of the APB reset
    * - request (``pclk``)
-     - ``u_apb_core.u_request_sync.stage1_reg/D``
+     - ``u_apb_core.u_request_sync.stage1_inverted_reg/D``
      - 1000 ps
      - two-flop synchronizer
    * - acknowledge (``clk``)
-     - ``u_apb_slave.u_acknowledge_sync.stage1_reg/D``
+     - ``u_apb_slave.u_acknowledge_sync.stage1_inverted_reg/D``
      - 1000 ps
      - two-flop synchronizer
    * - core reset state (``clk``)
-     - ``u_apb_slave.u_core_active_sync.stage1_reg/D``
+     - ``u_apb_slave.u_core_active_sync.stage1_inverted_reg/D``
      - 1000 ps
      - two-flop synchronizer
    * - read data (``clk``)

@@ -24,7 +24,7 @@ Attribute slice
 
 The four ``fakeram_256x128`` banks (16.72 um by 84.0 um, pins on one vertical edge on M4) stand in two columns against the west and east edges of the core, two banks high. Bank ``b`` holds vertex bits ``128*b+127 : 128*b``, so banks 0 and 1 take the west column and banks 2 and 3 the east column. The west banks are mirrored (``MY``) and the east banks are upright (``R0``), so that every pin edge faces the logic in the middle column. A halo of 2 um on the pin side keeps cells out of the banks' pin access.
 
-The height is set by the banks. Each bank sits on the 0.048 um grid of its M4 pins, the lower one at 0.576 um and the upper one abutting it at 84.576 um, so the core takes 168.48 um (624 rows). The width follows from the area.
+The height is set by the banks. Each bank sits on the 0.048 um grid of its M4 pins, the lower one at 0.576 um and the upper one at 84.768 um, so the core takes 168.48 um (624 rows). The 0.192 um between them (four M4 tracks) is there because a bank's lowest pin (``rd_out[0]``) lies 0.048 um above its lower edge: with the banks abutting, the router left an M4 spacing fault between that pin's wire and the bank below. The width follows from the area.
 
 =============================================== ==============
 Step                                            Value
@@ -51,7 +51,7 @@ All pins lie between the bank columns, in the 72.5 um between the halos. The 532
 Reorder
 -------
 
-The reorder has the slice's height, so that the partition row is straight at both edges. Its two ``fakeram_256x64`` banks (16.72 um by 42.0 um) stand stacked in the north-west corner of the core, both mirrored, so that their pin edges face the logic to the east. Side by side in the two north corners they would leave less than 14 um between them at this width, a gap whose rows take no taps. The upper bank sits on its 0.048 um pin grid, rounded down so that it stays inside the core, and the lower bank abuts it.
+The reorder has the slice's height, so that the partition row is straight at both edges. Its two ``fakeram_256x64`` banks (16.72 um by 42.0 um) stand stacked in the north-west corner of the core, both mirrored, so that their pin edges face the logic to the east. Side by side in the two north corners they would leave less than 14 um between them at this width, a gap whose rows take no taps. The upper bank sits on its 0.048 um pin grid, rounded down so that it stays inside the core, and the lower bank sits 0.192 um below it, for the same reason as in the slice.
 
 =============================================== ==============
 Step                                            Value
@@ -146,7 +146,7 @@ The detailed router stops after 31 passes (its last pass is counted from 0, so t
 Placement
 ---------
 
-Global placement is timing driven at a target density of 0.70 in the partitions and 0.35 at the top, with one site of padding on each side of every cell. The top's cells fill about a tenth of the spine's rows. At 0.70 the placer packed the crossbar at 50 to 60% into the upper 35 um of the spine, under the slices' pins, and left the lower 50 um empty, and the detailed router left 496 violations in that cluster after five passes. The lower target spreads the crossbar over the spine's height. The scan enable reaches every scan flop (about 12,500 in a slice), and with that net in place every resized flop makes the parasitics estimator rebuild its Steiner tree, which holds placement for most of an hour. The place stage therefore takes the scan enable's loads off the net before global placement, and afterwards joins them again through a tree of ``BUFx4f_ASAP7_75t_R`` buffers, each driving the 24 nearest loads. The chains are then stitched, the ports buffered, slew and load repaired and the cells legalized. Both modes hold the scan enable constant, which keeps the port buffer and the repair off its net, so at the top the case is lifted for that repair. Without it the top's tree started from the port's own driver and sign-off read 3.11 ns of slew at its first level. The partitions take the same repair at their next placement.
+Global placement is timing driven at a target density of 0.70 in the partitions and 0.35 at the top, with one site of padding on each side of every cell. The top's cells fill about a tenth of the spine's rows. At 0.70 the placer packed the crossbar at 50 to 60% into the upper 35 um of the spine, under the slices' pins, and left the lower 50 um empty, and the detailed router left 496 violations in that cluster after five passes. The lower target spreads the crossbar over the spine's height. The scan enable reaches every scan flop (about 12,500 in a slice), and with that net in place every resized flop makes the parasitics estimator rebuild its Steiner tree, which holds placement for most of an hour. The place stage therefore takes the scan enable's loads off the net before global placement, and afterwards joins them again through a tree of ``BUFx4f_ASAP7_75t_R`` buffers, each driving the 24 nearest loads. The chains are then stitched, the ports buffered, slew and load repaired and the cells legalized. Both modes hold the scan enable constant, which keeps the port buffer and the repair off its net, so the case is lifted for that repair. Without it each tree started from the port's own driver, and sign-off read up to 3.11 ns of slew at its first level (1.04 ns in a slice).
 
 A net that joins a port straight to a partition pin (the return, setup and descriptor links and the partitions' scan outputs) is left unbuffered and unrepaired from the start of placement. A buffer on such a net would have to be legalized into the spine, far from both of its ends, while the wire itself is short or runs straight across the spine. The scan input links are released just before the stitch, which puts the top's own flops on them.
 

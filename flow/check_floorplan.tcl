@@ -22,7 +22,7 @@ set min_spine 85.0
 set eco_height 140.0
 set aspect_range {1.8 2.3}
 set flush_tolerance 0.3
-set sync_first_stage *stage1_reg
+set sync_first_stage {stage1(_inverted)?_reg$}
 array set cut_spacing {V6 0.045 V7 0.045 V8 0.057}
 switch $level {
   pa_slice {
@@ -664,7 +664,7 @@ proc check_chains {block} {
     if {$end eq {}} {
       continue
     }
-    if {$last ne {} && [string match $sync_first_stage [$last getName]]} {
+    if {$last ne {} && [regexp -- $sync_first_stage [$last getName]]} {
       fail chains "chain $chain ends on the synchronizer stage [$last getName]"
     }
     if {$level eq "germander_pa"} {

@@ -32,6 +32,23 @@ foreach bterm [$block getBTerms] {
 }
 puts "final $level: renamed $renamed nets that bore a port's name"
 
+# Name each inverted flop's output net after its register
+# Synthesis stores some registers inverted and names those flops x_inverted_reg, so the rtl check
+# pairs them with the RTL through the net named x on QN. Repair renames some of these nets, so the
+# name is put back where no other net bears it.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {![regsub {_inverted_reg$} [$inst getName] {} register]} {
+    continue
+  }
+  set net [[$inst findITerm QN] getNet]
+  if {$net ne "NULL" && [$block findNet $register] eq "NULL"} {
+    $net rename $register
+    incr renamed
+  }
+}
+puts "final $level: named $renamed inverted flop outputs"
+
 # Write the routed design first
 # Extraction drops the router's patches from the database, so every layout file is written before it.
 write_db $build_dir/final.odb

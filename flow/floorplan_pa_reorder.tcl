@@ -69,9 +69,13 @@ set west_x $margin
 # Side by side they would leave a gap under 14 um between them, whose rows get no taps and which
 # the bank pins' logic cannot then use.
 # Keep the banks on the 0.048 um grid of their M4 pins
-# The position is rounded down here, because place_macro would round it up past the core.
+# The position is rounded down here, because place_macro would round it up past the core. A bank's
+# lowest pin (rd_out[0]) lies 0.048 um above its lower edge, and with the banks abutting the router
+# left an M4 spacing fault between that pin's wire and the bank below, so they keep a gap of four
+# M4 tracks.
+set bank_gap 0.192
 set upper_y [expr {floor(($margin + $core_height - $bank_height) / 0.048) * 0.048}]
-set lower_y [expr {$upper_y - $bank_height}]
+set lower_y [expr {$upper_y - $bank_height - $bank_gap}]
 place_macro -macro_name [lindex $banks 0] -location [list $west_x $upper_y] -orientation MY
 place_macro -macro_name [lindex $banks 1] -location [list $west_x $lower_y] -orientation MY
 set bank_y $lower_y

@@ -69,9 +69,13 @@ set west_x $margin
 set east_x [expr {$margin + $core_width - $bank_width}]
 
 # Stack the banks on the 0.048 um grid of their M4 pins
+# A bank's lowest pin (rd_out[0]) lies 0.048 um above its lower edge. With the banks abutting, the
+# router left an M4 spacing fault between that pin's wire and the bank below, so the banks keep a
+# gap of four M4 tracks, which the 0.44 um left above the upper bank allows.
 set pin_grid 0.048
+set bank_gap 0.192
 set lower_y [expr {ceil($margin / $pin_grid) * $pin_grid}]
-set upper_y [expr {ceil(($lower_y + 84.0) / $pin_grid) * $pin_grid}]
+set upper_y [expr {ceil(($lower_y + 84.0 + $bank_gap) / $pin_grid) * $pin_grid}]
 place_macro -macro_name [lindex $banks 0] -location [list $west_x $lower_y] -orientation MY
 place_macro -macro_name [lindex $banks 1] -location [list $west_x $upper_y] -orientation MY
 place_macro -macro_name [lindex $banks 2] -location [list $east_x $lower_y] -orientation R0

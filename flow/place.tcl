@@ -202,20 +202,14 @@ check_supplies $block -floorplanning
 
 # Buffer the ports and repair slew, load and fanout
 # The scan enable is held at 0 by case analysis, which keeps buffer_ports and repair_design off its
-# net. At the top its fanout tree spans the die from the port's own driver, and sign-off read
-# 3.11 ns of slew at the tree's first level, so there the case is lifted for this repair. The
-# partitions take the same repair at their next placement.
+# net, so the case is lifted for this repair. Without it the fanout tree started from the port's
+# own driver, and sign-off read up to 3.11 ns of slew at the tree's first level (1.04 ns in a slice).
 puts "place $level: repair"
 estimate_parasitics -placement
-set lift_scan_enable [expr {$level eq "germander_pa"}]
-if {$lift_scan_enable} {
-  unset_case_analysis [get_ports scan_en]
-}
+unset_case_analysis [get_ports scan_en]
 buffer_ports
 repair_design
-if {$lift_scan_enable} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup at the slow corner
 # Placement alone left 114 ps (slice) and 165 ps (reorder) of setup in weak drivers on long nets;

@@ -1,7 +1,7 @@
 # Scan chain stitching
 
 set block [ord::get_db_block]
-set sync_first_stage *stage1_reg
+set sync_first_stage {stage1(_inverted)?_reg$}
 
 # Trace a flop's clock back to its port, through any clock gate
 proc clock_port {inst} {
@@ -140,7 +140,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # Move synchronizer first stages off the end, where the chain would fan out from them
   set moves 0
-  while {[string match $sync_first_stage [[lindex $ordered end] getName]] && $moves < [llength $ordered]} {
+  while {[regexp -- $sync_first_stage [[lindex $ordered end] getName]] && $moves < [llength $ordered]} {
     set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
     incr moves
   }
@@ -199,7 +199,7 @@ foreach entry $chains {
   if {$walked ne [dict get $entry flops] || [$tail getNet] ne $net} {
     error "scan_stitch: chain $chain does not run from scan_in\[$chain\] to [dict get $entry end]"
   }
-  if {[llength $walked] > 0 && [string match $sync_first_stage [[lindex $walked end] getName]]} {
+  if {[llength $walked] > 0 && [regexp -- $sync_first_stage [[lindex $walked end] getName]]} {
     error "scan_stitch: chain $chain ends on the synchronizer stage [[lindex $walked end] getName]"
   }
   incr chain

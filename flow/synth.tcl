@@ -59,6 +59,11 @@ foreach partition $partitions {
   }
 }
 
+# Map register arrays a word at a time
+# Merged write ports would widen an array into one word named after the first (bank_address[0][8]
+# for bank_address[1][0]), and the rtl check would find no partner for either.
+memory -nowiden
+
 # Synthesize coarsely with the hierarchy as written
 synth -top $level -run :fine
 
@@ -94,6 +99,7 @@ endmodule}
 close $stream
 select -set boundary_outputs {*}{t:* t:$* %d %co1 w:* %i i:* %u}
 select -set from_boundary {*}{@boundary_outputs %co1:+$_DFF_P_[D] t:$_DFF_P_ %i}
+setattr -set stored_inverted 1 {*}{t:$_DFF_P_ @from_boundary %d}
 techmap -max_iter 1 -map $flip_map {*}{t:$_DFF_P_ @from_boundary %d}
 techmap
 dfflibmap -liberty $flop_lib {*}$dont_use_args
@@ -111,6 +117,19 @@ abc -D 1000 -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dn
 setundef -zero
 splitnets
 opt_clean -purge
+
+# Rename the flops that store their data inverted
+# The rtl check pairs a flop named after an RTL register with that register in the polarity of its D
+# pin, so x_reg storing ~x reads as a difference. Renamed to x_inverted_reg, such a flop is paired
+# through the net that its QN drives, which carries x.
+foreach entry [split [tee -q -s result.string select -list {*}{t:DFF* a:stored_inverted %i}] "\n"] {
+  if {![regexp {^([^/]+)/(.+)_reg$} $entry -> module name]} {
+    continue
+  }
+  yosys cd $module
+  yosys rename ${name}_reg ${name}_inverted_reg
+  yosys cd ..
+}
 
 # Tie constants
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L

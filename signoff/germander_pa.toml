@@ -51,18 +51,18 @@ reason = "scan flops replace the functional flops after synthesis and are stitch
 # the APB handshake between pclk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb_request_reg", "apb_acknowledge_reg", "core_active_reg"]
+from = ["apb_request_inverted_reg", "apb_acknowledge_inverted_reg", "core_active_inverted_reg"]
 reason = "request, acknowledge and core reset state each cross as one register into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["apb_held_address[*]_reg", "apb_held_data[*]_reg", "apb_held_write_reg"]
+from = ["apb_held_address[*]_inverted_reg", "apb_held_data[*]_inverted_reg", "apb_held_write_inverted_reg"]
 reason = "the APB slave holds the access from the request until the acknowledge returns, and the core takes it only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["core_read_data[*]_reg"]
-to = ["apb_prdata[*]_reg"]
+from = ["core_read_data[*]_inverted_reg"]
+to = ["apb_prdata[*]_inverted_reg"]
 reason = "the core holds the read data while the acknowledge is high, and the APB slave captures it only on the synchronized acknowledge"
 
 [[crossing]]
