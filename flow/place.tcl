@@ -201,15 +201,17 @@ global_connect
 check_supplies $block -floorplanning
 
 # Buffer the ports and repair slew, load and fanout
-# The scan enable is held at 0 by case analysis, which keeps buffer_ports and repair_design off its
-# net, so the case is lifted for this repair. Without it the fanout tree started from the port's
-# own driver, and sign-off read up to 3.11 ns of slew at the tree's first level (1.04 ns in a slice).
+# The scan enable and scan mode are held at 0 by case analysis, which keeps buffer_ports and
+# repair_design off their nets, so the case is lifted for this repair. Without it the scan enable
+# tree started from the port's own driver, and sign-off read up to 3.11 ns of slew at its first
+# level (1.04 ns in a slice), and 1.38 ns on the top's scan mode net at the reset synchronizers.
 puts "place $level: repair"
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
 buffer_ports
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_ports
 
 # Repair setup at the slow corner
 # Placement alone left 114 ps (slice) and 165 ps (reorder) of setup in weak drivers on long nets;
