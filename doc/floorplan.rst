@@ -141,7 +141,7 @@ The top's spine carries about 2,100 crossbar wires across its middle on its hori
 
 The partitions repair timing on their global routes before detailed routing. The top does not, because the repair's incremental routes lose the resistance-aware layer assignment (on the top they took the worst setup slack from -41.1 to -318.3 ps), and its misses are left to the ECO stage.
 
-The detailed router stops after 31 passes (its last pass is counted from 0, so the setting is 30). The first three rip up every net and take most of its time; later passes work only where violations remain. The top stops after five passes for now, because its first three take 30 to 50 minutes each on ten threads, and it writes its violations after every pass. Five passes left 496 violations, nearly all in the crossbar's cells in the middle of the spine. What is left is reported in ``reports/route_drc.rpt`` and judged by sign-off.
+The detailed router stops after 31 passes in a partition and 15 at the top (its last pass is counted from 0, so the settings are 30 and 14). The first three rip up every net and take most of its time, and later passes work only where violations remain. The top's first three take 25 to 50 minutes each on eight threads, so it writes its violations after every pass. With the crossbar spread over the spine it reached zero violations in its seventh pass (16,101, 3,353, 2,791, 60, 3, 3, 0). What is left is reported in ``reports/route_drc.rpt`` and judged by sign-off.
 
 Placement
 ---------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs" and "The top's detailed routing and the whole sign-off runs of every level".
+One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs", "The top's detailed routing and the whole sign-off runs of every level" and "The top placed over the whole spine against the routed partitions".
 
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 Run                 Commit, depth  Level        Stage reached WNS (ps)   TNS (ps) Hold    DRC     Area (um2)
@@ -34,6 +34,10 @@ ECO trial, stopped  ea5ea24, 32    pa_reorder   ECO reroute   +4.6       0      
 routed, 5 passes    2ade122, 32    germander_pa GDS, sign-off -167.0     -55,356  -4.1    496     n/a
 whole runs          2ade122, 32    pa_reorder   sign-off      -8.5       -8.5     -5.8    1       3,680
 whole runs          2ade122, 32    pa_slice     sign-off      -13.9      -18.6    -9.7    2       7,306
+spread top, tree    9cf9087, 32    germander_pa clock tree    +2.7       0        -5.3    not run 4,624
+spread top, GRT     9cf9087, 32    germander_pa global route  -34.7      -202.8   -3.4    not run overflow 0
+spread top, routed  9cf9087, 32    germander_pa GDS           -102.2     not run  -5.9    0       4,722
+whole run           8066219, 32    germander_pa sign-off      -102.2     -5,300   -5.9    0       4,722
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
@@ -42,6 +46,8 @@ The rows from commit ``ea72c6e`` are from the record "Detailed routing and the p
 
 The rows from commits ``ea5ea24`` and ``2ade122`` are from the record "The top's detailed routing and the whole sign-off runs of every level". The ECO trials' slack is after repair on the extracted parasitics, before the reroute that was stopped, and their DRC column is the violations after the reroute's first pass. The top's routed row is its final stage on extracted parasitics, with the router's violations after five passes. The whole runs' figures equal the earlier routed rows, because the partitions' layouts did not change.
 
-``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the partitions' whole runs of this pass, against which later runs are compared.
+The rows from commits ``9cf9087`` and ``8066219`` are from the record "The top placed over the whole spine against the routed partitions". The tree row is after the tree's repair, the global route row before any repair, and the routed row on the extracted parasitics of the ECO stage, which repairs nothing at the top. Its DRC column is the router's violations, and the whole run's is the DRC deck's count. The whole run's TNS is sign-off's total over the 214 missing endpoints.
+
+``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the partitions' whole runs at ``2ade122`` and of the top's at ``8066219``, against which later runs are compared.
 
 The global placer stopped at an overflow of 0.19 to 0.20 in every run, its own target.

@@ -4,47 +4,49 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 ![Routed top level: the reorder and four slices in one row above the spine, whose wiring is densest near the middle](runs/germander_pa_routed.png)
 
-**Status.** The design is not signed off. RTL freeze is declared at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) that 53% partition utilization and the 85.32 um spine give, as derived in the floorplan document; from here an RTL change needs a reason from a report, a review finding or a failing test. Every level now has a routed database and a GDS. The partitions' whole `signoff run`s at commit `2ade122` end SIGNOFF OPEN: every failure stands in `signoff/pending`. The top's whole run at the same commit had judged 24 checks when this README was written, and its DRC (276 windows) was still running; the rest of that run is not recorded here. The layout figures come from the flow at commit `2ade122` on the RTL of commit `2b43d95` (the one later RTL change, to the assertions, leaves every synthesized netlist byte-identical), and are recorded in the run record "The top's detailed routing and the whole sign-off runs of every level".
+**Status.** The design is not signed off. RTL freeze is declared at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) that 53% partition utilization and the 85.32 um spine give, as derived in the floorplan document; from here an RTL change needs a reason from a report, a review finding or a failing test. Every level has a routed database and a GDS. The top was placed and routed again at commit `9cf9087`, spread over the spine and against the routed partitions' views, and its router reached zero violations; its whole `signoff run` at commit `8066219` ends SIGNOFF FAIL: every check that fails on the design has its row, and the five checks that failed otherwise (macros, routing, DRC, LVS and constrained) now pass on the design and failed only because their rows, written for the earlier top, had nothing left under them. The partitions keep the routed databases and whole runs (SIGNOFF OPEN) of commit `2ade122`, which the top's run reads as the same GDS and RTL. Every open item stands in `signoff/pending`. The run record "The top placed over the whole spine against the routed partitions" gives the figures.
+
+From commit `65cebd6` on, synthesis renames the flops that it stores inverted and maps arrays a word at a time (the cause of every level's rtl failure), the partitions' stacked banks keep a gap, and every level repairs its scan enable and scan mode nets. No level has been routed with these changes, so a build from this commit starts again at synthesis, and the figures below come from the commits named.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 ns | worst setup slack -8.5 ps (reorder), -13.9 ps (slice) and -167.0 ps (top, the crossbar's select logic), routed and extracted; -220.6 ps in flat timing across the hierarchy | sign-off runs, `checks/flat_timing.tcl` |
-| Hold, fast corner | 8 ps uncertainty | -5.8 ps (reorder), -9.7 ps (slice), -4.1 ps (top); -9.7 ps flat | same; listed in `signoff/pending` |
-| APB clock | 5.0 ns, asynchronous | constrained; crossings pass at the top with every crossing listed | top sign-off run |
-| Scan shift | 10 ns | the shift simulation pushes a pattern through all 14 chains of the routed netlists (PASS); in shift the top misses hold by 525.9 ps on the synchronizers' D pins | `checks/scan_shift.sh`, top sign-off run |
+| Core clock, slow corner | 1.0 ns | worst setup slack -8.5 ps (reorder), -13.9 ps (slice) and -102.2 ps (top, the crossbar's select logic, no repair after routing), routed and extracted; -168.6 ps in flat timing across the hierarchy | sign-off runs, `checks/flat_timing.tcl` |
+| Hold, fast corner | 8 ps uncertainty | -5.8 ps (reorder), -9.7 ps (slice), -5.9 ps (top); -6.6 ps flat | same; listed in `signoff/pending` |
+| APB clock | 5.0 ns, asynchronous | constrained, with the tied scan input bounded into `pclk`; crossings pass at the top with every crossing listed | top sign-off run |
+| Scan shift | 10 ns | the shift simulation pushes a pattern through all 14 chains of the routed netlists (PASS); in shift the top misses hold by 89.4 ps at 35 endpoints where the chains and the APB read data pass from `clk` to `pclk` | `checks/scan_shift.sh`, top sign-off run |
 | Port budgets (base) | setup out 600, return in 450, descriptors in 400 ps | in the SDC, counted from the mean register clock arrival; the partition budgets are derived in the constraints document | `signoff run --early` (CI) |
 | Throughput, tube workload | at least 1,000 triangles per 1,000 cycles | 1,146 | bench `test=workload` |
 | Throughput, list mesh | reported only | 731 | bench `test=list_mesh` |
-| Size | about 120,000 placed cells | 217,104 placed cells, taps and fill aside: slice 41,116 four times, reorder 22,711, top 29,929 (final databases) | `checks/slvt_share.tcl` |
+| Size | about 120,000 placed cells | 217,234 placed cells, taps and fill aside: slice 41,116 four times, reorder 22,711, top 30,059 (final databases) | `checks/slvt_share.tcl` |
 | SRAMs | 18 | 16 vertex banks and 2 connectivity banks | floorplan check |
 | Partition utilization | 53% | 53.6% slice and 54.0% reorder at the floorplan, 60.3% and 61.4% in the final databases | `checks/utilization.tcl` (PASS) |
 | Outline | about 2:1, long sides north and south | 527.04 x 257.04 um, 2.05:1 | top floorplan |
 | Channels | at most 12 um | 4.32 um, spine 85.32 um, routed top | `checks/channels.tcl` (PASS) |
 | Edges | returns south, setup north, the rest west | held by the floorplan check | `flow/check_floorplan.tcl` |
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | set in each stage; checked at placement | same |
-| SLVT share | at most 25% | 0.06% (slice), 0.12% (reorder), 0.03% (top) of the logic cells, final databases | `checks/slvt_share.tcl` (PASS) |
-| Core skew across the hierarchy | at most 100 ps | 114.1 ps at the slow corner, 85.2 ps at the fast corner, routed and extracted | `checks/clock_skew.tcl` (FAIL at slow) |
-| Static IR drop | 3% per rail (2% top, 1% partition) | reorder 0.40%, slice 0.61% (worst rail), top 1.02% (VDD) and 0.95% (VSS) fed at the 150 bump points, sign-off runs (PASS) | sign-off runs and the top's IR log |
+| SLVT share | at most 25% | 0.06% (slice), 0.12% (reorder), 0.05% (top) of the logic cells, final databases | `checks/slvt_share.tcl` (PASS) |
+| Core skew across the hierarchy | at most 100 ps | 104.0 ps at the slow corner, 86.6 ps at the fast corner, routed and extracted | `checks/clock_skew.tcl` (FAIL at slow) |
+| Static IR drop | 3% per rail (2% top, 1% partition) | reorder 0.40%, slice 0.61% (worst rail); top 2.67% (VDD) and 2.98% (VSS) fed at the 150 bump points, in sign-off 1.6d, which read 1.02% and 0.95% on the earlier top in its earlier version | sign-off runs (top FAIL) |
 
 The size is over the requirement at every window depth tried (32, 64 and 96); depth 32 comes nearest, and the run record "First synthesis and the window depth" gives the counts and the cause. The clock trees, the hold buffers and the repairs added 20% to the synthesized count.
 
 ## Sign-off state
 
-`signoff` is the project's sign-off; only SIGNOFF PASS counts. At commit `2ade122`:
+`signoff` is the project's sign-off; only SIGNOFF PASS counts.
 
-| Level | Verdict | Passed | Open or failed |
-|---|---|---|---|
-| `pa_reorder` | SIGNOFF OPEN | 22, among them DRC, LVS, equiv, crossings, gatesim, IR 0.40%, power 12.81 mW, bench, coverage, mutants | slack (-8.5 / -5.8 ps), electrical (scan enable tree slew 552 ps), clocks (79.3 ps at 5 pins, TT), routing (one M4 spacing fault), rtl |
-| `pa_slice` | SIGNOFF OPEN | 23, among them DRC, LVS, equiv, crossings, gatesim, IR 0.61%, power 31.43 mW, bench, coverage, mutants | slack (-13.9 / -9.7 ps), electrical (1.04 ns), routing (two M4 spacing faults), rtl |
-| `germander_pa` | unfinished at this README | 17 so far: lock, size, design, structure, equiv, bench, coverage, gatesim, grid, mutants, placement, crossings, power, parasitics, corners, sdc, IR (1.02%) | slack (-167.0 ps setup, -4.1 ps hold, -525.9 ps shift hold), electrical (scan enable slew 3.11 ns, 2,754 unbuffered ports), clocks (99.6 ps at 116 crossbar clock pins, TT), macros (the slice's LEF changed between the clock-tree and routed views), constrained (one scan link from clk to pclk unbounded), LVS (62 shorts from the routing violations), rtl; not yet judged when this README was written: routing, DRC, exceptions, levels, record |
+| Level | Commit | Verdict | Passed | Open or failed |
+|---|---|---|---|---|
+| `pa_reorder` | `2ade122` | SIGNOFF OPEN | 22, among them DRC, LVS, equiv, crossings, gatesim, IR 0.40%, power 12.81 mW, bench, coverage, mutants | slack (-8.5 / -5.8 ps), electrical (scan enable tree slew 552 ps), clocks (79.3 ps at 5 pins, TT), routing (one M4 spacing fault), rtl |
+| `pa_slice` | `2ade122` | SIGNOFF OPEN | 23, among them DRC, LVS, equiv, crossings, gatesim, IR 0.61%, power 31.43 mW, bench, coverage, mutants | slack (-13.9 / -9.7 ps), electrical (1.04 ns), routing (two M4 spacing faults), rtl |
+| `germander_pa` | `8066219` | SIGNOFF FAIL | 18, among them equiv, crossings, gatesim, exceptions, sdc, grid, power 153.4 mW, bench, coverage, mutants; DRC, LVS, routing (0 router violations), macros and constrained pass on the design but fail on stale pending rows | slack (-102.2 ps setup, -5.9 ps hold, -89.4 ps shift hold), electrical (scan mode net 1.38 ns, crossbar nets up to 0.51 ns, scan enable tree 0.38 ns at 44 pins, two loads over the limit, and 2,754 link ports that the tool counts as unbuffered), clocks (92.4 ps at 70 crossbar clock pins, TT), IR (2.67% VDD, 2.98% VSS against 2%), rtl, levels |
 
-The check lines are in `runs/pa_reorder_signoff.txt`, `runs/pa_slice_signoff.txt` and the run record. The top's detailed route left 496 violations after five passes, nearly all in the crossbar's cluster in the middle of the spine, so its routing and DRC checks are expected to fail.
+The check lines are in `runs/pa_reorder_signoff.txt`, `runs/pa_slice_signoff.txt` and `runs/germander_pa_signoff.txt`. The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link, and `checks/port_buffers.tcl` stands in for it.
 
-The project's own checks are in `checks/` and run by `make checks`: flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, a scan shift simulation through every chain and a four-state simulation in Icarus. `make checks-faults` runs each on a spoiled input and passes only if each fails. On the routed data of every level: SLVT share, utilization, channels, scan shift (14 chains) and four-state (11 controls known after reset) pass; flat timing fails (setup -220.6 ps slow, hold -9.7 ps fast) and core skew fails at the slow corner (114.1 ps), both listed in `signoff/pending` under their own keys.
+The project's own checks are in `checks/` and run by `make checks`: flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus. `make checks-faults` runs each on a spoiled input and passes only if each fails. On the final data of the top of commit `9cf9087` with the partitions of `2ade122`: SLVT share, utilization, channels, port buffers (2,754 of 2,754), scan shift (14 chains) and four-state (11 controls known after reset) pass; flat timing fails (setup -168.6 ps slow, hold -6.6 ps fast) and core skew fails at the slow corner (104.0 ps), both listed in `signoff/pending` under their own keys. The port buffer check was also run on a spoiled input, and failed; `make checks-faults` was not rerun in this pass.
 
-Known weak points: no level's final database has its ECO repair, because the reroute after a repair visits every window in the router's first passes (47 minutes for the slice's first, on three threads); the top had no repair after routing at all, so its crossbar misses setup by 167 ps and a top net reaches a slice with 1.37 ns of slew; the top was placed and routed against the partitions' clock-tree-stage views, whose LEF differs from the routed one on the implant layers; the scan enable trees' roots drive across their whole level; the stacked banks of both partitions abut, which leaves an M4 spacing fault at each pair; the rtl check fails at every level while equiv and gatesim pass, with its cause only partly found; the top's GDS carries 1.36 million filler cells, which makes its DRC run take hours; the slice spends 6,200 hold buffers, mostly on scan links between differently gated branches; the mutants that survive (listed in each run's `mutants.csv`) include tag-table close logic in the slice that no port can observe.
+Known weak points: no level's final database has an ECO repair after routing, and an ECO reroute of a slice costs hours, because the router redoes pin access for the whole partition and its first three passes visit every window; the top's crossbar therefore misses setup by 102 ps and a top net reaches a slice with 1.44 ns of slew; the `pclk` tree is balanced to the `clk` registers on placement parasitics and ends about 40 ps late after routing, and the flow repairs hold in `func` alone, so shift hold misses where chains pass from `clk` to `pclk`; the top's IR drop exceeds its 2% share in sign-off 1.6d; the rtl check fails at every level because of how synthesis names inverted flops, which is fixed from `65cebd6` on but not yet routed; the stacked banks of the routed partitions abut, which leaves an M4 spacing fault at each pair (gapped from `65cebd6` on); the top's GDS carries 1.36 million filler cells, which makes its DRC run take over an hour on 14 jobs; a whole run of the top beside the router and an ECO trial was stopped by the out-of-memory killer, so the top's whole run needs the machine to itself; the slice spends 6,200 hold buffers, mostly on scan links between differently gated branches; the mutants that survive (listed in each run's `mutants.csv`) include tag-table close logic in the slice that no port can observe.
 
 ## Work items
 
@@ -52,7 +54,7 @@ Known weak points: no level's final database has its ECO repair, because the rer
 |---|---|
 | Trial netlist: specification, models, RTL, bench, constraints and flow through placement | resolved; the size requirement is missed at every window depth (see the synthesis record) |
 | Cases from a second review of the plan (completion before the bank write, tags after a core reset, clock latency in the port budgets, a short core reset during an APB access) | resolved: the first was already handled, the second and third settled in the interface and the integration notes, the fourth fixed by stretching the core reset; each has its bench case or run, listed in the design review table as R13 to R16 |
-| First full pass: scan, clock trees, routing, GDS, whole sign-off, RTL freeze | open: RTL freeze declared; every level has its GDS; both partitions have a whole run at `2ade122` (SIGNOFF OPEN); the top's whole run at the same commit was unfinished at landing; every own check ran on routed data; no ECO repair is in any final database |
+| First full pass: scan, clock trees, routing, GDS, whole sign-off, RTL freeze | open: RTL freeze declared; every level has its GDS and a whole run (partitions at `2ade122`, SIGNOFF OPEN; top at `8066219`, SIGNOFF FAIL on stale rows and open items), not from one commit; every own check ran on routed data; no ECO repair is in any final database |
 
 ## Using the repository
 
