@@ -228,6 +228,6 @@ Each stage is an OpenROAD script that reads ``LEVEL``, ``BUILD_DIR`` and ``THREA
    openroad -exit -no_init -threads $THREADS flow/check_floorplan.tcl
    CHECK_FAULTS=1 openroad -exit -no_init -threads $THREADS flow/check_floorplan.tcl
 
-The top uses ``flow/floorplan_germander_pa.tcl`` and ``flow/pdn_top.tcl``. Its stages up to routing need both partitions' early views (``make early-views-<partition>``, or ``ABSTRACT_SOURCE=cts VIEWS=views_early`` for ``flow/abstract.tcl``, with ``VIEWS=views_early`` set for the top's stages too), and its ECO and final stages need the routed views.
+The top uses ``flow/floorplan_germander_pa.tcl`` and ``flow/pdn_top.tcl``. Every stage of the top needs both partitions' routed views (``make abstract-<partition>``).
 
 The ECO stage (``flow/eco.tcl``) extracts the routed database in a session of its own, because extraction drops the router's patches, and reads the parasitics back into the routed database at both corners. It writes the misses to ``reports/eco_timing.rpt`` and copies the routed database to ``6_eco.odb``. With ``ECO_REPAIR=1`` it repairs them instead: slew and capacitance first, then hold with 4 ps of margin, then setup with 2 ps. Both modes hold ``scan_en`` constant, so the case is lifted while slew is repaired, or the scan enable tree's top net, which crosses the whole partition, would be passed over. The new and moved cells are legalized, every net on them loses its wires, the router works over the design again, and the result is written as ``6_eco.odb``, from which the final stage writes the hand-off files. The repair is not the default, because the router's first three passes visit every window however small the change: on the slice, 330 changed cells left 1,799 violations after a first pass of 47 minutes on three threads.
