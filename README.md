@@ -28,7 +28,7 @@ From commit `65cebd6` on, synthesis renames the flops that it stores inverted an
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | set in each stage; checked at placement | same |
 | SLVT share | at most 25% | 0.06% (slice), 0.12% (reorder), 0.05% (top) of the logic cells, final databases | `checks/slvt_share.tcl` (PASS) |
 | Core skew across the hierarchy | at most 100 ps | 104.0 ps at the slow corner, 86.6 ps at the fast corner, routed and extracted | `checks/clock_skew.tcl` (FAIL at slow) |
-| Static IR drop | 3% per rail (2% top, 1% partition) | reorder 0.40%, slice 0.61% (worst rail); top 2.67% (VDD) and 2.98% (VSS) fed at the 150 bump points, in sign-off 1.6d, which read 1.02% and 0.95% on the earlier top in its earlier version | sign-off runs (top FAIL) |
+| Static IR drop | 3% per rail (2% top, 1% partition) | reorder 0.40%, slice 0.61% (worst rail), in the earlier version of the command that their runs used; top 2.67% (VDD) and 2.98% (VSS) fed at the 150 bump points, in sign-off 1.6d, which read 1.02% and 0.95% on the earlier top in its earlier version | sign-off runs (top FAIL) |
 
 The size is over the requirement at every window depth tried (32, 64 and 96); depth 32 comes nearest, and the run record "First synthesis and the window depth" gives the counts and the cause. The clock trees, the hold buffers and the repairs added 20% to the synthesized count.
 
