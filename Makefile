@@ -53,7 +53,7 @@ top_needs = $(if $(filter germander_pa,$(1)),$(addprefix abstract-,$(PARTITIONS)
 # Floorplan and swap in scan flops
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-% $$(call top_needs,$$*)
 	@$(STAGE) $(BUILD)/$*/floorplan.stamp \
-	  --inputs $(call flow_inputs,$*) $(wildcard flow/floorplan_*.tcl) flow/scan_replace.tcl \
+	  --inputs $(call flow_inputs,$*) flow/floorplan_$*.tcl flow/scan_replace.tcl \
 	    $(BUILD)/$*/synth.v $(call views,$*) \
 	  --outputs $(BUILD)/$*/1_floorplan.odb \
 	  --settings LEVEL=$* \
@@ -62,7 +62,7 @@ $(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-% $$(call top_needs,$$*)
 # Build the power grid
 $(addprefix pdn-,$(LEVELS)): pdn-%: floorplan-%
 	@$(STAGE) $(BUILD)/$*/pdn.stamp \
-	  --inputs $(call flow_inputs,$*) $(wildcard flow/pdn*.tcl) $(BUILD)/$*/1_floorplan.odb $(call views,$*) \
+	  --inputs $(call flow_inputs,$*) flow/$(call pdn_script,$*).tcl $(BUILD)/$*/1_floorplan.odb $(call views,$*) \
 	  --outputs $(BUILD)/$*/2_pdn.odb \
 	  --settings LEVEL=$* \
 	  -- $(call stage_env,$*) $(call openroad_run,$*,pdn,$(call pdn_script,$*))
@@ -76,12 +76,16 @@ $(addprefix place-,$(LEVELS)): place-%: pdn-%
 	  -- $(call stage_env,$*) $(call openroad_run,$*,place,place)
 
 # Build the clock tree, then repair timing against it in a session of its own
+# The top repairs setup again with margin for its routes, and hold in shift, each in a session of its
+# own, since a session reads one mode's constraints.
+top_cts_scripts = $(if $(filter germander_pa,$(1)),flow/cts_partitions.tcl flow/cts_top.tcl flow/cts_shift.tcl)
+top_cts_runs = $(if $(filter germander_pa,$(1)), && $(call stage_env,$(1)) $(call openroad_run,$(1),cts_top,cts_top) && $(call stage_env,$(1)) $(call openroad_run,$(1),cts_shift,cts_shift))
 $(addprefix cts-,$(LEVELS)): cts-%: place-%
 	@$(STAGE) $(BUILD)/$*/cts.stamp \
-	  --inputs $(call flow_inputs,$*) flow/cts.tcl flow/cts_repair.tcl $(if $(filter germander_pa,$*),flow/cts_partitions.tcl) $(BUILD)/$*/3_place.odb $(call views,$*) \
+	  --inputs $(call flow_inputs,$*) flow/cts.tcl flow/cts_repair.tcl $(call top_cts_scripts,$*) $(BUILD)/$*/3_place.odb $(call views,$*) \
 	  --outputs $(BUILD)/$*/4_cts.odb \
 	  --settings LEVEL=$* \
-	  -- sh -c '$(call stage_env,$*) $(call openroad_run,$*,cts,cts) && $(call stage_env,$*) $(call openroad_run,$*,cts_repair,cts_repair)'
+	  -- sh -c '$(call stage_env,$*) $(call openroad_run,$*,cts,cts) && $(call stage_env,$*) $(call openroad_run,$*,cts_repair,cts_repair)$(call top_cts_runs,$*)'
 
 # Route globally and in detail, then fill the rows
 $(addprefix route-,$(LEVELS)): route-%: cts-%

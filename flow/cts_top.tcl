@@ -1,0 +1,51 @@
+# Top setup repair with margin
+
+source flow/common.tcl
+
+puts "cts_top $level: reading $build_dir/4_cts.odb"
+load_design $build_dir/4_cts.odb
+set report_dir $build_dir/reports
+
+# Read the constraints with the tree built
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report timing at both corners
+proc report_slack {stage path} {
+  global corners level
+  set stream [open $path a]
+  foreach corner $corners {
+    set line [format "%s %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $stage $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+    puts $stream $line
+    puts "cts_top $level: $line"
+  }
+  close $stream
+}
+set timing_report $report_dir/cts_top_timing.rpt
+file delete $timing_report
+report_slack "before" $timing_report
+
+# Repair setup with margin for the routes
+# The top is not repaired after the tree. Its crossbar met setup by 2.7 ps on placement parasitics,
+# read -34.7 ps on the global routes and -102.2 ps extracted, where its select gates drive long
+# detoured wires across the spine. Those paths are sized now with 50 ps to spare, and hold is
+# repaired again behind them.
+repair_timing -setup -setup_margin 50 -sequence "sizeup,swap,buffer"
+repair_timing -hold -hold_margin 8 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the result
+estimate_parasitics -placement
+report_slack "repaired with margin" $timing_report
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -format full_clock_expanded -digits 1 >> $timing_report
+}
+
+puts "cts_top $level: writing $build_dir/4_cts.odb"
+write_db $build_dir/4_cts.odb
