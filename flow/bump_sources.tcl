@@ -1,9 +1,9 @@
 # Bump feed points of the top
 
 # Bumps stand on a 43.2 x 51.4 um grid, VDD and VSS in a checkerboard, so that each rail has one bump
-# in every 86.4 x 51.4 um (about a 67 um pitch a rail). A bump's pad is 16 um across and reaches the
-# M9 strap of its own rail under its centre, so each bump feeds five points along that strap, 4 um
-# apart. The table is printed for the top's sign-off configuration.
+# in every 86.4 x 51.4 um (about a 67 um pitch a rail). A bump's pad is 16 um across and reaches every
+# M9 strap of its own rail that lies wholly under it, so each bump feeds five points 4 um apart along
+# each of those straps. The table is printed for the top's sign-off configuration.
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/2_pdn.odb
 set block [ord::get_db_block]
@@ -22,10 +22,12 @@ foreach rail {VDD VSS} {
       lappend straps($rail) [expr {([$box xMin] + [$box xMax]) / 2000.0}]
     }
   }
-  set straps($rail) [lsort -real $straps($rail)]
+  set straps($rail) [lsort -real -unique $straps($rail)]
 }
 
-# Place the bumps and find each one's strap
+# Place the bumps and find the straps under each one
+set pad_half 8.0
+set strap_half 0.8
 set pitch_x 43.2
 set pitch_y [expr {$die_height / 5}]
 set lines {}
@@ -34,14 +36,19 @@ for {set row 0} {$row < 5} {incr row} {
   for {set column 0} {[expr {($column + 0.5) * $pitch_x}] < $die_width} {incr column} {
     set x [expr {($column + 0.5) * $pitch_x}]
     set rail [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-    set best {}
+    set under {}
     foreach strap $straps($rail) {
-      if {$best eq {} || abs($strap - $x) < abs($best - $x)} {
-        set best $strap
+      if {abs($strap - $x) + $strap_half <= $pad_half} {
+        lappend under $strap
       }
     }
-    foreach offset {-8 -4 0 4 8} {
-      lappend points($rail) [format {["M9", %.3f, %.3f]} $best [expr {$y + $offset}]]
+    if {$under eq {}} {
+      error "bump_sources: no $rail strap lies under the bump at ($x, $y)"
+    }
+    foreach strap $under {
+      foreach offset {-8 -4 0 4 8} {
+        lappend points($rail) [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+      }
     }
   }
 }

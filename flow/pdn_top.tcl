@@ -12,7 +12,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the spine's rails and straps, and the mesh over the whole die, with the supply pins on M9
-# The partitions' abstracts block M1 to M6, so the M5 and M6 straps stop at their edges.
+# The partitions' abstracts block M1 to M6, so the M5 and M6 straps stop at their edges. With M8
+# and M9 straps at a 21.6 um pitch, the drop to the slices' supply pins read 2.67% on VDD and 2.98%
+# on VSS against the top's 2%, and the extraction rules give M7 to M9 0.4 ohm a square; the pitch is
+# halved, which also halves the run along each M7 strap to the slices' M6 pins.
 # pdngen packs V6 and V7 cuts 34 nm apart and V8 cuts closer than the deck allows, so every
 # connection above M6 gets a cut pitch of its own (45 nm and 57 nm spacing).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -21,8 +24,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
