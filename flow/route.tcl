@@ -103,12 +103,14 @@ if {!$from_drt} {
   # took the worst setup slack from -41.1 to -318.3 ps and the worst hold slack from +0.2 to -107.9 ps.
   # Repair with margin for detailed routing, which took 3 to 7 ps of setup and hold from the
   # partitions' global-route slack, and for the flat timing at the top, whose hold in a partition reads
-  # 4 to 6 ps worse than the partition alone.
+  # 4 to 6 ps worse than the partition alone. The hold buffers on the reorder's scan links took its
+  # setup from +16.9 to -43.0 ps, so setup is repaired again behind them, without unbuffering.
   if {$level ne "germander_pa"} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 15 -sequence "unbuffer,sizeup,swap,buffer"
     repair_timing -hold -hold_margin 15 -allow_setup_violations
+    repair_timing -setup -setup_margin 15 -sequence "sizeup,swap,buffer"
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repaired.rpt
     estimate_parasitics -global_routing
