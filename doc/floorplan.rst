@@ -103,12 +103,12 @@ M1, M2                       rails              0.018        0.54         all, t
 M5                           straps             0.12         5.4          all, the top in the spine
 M6                           straps             0.288        5.4          all, the top in the spine
 M7                           straps             0.544        10.8         top
-M8, M9                       mesh               1.6          21.6         top
+M8, M9                       mesh               1.6          10.8         top
 ============================ ================== ============ ============ =========================
 
 In a partition the M6 straps are the supply pins. The banks' M4 rails join the M5 straps over them through a macro grid with a 2 um halo. At the top the abstracts block M1 to M6, so the spine's straps stop at the partitions, and a macro grid joins every partition's M6 pins to the M7 straps. The M9 straps are the top's supply pins.
 
-Sign-off feeds the top's grid at bump positions, not over every M9 strap. The bumps stand on a 43.2 by 51.4 um grid with VDD and VSS in a checkerboard, so each rail has one bump in every 86.4 by 51.4 um, about a 67 um pitch a rail. A bump's pad is 16 um across and reaches the M9 strap of its own rail under its centre, so each bump feeds five points along that strap, 4 um apart. ``flow/bump_sources.tcl`` prints the table from the top's grid database, and it stands in the top's sign-off configuration. A partition is fed over its M6 pins.
+Sign-off feeds the top's grid at bump positions, not over every M9 strap. The bumps stand on a 43.2 by 51.4 um grid with VDD and VSS in a checkerboard, so each rail has one bump in every 86.4 by 51.4 um, about a 67 um pitch a rail. A bump's pad is 16 um across and reaches every M9 strap of its own rail that lies wholly under it (one or two at the 10.8 um pitch), so each bump feeds five points 4 um apart along each of those straps. ``flow/bump_sources.tcl`` prints the table from the top's grid database, and it stands in the top's sign-off configuration. A partition is fed over its M6 pins.
 
 pdngen's default via arrays above M6 break the deck's cut spacing, so each connection there has its own cut pitch.
 
@@ -120,7 +120,7 @@ M7 to M8     0.032      0.078        0.046            0.045
 M8 to M9     0.040      0.114        0.074            0.057
 ============ ========== ============ ================ ===============
 
-The platform gives M8 and M9 no resistance, which stops any drop analysis. The top's grid stage sets them to 8.4e-3 and 8.9e-3, the values of the extraction rules, and the databases from then on carry them. The static drop is judged at sign-off against 1% in each partition and 2% at the top, and these stages do not analyse it.
+The platform gives M8 and M9 no resistance, which stops any drop analysis. The top's grid stage sets them to 8.4e-3 and 8.9e-3, the values of the extraction rules, and the databases from then on carry them. The static drop is judged at sign-off against 1% in each partition and 2% at the top, and these stages do not analyse it. The drop at the top is worst at the slices' supply pins, since each slice's current comes down from M9 through M8 and along the M7 straps to its M6 pins. With the M8 and M9 straps at a 21.6 um pitch it read 2.67% on VDD and 2.98% on VSS in the top's whole run at 8066219, because the extraction rules give M7 to M9 0.4 ohm a square. The pitch is now 10.8 um, which also halves the run along each M7 strap; this grid has not yet been built or judged.
 
 Routing layers
 --------------
@@ -139,7 +139,7 @@ germander_pa  25%   25%   15%   25%   15%   15%   resistance-aware, 10% of nets 
 
 The top's spine carries about 2,100 crossbar wires across its middle on its horizontal layers. With the platform's quarter held back on every layer and plain layer assignment, many of them ran on M2 with detours, and the crossbar's worst path missed setup by 655.8 ps on the global routes. Holding back less of M4, M6 and M7 and weighing each net's resistance and slack in the layer assignment cleared the overflow without extra passes, and on the global routes of the clock-tree database the crossbar then met setup (the worst path was ``setup3_ready`` into a slice at -41.1 ps, slow corner). The slice's first settings, 45% of M3 and 20% above, left 18 edges overflowing after 50 extra passes, and the repair on those routes, which reroutes each change, had not ended its first pass after 40 minutes.
 
-The partitions repair timing on their global routes before detailed routing. The top does not, because the repair's incremental routes lose the resistance-aware layer assignment (on the top they took the worst setup slack from -41.1 to -318.3 ps), and its misses are left to the ECO stage.
+The partitions repair timing on their global routes before detailed routing, with 15 ps of setup and hold margin, because detailed routing took 3 to 7 ps from their global-route slack and flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone. Setup is repaired a second time after the hold buffers, since those on the reorder's scan links took its setup from +16.9 to -43.0 ps. The top does not, because the repair's incremental routes lose the resistance-aware layer assignment (on the top they took the worst setup slack from -41.1 to -318.3 ps), and its misses are left to the ECO stage.
 
 The detailed router stops after 31 passes in a partition and 15 at the top (its last pass is counted from 0, so the settings are 30 and 14). The first three rip up every net and take most of its time, and later passes work only where violations remain. The top's first three take 25 to 50 minutes each on eight threads, so it writes its violations after every pass. With the crossbar spread over the spine it reached zero violations in its seventh pass (16,101, 3,353, 2,791, 60, 3, 3, 0). What is left is reported in ``reports/route_drc.rpt`` and judged by sign-off.
 
@@ -203,9 +203,9 @@ Every level builds its register tree with the tree builder from low-threshold bu
 
 The memories are taken off the clock net before the tree is built and are clocked from its root: one ``BUFx12f`` at the clock port feeds one ``BUFx12f`` beside each memory's clock pin. A memory therefore sees the clock about 100 ps (slow corner) before the registers. Its inputs need 50 ps of hold at every corner, and on the register tree a memory needed about five hold buffers on each of its 138 inputs, while its setup and read paths have several hundred picoseconds to spare. Hung on a leaf of the register tree instead, the slice's banks took 6,514 hold buffers and ran out of the repair's buffer budget.
 
-The top builds its own tree in the same way and feeds the five partitions by a branch of its own: a chain of ``BUFx12f`` from the clock port to the middle of the row, one buffer every 60 um, and from there one chain to each partition's clock pin. A partition's registers see the clock at its pin plus its own latency, which its abstract stage writes for each corner next to its views. The tree stage then balances the two sides on the mean of the slow and fast offsets, because the top's tree and the partition branch scale differently between the corners: where a partition's registers are early, delay buffers go in front of its pin, and where they are late, delay buffers go in front of every root of the top's own tree. It stops once every partition is within 15 ps of the top's mean.
+The top builds its own tree in the same way and feeds the five partitions by a branch of its own: a chain of ``BUFx12f`` from the clock port to the middle of the row, one buffer every 60 um, and from there one chain to each partition's clock pin. A partition's registers see the clock at its pin plus its own latency, which its abstract stage writes for each corner next to its views. The tree stage then balances the two sides on the mean of the slow and fast offsets, because the top's tree and the partition branch scale differently between the corners: where a partition's registers are early, delay buffers go in front of its pin, and where they are late, delay buffers go in front of every root of the top's own tree. It stops once every partition is within 15 ps of the top's mean. After its repair session, the top's tree stage repairs setup again with 50 ps of margin (``flow/cts_top.tcl``), because its crossbar met setup by 2.7 ps on placement parasitics and missed by 102.2 ps once routed and extracted, and the top has no repair after routing.
 
-In ``shift`` the tester drives ``clk`` and ``pclk`` from one source, so the chain links and the synchronizers' data pins between the two domains are timed as paths of one clock. The ``pclk`` tree serves 56 registers and reached them about 600 ps (slow corner) ahead of the ``clk`` registers, which wait for the partitions, and those paths missed hold by up to 526 ps. The tree stage therefore also puts delay buffers in front of the ``pclk`` tree until its registers are within 15 ps of the ``clk`` registers' mean, by the same rule. In ``func`` the two clocks are asynchronous, their crossings are bounded without clock latency and the APB budgets count from the ``pclk`` registers' own mean arrival, so the delay changes nothing there.
+In ``shift`` the tester drives ``clk`` and ``pclk`` from one source, so the chain links and the synchronizers' data pins between the two domains are timed as paths of one clock. The ``pclk`` tree serves 56 registers and reached them about 600 ps (slow corner) ahead of the ``clk`` registers, which wait for the partitions, and those paths missed hold by up to 526 ps. The tree stage therefore also puts delay buffers in front of the ``pclk`` tree until its registers are within 15 ps of the ``clk`` registers' mean, by the same rule. In ``func`` the two clocks are asynchronous, their crossings are bounded without clock latency and the APB budgets count from the ``pclk`` registers' own mean arrival, so the delay changes nothing there. The balance holds on placement parasitics only. In the routed top the ``pclk`` registers saw the clock about 40 ps after the ``clk`` mean, and shift hold into them missed by up to 89.4 ps. The last session of the top's tree stage (``flow/cts_shift.tcl``) therefore reads the ``shift`` constraints, adds 60 ps of hold uncertainty from ``clk`` to ``pclk`` and repairs hold. It also repairs the chain links, which ``func`` holds off with ``scan_en``.
 
 Running the stages
 ------------------
@@ -228,6 +228,6 @@ Each stage is an OpenROAD script that reads ``LEVEL``, ``BUILD_DIR`` and ``THREA
    openroad -exit -no_init -threads $THREADS flow/check_floorplan.tcl
    CHECK_FAULTS=1 openroad -exit -no_init -threads $THREADS flow/check_floorplan.tcl
 
-The top uses ``flow/floorplan_germander_pa.tcl`` and ``flow/pdn_top.tcl``. Every stage of the top needs both partitions' routed views (``make abstract-<partition>``).
+The top uses ``flow/floorplan_germander_pa.tcl`` and ``flow/pdn_top.tcl``, and runs ``flow/cts_top.tcl`` and ``flow/cts_shift.tcl`` after ``flow/cts_repair.tcl``. Every stage of the top needs both partitions' routed views (``make abstract-<partition>``).
 
 The ECO stage (``flow/eco.tcl``) extracts the routed database in a session of its own, because extraction drops the router's patches, and reads the parasitics back into the routed database at both corners. It writes the misses to ``reports/eco_timing.rpt`` and copies the routed database to ``6_eco.odb``. With ``ECO_REPAIR=1`` it repairs them instead: slew and capacitance first, then hold with 4 ps of margin, then setup with 2 ps. Both modes hold ``scan_en`` constant, so the case is lifted while slew is repaired, or the scan enable tree's top net, which crosses the whole partition, would be passed over. The new and moved cells are legalized, every net on them loses its wires, the router works over the design again, and the result is written as ``6_eco.odb``, from which the final stage writes the hand-off files. The repair is not the default, because the router's first three passes visit every window however small the change: on the slice, 330 changed cells left 1,799 violations after a first pass of 47 minutes on three threads.
