@@ -29,6 +29,14 @@ set timing_report $report_dir/cts_top_timing.rpt
 file delete $timing_report
 report_slack "before" $timing_report
 
+# Buffer long wires
+# The top's own timing sees a partition's input pin without a slew limit, so repair passes over a
+# long net into a partition. slice_alloc_tag[2] reached u_slice3 over 117.7 fF with 1.44 ns of slew
+# in flat timing. No wire at the top runs longer than 150 um unbuffered, about 60 ps of wire delay
+# at the platform's average resistance.
+repair_design -max_wire_length 150
+report_slack "long wires buffered" $timing_report
+
 # Repair setup with margin for the routes
 # The top is not repaired after the tree. Its crossbar met setup by 2.7 ps on placement parasitics,
 # read -34.7 ps on the global routes and -102.2 ps extracted, where its select gates drive long
