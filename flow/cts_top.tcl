@@ -29,6 +29,41 @@ set timing_report $report_dir/cts_top_timing.rpt
 file delete $timing_report
 report_slack "before" $timing_report
 
+# Upsize the drivers of long leaf nets
+# The tree builder's clusters of 24 registers spread up to 160 um at the top, whose cells sit at a
+# density of 0.35. Routed, such leaves on BUFx8 reached 92.4 ps of clock slew at TT against 60 ps, and
+# the crossbar's were the latest registers of the whole design. Each leaf wider than 60 um gets the
+# tree's strongest buffer.
+set block [ord::get_db_block]
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {$driver eq "" || $registers == 0 || ![string match BUFx*_ASAP7_75t_L [[$driver getMaster] getName]]} {
+    continue
+  }
+  set box [$net getTermBBox]
+  set width [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / 1000.0}]
+  if {$width > 60 && [[$driver getMaster] getName] ne [$leaf_master getName]} {
+    $driver swapMaster $leaf_master
+    incr upsized
+  }
+}
+puts "cts_top $level: $upsized leaf drivers upsized to [$leaf_master getName]"
+estimate_parasitics -placement
+report_slack "leaves upsized" $timing_report
+
 # Buffer long wires
 # The top's own timing sees a partition's input pin without a slew limit, so repair passes over a
 # long net into a partition. slice_alloc_tag[2] reached u_slice3 over 117.7 fF with 1.44 ns of slew
