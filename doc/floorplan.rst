@@ -203,7 +203,7 @@ Every level builds its register tree with the tree builder from low-threshold bu
 
 The memories are taken off the clock net before the tree is built and are clocked from its root: one ``BUFx12f`` at the clock port feeds one ``BUFx12f`` beside each memory's clock pin. A memory therefore sees the clock about 100 ps (slow corner) before the registers. Its inputs need 50 ps of hold at every corner, and on the register tree a memory needed about five hold buffers on each of its 138 inputs, while its setup and read paths have several hundred picoseconds to spare. Hung on a leaf of the register tree instead, the slice's banks took 6,514 hold buffers and ran out of the repair's buffer budget.
 
-The top builds its own tree in the same way and feeds the five partitions by a branch of its own: a chain of ``BUFx12f`` from the clock port to the middle of the row, one buffer every 60 um, and from there one chain to each partition's clock pin. A partition's registers see the clock at its pin plus its own latency, which its abstract stage writes for each corner next to its views. The tree stage then balances the two sides on the mean of the slow and fast offsets, because the top's tree and the partition branch scale differently between the corners: where a partition's registers are early, delay buffers go in front of its pin, and where they are late, delay buffers go in front of every root of the top's own tree. It stops once every partition is within 15 ps of the top's mean. After its repair session, the top's tree stage repairs setup again with 50 ps of margin (``flow/cts_top.tcl``), because its crossbar met setup by 2.7 ps on placement parasitics and missed by 102.2 ps once routed and extracted, and the top has no repair after routing.
+The top builds its own tree in the same way and feeds the five partitions by a branch of its own: a chain of ``BUFx12f`` from the clock port to the middle of the row, one buffer every 60 um, and from there one chain to each partition's clock pin. A partition's registers see the clock at its pin plus its own latency, which its abstract stage writes for each corner next to its views. The tree stage then balances the two sides on the mean of the slow and fast offsets, because the top's tree and the partition branch scale differently between the corners: where a partition's registers are early, delay buffers go in front of its pin, and where they are late, delay buffers go in front of every root of the top's own tree. It stops once every partition is within 15 ps of the top's mean. After its repair session, the top's tree stage runs ``flow/cts_top.tcl``. It gives every leaf whose registers spread over more than 60 um the tree's strongest buffer, because the clusters at the top's low density spread up to 160 um and such leaves on ``BUFx8`` reached 92.4 ps of clock slew at TT once routed. It buffers every wire longer than 150 um, since the top's timing sees a partition's input pin without a slew limit and repair had left a 117.7 fF net into ``u_slice3``. It then repairs setup again with 50 ps of margin, because the crossbar met setup by 2.7 ps on placement parasitics and missed by 102.2 ps once routed and extracted, and the top has no repair after routing.
 
 In ``shift`` the tester drives ``clk`` and ``pclk`` from one source, so the chain links and the synchronizers' data pins between the two domains are timed as paths of one clock. The ``pclk`` tree serves 56 registers and reached them about 600 ps (slow corner) ahead of the ``clk`` registers, which wait for the partitions, and those paths missed hold by up to 526 ps. The tree stage therefore also puts delay buffers in front of the ``pclk`` tree until its registers are within 15 ps of the ``clk`` registers' mean, by the same rule. In ``func`` the two clocks are asynchronous, their crossings are bounded without clock latency and the APB budgets count from the ``pclk`` registers' own mean arrival, so the delay changes nothing there. The balance holds on placement parasitics only. In the routed top the ``pclk`` registers saw the clock about 40 ps after the ``clk`` mean, and shift hold into them missed by up to 89.4 ps. The last session of the top's tree stage (``flow/cts_shift.tcl``) therefore reads the ``shift`` constraints, adds 60 ps of hold uncertainty from ``clk`` to ``pclk`` and repairs hold. It also repairs the chain links, which ``func`` holds off with ``scan_en``.
 
