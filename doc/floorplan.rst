@@ -108,7 +108,7 @@ M8, M9                       mesh               1.6          10.8         top
 
 In a partition the M6 straps are the supply pins. The banks' M4 rails join the M5 straps over them through a macro grid with a 2 um halo. At the top the abstracts block M1 to M6, so the spine's straps stop at the partitions, and a macro grid joins every partition's M6 pins to the M7 straps. The M9 straps are the top's supply pins.
 
-Sign-off feeds the top's grid at bump positions, not over every M9 strap. The bumps stand on a 43.2 by 51.4 um grid with VDD and VSS in a checkerboard, so each rail has one bump in every 86.4 by 51.4 um, about a 67 um pitch a rail. A bump's pad is 16 um across and reaches every M9 strap of its own rail that lies wholly under it (one or two at the 10.8 um pitch), so each bump feeds five points 4 um apart along each of those straps. ``flow/bump_sources.tcl`` prints the table from the top's grid database, and it stands in the top's sign-off configuration. A partition is fed over its M6 pins.
+Sign-off feeds the top's grid at bump positions, not over every M9 strap. The bumps stand on a 43.2 by 51.4 um grid with VDD and VSS in a checkerboard, so each rail has one bump in every 86.4 by 51.4 um, about a 67 um pitch a rail. A bump's pad is 16 um across and reaches every M9 strap of its own rail that lies wholly under it, so each bump feeds five points 4 um apart along each of those straps. The M9 straps are aligned with the bump columns, which stand at multiples of their 10.8 um pitch, so that each pad covers two straps of its rail: VSS 7.0 um left and 3.8 um right of the pad's centre, VDD 3.8 um left and 7.0 um right. ``flow/bump_sources.tcl`` prints the table from the top's grid database, and it stands in the top's sign-off configuration. A partition is fed over its M6 pins.
 
 pdngen's default via arrays above M6 break the deck's cut spacing, so each connection there has its own cut pitch.
 

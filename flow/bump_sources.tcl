@@ -52,7 +52,14 @@ for {set row 0} {$row < 5} {incr row} {
     }
   }
 }
+
+# Print one point a line
+# OpenROAD's output garbled a single line of 300 points past its 4,096th character.
 puts "\[power\]"
 foreach rail {VDD VSS} {
-  puts "sources.$rail = \[[join $points($rail) ", "]\]"
+  puts "sources.$rail = \["
+  foreach point $points($rail) {
+    puts "  $point,"
+  }
+  puts "\]"
 }

@@ -130,5 +130,607 @@ output_ns = [0.0, 0.400]
 
 # bump feed points, printed by flow/bump_sources.tcl from the top's power grid (generated)
 [power]
-sources.VDD = [["M9", 30.096, 17.704], ["M9", 30.096, 21.704], ["M9", 30.096, 25.704], ["M9", 30.096, 29.704], ["M9", 30.096, 33.704], ["M9", 116.496, 17.704], ["M9", 116.496, 21.704], ["M9", 116.496, 25.704], ["M9", 116.496, 29.704], ["M9", 116.496, 33.704], ["M9", 202.896, 17.704], ["M9", 202.896, 21.704], ["M9", 202.896, 25.704], ["M9", 202.896, 29.704], ["M9", 202.896, 33.704], ["M9", 289.296, 17.704], ["M9", 289.296, 21.704], ["M9", 289.296, 25.704], ["M9", 289.296, 29.704], ["M9", 289.296, 33.704], ["M9", 375.696, 17.704], ["M9", 375.696, 21.704], ["M9", 375.696, 25.704], ["M9", 375.696, 29.704], ["M9", 375.696, 33.704], ["M9", 462.096, 17.704], ["M9", 462.096, 21.704], ["M9", 462.096, 25.704], ["M9", 462.096, 29.704], ["M9", 462.096, 33.704], ["M9", 73.296, 69.112], ["M9", 73.296, 73.112], ["M9", 73.296, 77.112], ["M9", 73.296, 81.112], ["M9", 73.296, 85.112], ["M9", 159.696, 69.112], ["M9", 159.696, 73.112], ["M9", 159.696, 77.112], ["M9", 159.696, 81.112], ["M9", 159.696, 85.112], ["M9", 246.096, 69.112], ["M9", 246.096, 73.112], ["M9", 246.096, 77.112], ["M9", 246.096, 81.112], ["M9", 246.096, 85.112], ["M9", 332.496, 69.112], ["M9", 332.496, 73.112], ["M9", 332.496, 77.112], ["M9", 332.496, 81.112], ["M9", 332.496, 85.112], ["M9", 418.896, 69.112], ["M9", 418.896, 73.112], ["M9", 418.896, 77.112], ["M9", 418.896, 81.112], ["M9", 418.896, 85.112], ["M9", 505.296, 69.112], ["M9", 505.296, 73.112], ["M9", 505.296, 77.112], ["M9", 505.296, 81.112], ["M9", 505.296, 85.112], ["M9", 30.096, 120.520], ["M9", 30.096, 124.520], ["M9", 30.096, 128.520], ["M9", 30.096, 132.520], ["M9", 30.096, 136.520], ["M9", 116.496, 120.520], ["M9", 116.496, 124.520], ["M9", 116.496, 128.520], ["M9", 116.496, 132.520], ["M9", 116.496, 136.520], ["M9", 202.896, 120.520], ["M9", 202.896, 124.520], ["M9", 202.896, 128.520], ["M9", 202.896, 132.520], ["M9", 202.896, 136.520], ["M9", 289.296, 120.520], ["M9", 289.296, 124.520], ["M9", 289.296, 128.520], ["M9", 289.296, 132.520], ["M9", 289.296, 136.520], ["M9", 375.696, 120.520], ["M9", 375.696, 124.520], ["M9", 375.696, 128.520], ["M9", 375.696, 132.520], ["M9", 375.696, 136.520], ["M9", 462.096, 120.520], ["M9", 462.096, 124.520], ["M9", 462.096, 128.520], ["M9", 462.096, 132.520], ["M9", 462.096, 136.520], ["M9", 73.296, 171.928], ["M9", 73.296, 175.928], ["M9", 73.296, 179.928], ["M9", 73.296, 183.928], ["M9", 73.296, 187.928], ["M9", 159.696, 171.928], ["M9", 159.696, 175.928], ["M9", 159.696, 179.928], ["M9", 159.696, 183.928], ["M9", 159.696, 187.928], ["M9", 246.096, 171.928], ["M9", 246.096, 175.928], ["M9", 246.096, 179.928], ["M9", 246.096, 183.928], ["M9", 246.096, 187.928], ["M9", 332.496, 171.928], ["M9", 332.496, 175.928], ["M9", 332.496, 179.928], ["M9", 332.496, 183.928], ["M9", 332.496, 187.928], ["M9", 418.896, 171.928], ["M9", 418.896, 175.928], ["M9", 418.896, 179.928], ["M9", 418.896, 183.928], ["M9", 418.896, 187.928], ["M9", 505.296, 171.928], ["M9", 505.296, 175.928], ["M9", 505.296, 179.928], ["M9", 505.296, 183.928], ["M9", 505.296, 187.928], ["M9", 30.096, 223.336], ["M9", 30.096, 227.336], ["M9", 30.096, 231.336], ["M9", 30.096, 235.336], ["M9", 30.096, 239.336], ["M9", 116.496, 223.336], ["M9", 116.496, 227.336], ["M9", 116.496, 231.336], ["M9", 116.496, 235.336], ["M9", 116.496, 239.336], ["M9", 202.896, 223.336], ["M9", 202.896, 227.336], ["M9", 202.896, 231.336], ["M9", 202.896, 235.336], ["M9", 202.896, 239.336], ["M9", 289.296, 223.336], ["M9", 289.296, 227.336], ["M9", 289.296, 231.336], ["M9", 289.296, 235.336], ["M9", 289.296, 239.336], ["M9", 375.696, 223.336], ["M9", 375.696, 227.336], ["M9", 375.696, 231.336], ["M9", 375.696, 235.336], ["M9", 375.696, 239.336], ["M9", 462.096, 223.336], ["M9", 462.096, 227.336], ["M9", 462.096, 231.336], ["M9", 462.096, 235.336], ["M9", 462.096, 239.336]]
-sources.VSS = [["M9", 70.096, 17.704], ["M9", 70.096, 21.704], ["M9", 70.096, 25.704], ["M9", 70.096, 29.704], ["M9", 70.096, 33.704], ["M9", 156.496, 17.704], ["M9", 156.496, 21.704], ["M9", 156.496, 25.704], ["M9", 156.496, 29.704], ["M9", 156.496, 33.704], ["M9", 242.896, 17.704], ["M9", 242.896, 21.704], ["M9", 242.896, 25.704], ["M9", 242.896, 29.704], ["M9", 242.896, 33.704], ["M9", 329.296, 17.704], ["M9", 329.296, 21.704], ["M9", 329.296, 25.704], ["M9", 329.296, 29.704], ["M9", 329.296, 33.704], ["M9", 415.696, 17.704], ["M9", 415.696, 21.704], ["M9", 415.696, 25.704], ["M9", 415.696, 29.704], ["M9", 415.696, 33.704], ["M9", 502.096, 17.704], ["M9", 502.096, 21.704], ["M9", 502.096, 25.704], ["M9", 502.096, 29.704], ["M9", 502.096, 33.704], ["M9", 26.896, 69.112], ["M9", 26.896, 73.112], ["M9", 26.896, 77.112], ["M9", 26.896, 81.112], ["M9", 26.896, 85.112], ["M9", 113.296, 69.112], ["M9", 113.296, 73.112], ["M9", 113.296, 77.112], ["M9", 113.296, 81.112], ["M9", 113.296, 85.112], ["M9", 199.696, 69.112], ["M9", 199.696, 73.112], ["M9", 199.696, 77.112], ["M9", 199.696, 81.112], ["M9", 199.696, 85.112], ["M9", 286.096, 69.112], ["M9", 286.096, 73.112], ["M9", 286.096, 77.112], ["M9", 286.096, 81.112], ["M9", 286.096, 85.112], ["M9", 372.496, 69.112], ["M9", 372.496, 73.112], ["M9", 372.496, 77.112], ["M9", 372.496, 81.112], ["M9", 372.496, 85.112], ["M9", 458.896, 69.112], ["M9", 458.896, 73.112], ["M9", 458.896, 77.112], ["M9", 458.896, 81.112], ["M9", 458.896, 85.112], ["M9", 70.096, 120.520], ["M9", 70.096, 124.520], ["M9", 70.096, 128.520], ["M9", 70.096, 132.520], ["M9", 70.096, 136.520], ["M9", 156.496, 120.520], ["M9", 156.496, 124.520], ["M9", 156.496, 128.520], ["M9", 156.496, 132.520], ["M9", 156.496, 136.520], ["M9", 242.896, 120.520], ["M9", 242.896, 124.520], ["M9", 242.896, 128.520], ["M9", 242.896, 132.520], ["M9", 242.896, 136.520], ["M9", 329.296, 120.520], ["M9", 329.296, 124.520], ["M9", 329.296, 128.520], ["M9", 329.296, 132.520], ["M9", 329.296, 136.520], ["M9", 415.696, 120.520], ["M9", 415.696, 124.520], ["M9", 415.696, 128.520], ["M9", 415.696, 132.520], ["M9", 415.696, 136.520], ["M9", 502.096, 120.520], ["M9", 502.096, 124.520], ["M9", 502.096, 128.520], ["M9", 502.096, 132.520], ["M9", 502.096, 136.520], ["M9", 26.896, 171.928], ["M9", 26.896, 175.928], ["M9", 26.896, 179.928], ["M9", 26.896, 183.928], ["M9", 26.896, 187.928], ["M9", 113.296, 171.928], ["M9", 113.296, 175.928], ["M9", 113.296, 179.928], ["M9", 113.296, 183.928], ["M9", 113.296, 187.928], ["M9", 199.696, 171.928], ["M9", 199.696, 175.928], ["M9", 199.696, 179.928], ["M9", 199.696, 183.928], ["M9", 199.696, 187.928], ["M9", 286.096, 171.928], ["M9", 286.096, 175.928], ["M9", 286.096, 179.928], ["M9", 286.096, 183.928], ["M9", 286.096, 187.928], ["M9", 372.496, 171.928], ["M9", 372.496, 175.928], ["M9", 372.496, 179.928], ["M9", 372.496, 183.928], ["M9", 372.496, 187.928], ["M9", 458.896, 171.928], ["M9", 458.896, 175.928], ["M9", 458.896, 179.928], ["M9", 458.896, 183.928], ["M9", 458.896, 187.928], ["M9", 70.096, 223.336], ["M9", 70.096, 227.336], ["M9", 70.096, 231.336], ["M9", 70.096, 235.336], ["M9", 70.096, 239.336], ["M9", 156.496, 223.336], ["M9", 156.496, 227.336], ["M9", 156.496, 231.336], ["M9", 156.496, 235.336], ["M9", 156.496, 239.336], ["M9", 242.896, 223.336], ["M9", 242.896, 227.336], ["M9", 242.896, 231.336], ["M9", 242.896, 235.336], ["M9", 242.896, 239.336], ["M9", 329.296, 223.336], ["M9", 329.296, 227.336], ["M9", 329.296, 231.336], ["M9", 329.296, 235.336], ["M9", 329.296, 239.336], ["M9", 415.696, 223.336], ["M9", 415.696, 227.336], ["M9", 415.696, 231.336], ["M9", 415.696, 235.336], ["M9", 415.696, 239.336], ["M9", 502.096, 223.336], ["M9", 502.096, 227.336], ["M9", 502.096, 231.336], ["M9", 502.096, 235.336], ["M9", 502.096, 239.336]]
+sources.VDD = [
+  ["M9", 17.800, 17.704],
+  ["M9", 17.800, 21.704],
+  ["M9", 17.800, 25.704],
+  ["M9", 17.800, 29.704],
+  ["M9", 17.800, 33.704],
+  ["M9", 28.600, 17.704],
+  ["M9", 28.600, 21.704],
+  ["M9", 28.600, 25.704],
+  ["M9", 28.600, 29.704],
+  ["M9", 28.600, 33.704],
+  ["M9", 104.200, 17.704],
+  ["M9", 104.200, 21.704],
+  ["M9", 104.200, 25.704],
+  ["M9", 104.200, 29.704],
+  ["M9", 104.200, 33.704],
+  ["M9", 115.000, 17.704],
+  ["M9", 115.000, 21.704],
+  ["M9", 115.000, 25.704],
+  ["M9", 115.000, 29.704],
+  ["M9", 115.000, 33.704],
+  ["M9", 190.600, 17.704],
+  ["M9", 190.600, 21.704],
+  ["M9", 190.600, 25.704],
+  ["M9", 190.600, 29.704],
+  ["M9", 190.600, 33.704],
+  ["M9", 201.400, 17.704],
+  ["M9", 201.400, 21.704],
+  ["M9", 201.400, 25.704],
+  ["M9", 201.400, 29.704],
+  ["M9", 201.400, 33.704],
+  ["M9", 277.000, 17.704],
+  ["M9", 277.000, 21.704],
+  ["M9", 277.000, 25.704],
+  ["M9", 277.000, 29.704],
+  ["M9", 277.000, 33.704],
+  ["M9", 287.800, 17.704],
+  ["M9", 287.800, 21.704],
+  ["M9", 287.800, 25.704],
+  ["M9", 287.800, 29.704],
+  ["M9", 287.800, 33.704],
+  ["M9", 363.400, 17.704],
+  ["M9", 363.400, 21.704],
+  ["M9", 363.400, 25.704],
+  ["M9", 363.400, 29.704],
+  ["M9", 363.400, 33.704],
+  ["M9", 374.200, 17.704],
+  ["M9", 374.200, 21.704],
+  ["M9", 374.200, 25.704],
+  ["M9", 374.200, 29.704],
+  ["M9", 374.200, 33.704],
+  ["M9", 449.800, 17.704],
+  ["M9", 449.800, 21.704],
+  ["M9", 449.800, 25.704],
+  ["M9", 449.800, 29.704],
+  ["M9", 449.800, 33.704],
+  ["M9", 460.600, 17.704],
+  ["M9", 460.600, 21.704],
+  ["M9", 460.600, 25.704],
+  ["M9", 460.600, 29.704],
+  ["M9", 460.600, 33.704],
+  ["M9", 61.000, 69.112],
+  ["M9", 61.000, 73.112],
+  ["M9", 61.000, 77.112],
+  ["M9", 61.000, 81.112],
+  ["M9", 61.000, 85.112],
+  ["M9", 71.800, 69.112],
+  ["M9", 71.800, 73.112],
+  ["M9", 71.800, 77.112],
+  ["M9", 71.800, 81.112],
+  ["M9", 71.800, 85.112],
+  ["M9", 147.400, 69.112],
+  ["M9", 147.400, 73.112],
+  ["M9", 147.400, 77.112],
+  ["M9", 147.400, 81.112],
+  ["M9", 147.400, 85.112],
+  ["M9", 158.200, 69.112],
+  ["M9", 158.200, 73.112],
+  ["M9", 158.200, 77.112],
+  ["M9", 158.200, 81.112],
+  ["M9", 158.200, 85.112],
+  ["M9", 233.800, 69.112],
+  ["M9", 233.800, 73.112],
+  ["M9", 233.800, 77.112],
+  ["M9", 233.800, 81.112],
+  ["M9", 233.800, 85.112],
+  ["M9", 244.600, 69.112],
+  ["M9", 244.600, 73.112],
+  ["M9", 244.600, 77.112],
+  ["M9", 244.600, 81.112],
+  ["M9", 244.600, 85.112],
+  ["M9", 320.200, 69.112],
+  ["M9", 320.200, 73.112],
+  ["M9", 320.200, 77.112],
+  ["M9", 320.200, 81.112],
+  ["M9", 320.200, 85.112],
+  ["M9", 331.000, 69.112],
+  ["M9", 331.000, 73.112],
+  ["M9", 331.000, 77.112],
+  ["M9", 331.000, 81.112],
+  ["M9", 331.000, 85.112],
+  ["M9", 406.600, 69.112],
+  ["M9", 406.600, 73.112],
+  ["M9", 406.600, 77.112],
+  ["M9", 406.600, 81.112],
+  ["M9", 406.600, 85.112],
+  ["M9", 417.400, 69.112],
+  ["M9", 417.400, 73.112],
+  ["M9", 417.400, 77.112],
+  ["M9", 417.400, 81.112],
+  ["M9", 417.400, 85.112],
+  ["M9", 493.000, 69.112],
+  ["M9", 493.000, 73.112],
+  ["M9", 493.000, 77.112],
+  ["M9", 493.000, 81.112],
+  ["M9", 493.000, 85.112],
+  ["M9", 503.800, 69.112],
+  ["M9", 503.800, 73.112],
+  ["M9", 503.800, 77.112],
+  ["M9", 503.800, 81.112],
+  ["M9", 503.800, 85.112],
+  ["M9", 17.800, 120.520],
+  ["M9", 17.800, 124.520],
+  ["M9", 17.800, 128.520],
+  ["M9", 17.800, 132.520],
+  ["M9", 17.800, 136.520],
+  ["M9", 28.600, 120.520],
+  ["M9", 28.600, 124.520],
+  ["M9", 28.600, 128.520],
+  ["M9", 28.600, 132.520],
+  ["M9", 28.600, 136.520],
+  ["M9", 104.200, 120.520],
+  ["M9", 104.200, 124.520],
+  ["M9", 104.200, 128.520],
+  ["M9", 104.200, 132.520],
+  ["M9", 104.200, 136.520],
+  ["M9", 115.000, 120.520],
+  ["M9", 115.000, 124.520],
+  ["M9", 115.000, 128.520],
+  ["M9", 115.000, 132.520],
+  ["M9", 115.000, 136.520],
+  ["M9", 190.600, 120.520],
+  ["M9", 190.600, 124.520],
+  ["M9", 190.600, 128.520],
+  ["M9", 190.600, 132.520],
+  ["M9", 190.600, 136.520],
+  ["M9", 201.400, 120.520],
+  ["M9", 201.400, 124.520],
+  ["M9", 201.400, 128.520],
+  ["M9", 201.400, 132.520],
+  ["M9", 201.400, 136.520],
+  ["M9", 277.000, 120.520],
+  ["M9", 277.000, 124.520],
+  ["M9", 277.000, 128.520],
+  ["M9", 277.000, 132.520],
+  ["M9", 277.000, 136.520],
+  ["M9", 287.800, 120.520],
+  ["M9", 287.800, 124.520],
+  ["M9", 287.800, 128.520],
+  ["M9", 287.800, 132.520],
+  ["M9", 287.800, 136.520],
+  ["M9", 363.400, 120.520],
+  ["M9", 363.400, 124.520],
+  ["M9", 363.400, 128.520],
+  ["M9", 363.400, 132.520],
+  ["M9", 363.400, 136.520],
+  ["M9", 374.200, 120.520],
+  ["M9", 374.200, 124.520],
+  ["M9", 374.200, 128.520],
+  ["M9", 374.200, 132.520],
+  ["M9", 374.200, 136.520],
+  ["M9", 449.800, 120.520],
+  ["M9", 449.800, 124.520],
+  ["M9", 449.800, 128.520],
+  ["M9", 449.800, 132.520],
+  ["M9", 449.800, 136.520],
+  ["M9", 460.600, 120.520],
+  ["M9", 460.600, 124.520],
+  ["M9", 460.600, 128.520],
+  ["M9", 460.600, 132.520],
+  ["M9", 460.600, 136.520],
+  ["M9", 61.000, 171.928],
+  ["M9", 61.000, 175.928],
+  ["M9", 61.000, 179.928],
+  ["M9", 61.000, 183.928],
+  ["M9", 61.000, 187.928],
+  ["M9", 71.800, 171.928],
+  ["M9", 71.800, 175.928],
+  ["M9", 71.800, 179.928],
+  ["M9", 71.800, 183.928],
+  ["M9", 71.800, 187.928],
+  ["M9", 147.400, 171.928],
+  ["M9", 147.400, 175.928],
+  ["M9", 147.400, 179.928],
+  ["M9", 147.400, 183.928],
+  ["M9", 147.400, 187.928],
+  ["M9", 158.200, 171.928],
+  ["M9", 158.200, 175.928],
+  ["M9", 158.200, 179.928],
+  ["M9", 158.200, 183.928],
+  ["M9", 158.200, 187.928],
+  ["M9", 233.800, 171.928],
+  ["M9", 233.800, 175.928],
+  ["M9", 233.800, 179.928],
+  ["M9", 233.800, 183.928],
+  ["M9", 233.800, 187.928],
+  ["M9", 244.600, 171.928],
+  ["M9", 244.600, 175.928],
+  ["M9", 244.600, 179.928],
+  ["M9", 244.600, 183.928],
+  ["M9", 244.600, 187.928],
+  ["M9", 320.200, 171.928],
+  ["M9", 320.200, 175.928],
+  ["M9", 320.200, 179.928],
+  ["M9", 320.200, 183.928],
+  ["M9", 320.200, 187.928],
+  ["M9", 331.000, 171.928],
+  ["M9", 331.000, 175.928],
+  ["M9", 331.000, 179.928],
+  ["M9", 331.000, 183.928],
+  ["M9", 331.000, 187.928],
+  ["M9", 406.600, 171.928],
+  ["M9", 406.600, 175.928],
+  ["M9", 406.600, 179.928],
+  ["M9", 406.600, 183.928],
+  ["M9", 406.600, 187.928],
+  ["M9", 417.400, 171.928],
+  ["M9", 417.400, 175.928],
+  ["M9", 417.400, 179.928],
+  ["M9", 417.400, 183.928],
+  ["M9", 417.400, 187.928],
+  ["M9", 493.000, 171.928],
+  ["M9", 493.000, 175.928],
+  ["M9", 493.000, 179.928],
+  ["M9", 493.000, 183.928],
+  ["M9", 493.000, 187.928],
+  ["M9", 503.800, 171.928],
+  ["M9", 503.800, 175.928],
+  ["M9", 503.800, 179.928],
+  ["M9", 503.800, 183.928],
+  ["M9", 503.800, 187.928],
+  ["M9", 17.800, 223.336],
+  ["M9", 17.800, 227.336],
+  ["M9", 17.800, 231.336],
+  ["M9", 17.800, 235.336],
+  ["M9", 17.800, 239.336],
+  ["M9", 28.600, 223.336],
+  ["M9", 28.600, 227.336],
+  ["M9", 28.600, 231.336],
+  ["M9", 28.600, 235.336],
+  ["M9", 28.600, 239.336],
+  ["M9", 104.200, 223.336],
+  ["M9", 104.200, 227.336],
+  ["M9", 104.200, 231.336],
+  ["M9", 104.200, 235.336],
+  ["M9", 104.200, 239.336],
+  ["M9", 115.000, 223.336],
+  ["M9", 115.000, 227.336],
+  ["M9", 115.000, 231.336],
+  ["M9", 115.000, 235.336],
+  ["M9", 115.000, 239.336],
+  ["M9", 190.600, 223.336],
+  ["M9", 190.600, 227.336],
+  ["M9", 190.600, 231.336],
+  ["M9", 190.600, 235.336],
+  ["M9", 190.600, 239.336],
+  ["M9", 201.400, 223.336],
+  ["M9", 201.400, 227.336],
+  ["M9", 201.400, 231.336],
+  ["M9", 201.400, 235.336],
+  ["M9", 201.400, 239.336],
+  ["M9", 277.000, 223.336],
+  ["M9", 277.000, 227.336],
+  ["M9", 277.000, 231.336],
+  ["M9", 277.000, 235.336],
+  ["M9", 277.000, 239.336],
+  ["M9", 287.800, 223.336],
+  ["M9", 287.800, 227.336],
+  ["M9", 287.800, 231.336],
+  ["M9", 287.800, 235.336],
+  ["M9", 287.800, 239.336],
+  ["M9", 363.400, 223.336],
+  ["M9", 363.400, 227.336],
+  ["M9", 363.400, 231.336],
+  ["M9", 363.400, 235.336],
+  ["M9", 363.400, 239.336],
+  ["M9", 374.200, 223.336],
+  ["M9", 374.200, 227.336],
+  ["M9", 374.200, 231.336],
+  ["M9", 374.200, 235.336],
+  ["M9", 374.200, 239.336],
+  ["M9", 449.800, 223.336],
+  ["M9", 449.800, 227.336],
+  ["M9", 449.800, 231.336],
+  ["M9", 449.800, 235.336],
+  ["M9", 449.800, 239.336],
+  ["M9", 460.600, 223.336],
+  ["M9", 460.600, 227.336],
+  ["M9", 460.600, 231.336],
+  ["M9", 460.600, 235.336],
+  ["M9", 460.600, 239.336],
+]
+sources.VSS = [
+  ["M9", 57.800, 17.704],
+  ["M9", 57.800, 21.704],
+  ["M9", 57.800, 25.704],
+  ["M9", 57.800, 29.704],
+  ["M9", 57.800, 33.704],
+  ["M9", 68.600, 17.704],
+  ["M9", 68.600, 21.704],
+  ["M9", 68.600, 25.704],
+  ["M9", 68.600, 29.704],
+  ["M9", 68.600, 33.704],
+  ["M9", 144.200, 17.704],
+  ["M9", 144.200, 21.704],
+  ["M9", 144.200, 25.704],
+  ["M9", 144.200, 29.704],
+  ["M9", 144.200, 33.704],
+  ["M9", 155.000, 17.704],
+  ["M9", 155.000, 21.704],
+  ["M9", 155.000, 25.704],
+  ["M9", 155.000, 29.704],
+  ["M9", 155.000, 33.704],
+  ["M9", 230.600, 17.704],
+  ["M9", 230.600, 21.704],
+  ["M9", 230.600, 25.704],
+  ["M9", 230.600, 29.704],
+  ["M9", 230.600, 33.704],
+  ["M9", 241.400, 17.704],
+  ["M9", 241.400, 21.704],
+  ["M9", 241.400, 25.704],
+  ["M9", 241.400, 29.704],
+  ["M9", 241.400, 33.704],
+  ["M9", 317.000, 17.704],
+  ["M9", 317.000, 21.704],
+  ["M9", 317.000, 25.704],
+  ["M9", 317.000, 29.704],
+  ["M9", 317.000, 33.704],
+  ["M9", 327.800, 17.704],
+  ["M9", 327.800, 21.704],
+  ["M9", 327.800, 25.704],
+  ["M9", 327.800, 29.704],
+  ["M9", 327.800, 33.704],
+  ["M9", 403.400, 17.704],
+  ["M9", 403.400, 21.704],
+  ["M9", 403.400, 25.704],
+  ["M9", 403.400, 29.704],
+  ["M9", 403.400, 33.704],
+  ["M9", 414.200, 17.704],
+  ["M9", 414.200, 21.704],
+  ["M9", 414.200, 25.704],
+  ["M9", 414.200, 29.704],
+  ["M9", 414.200, 33.704],
+  ["M9", 489.800, 17.704],
+  ["M9", 489.800, 21.704],
+  ["M9", 489.800, 25.704],
+  ["M9", 489.800, 29.704],
+  ["M9", 489.800, 33.704],
+  ["M9", 500.600, 17.704],
+  ["M9", 500.600, 21.704],
+  ["M9", 500.600, 25.704],
+  ["M9", 500.600, 29.704],
+  ["M9", 500.600, 33.704],
+  ["M9", 14.600, 69.112],
+  ["M9", 14.600, 73.112],
+  ["M9", 14.600, 77.112],
+  ["M9", 14.600, 81.112],
+  ["M9", 14.600, 85.112],
+  ["M9", 25.400, 69.112],
+  ["M9", 25.400, 73.112],
+  ["M9", 25.400, 77.112],
+  ["M9", 25.400, 81.112],
+  ["M9", 25.400, 85.112],
+  ["M9", 101.000, 69.112],
+  ["M9", 101.000, 73.112],
+  ["M9", 101.000, 77.112],
+  ["M9", 101.000, 81.112],
+  ["M9", 101.000, 85.112],
+  ["M9", 111.800, 69.112],
+  ["M9", 111.800, 73.112],
+  ["M9", 111.800, 77.112],
+  ["M9", 111.800, 81.112],
+  ["M9", 111.800, 85.112],
+  ["M9", 187.400, 69.112],
+  ["M9", 187.400, 73.112],
+  ["M9", 187.400, 77.112],
+  ["M9", 187.400, 81.112],
+  ["M9", 187.400, 85.112],
+  ["M9", 198.200, 69.112],
+  ["M9", 198.200, 73.112],
+  ["M9", 198.200, 77.112],
+  ["M9", 198.200, 81.112],
+  ["M9", 198.200, 85.112],
+  ["M9", 273.800, 69.112],
+  ["M9", 273.800, 73.112],
+  ["M9", 273.800, 77.112],
+  ["M9", 273.800, 81.112],
+  ["M9", 273.800, 85.112],
+  ["M9", 284.600, 69.112],
+  ["M9", 284.600, 73.112],
+  ["M9", 284.600, 77.112],
+  ["M9", 284.600, 81.112],
+  ["M9", 284.600, 85.112],
+  ["M9", 360.200, 69.112],
+  ["M9", 360.200, 73.112],
+  ["M9", 360.200, 77.112],
+  ["M9", 360.200, 81.112],
+  ["M9", 360.200, 85.112],
+  ["M9", 371.000, 69.112],
+  ["M9", 371.000, 73.112],
+  ["M9", 371.000, 77.112],
+  ["M9", 371.000, 81.112],
+  ["M9", 371.000, 85.112],
+  ["M9", 446.600, 69.112],
+  ["M9", 446.600, 73.112],
+  ["M9", 446.600, 77.112],
+  ["M9", 446.600, 81.112],
+  ["M9", 446.600, 85.112],
+  ["M9", 457.400, 69.112],
+  ["M9", 457.400, 73.112],
+  ["M9", 457.400, 77.112],
+  ["M9", 457.400, 81.112],
+  ["M9", 457.400, 85.112],
+  ["M9", 57.800, 120.520],
+  ["M9", 57.800, 124.520],
+  ["M9", 57.800, 128.520],
+  ["M9", 57.800, 132.520],
+  ["M9", 57.800, 136.520],
+  ["M9", 68.600, 120.520],
+  ["M9", 68.600, 124.520],
+  ["M9", 68.600, 128.520],
+  ["M9", 68.600, 132.520],
+  ["M9", 68.600, 136.520],
+  ["M9", 144.200, 120.520],
+  ["M9", 144.200, 124.520],
+  ["M9", 144.200, 128.520],
+  ["M9", 144.200, 132.520],
+  ["M9", 144.200, 136.520],
+  ["M9", 155.000, 120.520],
+  ["M9", 155.000, 124.520],
+  ["M9", 155.000, 128.520],
+  ["M9", 155.000, 132.520],
+  ["M9", 155.000, 136.520],
+  ["M9", 230.600, 120.520],
+  ["M9", 230.600, 124.520],
+  ["M9", 230.600, 128.520],
+  ["M9", 230.600, 132.520],
+  ["M9", 230.600, 136.520],
+  ["M9", 241.400, 120.520],
+  ["M9", 241.400, 124.520],
+  ["M9", 241.400, 128.520],
+  ["M9", 241.400, 132.520],
+  ["M9", 241.400, 136.520],
+  ["M9", 317.000, 120.520],
+  ["M9", 317.000, 124.520],
+  ["M9", 317.000, 128.520],
+  ["M9", 317.000, 132.520],
+  ["M9", 317.000, 136.520],
+  ["M9", 327.800, 120.520],
+  ["M9", 327.800, 124.520],
+  ["M9", 327.800, 128.520],
+  ["M9", 327.800, 132.520],
+  ["M9", 327.800, 136.520],
+  ["M9", 403.400, 120.520],
+  ["M9", 403.400, 124.520],
+  ["M9", 403.400, 128.520],
+  ["M9", 403.400, 132.520],
+  ["M9", 403.400, 136.520],
+  ["M9", 414.200, 120.520],
+  ["M9", 414.200, 124.520],
+  ["M9", 414.200, 128.520],
+  ["M9", 414.200, 132.520],
+  ["M9", 414.200, 136.520],
+  ["M9", 489.800, 120.520],
+  ["M9", 489.800, 124.520],
+  ["M9", 489.800, 128.520],
+  ["M9", 489.800, 132.520],
+  ["M9", 489.800, 136.520],
+  ["M9", 500.600, 120.520],
+  ["M9", 500.600, 124.520],
+  ["M9", 500.600, 128.520],
+  ["M9", 500.600, 132.520],
+  ["M9", 500.600, 136.520],
+  ["M9", 14.600, 171.928],
+  ["M9", 14.600, 175.928],
+  ["M9", 14.600, 179.928],
+  ["M9", 14.600, 183.928],
+  ["M9", 14.600, 187.928],
+  ["M9", 25.400, 171.928],
+  ["M9", 25.400, 175.928],
+  ["M9", 25.400, 179.928],
+  ["M9", 25.400, 183.928],
+  ["M9", 25.400, 187.928],
+  ["M9", 101.000, 171.928],
+  ["M9", 101.000, 175.928],
+  ["M9", 101.000, 179.928],
+  ["M9", 101.000, 183.928],
+  ["M9", 101.000, 187.928],
+  ["M9", 111.800, 171.928],
+  ["M9", 111.800, 175.928],
+  ["M9", 111.800, 179.928],
+  ["M9", 111.800, 183.928],
+  ["M9", 111.800, 187.928],
+  ["M9", 187.400, 171.928],
+  ["M9", 187.400, 175.928],
+  ["M9", 187.400, 179.928],
+  ["M9", 187.400, 183.928],
+  ["M9", 187.400, 187.928],
+  ["M9", 198.200, 171.928],
+  ["M9", 198.200, 175.928],
+  ["M9", 198.200, 179.928],
+  ["M9", 198.200, 183.928],
+  ["M9", 198.200, 187.928],
+  ["M9", 273.800, 171.928],
+  ["M9", 273.800, 175.928],
+  ["M9", 273.800, 179.928],
+  ["M9", 273.800, 183.928],
+  ["M9", 273.800, 187.928],
+  ["M9", 284.600, 171.928],
+  ["M9", 284.600, 175.928],
+  ["M9", 284.600, 179.928],
+  ["M9", 284.600, 183.928],
+  ["M9", 284.600, 187.928],
+  ["M9", 360.200, 171.928],
+  ["M9", 360.200, 175.928],
+  ["M9", 360.200, 179.928],
+  ["M9", 360.200, 183.928],
+  ["M9", 360.200, 187.928],
+  ["M9", 371.000, 171.928],
+  ["M9", 371.000, 175.928],
+  ["M9", 371.000, 179.928],
+  ["M9", 371.000, 183.928],
+  ["M9", 371.000, 187.928],
+  ["M9", 446.600, 171.928],
+  ["M9", 446.600, 175.928],
+  ["M9", 446.600, 179.928],
+  ["M9", 446.600, 183.928],
+  ["M9", 446.600, 187.928],
+  ["M9", 457.400, 171.928],
+  ["M9", 457.400, 175.928],
+  ["M9", 457.400, 179.928],
+  ["M9", 457.400, 183.928],
+  ["M9", 457.400, 187.928],
+  ["M9", 57.800, 223.336],
+  ["M9", 57.800, 227.336],
+  ["M9", 57.800, 231.336],
+  ["M9", 57.800, 235.336],
+  ["M9", 57.800, 239.336],
+  ["M9", 68.600, 223.336],
+  ["M9", 68.600, 227.336],
+  ["M9", 68.600, 231.336],
+  ["M9", 68.600, 235.336],
+  ["M9", 68.600, 239.336],
+  ["M9", 144.200, 223.336],
+  ["M9", 144.200, 227.336],
+  ["M9", 144.200, 231.336],
+  ["M9", 144.200, 235.336],
+  ["M9", 144.200, 239.336],
+  ["M9", 155.000, 223.336],
+  ["M9", 155.000, 227.336],
+  ["M9", 155.000, 231.336],
+  ["M9", 155.000, 235.336],
+  ["M9", 155.000, 239.336],
+  ["M9", 230.600, 223.336],
+  ["M9", 230.600, 227.336],
+  ["M9", 230.600, 231.336],
+  ["M9", 230.600, 235.336],
+  ["M9", 230.600, 239.336],
+  ["M9", 241.400, 223.336],
+  ["M9", 241.400, 227.336],
+  ["M9", 241.400, 231.336],
+  ["M9", 241.400, 235.336],
+  ["M9", 241.400, 239.336],
+  ["M9", 317.000, 223.336],
+  ["M9", 317.000, 227.336],
+  ["M9", 317.000, 231.336],
+  ["M9", 317.000, 235.336],
+  ["M9", 317.000, 239.336],
+  ["M9", 327.800, 223.336],
+  ["M9", 327.800, 227.336],
+  ["M9", 327.800, 231.336],
+  ["M9", 327.800, 235.336],
+  ["M9", 327.800, 239.336],
+  ["M9", 403.400, 223.336],
+  ["M9", 403.400, 227.336],
+  ["M9", 403.400, 231.336],
+  ["M9", 403.400, 235.336],
+  ["M9", 403.400, 239.336],
+  ["M9", 414.200, 223.336],
+  ["M9", 414.200, 227.336],
+  ["M9", 414.200, 231.336],
+  ["M9", 414.200, 235.336],
+  ["M9", 414.200, 239.336],
+  ["M9", 489.800, 223.336],
+  ["M9", 489.800, 227.336],
+  ["M9", 489.800, 231.336],
+  ["M9", 489.800, 235.336],
+  ["M9", 489.800, 239.336],
+  ["M9", 500.600, 223.336],
+  ["M9", 500.600, 227.336],
+  ["M9", 500.600, 231.336],
+  ["M9", 500.600, 235.336],
+  ["M9", 500.600, 239.336],
+]
