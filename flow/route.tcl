@@ -105,11 +105,15 @@ if {!$from_drt} {
   # partitions' global-route slack, and for the flat timing at the top, whose hold in a partition reads
   # 4 to 6 ps worse than the partition alone. The hold buffers on the reorder's scan links took its
   # setup from +16.9 to -43.0 ps, so setup is repaired again behind them, without unbuffering.
+  # The slice takes 8 ps of hold margin: on its global routes 692 endpoints lie below 8 ps and 5,377
+  # below 15, and with 5,476 hold buffers its detailed routing stood at 13,560 violations after the
+  # third pass.
+  set hold_margin [expr {$level eq "pa_slice" ? 8 : 15}]
   if {$level ne "germander_pa"} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 15 -sequence "unbuffer,sizeup,swap,buffer"
-    repair_timing -hold -hold_margin 15 -allow_setup_violations
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     repair_timing -setup -setup_margin 15 -sequence "sizeup,swap,buffer"
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repaired.rpt

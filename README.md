@@ -4,9 +4,9 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 ![Routed top level: the reorder and four slices in one row above the spine, whose wiring is densest near the middle](runs/germander_pa_routed.png)
 
-**Status.** The design is not signed off. RTL freeze is declared at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) that 53% partition utilization and the 85.32 um spine give, as derived in the floorplan document; from here an RTL change needs a reason from a report, a review finding or a failing test. Every level has a routed database and a GDS. The top was placed and routed again at commit `9cf9087`, spread over the spine and against the routed partitions' views, and its router reached zero violations; its whole `signoff run` at commit `8066219` ends SIGNOFF FAIL: every check that fails on the design has its row, and the five checks that failed otherwise (macros, routing, DRC, LVS and constrained) now pass on the design and failed only because their rows, written for the earlier top, had nothing left under them. The partitions keep the routed databases and whole runs (SIGNOFF OPEN) of commit `2ade122`, which the top's run reads as the same GDS and RTL. Every open item stands in `signoff/pending`. The run record "The top placed over the whole spine against the routed partitions" gives the figures.
+**Status.** The design is not signed off. RTL freeze is declared at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) that 53% partition utilization and the 85.32 um spine give, as derived in the floorplan document; from here an RTL change needs a reason from a report, a review finding or a failing test. Every level has a GDS and a whole `signoff run` from commit `8066219`, whose build stamps match every stage of all three levels: the partitions end SIGNOFF OPEN (the slice with 24 checks passed, the reorder with 23) and the top SIGNOFF FAIL, because five of its rows, written for the earlier top, had nothing left under them (removed since). Every open item stands in `signoff/pending`, and the run records "The top placed over the whole spine against the routed partitions" and "Every level at one commit, and the next build" give the figures.
 
-From commit `65cebd6` on, synthesis renames the flops that it stores inverted and maps arrays a word at a time (the cause of every level's rtl failure), the partitions' stacked banks keep a gap, and every level repairs its scan enable and scan mode nets. No level has been routed with these changes, so a build from this commit starts again at synthesis, and the figures below come from the commits named.
+From commit `65cebd6` on, synthesis renames the flops that it stores inverted and maps arrays a word at a time (the cause of every level's rtl failure), the partitions' stacked banks keep a gap, and every level repairs its scan enable and scan mode nets. Later commits repair the partitions with margin on their global routes, and give the top a denser M8 and M9 mesh aligned with the bumps, a buffer on every wire over 150 um, stronger drivers on its widest clock leaves, a setup repair with margin and a hold repair in shift after its tree. PARTITION_STATE The figures below come from the commits named.
 
 ## Targets and results
 
@@ -38,13 +38,15 @@ The size is over the requirement at every window depth tried (32, 64 and 96); de
 
 | Level | Commit | Verdict | Passed | Open or failed |
 |---|---|---|---|---|
-| `pa_reorder` | `2ade122` | SIGNOFF OPEN | 22, among them DRC, LVS, equiv, crossings, gatesim, IR 0.40%, power 12.81 mW, bench, coverage, mutants | slack (-8.5 / -5.8 ps), electrical (scan enable tree slew 552 ps), clocks (79.3 ps at 5 pins, TT), routing (one M4 spacing fault), rtl |
-| `pa_slice` | `2ade122` | SIGNOFF OPEN | 23, among them DRC, LVS, equiv, crossings, gatesim, IR 0.61%, power 31.43 mW, bench, coverage, mutants | slack (-13.9 / -9.7 ps), electrical (1.04 ns), routing (two M4 spacing faults), rtl |
+| `pa_reorder` | `8066219` | SIGNOFF OPEN | 23, among them DRC, LVS, equiv, crossings, gatesim, IR 0.40%, power 12.81 mW, bench, coverage, mutants, record | slack (-8.5 / -5.8 ps), electrical (scan enable tree slew 552 ps), clocks (79.3 ps at 5 pins, TT), routing (one M4 spacing fault), rtl |
+| `pa_slice` | `8066219` | SIGNOFF OPEN | 24, among them DRC, LVS, equiv, crossings, gatesim, IR 0.61%, power 31.43 mW, bench, coverage, mutants, record | slack (-13.9 / -9.7 ps), electrical (1.04 ns), routing (two M4 spacing faults), rtl |
 | `germander_pa` | `8066219` | SIGNOFF FAIL | 18, among them equiv, crossings, gatesim, exceptions, sdc, grid, power 153.4 mW, bench, coverage, mutants; DRC, LVS, routing (0 router violations), macros and constrained pass on the design but fail on stale pending rows | slack (-102.2 ps setup, -5.9 ps hold, -89.4 ps shift hold), electrical (scan mode net 1.38 ns, crossbar nets up to 0.51 ns, scan enable tree 0.38 ns at 44 pins, two loads over the limit, and 2,754 link ports that the tool counts as unbuffered), clocks (92.4 ps at 70 crossbar clock pins, TT), IR (2.67% VDD, 2.98% VSS against 2%), rtl, levels |
 
 The check lines are in `runs/pa_reorder_signoff.txt`, `runs/pa_slice_signoff.txt` and `runs/germander_pa_signoff.txt`. The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link, and `checks/port_buffers.tcl` stands in for it.
 
-The project's own checks are in `checks/` and run by `make checks`: flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus. `make checks-faults` runs each on a spoiled input and passes only if each fails. On the final data of the top of commit `9cf9087` with the partitions of `2ade122`: SLVT share, utilization, channels, port buffers (2,754 of 2,754), scan shift (14 chains) and four-state (11 controls known after reset) pass; flat timing fails (setup -168.6 ps slow, hold -6.6 ps fast) and core skew fails at the slow corner (104.0 ps), both listed in `signoff/pending` under their own keys. The port buffer check was also run on a spoiled input, and failed; `make checks-faults` was not rerun in this pass.
+The project's own checks are in `checks/` and run by `make checks`: flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus. `make checks-faults` runs each on a spoiled input and passes only if each fails. Both ran in full at commit `8066219` on that commit's final data. `make checks` fails on flat timing (setup -168.6 ps slow, hold -6.6 ps fast) and core skew at the slow corner (104.0 ps), both listed in `signoff/pending` under their own keys; SLVT share (0.12% at most), utilization, channels, port buffers (2,754 of 2,754), scan shift (14 chains) and four-state (11 controls known after reset) pass. `make checks-faults` passes: every check failed on its spoiled input.
+
+The port buffer item of the top's electrical check was run again (`signoff run --only electrical`, version 1.6d, the version of the whole run) and reads the same 2,754 ports as meeting logic with no buffer, so its `tool:` row stands.
 
 Known weak points: no level's final database has an ECO repair after routing, and an ECO reroute of a slice costs hours, because the router redoes pin access for the whole partition and its first three passes visit every window; the top's crossbar therefore misses setup by 102 ps and a top net reaches a slice with 1.44 ns of slew; the `pclk` tree is balanced to the `clk` registers on placement parasitics and ends about 40 ps late after routing, and the flow repairs hold in `func` alone, so shift hold misses where chains pass from `clk` to `pclk`; the top's IR drop exceeds its 2% share in sign-off 1.6d; the rtl check fails at every level because of how synthesis names inverted flops, which is fixed from `65cebd6` on but not yet routed; the stacked banks of the routed partitions abut, which leaves an M4 spacing fault at each pair (gapped from `65cebd6` on); the top's GDS carries 1.36 million filler cells, which makes its DRC run take over an hour on 14 jobs; a whole run of the top beside the router and an ECO trial was stopped by the out-of-memory killer, so the top's whole run needs the machine to itself; the slice spends 6,200 hold buffers, mostly on scan links between differently gated branches; the mutants that survive (listed in each run's `mutants.csv`) include tag-table close logic in the slice that no port can observe.
 
