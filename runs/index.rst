@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs", "The top's detailed routing and the whole sign-off runs of every level" and "The top placed over the whole spine against the routed partitions".
+One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs", "The top's detailed routing and the whole sign-off runs of every level", "The top placed over the whole spine against the routed partitions" and "Every level at one commit, and the next build".
 
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 Run                 Commit, depth  Level        Stage reached WNS (ps)   TNS (ps) Hold    DRC     Area (um2)
@@ -38,6 +38,16 @@ spread top, tree    9cf9087, 32    germander_pa clock tree    +2.7       0      
 spread top, GRT     9cf9087, 32    germander_pa global route  -34.7      -202.8   -3.4    not run overflow 0
 spread top, routed  9cf9087, 32    germander_pa GDS           -102.2     not run  -5.9    0       4,722
 whole run           8066219, 32    germander_pa sign-off      -102.2     -5,300   -5.9    0       4,722
+whole runs          8066219, 32    pa_reorder   sign-off      -8.5       -8.5     -5.8    1       3,680
+whole runs          8066219, 32    pa_slice     sign-off      -13.9      -18.6    -9.7    2       7,306
+GRT repair, 15 ps   bafb80b, 32    pa_slice     global route  +19.2      0        +1.0    stalled n/a
+GRT repair, 15 ps   5990482, 32    pa_reorder   global route  -43.0      -162.0   +5.6    not run n/a
+GRT repair, 2 pass  bafb80b, 32    pa_reorder   global route  +9.3       0        +5.6    0       n/a
+routed, final       bafb80b, 32    pa_reorder   GDS           +27.5      0        +5.8    0       n/a
+GRT repair, 8 ps    51d3d4e, 32    pa_slice     global route  +19.7      0        -1.2    11,553  n/a
+whole run           897bcd4, 32    pa_reorder   sign-off      +33.5      0        +5.8    0       3,876
+trial top, tree     8648a4b, 32    germander_pa clock tree    +37.6      0        -5.4    not run n/a
+trial top, GRT      8648a4b, 32    germander_pa global route  +2.8       0        -8.2    not run overflow 0
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
@@ -47,6 +57,8 @@ The rows from commit ``ea72c6e`` are from the record "Detailed routing and the p
 The rows from commits ``ea5ea24`` and ``2ade122`` are from the record "The top's detailed routing and the whole sign-off runs of every level". The ECO trials' slack is after repair on the extracted parasitics, before the reroute that was stopped, and their DRC column is the violations after the reroute's first pass. The top's routed row is its final stage on extracted parasitics, with the router's violations after five passes. The whole runs' figures equal the earlier routed rows, because the partitions' layouts did not change.
 
 The rows from commits ``9cf9087`` and ``8066219`` are from the record "The top placed over the whole spine against the routed partitions". The tree row is after the tree's repair, the global route row before any repair, and the routed row on the extracted parasitics of the ECO stage, which repairs nothing at the top. Its DRC column is the router's violations, and the whole run's is the DRC deck's count. The whole run's TNS is sign-off's total over the 214 missing endpoints.
+
+The rows from commit ``8066219`` on are from the record "Every level at one commit, and the next build". The partitions' whole runs read the same layouts as at ``2ade122`` and give the same figures. The global route repair rows give slack after the repair on the global routes, and their DRC column the detailed router's state (the first slice run stalled at about 13,000 violations in its third pass and was stopped, and the second stood at 11,553 after its third pass, still running at landing). The reorder's routed row is its final stage on extracted parasitics, and its whole run at ``897bcd4`` ends SIGNOFF PASS. The trial top was placed against the partitions' views of ``2ade122`` and is outside the build.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the partitions' whole runs at ``2ade122`` and of the top's at ``8066219``, against which later runs are compared.
 
