@@ -6,7 +6,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 **Status.** The design is not signed off. RTL freeze is declared at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) that 53% partition utilization and the 85.32 um spine give, as derived in the floorplan document; from here an RTL change needs a reason from a report, a review finding or a failing test. Every level has a GDS and a whole `signoff run` from commit `8066219`, whose build stamps match every stage of all three levels: the partitions end SIGNOFF OPEN (the slice with 24 checks passed, the reorder with 23) and the top SIGNOFF FAIL, since besides its open items five of its rows, written for the earlier top, had nothing left under them (removed since). Every open item stands in `signoff/pending`, and the run records "The top placed over the whole spine against the routed partitions" and "Every level at one commit, and the next build" give the figures.
 
-From commit `65cebd6` on, synthesis renames the flops that it stores inverted and maps arrays a word at a time (the cause of every level's rtl failure), the partitions' stacked banks keep a gap, and every level repairs its scan enable and scan mode nets. Later commits repair the partitions with margin on their global routes, and give the top a denser M8 and M9 mesh aligned with the bumps, a buffer on every wire over 150 um, stronger drivers on its widest clock leaves, a setup repair with margin and a hold repair in shift after its tree. The reorder was rebuilt at this flow, and its whole run at commit `897bcd4` ends SIGNOFF PASS, the first level to pass (27 checks, setup +33.5 ps, hold +5.8 ps, IR 0.32%, no DRC fault). The slice's rebuild was still in detailed routing at landing, with about 11,000 violations after three passes against 3,205 at `2ade122` and no cause found yet, so neither the slice nor the top has a build at this flow. The figures below come from the commits named.
+From commit `65cebd6` on, synthesis renames the flops that it stores inverted and maps arrays a word at a time (the cause of every level's rtl failure), the partitions' stacked banks keep a gap, and every level repairs its scan enable and scan mode nets. Later commits repair the partitions with margin on their global routes, and give the top a denser M8 and M9 mesh aligned with the bumps, a buffer on every wire over 150 um, stronger drivers on its widest clock leaves, a setup repair with margin and a hold repair in shift after its tree. The reorder was rebuilt at this flow, and its whole run at commit `897bcd4` ends SIGNOFF PASS, the first level to pass (27 checks, setup +33.5 ps, hold +5.8 ps, IR 0.32%, no DRC fault). The slice's rebuild was still in detailed routing at landing, with 9,291 violations after four passes against 3,205 after three at `2ade122` and no cause found yet, so neither the slice nor the top has a build at this flow. The figures below come from the commits named.
 
 ## Targets and results
 
@@ -57,7 +57,8 @@ Known weak points: no level's final database has an ECO repair after routing, an
 |---|---|
 | Trial netlist: specification, models, RTL, bench, constraints and flow through placement | resolved; the size requirement is missed at every window depth (see the synthesis record) |
 | Cases from a second review of the plan (completion before the bank write, tags after a core reset, clock latency in the port budgets, a short core reset during an APB access) | resolved: the first was already handled, the second and third settled in the interface and the integration notes, the fourth fixed by stretching the core reset; each has its bench case or run, listed in the design review table as R13 to R16 |
-| First full pass: scan, clock trees, routing, GDS, whole sign-off, RTL freeze | open: RTL freeze declared; every level has its GDS and a whole run from commit `8066219` (partitions SIGNOFF OPEN, top SIGNOFF FAIL on stale rows and open items), and `make checks` and `make checks-faults` ran in full there; rebuilt from the newer synthesis and flow, the reorder passes its whole run at `897bcd4` (SIGNOFF PASS), while the slice's rebuild had not finished detailed routing and the top has not been built |
+| First full pass: scan, clock trees, routing, GDS, whole sign-off, RTL freeze | resolved: RTL freeze declared at `2b43d95`; every level has its GDS and a whole run from commit `8066219` (partitions SIGNOFF OPEN, top SIGNOFF FAIL on stale rows and open items, every miss in `signoff/pending`), and `make checks` and `make checks-faults` ran in full there |
+| Rebuild from the newer synthesis and flow, toward sign-off at every level | open: the reorder passes its whole run at `897bcd4` (SIGNOFF PASS); the slice's rebuild had not finished detailed routing at landing (about 9,300 violations after four passes); the top has not been built at this flow; the open items of the slice and the top stand in `signoff/pending` |
 
 ## Using the repository
 
