@@ -44,7 +44,7 @@ GRT repair, 15 ps   bafb80b, 32    pa_slice     global route  +19.2      0      
 GRT repair, 15 ps   5990482, 32    pa_reorder   global route  -43.0      -162.0   +5.6    not run n/a
 GRT repair, 2 pass  bafb80b, 32    pa_reorder   global route  +9.3       0        +5.6    0       n/a
 routed, final       bafb80b, 32    pa_reorder   GDS           +27.5      0        +5.8    0       n/a
-GRT repair, 8 ps    51d3d4e, 32    pa_slice     global route  +19.7      0        -1.2    11,553  n/a
+GRT repair, 8 ps    51d3d4e, 32    pa_slice     global route  +19.7      0        -1.2    9,291   n/a
 whole run           897bcd4, 32    pa_reorder   sign-off      +33.5      0        +5.8    0       3,876
 trial top, tree     8648a4b, 32    germander_pa clock tree    +37.6      0        -5.4    not run n/a
 trial top, GRT      8648a4b, 32    germander_pa global route  +2.8       0        -8.2    not run overflow 0
@@ -58,7 +58,7 @@ The rows from commits ``ea5ea24`` and ``2ade122`` are from the record "The top's
 
 The rows from commits ``9cf9087`` and ``8066219`` are from the record "The top placed over the whole spine against the routed partitions". The tree row is after the tree's repair, the global route row before any repair, and the routed row on the extracted parasitics of the ECO stage, which repairs nothing at the top. Its DRC column is the router's violations, and the whole run's is the DRC deck's count. The whole run's TNS is sign-off's total over the 214 missing endpoints.
 
-The rows from commit ``8066219`` on are from the record "Every level at one commit, and the next build". The partitions' whole runs read the same layouts as at ``2ade122`` and give the same figures. The global route repair rows give slack after the repair on the global routes, and their DRC column the detailed router's state (the first slice run stalled at about 13,000 violations in its third pass and was stopped, and the second stood at 11,553 after its third pass, still running at landing). The reorder's routed row is its final stage on extracted parasitics, and its whole run at ``897bcd4`` ends SIGNOFF PASS. The trial top was placed against the partitions' views of ``2ade122`` and is outside the build.
+The rows from commit ``8066219`` on are from the record "Every level at one commit, and the next build". The partitions' whole runs read the same layouts as at ``2ade122`` and give the same figures. The global route repair rows give slack after the repair on the global routes, and their DRC column the detailed router's state (the first slice run stalled at about 13,000 violations in its third pass and was stopped, and the second stood at 9,291 after its fourth pass, still running at landing). The reorder's routed row is its final stage on extracted parasitics, and its whole run at ``897bcd4`` ends SIGNOFF PASS. The trial top was placed against the partitions' views of ``2ade122`` and is outside the build.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the partitions' whole runs at ``2ade122`` and of the top's at ``8066219``, against which later runs are compared.
 

@@ -43,7 +43,7 @@ Router after 8 ps repair    23,284, 12,064, 11,553        not run
 
 Slack pairs are slow setup and fast hold on the global routes. The reorder's router reached zero violations in its seventh pass (16, 1, 1 and 0 after the first three), in 3 h 25 min on four threads. Its final stage reads +27.5 ps of setup at the slow corner and +5.8 ps of hold at the fast corner on extracted parasitics, against -8.5 and -5.8 ps at ``8066219``. The first reorder repair, with 15 ps of hold margin and no second setup pass, put 3,014 hold buffers on scan links and lost 60 ps of setup to them, so the second setup pass was added and the reorder was routed again from its saved global routes. The slice's hold buffers raised its cell count by 13%, and its detailed router stalled at about 13,000 violations. On the slice's global routes 41 endpoints lie below 0 ps of hold, 194 below 5, 692 below 8, 1,693 below 10 and 5,377 below 15, so the slice now takes 8 ps of margin and was routed again.
 
-The slice with 8 ps of hold margin took 694 hold buffers and ended its repair at +19.7 ps of setup and -1.2 ps of hold (fast). Its router still went from 23,284 to 12,064 and 11,553 violations in its first three passes, against 14,764, 3,671 and 3,205 at ``2ade122``, and it was still in its fourth pass at landing. Its cells grew by about 3% over the earlier slice (41,654 against 40,970 after the tree, 6,887 hold buffers against 6,198), so the hold buffers alone do not explain the router's trouble. The banks' 0.192 um gap and the scan enable and scan mode repair at placement are the other changes, and the router's violation report of its fifth pass, which would show where they lie, had not been written.
+The slice with 8 ps of hold margin took 694 hold buffers and ended its repair at +19.7 ps of setup and -1.2 ps of hold (fast). Its router still went from 23,284 to 12,064, 11,553 and 9,291 violations in its first four passes, against 14,764, 3,671 and 3,205 in the first three at ``2ade122``, and it was still in its fifth pass at landing. Its cells grew by about 3% over the earlier slice (41,654 against 40,970 after the tree, 6,887 hold buffers against 6,198), so the hold buffers alone do not explain the router's trouble. The banks' 0.192 um gap and the scan enable and scan mode repair at placement are the other changes, and the router's violation report of its fifth pass, which would show where they lie, had not been written.
 
 The reorder's whole run
 -----------------------
