@@ -162,6 +162,19 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Every new cell keeps one site clear on each side, so that no unchanged cell gains a neighbour that
+# abuts it. The slice's first repair placed hold buffers against scan flops and the router then
+# found no access to their scan enable pins (DRT-1231), and 255 of its 300 violations left after 30
+# passes lay within 6 um of a new cell.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $places [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  }
+}
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -219,18 +232,81 @@ close $stream
 set route_start [clock seconds]
 global_route -end_incremental
 
-# Route again where a pin lost its access
+# Give the hold on the clock nets back before routing
+# The clock nets were held against the repair only. The router may need to move a clock wire that a
+# new cell's route runs into, and the slice's first repair ended with 109 of its 300 violations
+# between a clock net and a supply rail, none of them fixed in 24 passes.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 0
+  }
+}
+
+# List the signal nets that the router's violation report names
+proc drc_nets {block report} {
+  set nets {}
+  set stream [open $report r]
+  set text [read $stream]
+  close $stream
+  foreach {line srcs} [regexp -all -inline {srcs:([^\n]*)} $text] {
+    foreach {src name} [regexp -all -inline {net:(\S+)} $srcs] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "drc_nets: no net $name in the violation report $report"
+      }
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Route, and route again where the router stops short
 # The router can stop with DRT-1231 on a pin of an unchanged cell beside a new one, on a net that
 # kept its wires (the slice's first repair stopped ten minutes into its first pass, on two scan
-# enable pins). Such a net loses its wires too, and the router starts again, at most four times.
+# enable pins); such a net loses its wires too, and the router starts again. The slice's first repair
+# also stood at 300 violations from its sixth pass to its thirtieth; so each start has 15 passes, and
+# where violations remain, every signal net that they name loses its wires and is routed afresh,
+# at most twice.
 set attempts 0
+set cleanups 0
 while {[dict size $rerouted] > 0} {
   incr attempts
+  file delete $report_dir/eco_drc.rpt
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 30 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 15 -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
-    break
+    set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+    set left [expr {[llength $counts] > 0 ? [lindex $counts end] : -1}]
+    if {$left < 0} {
+      error "eco $level: the router's log gives no violation count"
+    }
+    if {$left == 0} {
+      break
+    }
+    if {![file exists $report_dir/eco_drc.rpt]} {
+      error "eco $level: $left violations and no violation report"
+    }
+    set stuck [drc_nets $block $report_dir/eco_drc.rpt]
+    if {[dict size $stuck] == 0 || $cleanups >= 2} {
+      puts "eco $level: $left violations left after $attempts starts"
+      break
+    }
+    incr cleanups
+    foreach net [dict values $stuck] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set rerouted [$net getName] $net
+    }
+    puts "eco $level: $left violations; the [dict size $stuck] signal nets that they name are routed afresh"
+    continue
   }
   set lost {}
   foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
@@ -244,7 +320,7 @@ while {[dict size $rerouted] > 0} {
       dict set lost [[$iterm getNet] getName] [$iterm getNet]
     }
   }
-  if {[dict size $lost] == 0 || $attempts >= 4} {
+  if {[dict size $lost] == 0 || $attempts >= 6} {
     error "eco $level: detailed routing failed: $message"
   }
   foreach net [dict values $lost] {
@@ -257,8 +333,8 @@ while {[dict size $rerouted] > 0} {
   puts "eco $level: [dict size $lost] nets lost a pin's access and are routed again: [dict keys $lost]"
 }
 set stream [open $report_dir/eco_changes.rpt a]
-puts $stream [format "routing took %.1f minutes on %d threads" \
-  [expr {([clock seconds] - $route_start) / 60.0}] $::env(THREADS)]
+puts $stream [format "routing took %.1f minutes on %d threads, in %d starts, %d of them after taking off the nets of the violations left" \
+  [expr {([clock seconds] - $route_start) / 60.0}] $::env(THREADS) $attempts $cleanups]
 close $stream
 
 # Fill the rows again, largest cells first
