@@ -44,57 +44,75 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 	  yosys -q -l $(BUILD)/$*/synth.log -c flow/synth.tcl
 
 # Give the top its partitions' views
-# Every stage of the top reads the views written from the routed partitions (views), so that the
-# database that it is placed and routed in holds the LEF that sign-off compares with. Views written
-# from the partitions' clock-tree stage differed from the routed ones in their implant-layer
-# obstructions, and their clock latency differs by some tens of picoseconds.
+# The top is placed, given its clock tree and routed against views written from the routed partitions
+# before their repair after routing (route_views), and its repair after routing and everything after
+# it read the views of the partitions' final databases (views). The repair after routing adds hold
+# cells inside a partition and keeps its pins and its clock tree, so the early views already hold the
+# pins, the obstructions and the clock latency that the top is built against, and the top need not
+# wait for the partitions' repair, which reroutes the whole partition (two to four hours). Views
+# written from the partitions' clock-tree stage differed from the routed ones in their implant-layer
+# obstructions, and their clock latency by some tens of picoseconds, so the early views are the routed
+# ones.
 views = $(if $(filter germander_pa,$(1)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/$(part).lef $(foreach corner,slow fast,$(BUILD)/$(part)/views/$(part)_$(corner).lib $(BUILD)/$(part)/views/$(part)_latency_$(corner).txt)))
 top_needs = $(if $(filter germander_pa,$(1)),$(addprefix abstract-,$(PARTITIONS)))
+early_views = $(if $(filter germander_pa,$(1)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/route_views/$(part).lef $(foreach corner,slow fast,$(BUILD)/$(part)/route_views/$(part)_$(corner).lib $(BUILD)/$(part)/route_views/$(part)_latency_$(corner).txt)))
+early_needs = $(if $(filter germander_pa,$(1)),$(addprefix route-abstract-,$(PARTITIONS)))
+early_env = $(call stage_env,$(1))$(if $(filter germander_pa,$(1)), VIEWS=route_views)
+
+# Write a partition's early views from its routed database, one corner a session
+route_view_runs = $(foreach corner,slow fast,$(call stage_env,$(1)) ABSTRACT_SOURCE=route VIEWS=route_views CORNERS=$(corner) $(call openroad_run,$(1),route_abstract_$(corner),abstract) &&) true
+.PHONY: $(addprefix route-abstract-,$(PARTITIONS))
+$(addprefix route-abstract-,$(PARTITIONS)): route-abstract-%: route-%
+	@$(STAGE) $(BUILD)/$*/route_abstract.stamp \
+	  --inputs $(call flow_inputs,$*) flow/abstract.tcl $(BUILD)/$*/5_route.odb \
+	  --outputs $(BUILD)/$*/route_views/$*.lef $(foreach corner,slow fast,$(BUILD)/$*/route_views/$*_$(corner).lib $(BUILD)/$*/route_views/$*_latency_$(corner).txt) \
+	  --settings LEVEL=$* ABSTRACT_SOURCE=route \
+	  -- sh -c '$(call route_view_runs,$*)'
 
 # Floorplan and swap in scan flops
-$(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-% $$(call top_needs,$$*)
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-% $$(call early_needs,$$*)
 	@$(STAGE) $(BUILD)/$*/floorplan.stamp \
 	  --inputs $(call flow_inputs,$*) flow/floorplan_$*.tcl flow/scan_replace.tcl \
-	    $(BUILD)/$*/synth.v $(call views,$*) \
+	    $(BUILD)/$*/synth.v $(call early_views,$*) \
 	  --outputs $(BUILD)/$*/1_floorplan.odb \
 	  --settings LEVEL=$* \
-	  -- $(call stage_env,$*) $(call openroad_run,$*,floorplan,floorplan_$*)
+	  -- $(call early_env,$*) $(call openroad_run,$*,floorplan,floorplan_$*)
 
 # Build the power grid
 $(addprefix pdn-,$(LEVELS)): pdn-%: floorplan-%
 	@$(STAGE) $(BUILD)/$*/pdn.stamp \
-	  --inputs $(call flow_inputs,$*) flow/$(call pdn_script,$*).tcl $(BUILD)/$*/1_floorplan.odb $(call views,$*) \
+	  --inputs $(call flow_inputs,$*) flow/$(call pdn_script,$*).tcl $(BUILD)/$*/1_floorplan.odb $(call early_views,$*) \
 	  --outputs $(BUILD)/$*/2_pdn.odb \
 	  --settings LEVEL=$* \
-	  -- $(call stage_env,$*) $(call openroad_run,$*,pdn,$(call pdn_script,$*))
+	  -- $(call early_env,$*) $(call openroad_run,$*,pdn,$(call pdn_script,$*))
 
 # Place globally and stitch the scan chains
 $(addprefix place-,$(LEVELS)): place-%: pdn-%
 	@$(STAGE) $(BUILD)/$*/place.stamp \
-	  --inputs $(call flow_inputs,$*) flow/place.tcl flow/scan_stitch.tcl $(BUILD)/$*/2_pdn.odb $(call views,$*) \
+	  --inputs $(call flow_inputs,$*) flow/place.tcl flow/scan_stitch.tcl $(BUILD)/$*/2_pdn.odb $(call early_views,$*) \
 	  --outputs $(BUILD)/$*/3_place.odb $(BUILD)/$*/scan_chains.txt \
 	  --settings LEVEL=$* \
-	  -- $(call stage_env,$*) $(call openroad_run,$*,place,place)
+	  -- $(call early_env,$*) $(call openroad_run,$*,place,place)
 
 # Build the clock tree, then repair timing against it in a session of its own
 # The top repairs setup again with margin for its routes, and hold in shift, each in a session of its
 # own, since a session reads one mode's constraints.
 top_cts_scripts = $(if $(filter germander_pa,$(1)),flow/cts_partitions.tcl flow/cts_top.tcl flow/cts_shift.tcl)
-top_cts_runs = $(if $(filter germander_pa,$(1)), && $(call stage_env,$(1)) $(call openroad_run,$(1),cts_top,cts_top) && $(call stage_env,$(1)) $(call openroad_run,$(1),cts_shift,cts_shift))
+top_cts_runs = $(if $(filter germander_pa,$(1)), && $(call early_env,$(1)) $(call openroad_run,$(1),cts_top,cts_top) && $(call early_env,$(1)) $(call openroad_run,$(1),cts_shift,cts_shift))
 $(addprefix cts-,$(LEVELS)): cts-%: place-%
 	@$(STAGE) $(BUILD)/$*/cts.stamp \
-	  --inputs $(call flow_inputs,$*) flow/cts.tcl flow/cts_repair.tcl $(call top_cts_scripts,$*) $(BUILD)/$*/3_place.odb $(call views,$*) \
+	  --inputs $(call flow_inputs,$*) flow/cts.tcl flow/cts_repair.tcl $(call top_cts_scripts,$*) $(BUILD)/$*/3_place.odb $(call early_views,$*) \
 	  --outputs $(BUILD)/$*/4_cts.odb \
 	  --settings LEVEL=$* \
-	  -- sh -c '$(call stage_env,$*) $(call openroad_run,$*,cts,cts) && $(call stage_env,$*) $(call openroad_run,$*,cts_repair,cts_repair)$(call top_cts_runs,$*)'
+	  -- sh -c '$(call early_env,$*) $(call openroad_run,$*,cts,cts) && $(call early_env,$*) $(call openroad_run,$*,cts_repair,cts_repair)$(call top_cts_runs,$*)'
 
 # Route globally and in detail, then fill the rows
 $(addprefix route-,$(LEVELS)): route-%: cts-%
 	@$(STAGE) $(BUILD)/$*/route.stamp \
-	  --inputs $(call flow_inputs,$*) flow/route.tcl $(BUILD)/$*/4_cts.odb $(call views,$*) \
+	  --inputs $(call flow_inputs,$*) flow/route.tcl $(BUILD)/$*/4_cts.odb $(call early_views,$*) \
 	  --outputs $(BUILD)/$*/5_route.odb \
 	  --settings LEVEL=$* \
-	  -- $(call stage_env,$*) $(call openroad_run,$*,route,route)
+	  -- $(call early_env,$*) $(call openroad_run,$*,route,route)
 
 # Repair the last timing misses on the extracted routed database
 # The top's ECO reads the routed partitions' views, in place of the clock-tree-stage views that it

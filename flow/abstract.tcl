@@ -21,12 +21,15 @@ set corner [lindex $corners 0]
 set view_dir $build_dir/$views
 file mkdir $view_dir
 
-# Read the routed partition, or with ABSTRACT_SOURCE=cts the one with its clock tree, so that the top
-# can start before the partition is routed
-if {[info exists ::env(ABSTRACT_SOURCE)] && $::env(ABSTRACT_SOURCE) eq "cts"} {
-  set source_db $build_dir/4_cts.odb
-} else {
-  set source_db $build_dir/final.odb
+# Read the final partition, or with ABSTRACT_SOURCE=route the routed one before its repair after
+# routing, so that the top can be built while the partition is repaired (ABSTRACT_SOURCE=cts reads
+# the one with its clock tree)
+set abstract_source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "final"}]
+switch $abstract_source {
+  final {set source_db $build_dir/final.odb}
+  route {set source_db $build_dir/5_route.odb}
+  cts {set source_db $build_dir/4_cts.odb}
+  default {error "ABSTRACT_SOURCE $abstract_source is not final, route or cts"}
 }
 puts "abstract $level $corner: reading $source_db"
 load_design $source_db
@@ -73,8 +76,14 @@ if {[regexp {set_driving_cell} $written]} {
 
 # Write the timing model with the tree's latency in every arc
 set_propagated_clock [all_clocks]
-if {$source_db eq "$build_dir/final.odb"} {
+# The routed database is extracted in the session; the extraction is written beside the views.
+if {$abstract_source eq "final"} {
   read_spef $build_dir/final.spef
+} elseif {$abstract_source eq "route"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $view_dir/${level}_${corner}.spef
+  read_spef $view_dir/${level}_${corner}.spef
 } else {
   estimate_parasitics -placement
 }
