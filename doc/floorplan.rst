@@ -165,7 +165,7 @@ Slack is at the slow corner with the 5% derate, ideal clocks and placement paras
 Partition views
 ---------------
 
-The top reads each partition as a macro from its views, ``views/<level>.lef`` and ``views/<level>_<corner>.lib`` in the partition's build folder, with the partition's mean register latency at each corner in ``views/<level>_latency_<corner>.txt``. They are written from the routed and extracted database, and every stage of the top reads them, so that the top waits for its partitions' routing. Views written from a partition's clock-tree stage (``ABSTRACT_SOURCE=cts``) let the top start earlier, but their LEF differs from the routed one in its implant-layer obstructions, which sign-off's macro check compares with the top's database, and their latency differs by some tens of picoseconds. Each corner is written in an OpenROAD session of its own, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top. A run over several corners therefore starts one session for each. The views are timed from the functional constraints with every ``set_driving_cell`` removed, since ``write_timing_model`` would count the clock port's driving cell into every arc. The LEF blocks every layer that the partition uses, M1 to M6, over the whole core.
+The top reads each partition as a macro from its views, ``views/<level>.lef`` and ``views/<level>_<corner>.lib`` in the partition's build folder, with the partition's mean register latency at each corner in ``views/<level>_latency_<corner>.txt``. They are written from the final, extracted database. The top's stages up to routing read an earlier set, ``route_views/``, written in the same way from the routed database before the partition's repair after routing (``make route-abstract-<partition>``, ``ABSTRACT_SOURCE=route``, extracted in the session), and the top's repair after routing and everything after it read the final views. The repair adds hold cells inside the partition and keeps its pins and clock tree, while its reroute takes two to four hours, so the top need not wait for it. Views written from a partition's clock-tree stage (``ABSTRACT_SOURCE=cts``) let the top start earlier, but their LEF differs from the routed one in its implant-layer obstructions, which sign-off's macro check compares with the top's database, and their latency differs by some tens of picoseconds. Each corner is written in an OpenROAD session of its own, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top. A run over several corners therefore starts one session for each. The views are timed from the functional constraints with every ``set_driving_cell`` removed, since ``write_timing_model`` would count the clock port's driving cell into every arc. The LEF blocks every layer that the partition uses, M1 to M6, over the whole core.
 
 Floorplan check
 ---------------
@@ -228,7 +228,7 @@ Each stage is an OpenROAD script that reads ``LEVEL``, ``BUILD_DIR`` and ``THREA
    openroad -exit -no_init -threads $THREADS flow/check_floorplan.tcl
    CHECK_FAULTS=1 openroad -exit -no_init -threads $THREADS flow/check_floorplan.tcl
 
-The top uses ``flow/floorplan_germander_pa.tcl`` and ``flow/pdn_top.tcl``, and runs ``flow/cts_top.tcl`` and ``flow/cts_shift.tcl`` after ``flow/cts_repair.tcl``. Every stage of the top needs both partitions' routed views (``make abstract-<partition>``).
+The top uses ``flow/floorplan_germander_pa.tcl`` and ``flow/pdn_top.tcl``, and runs ``flow/cts_top.tcl`` and ``flow/cts_shift.tcl`` after ``flow/cts_repair.tcl``. The top's stages up to routing need both partitions' routed views (``make route-abstract-<partition>``), and its repair after routing and final stage their final views (``make abstract-<partition>``).
 
 The ECO stage (``flow/eco.tcl``) repairs the routed database. It extracts the routed database in a session of its own, because extraction drops the router's patches, and reads the parasitics back at both corners. Every cell that drives a clock net is held (``dont_touch``), so the repair never adds, moves or resizes a clock cell. It repairs slew and capacitance first, with the case on ``scan_en`` lifted so that the scan enable tree is not passed over, then hold with 6 ps of margin in the partitions (2 ps at the top), for the 4 to 6 ps by which flat timing reads hold inside a partition worse than alone, with the delay cells ``HB*xp67`` free, then setup with 5 ps by threshold swaps first, which keep every pin shape. Every unchanged cell is locked while the new and resized cells are legalized. Only the nets whose pins changed or moved lose their wires, and only they keep their global-route guides. With guides on every net the detailed router assigned tracks to the whole design again, as in the route stage. The rows are then filled with the widest decap cells first and the fillers after them. The stage writes ``reports/eco_changes.rpt`` (cells added, removed, resized and moved, nets routed again, and the routing time) and ``6_eco.odb``, from which the final stage writes the hand-off files. Its routing pass still visits every window of the level, however small the change.
 
