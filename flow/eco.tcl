@@ -242,99 +242,68 @@ foreach net [$block getNets] {
   }
 }
 
-# List the signal nets that the router's violation report names
-proc drc_nets {block report} {
-  set nets {}
-  set stream [open $report r]
-  set text [read $stream]
-  close $stream
-  foreach {line srcs} [regexp -all -inline {srcs:([^\n]*)} $text] {
-    foreach {src name} [regexp -all -inline {net:(\S+)} $srcs] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "drc_nets: no net $name in the violation report $report"
-      }
-      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
+# Route the changed nets, and route every net afresh where that fails
+# The router first routes the changed nets and keeps every other wire. Where it stops on a pin
+# without access point (DRT-1231) or ends with violations, every signal net loses its wires and the
+# router routes the whole level again from the guides, as the route stage does. On the slice the
+# changed nets' reroute stopped three times on scan enable pins (DRT-1231) that were 0.5 to 14 um
+# from the nearest new cell, ended at 246 violations that ten more passes and two reroutes of the
+# nets that they named left unchanged, and took 158 minutes on eight threads, while its route stage
+# had routed the whole slice to zero in 81 minutes. On the reorder each new start after DRT-1231
+# began from more violations (598, then 1,162, then 1,723 after the first pass) and met DRT-1231
+# again in a later pass. The whole reroute counts every signal net as routed again.
+proc route_once {report passes} {
+  file delete $report
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter $passes -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {$failed} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log line pin]} {
+      return [list access $pin]
     }
+    error "detailed routing failed: $message"
   }
-  return $nets
+  set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+  if {[llength $counts] == 0} {
+    error "the router's log gives no violation count"
+  }
+  return [list left [lindex $counts end]]
 }
 
-# Route, and route again where the router stops short
-# The router can stop with DRT-1231 on a pin of an unchanged cell beside a new one, on a net that
-# kept its wires (the slice's first repair stopped ten minutes into its first pass, on two scan
-# enable pins); such a net loses its wires too, and the router starts again. The slice's first repair
-# also stood at 300 violations from its sixth pass to its thirtieth; so each start has 15 passes, and
-# where violations remain, every signal net that they name loses its wires and is routed afresh,
-# at most twice.
-set attempts 0
-set cleanups 0
-while {[dict size $rerouted] > 0} {
-  incr attempts
-  file delete $report_dir/eco_drc.rpt
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 15 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
-    set left [expr {[llength $counts] > 0 ? [lindex $counts end] : -1}]
-    if {$left < 0} {
-      error "eco $level: the router's log gives no violation count"
-    }
-    if {$left == 0} {
-      break
-    }
-    if {![file exists $report_dir/eco_drc.rpt]} {
-      error "eco $level: $left violations and no violation report"
-    }
-    set stuck [drc_nets $block $report_dir/eco_drc.rpt]
-    if {[dict size $stuck] == 0 || $cleanups >= 2} {
-      puts "eco $level: $left violations left after $attempts starts"
-      break
-    }
-    incr cleanups
-    foreach net [dict values $stuck] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      dict set rerouted [$net getName] $net
-    }
-    puts "eco $level: $left violations; the [dict size $stuck] signal nets that they name are routed afresh"
-    continue
+set whole_reroute 0
+if {[dict size $rerouted] > 0} {
+  lassign [route_once $report_dir/eco_drc.rpt 15] outcome detail
+  if {$outcome eq "access"} {
+    puts "eco $level: the changed nets' reroute stopped on $detail without access point; the whole level is routed again"
+    set whole_reroute 1
+  } elseif {$detail > 0} {
+    file rename -force $report_dir/eco_drc.rpt $report_dir/eco_drc_changed_nets.rpt
+    puts "eco $level: the changed nets' reroute left $detail violations; the whole level is routed again"
+    set whole_reroute 1
   }
-  set lost {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-    set split [string last "/" $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
+}
+if {$whole_reroute} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      dict set lost [[$iterm getNet] getName] [$iterm getNet]
-    }
-  }
-  if {[dict size $lost] == 0 || $attempts >= 6} {
-    error "eco $level: detailed routing failed: $message"
-  }
-  foreach net [dict values $lost] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     dict set rerouted [$net getName] $net
   }
-  puts "eco $level: [dict size $lost] nets lost a pin's access and are routed again: [dict keys $lost]"
+  lassign [route_once $report_dir/eco_drc.rpt 30] outcome detail
+  if {$outcome eq "access"} {
+    error "eco $level: the whole reroute stopped on $detail without access point"
+  }
+  puts "eco $level: the whole reroute left $detail violations"
 }
 set stream [open $report_dir/eco_changes.rpt a]
-puts $stream [format "routing took %.1f minutes on %d threads, in %d starts, %d of them after taking off the nets of the violations left" \
-  [expr {([clock seconds] - $route_start) / 60.0}] $::env(THREADS) $attempts $cleanups]
+puts $stream [format "routing took %.1f minutes on %d threads; %s; nets routed again: %d" \
+  [expr {([clock seconds] - $route_start) / 60.0}] $::env(THREADS) \
+  [expr {$whole_reroute ? "every signal net routed again after the changed nets' reroute failed" : "the changed nets routed"}] \
+  [dict size $rerouted]]
 close $stream
 
 # Fill the rows again, largest cells first
