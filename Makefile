@@ -115,14 +115,19 @@ $(addprefix route-,$(LEVELS)): route-%: cts-%
 	  -- $(call early_env,$*) $(call openroad_run,$*,route,route)
 
 # Repair the last timing misses on the extracted routed database
+# A partition's repair routes the whole partition afresh (ECO_ROUTE=whole): the router's first three
+# passes visit every window however few nets changed, so rerouting only the changed nets saved no
+# time, and it stopped on pins without access point (DRT-1231) on both partitions. The top routes
+# its changed nets first, and the whole top only where that fails.
+eco_route = $(if $(filter germander_pa,$(1)),changed,whole)
 # The top's ECO reads the routed partitions' views, in place of the clock-tree-stage views that it
 # was routed against.
 $(addprefix eco-,$(LEVELS)): eco-%: route-% $$(call top_needs,$$*)
 	@$(STAGE) $(BUILD)/$*/eco.stamp \
 	  --inputs $(call flow_inputs,$*) flow/eco.tcl $(BUILD)/$*/5_route.odb $(call views,$*) \
 	  --outputs $(BUILD)/$*/6_eco.odb \
-	  --settings LEVEL=$* \
-	  -- $(call stage_env,$*) $(call openroad_run,$*,eco,eco)
+	  --settings LEVEL=$* ECO_ROUTE=$(call eco_route,$*) \
+	  -- $(call stage_env,$*) ECO_ROUTE=$(call eco_route,$*) $(call openroad_run,$*,eco,eco)
 
 # Write the final database, netlist, parasitics and GDS
 final_outputs = $(addprefix $(BUILD)/$(1)/final.,odb def v spef gds)
@@ -171,8 +176,8 @@ $(addprefix revision-,$(LEVELS)): revision-%: final-% $$(call revision_needs,$$*
 	@$(STAGE) $(REVISION_BUILD)/$*/eco.stamp \
 	  --inputs $(call revision_inputs,$*) flow/eco.tcl $(call revision_pins,$*) $(BUILD)/$*/final.odb $(call revision_views,$*) \
 	  --outputs $(REVISION_BUILD)/$*/6_eco.odb \
-	  --settings LEVEL=$* REVISION=eco \
-	  -- sh -c '$(call revision_pin_run,$*) $(call revision_env,$*) ECO_INPUT=$(call revision_input,$*) openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$*/eco.log flow/eco.tcl'
+	  --settings LEVEL=$* REVISION=eco ECO_ROUTE=$(call eco_route,$*) \
+	  -- sh -c '$(call revision_pin_run,$*) $(call revision_env,$*) ECO_ROUTE=$(call eco_route,$*) ECO_INPUT=$(call revision_input,$*) openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$*/eco.log flow/eco.tcl'
 
 $(addprefix revision-final-,$(LEVELS)): revision-final-%: revision-%
 	@$(STAGE) $(REVISION_BUILD)/$*/final.stamp \

@@ -270,8 +270,13 @@ proc route_once {report passes} {
   return [list left [lindex $counts end]]
 }
 
-set whole_reroute 0
-if {[dict size $rerouted] > 0} {
+# ECO_ROUTE=whole routes the whole level afresh at once; the partitions take it (see the Makefile).
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
+if {$eco_route ni {changed whole}} {
+  error "ECO_ROUTE $eco_route is not changed or whole"
+}
+set whole_reroute [expr {$eco_route eq "whole" && [dict size $rerouted] > 0}]
+if {!$whole_reroute && [dict size $rerouted] > 0} {
   lassign [route_once $report_dir/eco_drc.rpt 15] outcome detail
   if {$outcome eq "access"} {
     puts "eco $level: the changed nets' reroute stopped on $detail without access point; the whole level is routed again"
@@ -302,7 +307,7 @@ if {$whole_reroute} {
 set stream [open $report_dir/eco_changes.rpt a]
 puts $stream [format "routing took %.1f minutes on %d threads; %s; nets routed again: %d" \
   [expr {([clock seconds] - $route_start) / 60.0}] $::env(THREADS) \
-  [expr {$whole_reroute ? "every signal net routed again after the changed nets' reroute failed" : "the changed nets routed"}] \
+  [expr {$whole_reroute ? "every signal net routed again ($eco_route)" : "the changed nets routed"}] \
   [dict size $rerouted]]
 close $stream
 
