@@ -66,6 +66,52 @@ cells added / resized / moved  n/a                            232 / 0 / 0 of 42,
 nets routed again              n/a                            464, then 466 and 467
 ============================== ============================== ==============================
 
+Reading the 300 violations
+--------------------------
+
+The first repair's router report (``reports/eco_drc.rpt``) was read against the new cells' places, taken by comparing the instance lists of ``5_route.odb`` and ``6_eco.odb``:
+
+* 255 of the 300 violations lay within 6 um of one of the 232 new cells, and 45 farther away.
+* By the nets that they name: 109 between a clock net and a supply rail, 107 between two signal nets, 40 between a clock net and a signal net, 13 between a clock net and a cell, 16 with a scan or supply net.
+* All 24 M1 spacing violations were at the outputs of clock gates (``u_icg`` of ``entry_clk``, ``quarter_clk``, ``port_clk``, ``setup_clk``), between the gated clock net and the gate or a rail, 0.9 to 6.5 um from the nearest new cell.
+* The three pins without access point were 4, 0.5 and 14 um from the nearest new cell, so a new cell abutting the flop does not explain them.
+
+From these the stage was changed at commit ``cee54db``: every new cell keeps one site clear on each side while it is legalized, the hold on the clock nets (kept against the repair) is taken off before routing, each start has 15 passes, and where violations remain, every signal net that they name loses its wires and is routed afresh, at most twice.
+
+The slice's second repair (flow commit ``cee54db``)
+---------------------------------------------------
+
+The repair itself gave the same figures (232 hold cells, 464 nets). The router stopped on the same two scan enable pins and then on the same third one as in the first repair, so neither the cleared site beside the new cells nor the released clock nets changed that. The passes of each start, with the violations left after each:
+
+.. code-block:: text
+
+   start 1: DRT-1231 on entries[4857] and entries[5110] /SE in the first pass
+   start 2: 540, 246, then DRT-1231 on front[58]/SE
+   start 3: 662, 366, 364, 252, 246, and 246 for the next ten passes
+   start 4 (167 nets named by the violations routed afresh): 1146, 291, 252, 251, 246, ...
+   start 5 (the same 167 nets again):                        1146, 291, 252, 251, 246, ...
+   eco pa_slice: 246 violations left after 5 starts
+   routing took 158.4 minutes on 8 threads, in 5 starts, 2 of them after taking off the nets of the violations left
+
+The 246 (at 195 places) stand unchanged in every start after the third. The first repair's report was overwritten by this run, but 26 of its entries had been printed while it was read: 25 of them recur at the same coordinates, among them all 24 M1 spacing violations at the clock gates and M2 spacing between ``clknet_0_u_writer/g_staging[0].g_quarter[1].quarter_clk`` and VDD at 25.04, 127.40 um, although the new cells stood elsewhere. They are therefore not made by the new cells, and rerouting the nets that they name does not move them. By layer and kind: M2 spacing 120, M2 end-of-line keep-out 33, M3 shorts 31, M1 spacing 24, M2 shorts 9, the rest 29; by nets, 109 between a clock net and a supply rail, 65 between signal nets, 38 between a clock net and a signal net and 13 between a clock net and a cell.
+
+Sign-off's routing check, which reads the routed nets back and holds them to the technology LEF's rules (its note: "nets with a non-default rule were held to the LEF's spacing, not to that rule's"), finds none of them, and its DRC deck passes on the windows that it draws:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 551 s
+           fail pending/*: nothing fails under the pending row pa_slice:routing: remove the row
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  drc          3 of 3 items passed, 989 s
+           note: the deck ran on 41 of the die's 204 windows; --seed draws others
+
+   (signoff run signoff/pa_slice.toml --only routing,drc, on the final database of flow commit cee54db;
+    items: 0 signal nets open of 42178, 0 violations, 0 shorts; router_violations 0, drc_violations 0)
+
+So the violations that the repair's router reports in its own session are not violations of the LEF's rules in the written database. Which rule the router holds there that sign-off does not was not read; the clock nets carry a non-default rule and most of the 246 name a clock net, which points there, but 65 name two signal nets. The DRC deck judged 41 of 204 windows, so the places of the 246 were not all seen by it. The two cleanup starts cost about 40 minutes and changed nothing; they stay in the stage for the time being, because the stage cannot be changed while the reorder's repair, which reads it, is running.
+
+The final database (``reports/final_timing.rpt``): setup +7.1 ps and hold +7.7 ps at the slow corner, hold +4.6 ps at the fast corner.
+
 The reorder
 -----------
 
