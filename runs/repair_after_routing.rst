@@ -108,11 +108,29 @@ Sign-off's routing check, which reads the routed nets back and holds them to the
    (signoff run signoff/pa_slice.toml --only routing,drc, on the final database of flow commit cee54db;
     items: 0 signal nets open of 42178, 0 violations, 0 shorts; router_violations 0, drc_violations 0)
 
-So the violations that the repair's router reports in its own session are not violations of the LEF's rules in the written database. Which rule the router holds there that sign-off does not was not read; the clock nets carry a non-default rule and most of the 246 name a clock net, which points there, but 65 name two signal nets. The DRC deck judged 41 of 204 windows, so the places of the 246 were not all seen by it. The two cleanup starts cost about 40 minutes and changed nothing; they stay in the stage for the time being, because the stage cannot be changed while the reorder's repair, which reads it, is running.
+So the violations that the repair's router reports in its own session are not violations of the LEF's rules in the written database. Which rule the router holds there that sign-off does not was not read; the clock nets carry a non-default rule and most of the 246 name a clock net, which points there, but 65 name two signal nets. The DRC deck judged 41 of 204 windows, so the places of the 246 were not all seen by it. The two cleanup starts cost about 40 minutes and changed nothing, and they were dropped from the stage at commit ``b6b4028``.
 
 The final database (``reports/final_timing.rpt``): setup +7.1 ps and hold +7.7 ps at the slow corner, hold +4.6 ps at the fast corner.
 
 The reorder
 -----------
 
-The reorder's repair on its global routes left setup at -10.4 ps (slow) and hold at -25.9 ps (fast, total -383.8 ps), where hold repair, now held to keep setup, found no room on some endpoints. Its detailed routing on four threads was still running at landing, so its repair stage has not run. The stage's second hold pass, which may spend setup, is meant for such endpoints. A session of its own that read the saved global routes (``5_1_grt.odb``) and ran the same repair on three threads ended at +5.2 ps and +0.4 ps instead; the difference between the two sessions was not traced.
+The reorder's repair on its global routes left setup at -10.4 ps (slow) and hold at -25.9 ps (fast, total -383.8 ps), where hold repair, now held to keep setup, found no room on some endpoints. Its route stage routed it to zero violations in seven passes and 4 hours 3 minutes on four threads (passes 0 to 3: 52, 78, 55 and 29 minutes; 6,682, 628, 382 and 5 violations). Its repair after routing (flow commit ``cee54db``, six threads):
+
+.. code-block:: text
+
+   eco pa_reorder: routed slow: setup 40.2 ps, hold 28.4 ps
+   eco pa_reorder: routed fast: setup 275.4 ps, hold -14.5 ps
+   eco pa_reorder: 986 clock cells held
+   eco pa_reorder: repaired slow: setup 13.2 ps, hold 33.3 ps
+   eco pa_reorder: repaired fast: setup 275.4 ps, hold 6.2 ps
+   eco pa_reorder: cells: 27123 before, 49 added, 0 removed, 0 resized, 0 moved; nets routed again: 98
+
+Routing the 98 changed nets took a first pass of 30.5 minutes over every window (598 violations) and a second of 85 minutes (561), and in the third the router stopped on two pins without access point, a D pin and a scan input:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_window/g_entry\[17\].data\[37\]_reg/D does not have access point
+   [ERROR DRT-1231] Pin u_retired_queues/g_queue\[3\].g_entry\[25\].data\[2\]_reg/SI does not have access point
+
+The second start began at 1,162 violations after its first pass and stopped the same way in its third pass (two more scan inputs), and the third start stood at 1,723 after its first pass. Each start began from the wires that the stopped one had left, and the run was stopped at that point as diverging. Together with the slice's runs this showed that rerouting only the changed nets costs the three whole-level passes of a full route and is less robust, so from commit ``945d2eb`` each partition's repair routes the whole partition afresh from its guides (``ECO_ROUTE=whole``), and the top tries its changed nets first. Both partitions' repairs were rerun that way; their results follow in a later record.
