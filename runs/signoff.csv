@@ -39,15 +39,15 @@ pa_slice,bench_list_triangles_per_kcycle,731
 pa_slice,bench_steady_end_ns,3648.5
 pa_slice,bench_steady_start_ns,753.5
 pa_slice,bench_triangles_per_kcycle,1146
-pa_slice,cell_area_um2,7306.2
+pa_slice,cell_area_um2,7486.13
 pa_slice,core_area_um2,18523.4
 pa_slice,die_area_um2,18825.2
 pa_slice,excepted_endpoints,0
 pa_slice,exceptions,4
-pa_slice,hold_slack_ns,-0.009731
+pa_slice,hold_slack_ns,0.004643
 pa_slice,period_ns,1
-pa_slice,power_mw,31.4323
-pa_slice,setup_slack_ns,-0.013911
-pa_slice,synth_cells,32054
+pa_slice,power_mw,31.2554
+pa_slice,setup_slack_ns,0.00447
+pa_slice,synth_cells,32055
 pa_slice,timed_endpoints,53222
-pa_slice,wire_length_um,361573
+pa_slice,wire_length_um,356125

@@ -4,23 +4,23 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 ![Routed top level of commit 8066219: the reorder and four slices in one row above the spine, whose wiring is densest near the middle](runs/germander_pa_routed.png)
 
-**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts now hold. The partitions were rebuilt from synthesis on a new machine at the current flow (flow commit `a748269`; every stage stamp of the slice matches it). The rebuild found that hold repair allowed to break setup put its buffers on the partitions' input ports, which cost the reorder's descriptor path and the slice's setup ready 58 and 90 ps after the tree, and every hold repair now keeps setup (record "Hold repair that keeps setup"). The slice routed to zero router violations in seven passes, and its repair after routing, now a normal stage at every level, added 232 hold cells (record "Repair after routing"). Its reroute after the repair stopped twice on a scan enable pin without access point, and the third start left 300 router violations that 24 more passes did not clear, so the slice's final database (setup +7.3 ps, hold +5.8 ps) is not clean and had no whole run at landing. The reorder's rebuild was still in detailed routing at landing, so its last whole run is the SIGNOFF PASS of commit `897bcd4`, an earlier build. The top has not been built at this flow: its last build and whole run are those of commit `8066219` (SIGNOFF FAIL), and its changes since then (port buffers on every link that does not abut a partition pin, lockup latches where a chain changes clock, decap fill, the repair after routing, the denser mesh) wait for the partitions' views. Neither revision's ECO has been run on a final database yet. Every open item stands in `signoff/pending`.
+**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. The slice, rebuilt from synthesis and repaired after routing at flow commit `cee54db`, ends its whole run SIGNOFF PASS (run at commit `b2a74c7`, 28 checks passed: setup +4.5 ps, hold +4.6 ps, routing, DRC, LVS, rtl, IR, bench, coverage, mutants among them), the first pass of the rebuilt slice. The repair's router had reported 246 violations of its own that it could not clear; sign-off's routing check and DRC deck found none (record "Repair after routing"). Rerouting only the changed nets stopped on pins without access point (DRT-1231) on both partitions and diverged on the reorder, so from flow commit `945d2eb` a partition's repair routes the whole partition afresh. That change makes the slice's repair stage run again, and the slice's repair at that flow and the reorder's were running at landing, so neither partition has a final database of the landing commit and the reorder's last whole run is still the SIGNOFF PASS of commit `897bcd4`, an earlier build. The top is now placed, given its clock tree and routed against the partitions' routed views (flow commit `c77434d`), so it no longer waits for their repair: at flow commit `c77434d` it placed with no setup miss, its tree stage ended at +34.4 ps of setup (slow) and +6.2 ps of hold (fast), and shift hold at +8.0 ps (fast) after the lockup latches and repair, against -89.4 ps at `8066219`; on its global routes it reads -10.0 ps of setup and -1.2 ps of hold, against -102.2 ps of setup on the routed top of `8066219`, and its detailed routing was running at landing. Neither revision's ECO has run on a final database yet. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 ns | slice -13.9 ps at `8066219`, and +7.3 ps on the rebuild's final database (flow `a748269`, 300 router violations left); reorder +33.5 ps at `897bcd4`; top -102.2 ps at `8066219` (crossbar select logic, no repair after routing); flat across the hierarchy -168.6 ps at `8066219` | sign-off runs, `checks/flat_timing.tcl` |
-| Hold, fast corner | 8 ps uncertainty | slice -9.7 ps at `8066219`, -2.5 ps on the rebuild's routed database and +5.8 ps on its final one (flow `a748269`); reorder +5.8 ps at `897bcd4`; top -5.9 ps and flat -6.6 ps at `8066219` | same |
+| Core clock, slow corner | 1.0 ns | slice +7.1 ps on its final database at flow commit `cee54db` (whole run below); reorder +40.2 ps routed and +13.2 ps after its repair (flow `cee54db`, before the reroute, not finished); top +34.4 ps after its tree and -10.0 ps on its global routes (flow `c77434d`), -102.2 ps routed at `8066219`; flat across the hierarchy -168.6 ps at `8066219`, not yet run at the new flow | sign-off runs, stage logs, `checks/flat_timing.tcl` |
+| Hold, fast corner | 8 ps uncertainty | slice +4.6 ps on its final database (flow `cee54db`); reorder -14.5 ps routed and +6.2 ps after its repair, before the reroute; top +6.2 ps after its tree and -1.2 ps on its global routes (flow `c77434d`); flat -6.6 ps at `8066219` | same |
 | APB clock | 5.0 ns, asynchronous | constrained; crossings pass at the top with every crossing listed (`8066219`) | top sign-off run |
-| Scan shift | 10 ns | the shift simulation passes all 14 chains of the routed netlists of `8066219`; in shift that top missed hold by 89.4 ps where chains pass from `clk` to `pclk`, which lockup latches now take (not yet built at the top) | `checks/scan_shift.sh`, top sign-off run |
+| Scan shift | 10 ns | the shift simulation passes all 14 chains of the routed netlists of `8066219`; shift hold at the top's tree stage (flow `c77434d`, with the lockup latches) -44.9 ps at FF before repair and +8.0 ps after it, against -89.4 ps on the routed top of `8066219` | `checks/scan_shift.sh`, top tree stage, top sign-off run |
 | Port budgets, base | setup out 600, return in 450, descriptors in 400 ps | in the SDC, counted from the mean register clock arrival; the partition budgets are derived in the constraints document | `signoff run --early` (CI) |
 | Port budgets, ECO revision | 650, 500 and 450 ps | in the revision's SDC and its own port budget file, which its configuration reads before the locked limits; not yet built | constraints document |
 | `ret3_*` pins, ECO revision | lower half of the east edge | placed by `flow/eco_return_pins.tcl` between 2 and 84 um on the east edge; not yet built on a final top | pin order `doc/pins/germander_pa_eco.csv` |
 | ECO changes | at most 3% of the cells of each level | not yet run; the goal `eco_changed_cells_pct` in each revision's configuration judges it | revision sign-off runs |
 | Throughput, tube workload | at least 1,000 triangles per 1,000 cycles | 1,146 | bench `test=workload` |
 | Throughput, list mesh | reported only | 731 | bench `test=list_mesh` |
-| Size | about 120,000 placed cells (estimate) | 217,234 placed cells at `8066219`, taps and fill aside: slice 41,116 four times, reorder 22,711, top 30,059; the rebuilt slice has 42,686 cells with taps, fill aside, before its repair after routing | `checks/slvt_share.tcl`, sign-off |
+| Size | about 120,000 placed cells (estimate) | 217,234 placed cells at `8066219`, taps and fill aside: slice 41,116 four times, reorder 22,711, top 30,059; the rebuilt slice has 42,686 cells with taps, fill aside, before its repair after routing and 42,918 after it (flow `cee54db`), and the rebuilt reorder 27,123 before its repair | `checks/slvt_share.tcl`, sign-off |
 | SRAMs | 18 | 16 vertex banks and 2 connectivity banks | floorplan check |
 | Partition utilization | 53% | 53.6% slice and 54.0% reorder at the floorplan, 60.3% and 61.4% in the final databases of `8066219` | `checks/utilization.tcl` |
 | Outline | about 2:1, long sides north and south | 527.04 x 257.04 um, 2.05:1; partitions held at their declared outlines | floorplan scripts, sign-off goal `die_area_um2` |
@@ -39,16 +39,16 @@ The size is over the requirement's estimate at every window depth tried (32, 64 
 
 | Level | Revision | Commit | Verdict | Passed | Open or failed |
 |---|---|---|---|---|---|
-| `pa_reorder` | base | `897bcd4` | SIGNOFF PASS | 27: every check that applies, among them slack (+33.5 / +5.8 ps), electrical, clocks, routing, DRC, LVS, rtl, IR 0.32%, bench, coverage, mutants | none; the rebuild at the current flow had not finished routing at landing |
-| `pa_slice` | base | `8066219` | SIGNOFF OPEN | 24, among them DRC, LVS, equiv, crossings, gatesim, IR 0.61%, bench, coverage, mutants | slack (-13.9 / -9.7 ps), electrical (1.04 ns on the scan enable tree), routing (two M4 faults at abutted banks), rtl; the rebuild at the current flow (routed to 0 router violations; its repair after routing left 300, and no whole run yet) |
-| `germander_pa` | base | `8066219` | SIGNOFF FAIL | 18, among them equiv, crossings, gatesim, exceptions, sdc, grid, bench, coverage, mutants | slack (-102.2 ps setup, -5.9 ps hold, -89.4 ps shift hold), electrical, clocks, IR (2.67% / 2.98% against 2%), rtl, levels, and rows written for an earlier top; not rebuilt at the current flow |
+| `pa_reorder` | base | `897bcd4` | SIGNOFF PASS | 27: every check that applies, among them slack (+33.5 / +5.8 ps), electrical, clocks, routing, DRC, LVS, rtl, IR 0.32%, bench, coverage, mutants | none; the rebuild at the current flow was in its repair's whole reroute at landing |
+| `pa_slice` | base | `b2a74c7` (build: repair at flow `cee54db`) | SIGNOFF PASS | 28: every check that applies, among them slack (+4.5 / +4.6 ps), electrical, clocks, routing, DRC (41 of 204 windows drawn), LVS, equiv, rtl, IR, power 31.3 mW, bench, coverage, mutants | none at that build; flow commit `945d2eb` changes the repair stage's routing, so the slice's repair runs again and its new final database has had no whole run |
+| `germander_pa` | base | `8066219` | SIGNOFF FAIL | 18, among them equiv, crossings, gatesim, exceptions, sdc, grid, bench, coverage, mutants | slack (-102.2 ps setup, -5.9 ps hold, -89.4 ps shift hold), electrical, clocks, IR (2.67% / 2.98% against 2%), rtl, levels; rebuilt at flow `c77434d` through its global routes (setup -10.0 ps, hold -1.2 ps, no overflow), detailed routing running at landing |
 | every level | ECO | none | not run | | the revision's stages, configurations and make targets are written; none has run on a final database |
 
-The check lines are in `runs/pa_reorder_signoff_897bcd4.txt`, `runs/pa_slice_signoff.txt` and `runs/germander_pa_signoff.txt` (commit `8066219`). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it. From the current flow on, only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links get a port buffer at their pin.
+The check lines are in `runs/pa_reorder_signoff_897bcd4.txt`, `runs/pa_slice_signoff_cee54db.txt`, and `runs/germander_pa_signoff.txt` (commit `8066219`; `runs/pa_slice_signoff.txt` is the slice's run of that commit). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it. From the current flow on, only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links get a port buffer at their pin.
 
 The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. `make checks` and `make checks-faults` last ran in full at commit `8066219`, where flat timing (setup -168.6 ps, hold -6.6 ps) and core skew at the slow corner (104.0 ps) failed and the rest passed. `checks/frozen_macros.tcl` is new. No revision is built yet, so it has run only on stand-in databases (two copies of each partition's clock-tree database, the reorder's standing in for the top), where it passed, and on the same with its spoiled input, where it failed on the moved macro of each level as it must.
 
-Known weak points: the repair after routing costs a pass of the router over the whole partition, and on the slice the router twice stopped on a scan enable pin without access point (DRT-1231), each time costing a new start, and then left 300 violations whose cause is not yet read; the reorder's repair on its global routes left hold at -25.9 ps at the fast corner, for its repair after routing to take; the top has not been built since `8066219`, so its crossbar setup, slew, clock slew, shift hold and drop fixes are judged only on a trial build; the rtl check's failures at `8066219` come from how synthesis named inverted flops, fixed from `65cebd6` and passed by the reorder at `897bcd4`; the mutants that survive (listed in each run's `mutants.csv`) include tag-table close logic in the slice that no port can observe.
+Known weak points: the repair after routing reroutes a whole partition (81 minutes for the slice on eight threads, about four hours for the reorder on four), because rerouting only the changed nets cost the same whole-level passes and stopped on pins without access point (DRT-1231); the cause of those stops and of the 246 violations that the slice's router reported in its repair session, which sign-off's routing check did not find, was not found; the slice's DRC deck judged 41 of 204 windows; the top has been built at the current flow only up to its global routes, so its crossbar setup, slew, clock slew, drop and flat timing fixes are not yet judged by sign-off; the rtl check's failures at `8066219` come from how synthesis named inverted flops, fixed from `65cebd6` and passed by the reorder at `897bcd4` and the slice at `b2a74c7`; the mutants that survive (listed in each run's `mutants.csv`) include tag-table close logic in the slice that no port can observe.
 
 ## Work items
 
@@ -57,7 +57,7 @@ Known weak points: the repair after routing costs a pass of the router over the 
 | Trial netlist: specification, models, RTL, bench, constraints and flow through placement | resolved; the size estimate is missed at every window depth (see the synthesis record) |
 | Cases from a second review of the plan | resolved; each has its bench case or run, listed in the design review table as R13 to R16 |
 | First full pass: scan, clock trees, routing, GDS, whole sign-off, RTL freeze | resolved at `8066219` |
-| Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: outlines held, lockup latches, port buffers on the non-abutting links, decap fill, a repair stage after routing and hold repair that keeps setup are in the flow; the slice is rebuilt to its final database, with 300 router violations from the repair's reroute, the reorder is in detailed routing, and the top is not yet rebuilt |
+| Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: the rebuilt slice passes its whole run (repair at flow `cee54db`); the repair stage now reroutes a partition whole (`945d2eb`), and both partitions' repairs were running at landing; the top, now built against the partitions' routed views, was in detailed routing |
 | Late change: the ECO revision of every level, hand-off and release 1.0 | open: constraints, budgets, configurations with `[frozen]` tables and the 3% goal, the return link move, make targets, the macro check, pin orders and integration notes are written; nothing is built, and release 1.0 is not declared |
 
 ## Using the repository
@@ -71,7 +71,8 @@ The project needs the installed tools of its machine: Yosys (with `read_slang`),
 | `make synth-<level>` | Synthesis at the slow corner (`build/<level>/synth.v`) |
 | `make place-<level>` | Floorplan with scan flops, power grid and placement (`build/<level>/3_place.odb`) |
 | `make cts-<level>`, `make route-<level>` | Clock tree and repair with it (`4_cts.odb`), then global and detailed routing and fill (`5_route.odb`) |
-| `make eco-<level>` | Repair on the extracted routed database, with the clock tree held, and the reroute of the changed nets (`6_eco.odb`, `reports/eco_changes.rpt`) |
+| `make route-abstract-<partition>` | A partition's LEF and Liberty from its routed database before its repair (`route_views/`), which the top is placed, given its tree and routed against |
+| `make eco-<level>` | Repair on the extracted routed database, with the clock tree held, then the reroute: the whole partition, or the top's changed nets (`6_eco.odb`, `reports/eco_changes.rpt`) |
 | `make final-<level>`, `make abstract-<level>` | Final database, DEF, netlist, SPEF and GDS (`build/<level>/final.*`); then the level's LEF and Liberty views, one corner a session |
 | `make revision-final-<level>`, `make revision-abstract-<level>` | The ECO revision of a level, built from its base's final database with its own constraints (`build/revision/<level>/`) |
 | `make signoff` | Every level of both revisions to GDS, a whole `signoff run` at each, `make checks` and `make checks-revision`; hours, outside CI |
