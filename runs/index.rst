@@ -59,6 +59,7 @@ routed              52f9b2f, 32    pa_slice     detailed rte  +7.0       0      
 repair after route  a748269, 32    pa_slice     final         +7.3       0        +5.8    300     n/a
 repair, changed     cee54db, 32    pa_slice     final         +7.1       0        +4.6    246     n/a
 repair, changed     cee54db, 32    pa_reorder   ECO reroute   +13.2      0        +6.2    1,723   n/a
+whole run           b2a74c7, 32    pa_slice     sign-off      +4.5       0        +4.6    0       7,486
 top placed          c77434d, 32    germander_pa placement     0.0        0        not run not run 4,670
 top tree            c77434d, 32    germander_pa clock tree    +34.4      0        +6.2    not run n/a
 top GRT             c77434d, 32    germander_pa global route  -10.0      -10.0    -1.2    running overflow 0
@@ -76,7 +77,7 @@ The rows from commit ``8066219`` on are from the record "Every level at one comm
 
 The row from commit ``5972440`` is from the record "Slice routing and the hold buffers at its south corners": slack after the repair on the global routes, and the detailed router's violations at its end (seven passes). The rows from commit ``cd65a0f`` on are from the records "Hold repair that keeps setup" and "Repair after routing", on a new machine whose build folder started empty. The tree rows are after the tree stage's repair, with hold repair allowed to break setup (``cd65a0f``) and held to keep it (``52f9b2f``). The global route rows are after the repair on the global routes, the routed row is the extracted routed database before its repair, and the repair row is the final database after the repair and its reroute, whose router left 300 violations. The reorder's detailed routing was still running at landing.
 
-The rows from commits ``cee54db`` and ``c77434d`` are from the record "Repair after routing" and the top's stage logs. The slice's repair row is its final database after the repair and the reroute of the changed nets, whose router reported 246 violations that sign-off's routing check did not find; its whole run is in the README. The reorder's repair row gives slack after the repair, before the reroute, and the DRC column the router's violations after the first pass of its third start, where the run was stopped as diverging. The top's rows are built against the partitions' routed views: placement before the tree, the tree after its repair sessions, and the global routes before detailed routing, which was running at landing.
+The rows from commits ``cee54db`` and ``c77434d`` are from the record "Repair after routing" and the top's stage logs. The slice's repair row is its final database after the repair and the reroute of the changed nets, whose router reported 246 violations that sign-off's routing check did not find; its whole run (``runs/pa_slice_signoff_cee54db.txt``) ends SIGNOFF PASS, with sign-off's own slack and the DRC deck's count. The reorder's repair row gives slack after the repair, before the reroute, and the DRC column the router's violations after the first pass of its third start, where the run was stopped as diverging. The top's rows are built against the partitions' routed views: placement before the tree, the tree after its repair sessions, and the global routes before detailed routing, which was running at landing.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the partitions' whole runs at ``2ade122`` and of the top's at ``8066219``, against which later runs are compared.
 
