@@ -4,7 +4,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 ![Routed top level of commit 8066219: the reorder and four slices in one row above the spine, whose wiring is densest near the middle](runs/germander_pa_routed.png)
 
-**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. The slice, rebuilt from synthesis and repaired after routing at flow commit `cee54db`, ends its whole run SIGNOFF PASS (run at commit `b2a74c7`, 28 checks passed: setup +4.5 ps, hold +4.6 ps, routing, DRC, LVS, rtl, IR, bench, coverage, mutants among them), the first pass of the rebuilt slice. The repair's router had reported 246 violations of its own that it could not clear; sign-off's routing check and DRC deck found none (record "Repair after routing"). Rerouting only the changed nets stopped on pins without access point (DRT-1231) on both partitions and diverged on the reorder, so from flow commit `945d2eb` a partition's repair routes the whole partition afresh. That change makes the slice's repair stage run again, and the slice's repair at that flow and the reorder's were running at landing, so neither partition has a final database of the landing commit and the reorder's last whole run is still the SIGNOFF PASS of commit `897bcd4`, an earlier build. The top is now placed, given its clock tree and routed against the partitions' routed views (flow commit `c77434d`), so it no longer waits for their repair: at flow commit `c77434d` it placed with no setup miss, its tree stage ended at +34.4 ps of setup (slow) and +6.2 ps of hold (fast), and shift hold at +8.0 ps (fast) after the lockup latches and repair, against -89.4 ps at `8066219`; on its global routes it reads -10.0 ps of setup and -1.2 ps of hold, against -102.2 ps of setup on the routed top of `8066219`, and its detailed routing was running at landing. Neither revision's ECO has run on a final database yet. Every open item stands in `signoff/pending`.
+**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. The slice, rebuilt from synthesis and repaired after routing at flow commit `cee54db`, ends its whole run SIGNOFF PASS (run at commit `b2a74c7`, 28 checks passed: setup +4.5 ps, hold +4.6 ps, routing, DRC, LVS, rtl, IR, bench, coverage, mutants among them), the first pass of the rebuilt slice. The repair's router had reported 246 violations of its own that it could not clear; sign-off's routing check and DRC deck found none (record "Repair after routing"). Rerouting only the changed nets stopped on pins without access point (DRT-1231) on both partitions and diverged on the reorder, so from flow commit `945d2eb` a partition's repair routes the whole partition afresh. That change makes the slice's repair stage run again, and the slice's repair at that flow and the reorder's were running at landing, so neither partition has a final database of the landing commit and the reorder's last whole run is still the SIGNOFF PASS of commit `897bcd4`, an earlier build. The top is now placed, given its clock tree and routed against the partitions' routed views (flow commit `c77434d`), so it no longer waits for their repair: at flow commit `c77434d` it placed with no setup miss, its tree stage ended at +34.4 ps of setup (slow) and +6.2 ps of hold (fast), and shift hold at +8.0 ps (fast) after the lockup latches and repair, against -89.4 ps at `8066219`; on its global routes it reads -10.0 ps of setup and -1.2 ps of hold, against -102.2 ps of setup on the routed top of `8066219`, and its detailed routing (seven threads) was running at landing, with 15,971 router violations after its first pass and 3,646 after its second, most of them in the middle of the spine (200 to 400 um east, 50 to 100 um north), where the crossbar lies. Neither revision's ECO has run on a final database yet. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
