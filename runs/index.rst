@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs", "The top's detailed routing and the whole sign-off runs of every level", "The top placed over the whole spine against the routed partitions", "Every level at one commit, and the next build", "Slice routing and the hold buffers at its south corners", "Hold repair that keeps setup" and "Repair after routing".
+One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs", "The top's detailed routing and the whole sign-off runs of every level", "The top placed over the whole spine against the routed partitions", "Every level at one commit, and the next build", "Slice routing and the hold buffers at its south corners", "Hold repair that keeps setup", "Repair after routing" and "Repair with a whole reroute, and the revision's first repairs".
 
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 Run                 Commit, depth  Level        Stage reached WNS (ps)   TNS (ps) Hold    DRC     Area (um2)
@@ -63,6 +63,9 @@ whole run           b2a74c7, 32    pa_slice     sign-off      +4.5       0      
 top placed          c77434d, 32    germander_pa placement     0.0        0        not run not run 4,670
 top tree            c77434d, 32    germander_pa clock tree    +34.4      0        +6.2    not run n/a
 top GRT             c77434d, 32    germander_pa global route  -10.0      -10.0    -1.2    running overflow 0
+repair, whole       945d2eb, 32    pa_slice     final         +5.9       0        +4.5    0       n/a
+repair, whole       945d2eb, 32    pa_reorder   final         +17.0      0        +5.5    0       n/a
+whole run           8506d0e, 32    pa_slice     sign-off      +3.1       0        +4.6    0       7,486
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
@@ -82,3 +85,5 @@ The rows from commits ``cee54db`` and ``c77434d`` are from the record "Repair af
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the partitions' whole runs at ``2ade122`` and of the top's at ``8066219``, against which later runs are compared.
 
 The global placer stopped at an overflow of 0.19 to 0.20 in every run, its own target.
+
+The rows from commits ``945d2eb`` and ``8506d0e`` are from the record "Repair with a whole reroute, and the revision's first repairs". The repair rows give the final databases after the repair and the whole reroute, with the router's violations left, and the whole run (``runs/pa_slice_signoff_945d2eb.txt``) ends SIGNOFF PASS with sign-off's own slack and the DRC deck's count.

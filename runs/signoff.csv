@@ -44,10 +44,10 @@ pa_slice,core_area_um2,18523.4
 pa_slice,die_area_um2,18825.2
 pa_slice,excepted_endpoints,0
 pa_slice,exceptions,4
-pa_slice,hold_slack_ns,0.004643
+pa_slice,hold_slack_ns,0.00455
 pa_slice,period_ns,1
-pa_slice,power_mw,31.2554
-pa_slice,setup_slack_ns,0.00447
+pa_slice,power_mw,31.2544
+pa_slice,setup_slack_ns,0.003114
 pa_slice,synth_cells,32055
 pa_slice,timed_endpoints,53222
-pa_slice,wire_length_um,356125
+pa_slice,wire_length_um,356151
