@@ -22,18 +22,18 @@ pa_reorder,bench_list_triangles_per_kcycle,731
 pa_reorder,bench_steady_end_ns,3648.5
 pa_reorder,bench_steady_start_ns,753.5
 pa_reorder,bench_triangles_per_kcycle,1146
-pa_reorder,cell_area_um2,3875.52
+pa_reorder,cell_area_um2,3894.23
 pa_reorder,core_area_um2,7678.64
 pa_reorder,die_area_um2,7910.99
 pa_reorder,excepted_endpoints,0
 pa_reorder,exceptions,4
-pa_reorder,hold_slack_ns,0.005825
+pa_reorder,hold_slack_ns,0.001237
 pa_reorder,period_ns,1
-pa_reorder,power_mw,12.7487
-pa_reorder,setup_slack_ns,0.033545
+pa_reorder,power_mw,12.7657
+pa_reorder,setup_slack_ns,0.025953
 pa_reorder,synth_cells,19041
 pa_reorder,timed_endpoints,22740
-pa_reorder,wire_length_um,148002
+pa_reorder,wire_length_um,150075
 pa_slice,bench_cycles,4049
 pa_slice,bench_list_triangles_per_kcycle,731
 pa_slice,bench_steady_end_ns,3648.5
