@@ -66,7 +66,7 @@ top GRT             c77434d, 32    germander_pa global route  -10.0      -10.0  
 repair, whole       945d2eb, 32    pa_slice     final         +5.9       0        +4.5    0       n/a
 repair, whole       945d2eb, 32    pa_reorder   final         +17.0      0        +5.5    0       n/a
 whole run           8506d0e, 32    pa_slice     sign-off      +3.1       0        +4.6    0       7,486
-whole run           bfe5ae5, 32    pa_reorder   sign-off      +26.0      0        +1.2    0       3,894
+whole run           8506d0e, 32    pa_reorder   sign-off      +26.0      0        +1.2    0       3,894
 top routed          c77434d, 32    germander_pa detailed rte  not run    not run  not run 0       n/a
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
