@@ -67,7 +67,9 @@ repair, whole       945d2eb, 32    pa_slice     final         +5.9       0      
 repair, whole       945d2eb, 32    pa_reorder   final         +17.0      0        +5.5    0       n/a
 whole run           8506d0e, 32    pa_slice     sign-off      +3.1       0        +4.6    0       7,486
 whole run           8506d0e, 32    pa_reorder   sign-off      +26.0      0        +1.2    0       3,894
-top routed          c77434d, 32    germander_pa detailed rte  not run    not run  not run 0       n/a
+top routed          c77434d, 32    germander_pa detailed rte  -92.8      not read -10.9   0       n/a
+top repair          c77434d, 32    germander_pa ECO reroute   +5.3       0        -5.2    17,694  n/a
+revision, whole run b7de74c, 32    pa_slice ECO sign-off      +1.5       0        +1.7    0       7,490
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
@@ -88,4 +90,4 @@ The rows from commits ``cee54db`` and ``c77434d`` are from the record "Repair af
 
 The global placer stopped at an overflow of 0.19 to 0.20 in every run, its own target.
 
-The rows from commits ``945d2eb`` and ``8506d0e`` are from the record "Repair with a whole reroute, and the revision's first repairs". The repair rows give the final databases after the repair and the whole reroute, with the router's violations left, and the whole runs (``runs/pa_slice_signoff_945d2eb.txt``, ``runs/pa_reorder_signoff_945d2eb.txt``) end SIGNOFF PASS with sign-off's own slack and the DRC deck's count. The reorder's hold is at the fast corner on ``desc_valid`` into ``u_intake/port_taken``, where the stage's own timing read +5.5 ps. The top's routed row is its route stage against the partitions' routed views, with the router's violations after 15 passes.
+The rows from commits ``945d2eb`` and ``8506d0e`` are from the record "Repair with a whole reroute, and the revision's first repairs". The repair rows give the final databases after the repair and the whole reroute, with the router's violations left, and the whole runs (``runs/pa_slice_signoff_945d2eb.txt``, ``runs/pa_reorder_signoff_945d2eb.txt``) end SIGNOFF PASS with sign-off's own slack and the DRC deck's count. The reorder's hold is at the fast corner on ``desc_valid`` into ``u_intake/port_taken``, where the stage's own timing read +5.5 ps. The top's routed row is its route stage against the partitions' routed views, timed on the repair stage's extraction before repair, with the router's violations at the end of its seven passes. The top's repair row gives slack after the repair, before the reroute, and the DRC column the router's violations after the first pass of the whole reroute that followed the stop on a pin without access point; it was running at landing. The revision row is the slice's ECO revision's whole run (``runs/pa_slice_eco_signoff_945d2eb.txt``), SIGNOFF PASS with 0.47% of its base's cells changed.

@@ -28,12 +28,12 @@ Base repair
 
 Both reroutes reached zero without a pin access fault. The router's violations after each pass:
 
-============ ======== ======= ======= ===== ===== ===== ===== ===== =====
-Level        Pass 1   Pass 2  Pass 3  4     5     6     7     8     9
-============ ======== ======= ======= ===== ===== ===== ===== ===== =====
-``pa_slice`` 13,099   2,091   1,399   42    7     1     1     0
-``pa_reorder`` 6,567  695     325     11    0
-============ ======== ======= ======= ===== ===== ===== ===== ===== =====
+================== ======== ======= ======= ===== ===== ===== ===== =====
+Level              Pass 1   Pass 2  Pass 3  4     5     6     7     8
+================== ======== ======= ======= ===== ===== ===== ===== =====
+``pa_slice``       13,099   2,091   1,399   42    7     1     1     0
+``pa_reorder``     6,567    695     325     11    0
+================== ======== ======= ======= ===== ===== ===== ===== =====
 
 The slice's peak was 18.4 GB and the reorder's 11.7 GB. Their route stages had taken 81 minutes on eight threads and 4 hours 3 minutes on four, so the whole reroute costs about as much as the route stage's detailed routing. The reroute moved setup by -1.1 ps (slice) and +3.8 ps (reorder) and fast hold by -1.6 and -0.7 ps from the repaired figures on the routed database's parasitics.
 
@@ -75,6 +75,64 @@ In the reorder the descriptor path misses by 33.0 ps under the revision's 500 ps
                              -33.0   slack (VIOLATED)
 
 The trial repair met it again (+16.8 ps setup, +6.1 ps hold) with 5 cells added and one resized. The base repair holds setup only to zero while it repairs hold, so it does not keep the late change's 50 ps on the descriptor inputs. Holding it would need the revision's budget in the base's hold repair, which changes the repair stage and makes both partitions' repairs run again (about 80 minutes each).
+
+The top against the partitions' routed views
+--------------------------------------------
+
+The top's detailed routing (flow commit ``c77434d``, seven threads, from its saved global routes) reached zero violations in seven passes, in 2 hours 4 minutes with a peak of 21.3 GB:
+
+================== ======== ======= ======= ===== ===== ===== =====
+Level              Pass 1   Pass 2  Pass 3  4     5     6     7
+================== ======== ======= ======= ===== ===== ===== =====
+``germander_pa``   15,971   3,646   3,294   85    8     8     0
+================== ======== ======= ======= ===== ===== ===== =====
+
+After the third pass, 2,107 of the 3,294 violations lay between 200 and 350 um east and 40 and 80 um north, where the crossbar's cells are, and 2,070 named a crossbar net. Its repair stage then read the partitions' final views:
+
+.. code-block:: text
+
+   eco germander_pa: routed slow: setup -92.8 ps, hold -8.1 ps
+   eco germander_pa: routed fast: setup 206.0 ps, hold -10.9 ps
+   eco germander_pa: 517 clock cells held
+   eco germander_pa: hold -5.2 ps left, repaired again with setup allowed to suffer
+   eco germander_pa: repaired slow: setup 5.3 ps, hold 18.0 ps
+   eco germander_pa: repaired fast: setup 206.0 ps, hold -5.2 ps
+   eco germander_pa: cells: 35890 before, 220 added, 0 removed, 109 resized, 2 moved; nets routed again: 497
+   eco germander_pa: the changed nets' reroute stopped on g_link\[2\].u_dispatch_link.g_payload.near_payload\[51\]_reg/SE without access point; the whole level is routed again
+
+Setup was -10.0 ps on the global routes. On the detailed routes the worst paths end at the crossbar's destination registers (``u_crossbar/vertex_data[405]_inverted_reg/D``, -92.8 ps, and the next nineteen between -82.3 and -46.4 ps), and the repair met them by sizing and buffering. Before repair the two worst hold endpoints at the fast corner after the scan paths were ``u_slice3/setup_ready`` (-5.2 ps) and ``u_slice0/setup_ready`` (-3.2 ps), and the hold left after repair is the same -5.2 ps. Those nets run from the top's north pins straight into the slices' pins across the 1.08 um margin between the partition row and the die edge, outside the core rows, so no delay cell can go on them, and the margin has to come from the slice's budget for ``setup_ready`` (30 ps before its mean clock arrival), which the top's tree exceeds at these two slices.
+
+As on the partitions, the reroute of the changed nets stopped on a scan enable pin without access point, and the stage went on to route the whole top again. That reroute was running at landing, so the top has no final database at this flow and no whole run.
+
+The slice's revision
+--------------------
+
+The slice's revision (``make revision-abstract-pa_slice THREADS=6``) ran the same repair on the base's final database with the revision's constraints, then the whole reroute:
+
+.. code-block:: text
+
+   eco pa_slice: routed slow: setup -104.1 ps, hold 7.8 ps
+   eco pa_slice: routed fast: setup 116.9 ps, hold 4.5 ps
+   eco pa_slice: hold -4.4 ps left, repaired again with setup allowed to suffer
+   eco pa_slice: repaired slow: setup 4.6 ps, hold 7.8 ps
+   eco pa_slice: repaired fast: setup 116.9 ps, hold 0.3 ps
+   eco pa_slice: cells: 42918 before, 38 added, 0 removed, 127 resized, 26 moved; nets routed again: 315
+   routing took 85.8 minutes on 6 threads; every signal net routed again (whole); nets routed again: 42216
+   final pa_slice: slow setup 4.3 ps, hold 6.6 ps
+   final pa_slice: fast setup 118.0 ps, hold -0.2 ps
+
+The router's violations went 12,945, 2,040, 1,427, 62 and 0 over five passes, with a peak of 18.1 GB. The repair changed 191 of the base's 42,918 cells (0.45%). The stage's own timing reads -0.2 ps of hold at the fast corner on the final database, and the revision's whole run reads +1.7 ps (below). The last hold pass repairs to zero margin, so the reroute's drift of a picosecond or two can take it either way.
+
+The revision's whole run (``signoff run signoff/pa_slice_eco.toml``, at commit ``b7de74c``, ``runs/pa_slice_eco_signoff_945d2eb.txt``) ends SIGNOFF PASS with 29 checks, among them ``frozen`` (ports, logic, clock tree, pins, pin order and outline unchanged against the base's final database), ``equiv``, ``rtl``, slack (+1.5 ps setup at the slow corner, +1.7 ps hold at the fast corner), DRC, LVS and the goal on the changed cells. Its constraints give the return inputs 640 ps and the setup outputs 730 ps (``timing/func/SS/effective.sdc``), which are the revision's port budget file's figures, and the ``sdc`` check holds them at every corner. The changes against the base, as the repair stage counts them and as sign-off's ``frozen`` check counts them:
+
+=================== ============ ============ ============ ============ ============ ============
+Slice revision      Cells added  Removed      Resized      Moved        Nets routed  Changed share
+=================== ============ ============ ============ ============ ============ ============
+repair stage        38           0            127          26           42,216       0.45% of 42,918
+sign-off ``frozen`` 38           0            127          26           20,360       0.47% of 41,078
+=================== ============ ============ ============ ============ ============ ============
+
+The stage counts every signal net that lost its wires; sign-off counts the nets whose routes differ from the base's. The stage's base counts every instance left after the fill is removed, taps among them; how sign-off counts its 41,078 placed cells was not read. The goal ``eco_changed_cells_pct`` read 0.4654% against its 3% limit.
 
 Not run
 -------

@@ -2,25 +2,25 @@
 
 Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four shader clusters shade vertex batches out of order and return 512-bit vertices on 128-bit links. Germander-PA stores them in four attribute slices, releases the batches in API order from a reorder window, and builds list, strip and fan triangles that four assemblers send to setup on 512-bit links, one vertex per cycle each. It is implemented in ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) as a top (`germander_pa`) with two hardened partitions: the attribute slice (`pa_slice`, placed four times, four 256x128 vertex banks each) and the reorder (`pa_reorder`, two 256x64 connectivity banks), 18 SRAMs in all. It ships in two revisions: the base, and the ECO revision, which tightens three link budgets by 50 ps and moves cluster 3's return link to the east edge.
 
-![Routed top level of commit 8066219: the reorder and four slices in one row above the spine, whose wiring is densest near the middle](runs/germander_pa_routed.png)
+![Routed top level at flow commit c77434d, before its repair: the reorder and four slices in one row above the spine, whose wiring is densest in the crossbar near the middle](runs/germander_pa_routed_c77434d.png)
 
-**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. The slice, rebuilt from synthesis and repaired after routing at flow commit `cee54db`, ends its whole run SIGNOFF PASS (run at commit `b2a74c7`, 28 checks passed: setup +4.5 ps, hold +4.6 ps, routing, DRC, LVS, rtl, IR, bench, coverage, mutants among them), the first pass of the rebuilt slice. The repair's router had reported 246 violations of its own that it could not clear; sign-off's routing check and DRC deck found none (record "Repair after routing"). Rerouting only the changed nets stopped on pins without access point (DRT-1231) on both partitions and diverged on the reorder, so from flow commit `945d2eb` a partition's repair routes the whole partition afresh. That change makes the slice's repair stage run again, and the slice's repair at that flow and the reorder's were running at landing, so neither partition has a final database of the landing commit and the reorder's last whole run is still the SIGNOFF PASS of commit `897bcd4`, an earlier build. The top is now placed, given its clock tree and routed against the partitions' routed views (flow commit `c77434d`), so it no longer waits for their repair: at flow commit `c77434d` it placed with no setup miss, its tree stage ended at +34.4 ps of setup (slow) and +6.2 ps of hold (fast), and shift hold at +8.0 ps (fast) after the lockup latches and repair, against -89.4 ps at `8066219`; on its global routes it reads -10.0 ps of setup and -1.2 ps of hold, against -102.2 ps of setup on the routed top of `8066219`, and its detailed routing (seven threads) was running at landing, with 15,971 router violations after its first pass and 3,646 after its second, most of them in the middle of the spine (200 to 400 um east, 50 to 100 um north), where the crossbar lies. Neither revision's ECO has run on a final database yet. Every open item stands in `signoff/pending`.
+**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Both partitions, repaired after routing with a whole reroute at flow commit `945d2eb`, end their whole runs SIGNOFF PASS at commit `8506d0e` (28 checks each): the slice at +3.1 ps setup and +4.6 ps hold, the reorder at +26.0 ps and +1.2 ps (record "Repair with a whole reroute, and the revision's first repairs"). The top, built against the partitions' routed views (flow commit `c77434d`), routed to zero router violations; its repair took the routed -92.8 ps of setup (crossbar destination registers) to +5.3 ps and left -5.2 ps of hold at the fast corner on `u_slice3/setup_ready`, a net outside the core rows, and the changed nets' reroute stopped on a scan enable pin without access point, so the stage was routing the whole top again at landing. The top therefore has no final database and no whole run at this flow; its last whole run is the SIGNOFF FAIL of `8066219`. The slice's ECO revision, repaired to the revision's budgets on the base's final database and routed again whole, ends its whole run SIGNOFF PASS at commit `b7de74c` (29 checks, +1.5 ps setup, +1.7 ps hold, 191 cells changed, 0.47% of the base), the first revision to pass; the reorder's and the top's revisions are not built. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 ns | slice +7.1 ps on its final database at flow commit `cee54db` (whole run below); reorder +40.2 ps routed and +13.2 ps after its repair (flow `cee54db`, before the reroute, not finished); top +34.4 ps after its tree and -10.0 ps on its global routes (flow `c77434d`), -102.2 ps routed at `8066219`; flat across the hierarchy -168.6 ps at `8066219`, not yet run at the new flow | sign-off runs, stage logs, `checks/flat_timing.tcl` |
-| Hold, fast corner | 8 ps uncertainty | slice +4.6 ps on its final database (flow `cee54db`); reorder -14.5 ps routed and +6.2 ps after its repair, before the reroute; top +6.2 ps after its tree and -1.2 ps on its global routes (flow `c77434d`); flat -6.6 ps at `8066219` | same |
+| Core clock, slow corner | 1.0 ns | slice +3.1 ps and reorder +26.0 ps in their whole runs at `8506d0e` (flow `945d2eb`); top -92.8 ps routed and +5.3 ps after its repair, before its reroute (flow `c77434d`), -102.2 ps in its whole run at `8066219`; flat across the hierarchy -168.6 ps at `8066219`, not yet run at the new flow | sign-off runs, stage logs, `checks/flat_timing.tcl` |
+| Hold, fast corner | 8 ps uncertainty | slice +4.6 ps and reorder +1.2 ps in their whole runs at `8506d0e`; top -10.9 ps routed and -5.2 ps after its repair (flow `c77434d`); flat -6.6 ps at `8066219` | same |
 | APB clock | 5.0 ns, asynchronous | constrained; crossings pass at the top with every crossing listed (`8066219`) | top sign-off run |
 | Scan shift | 10 ns | the shift simulation passes all 14 chains of the routed netlists of `8066219`; shift hold at the top's tree stage (flow `c77434d`, with the lockup latches) -44.9 ps at FF before repair and +8.0 ps after it, against -89.4 ps on the routed top of `8066219` | `checks/scan_shift.sh`, top tree stage, top sign-off run |
 | Port budgets, base | setup out 600, return in 450, descriptors in 400 ps | in the SDC, counted from the mean register clock arrival; the partition budgets are derived in the constraints document | `signoff run --early` (CI) |
-| Port budgets, ECO revision | 650, 500 and 450 ps | in the revision's SDC and its own port budget file, which its configuration reads before the locked limits; not yet built | constraints document |
+| Port budgets, ECO revision | 650, 500 and 450 ps | in the revision's SDC and its own port budget file, which its configuration reads before the locked limits; on the base's final databases the slice's return inputs miss them by 104.1 ps and the reorder's descriptor path by 33.0 ps before the revision's repair | constraints document, record "Repair with a whole reroute, and the revision's first repairs" |
 | `ret3_*` pins, ECO revision | lower half of the east edge | placed by `flow/eco_return_pins.tcl` between 2 and 84 um on the east edge; not yet built on a final top | pin order `doc/pins/germander_pa_eco.csv` |
-| ECO changes | at most 3% of the cells of each level | not yet run; the goal `eco_changed_cells_pct` in each revision's configuration judges it | revision sign-off runs |
+| ECO changes | at most 3% of the cells of each level | slice 38 added, 127 resized and 26 moved, 0.47% of its base (`b7de74c`); reorder 6 cells in a trial of its repair, not built; top not built; the goal `eco_changed_cells_pct` in each revision's configuration judges it | revision sign-off runs |
 | Throughput, tube workload | at least 1,000 triangles per 1,000 cycles | 1,146 | bench `test=workload` |
 | Throughput, list mesh | reported only | 731 | bench `test=list_mesh` |
-| Size | about 120,000 placed cells (estimate) | 217,234 placed cells at `8066219`, taps and fill aside: slice 41,116 four times, reorder 22,711, top 30,059; the rebuilt slice has 42,686 cells with taps, fill aside, before its repair after routing and 42,918 after it (flow `cee54db`), and the rebuilt reorder 27,123 before its repair | `checks/slvt_share.tcl`, sign-off |
+| Size | about 120,000 placed cells (estimate) | 217,234 placed cells at `8066219`, taps and fill aside: slice 41,116 four times, reorder 22,711, top 30,059; at the current flow, with taps and fill aside, the slice has 42,918 cells, the reorder 27,172, and the top 35,885 before its repair, 234,729 in all | `checks/slvt_share.tcl`, sign-off, repair stage |
 | SRAMs | 18 | 16 vertex banks and 2 connectivity banks | floorplan check |
 | Partition utilization | 53% | 53.6% slice and 54.0% reorder at the floorplan, 60.3% and 61.4% in the final databases of `8066219` | `checks/utilization.tcl` |
 | Outline | about 2:1, long sides north and south | 527.04 x 257.04 um, 2.05:1; partitions held at their declared outlines | floorplan scripts, sign-off goal `die_area_um2` |
@@ -29,7 +29,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | set in the route and repair stages; checked at placement | same |
 | SLVT share | at most 25% | 0.06% (slice), 0.12% (reorder), 0.05% (top) of the logic cells at `8066219` | `checks/slvt_share.tcl` |
 | Core skew across the hierarchy | at most 100 ps | 104.0 ps at the slow corner and 86.6 ps at the fast corner at `8066219` | `checks/clock_skew.tcl` |
-| Static IR drop | 3% per rail (2% top, 1% partition) | slice 0.61% at `8066219`; reorder 0.32% at `897bcd4`; top 2.67% (VDD) and 2.98% (VSS) at `8066219`, before the denser mesh | sign-off runs |
+| Static IR drop | 3% per rail (2% top, 1% partition) | slice 0.53% (VDD) and 0.56% (VSS), reorder 0.32% and 0.33%, in their whole runs at `8506d0e`; top 2.67% (VDD) and 2.98% (VSS) at `8066219`, before the denser mesh | sign-off runs |
 
 The size is over the requirement's estimate at every window depth tried (32, 64 and 96). Depth 32, the nearest, is built, and the run record "First synthesis and the window depth" gives the counts and the cause: the slice's return writer and vertex buffer and the top's crossbar, which hold the function that the specification asks for. The clock trees, the hold buffers and the repairs add about 20% to the synthesized count. Nothing was padded or cut.
 
@@ -39,16 +39,17 @@ The size is over the requirement's estimate at every window depth tried (32, 64 
 
 | Level | Revision | Commit | Verdict | Passed | Open or failed |
 |---|---|---|---|---|---|
-| `pa_reorder` | base | `897bcd4` | SIGNOFF PASS | 27: every check that applies, among them slack (+33.5 / +5.8 ps), electrical, clocks, routing, DRC, LVS, rtl, IR 0.32%, bench, coverage, mutants | none; the rebuild at the current flow was in its repair's whole reroute at landing |
-| `pa_slice` | base | `b2a74c7` (build: repair at flow `cee54db`) | SIGNOFF PASS | 28: every check that applies, among them slack (+4.5 / +4.6 ps), electrical, clocks, routing, DRC (41 of 204 windows drawn), LVS, equiv, rtl, IR, power 31.3 mW, bench, coverage, mutants | none at that build; flow commit `945d2eb` changes the repair stage's routing, so the slice's repair runs again and its new final database has had no whole run |
-| `germander_pa` | base | `8066219` | SIGNOFF FAIL | 18, among them equiv, crossings, gatesim, exceptions, sdc, grid, bench, coverage, mutants | slack (-102.2 ps setup, -5.9 ps hold, -89.4 ps shift hold), electrical, clocks, IR (2.67% / 2.98% against 2%), rtl, levels; rebuilt at flow `c77434d` through its global routes (setup -10.0 ps, hold -1.2 ps, no overflow), detailed routing running at landing |
-| every level | ECO | none | not run | | the revision's stages, configurations and make targets are written; none has run on a final database |
+| `pa_reorder` | base | `8506d0e` (build: repair at flow `945d2eb`) | SIGNOFF PASS | 28: every check that applies, among them slack (+26.0 / +1.2 ps), electrical, clocks, routing, DRC, LVS, equiv, rtl, IR 0.33%, power 12.8 mW, bench, coverage, mutants | none |
+| `pa_slice` | base | `8506d0e` (build: repair at flow `945d2eb`) | SIGNOFF PASS | 28: every check that applies, among them slack (+3.1 / +4.6 ps), electrical, clocks, routing, DRC (41 of 204 windows drawn), LVS, equiv, rtl, IR 0.56%, power 31.3 mW, bench, coverage, mutants | none |
+| `germander_pa` | base | `8066219` | SIGNOFF FAIL | 18, among them equiv, crossings, gatesim, exceptions, sdc, grid, bench, coverage, mutants | slack (-102.2 ps setup, -5.9 ps hold, -89.4 ps shift hold), electrical, clocks, IR (2.67% / 2.98% against 2%), rtl, levels; rebuilt at flow `c77434d` and routed to zero router violations, repaired to +5.3 ps setup and -5.2 ps hold, and routing again whole at landing |
+| `pa_slice` | ECO | `b7de74c` (build: revision repair at flow `945d2eb` on the base of `8506d0e`) | SIGNOFF PASS | 29: every check that applies, among them frozen (ports, logic, clock tree, pins, pin order, outline), equiv, rtl, slack (+1.5 / +1.7 ps), DRC, LVS, the 3% goal (0.47%) | none |
+| `pa_reorder`, `germander_pa` | ECO | none | not run | | the reorder's revision waits for machine time, the top's for its base's final database |
 
-The check lines are in `runs/pa_reorder_signoff_897bcd4.txt`, `runs/pa_slice_signoff_cee54db.txt`, and `runs/germander_pa_signoff.txt` (commit `8066219`; `runs/pa_slice_signoff.txt` is the slice's run of that commit). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it. From the current flow on, only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links get a port buffer at their pin.
+The check lines are in `runs/pa_slice_signoff_945d2eb.txt`, `runs/pa_reorder_signoff_945d2eb.txt`, `runs/pa_slice_eco_signoff_945d2eb.txt` (the slice's revision) and `runs/germander_pa_signoff.txt` (commit `8066219`). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it. From the current flow on, only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links get a port buffer at their pin.
 
 The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. `make checks` and `make checks-faults` last ran in full at commit `8066219`, where flat timing (setup -168.6 ps, hold -6.6 ps) and core skew at the slow corner (104.0 ps) failed and the rest passed. `checks/frozen_macros.tcl` is new. No revision is built yet, so it has run only on stand-in databases (two copies of each partition's clock-tree database, the reorder's standing in for the top), where it passed, and on the same with its spoiled input, where it failed on the moved macro of each level as it must.
 
-Known weak points: the repair after routing reroutes a whole partition (81 minutes for the slice on eight threads, about four hours for the reorder on four), because rerouting only the changed nets cost the same whole-level passes and stopped on pins without access point (DRT-1231); the cause of those stops and of the 246 violations that the slice's router reported in its repair session, which sign-off's routing check did not find, was not found; the slice's DRC deck judged 41 of 204 windows; the top has been built at the current flow only up to its global routes, so its crossbar setup, slew, clock slew, drop and flat timing fixes are not yet judged by sign-off; the rtl check's failures at `8066219` come from how synthesis named inverted flops, fixed from `65cebd6` and passed by the reorder at `897bcd4` and the slice at `b2a74c7`; the mutants that survive (listed in each run's `mutants.csv`) include tag-table close logic in the slice that no port can observe.
+Known weak points: the repair after routing reroutes a whole partition (79 minutes for the slice on seven threads, 87 for the reorder on eight), because rerouting only the changed nets cost the same whole-level passes and stopped on pins without access point (DRT-1231), which the top's repair met too; the cause of those stops was not found; the top's repair left -5.2 ps of hold on `u_slice3/setup_ready`, a net outside the core rows that only the slice's budget for `setup_ready` can cover; the reorder's hold margin in its whole run (+1.2 ps at the fast corner on `desc_valid`) is below the 4 to 6 ps by which flat timing reads a partition's hold worse; the base repair does not hold the late change's 50 ps on the descriptor inputs, and the slice's return inputs carry delay cells from the tree stage that the revision has to size down; the slice's DRC deck judged 41 of 204 windows; the top has not been signed off since `8066219`, so its crossbar setup, slew, clock slew, drop and flat timing fixes are not yet judged by sign-off; the mutants that survive (listed in each run's `mutants.csv`, seven at the slice) have no better test yet, and among them is tag-table close logic in the slice that no port can observe.
 
 ## Work items
 
@@ -57,8 +58,8 @@ Known weak points: the repair after routing reroutes a whole partition (81 minut
 | Trial netlist: specification, models, RTL, bench, constraints and flow through placement | resolved; the size estimate is missed at every window depth (see the synthesis record) |
 | Cases from a second review of the plan | resolved; each has its bench case or run, listed in the design review table as R13 to R16 |
 | First full pass: scan, clock trees, routing, GDS, whole sign-off, RTL freeze | resolved at `8066219` |
-| Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: the rebuilt slice passes its whole run (repair at flow `cee54db`); the repair stage now reroutes a partition whole (`945d2eb`), and both partitions' repairs were running at landing; the top, now built against the partitions' routed views, was in detailed routing |
-| Late change: the ECO revision of every level, hand-off and release 1.0 | open: constraints, budgets, configurations with `[frozen]` tables and the 3% goal, the return link move, make targets, the macro check, pin orders and integration notes are written; nothing is built, and release 1.0 is not declared |
+| Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: both partitions pass their whole runs at `8506d0e`; the top is routed and repaired at the current flow and was routing again whole at landing, with -5.2 ps of hold left on `u_slice3/setup_ready`; `make checks` and `make checks-faults` wait for the top's final database |
+| Late change: the ECO revision of every level, hand-off and release 1.0 | open: constraints, budgets, configurations with `[frozen]` tables and the 3% goal, the return link move, make targets, the macro check, pin orders and integration notes are written; the slice's revision passes its whole run at `b7de74c`; the reorder's and the top's revisions are not built, and release 1.0 is not declared |
 
 ## Using the repository
 
