@@ -4,7 +4,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 ![Routed top level at flow commit c77434d, before its repair: the reorder and four slices in one row above the spine, whose wiring is densest in the crossbar near the middle](runs/germander_pa_routed_c77434d.png)
 
-**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Both partitions, repaired after routing with a whole reroute at flow commit `945d2eb`, end their whole runs SIGNOFF PASS at commit `8506d0e` (28 checks each): the slice at +3.1 ps setup and +4.6 ps hold, the reorder at +26.0 ps and +1.2 ps (record "Repair with a whole reroute, and the revision's first repairs"). The top, built against the partitions' routed views (flow commit `c77434d`), routed to zero router violations; its repair took the routed -92.8 ps of setup (crossbar destination registers) to +5.3 ps and left -5.2 ps of hold at the fast corner on `u_slice3/setup_ready`, a net outside the core rows, and the changed nets' reroute stopped on a scan enable pin without access point, so the stage was routing the whole top again at landing. The top therefore has no final database and no whole run at this flow; its last whole run is the SIGNOFF FAIL of `8066219`. The slice's ECO revision, repaired to the revision's budgets on the base's final database and routed again whole, ends its whole run SIGNOFF PASS at commit `b7de74c` (29 checks, +1.5 ps setup, +1.7 ps hold, 191 cells changed, 0.47% of the base), the first revision to pass; the reorder's and the top's revisions are not built. Every open item stands in `signoff/pending`.
+**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Both partitions, repaired after routing with a whole reroute at flow commit `945d2eb`, end their whole runs SIGNOFF PASS at commit `8506d0e` (28 checks each): the slice at +3.1 ps setup and +4.6 ps hold, the reorder at +26.0 ps and +1.2 ps (record "Repair with a whole reroute, and the revision's first repairs"). The top, built against the partitions' routed views (flow commit `c77434d`), routed to zero router violations; its repair took the routed -92.8 ps of setup (crossbar destination registers) to +5.3 ps and left -5.2 ps of hold at the fast corner on `u_slice3/setup_ready`, a net outside the core rows, and the changed nets' reroute stopped on a scan enable pin without access point, so the stage was routing the whole top again at landing. The top therefore has no final database and no whole run at this flow; its last whole run is the SIGNOFF FAIL of `8066219`. The slice's ECO revision, repaired to the revision's budgets on the base's final database and routed again whole, ends its whole run SIGNOFF PASS at commit `b7de74c` (29 checks, +1.5 ps setup, +1.7 ps hold, 191 cells changed, 0.47% of the base), the first revision to pass; the reorder's and the top's revisions are not built. The open items of the last whole runs stand in `signoff/pending`.
 
 ## Targets and results
 
