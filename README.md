@@ -43,7 +43,7 @@ The size is over the requirement's estimate at every window depth tried (32, 64 
 | `pa_slice` | base | `8506d0e` (build: repair at flow `945d2eb`) | SIGNOFF PASS | 28: every check that applies, among them slack (+3.1 / +4.6 ps), electrical, clocks, routing, DRC (41 of 204 windows drawn), LVS, equiv, rtl, IR 0.56%, power 31.3 mW, bench, coverage, mutants | none |
 | `germander_pa` | base | `8066219` | SIGNOFF FAIL | 18, among them equiv, crossings, gatesim, exceptions, sdc, grid, bench, coverage, mutants | slack (-102.2 ps setup, -5.9 ps hold, -89.4 ps shift hold), electrical, clocks, IR (2.67% / 2.98% against 2%), rtl, levels; rebuilt at flow `c77434d` and routed to zero router violations, repaired to +5.3 ps setup and -5.2 ps hold, and routing again whole at landing |
 | `pa_slice` | ECO | `b7de74c` (build: revision repair at flow `945d2eb` on the base of `8506d0e`) | SIGNOFF PASS | 29: every check that applies, among them frozen (ports, logic, clock tree, pins, pin order, outline), equiv, rtl, slack (+1.5 / +1.7 ps), DRC, LVS, the 3% goal (0.47%) | none |
-| `pa_reorder`, `germander_pa` | ECO | none | not run | | the reorder's revision waits for machine time, the top's for its base's final database |
+| `pa_reorder`, `germander_pa` | ECO | none | not run | | the reorder's revision was in its repair stage at landing, and the top's waits for its base's final database |
 
 The check lines are in `runs/pa_slice_signoff_945d2eb.txt`, `runs/pa_reorder_signoff_945d2eb.txt`, `runs/pa_slice_eco_signoff_945d2eb.txt` (the slice's revision) and `runs/germander_pa_signoff.txt` (commit `8066219`). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it. From the current flow on, only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links get a port buffer at their pin.
 
