@@ -120,11 +120,13 @@ $(addprefix route-,$(LEVELS)): route-%: cts-%
 # time, and it stopped on pins without access point (DRT-1231) on both partitions. The top routes
 # its changed nets first, and the whole top only where that fails.
 eco_route = $(if $(filter germander_pa,$(1)),changed,whole)
+# The base reorder is repaired against its revision's descriptor budget (flow/eco.tcl).
+eco_sdc = $(if $(filter pa_reorder,$(1)),constraints/$(1)_eco_func.sdc)
 # The top's ECO reads the routed partitions' views, in place of the clock-tree-stage views that it
 # was routed against.
 $(addprefix eco-,$(LEVELS)): eco-%: route-% $$(call top_needs,$$*)
 	@$(STAGE) $(BUILD)/$*/eco.stamp \
-	  --inputs $(call flow_inputs,$*) flow/eco.tcl $(BUILD)/$*/5_route.odb $(call views,$*) \
+	  --inputs $(call flow_inputs,$*) $(call eco_sdc,$*) flow/eco.tcl $(BUILD)/$*/5_route.odb $(call views,$*) \
 	  --outputs $(BUILD)/$*/6_eco.odb \
 	  --settings LEVEL=$* ECO_ROUTE=$(call eco_route,$*) \
 	  -- $(call stage_env,$*) ECO_ROUTE=$(call eco_route,$*) $(call openroad_run,$*,eco,eco)

@@ -41,6 +41,13 @@ set outside [at_mean_arrival clk]
 # (7,330 buffers, RSZ-0060).
 set link_skew 30
 
+# Allow more for setup_ready
+# Its net runs from the top's north pin straight into this partition's pin, across the 1.08 um
+# margin outside the top's rows, so the top has no place for a delay cell on it. The top's repair
+# left u_slice3/setup_ready at -5.2 ps of hold with 30 ps here, so this partition's own hold repair
+# covers 50 ps on it.
+set ready_skew 50
+
 # Budget the spine links and the partition reset, registered in the top near the slice
 set spine_inputs [get_ports {rst_n slice_id alloc_valid alloc_tag alloc_region0 alloc_region1 alloc_vertices bank_* fetch_credit vertex_* dispatch_valid dispatch_header dispatch_data}]
 set spine_outputs [get_ports {alloc_ack complete_* write_request read_* fetch_valid fetch_slice fetch_slot fetch_buffer dispatch_credit done return_error triangle_sent}]
@@ -64,7 +71,7 @@ set setup_outputs [get_ports {setup_valid setup_data setup_seq setup_tri setup_e
 set_output_delay {*}$outside -max 730 $setup_outputs
 set_output_delay {*}$outside -min 0 $setup_outputs
 set_input_delay {*}$outside -max 480 [get_ports setup_ready]
-set_input_delay {*}$outside -min -$link_skew [get_ports setup_ready]
+set_input_delay {*}$outside -min -$ready_skew [get_ports setup_ready]
 
 # Budget the scan chain ports, 40% of the clk period each way
 set_input_delay {*}$outside -max 400 [get_ports scan_in]

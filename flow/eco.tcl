@@ -7,6 +7,16 @@ source flow/common.tcl
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
 set sdc_name [expr {$revision eq "eco" ? "${level}_eco" : $level}]
 
+# Repair the base reorder against the late change's descriptor budget
+# The late change takes 50 ps from the descriptor budget once the clock tree and the pins are frozen.
+# A hold cell that the base's repair put on a net of that path took its margin under the late budget
+# to -33.0 ps, so the base reorder is repaired against its revision's constraints, which differ only
+# in that budget. Sign-off still times the base against its own.
+if {$revision eq "base" && $level eq "pa_reorder"} {
+  set sdc_name ${level}_eco
+}
+puts "eco $level: repairing against constraints/${sdc_name}_func.sdc"
+
 # Read the routed database, or for the late change's revision the base's final one
 if {[info exists ::env(ECO_INPUT)]} {
   set input_db $::env(ECO_INPUT)
