@@ -248,6 +248,12 @@ module germander_pa_tb;
   int              setup_batch_transfers[LINKS];
   int              setup_batch_serial[LINKS];
 
+  // time the transfers of one chosen batch on each setup link
+  int              rate_serial[LINKS];
+  int              rate_transfers[LINKS];
+  longint          rate_first_cycle[LINKS];
+  longint          rate_last_cycle[LINKS];
+
   // mark the throughput window by batches ended
   int              steady_from_batch = -1;
   int              steady_to_batch = -1;
@@ -342,6 +348,10 @@ module germander_pa_tb;
       setup_transfers[link] = 0;
       setup_batch_transfers[link] = 0;
       setup_batch_serial[link] = -1;
+      rate_serial[link] = -1;
+      rate_transfers[link] = 0;
+      rate_first_cycle[link] = 0;
+      rate_last_cycle[link] = 0;
     end
     for (int links = 0; links <= LINKS; links++) begin
       late_busy[links] = 0;
@@ -787,6 +797,13 @@ module germander_pa_tb;
         triangles_total++;
       end
       batch_started[int'(wanted.serial)] = 1'b1;
+      if (int'(wanted.serial) == rate_serial[link]) begin
+        if (rate_transfers[link] == 0) begin
+          rate_first_cycle[link] = cycle;
+        end
+        rate_last_cycle[link] = cycle;
+        rate_transfers[link]++;
+      end
       setup_batch_serial[link] = int'(wanted.serial);
       setup_batch_transfers[link]++;
       if (wanted.last) begin
@@ -1268,6 +1285,56 @@ module germander_pa_tb;
     end
     wait_drained("tube");
     print_throughput(figure);
+  endtask
+
+  // Give each assembler a long list whose vertices lie in a slice that no other assembler reads,
+  // and hold the returns until all four descriptors are in, so that no bank sees a write or a
+  // second reader. With setup ready, every link must then send one vertex a cycle from the
+  // first transfer of its list to the last.
+  task automatic expect_peak_rate(int entries);
+    pa_batch batch;
+    int      start_count;
+    longint  span;
+
+    $display("bench: one list per assembler at the peak rate");
+    while ((model.taken + desc_queue.size()) % LINKS != 0) begin
+      push(gen.empty_batch(0));
+    end
+    ret_mix = 1'b0;
+    ret_latency_min = 1;
+    ret_latency_max = 2;
+    set_ready_all(100, 0, 1);
+
+    // build the four lists
+    start_count = batches_taken;
+    ret_hold = 1'b1;
+    for (int link = 0; link < LINKS; link++) begin
+      batch = gen.start((link + 1) % LINKS, 16, TYPE_LIST, 1'b0);
+      for (int position = 0; position < entries; position++) begin
+        batch.entries.push_back(16'(rng.below(16)));
+      end
+      gen.finish(batch);
+      rate_serial[link] = int'(batch.serial);
+      rate_transfers[link] = 0;
+      push(batch);
+    end
+    while (batches_taken - start_count < LINKS) begin
+      @(posedge clk);
+    end
+    ret_hold = 1'b0;
+    wait_drained("peak rate");
+
+    // expect no idle cycle inside any list
+    for (int link = 0; link < LINKS; link++) begin
+      span = rate_last_cycle[link] - rate_first_cycle[link] + 1;
+      $display("bench: setup%0d sent %0d list transfers in %0d cycles", link,
+               rate_transfers[link], span);
+      if (rate_transfers[link] != entries || span != longint'(entries)) begin
+        error($sformatf("setup%0d sent %0d transfers of a %0d-entry list in %0d cycles with setup ready, expected one a cycle",
+                        link, rate_transfers[link], entries, span));
+      end
+      rate_serial[link] = -1;
+    end
   endtask
 
   task automatic test_random_traffic(int count);
@@ -2434,6 +2501,7 @@ module germander_pa_tb;
       "list_mesh": begin
         cycle_limit = 30000;
         run_tube(64, 1'b1, "list_triangles_per_kcycle");
+        expect_peak_rate(240);
       end
       "random": begin
         cycle_limit = 60000;
