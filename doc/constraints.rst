@@ -32,7 +32,7 @@ Port budget reference     mean clock arrival of the level's registers (``at_mean
 
 The fakeram views are characterized at the typical corner only, so their arcs take twice the derate of the standard cells. A partition's views are written from its functional file without the driving cells, because ``write_timing_model`` would count the clock port's driving cell into every arc and hide hold at the top. Port delays count from the mean clock arrival, so that a budget keeps its meaning once the clock tree is built. Before the tree the reference is the ideal clock edge. Every budget below has a minimum of 0 ps, except on the partition inputs that the next paragraph names.
 
-A partition input that the top drives straight from one of its own ports, with no register between, arrives with the top's registers, and the top's tree balances each partition only to within 15 ps of its mean latency at the mean of the slow and fast corners. At the fast corner a slice's registers came up to 20 ps later than the top's (a hold miss of 19.7 ps on ``setup3_ready`` into a slice, at the top's clock-tree stage). Those inputs (the slice's ``ret_*`` inputs and ``setup_ready``) therefore have a minimum input delay of -30 ps, so that the partition's own hold repair covers the skew. The reorder takes -30 ps on every input. The slice's spine inputs keep 0 ps, because they come from top registers whose clock-to-output at the fast corner (20 ps or more) covers the skew, and because -30 ps on every slice input took hold repair past its buffer limit (7,330 buffers).
+A partition input that the top drives straight from one of its own ports, with no register between, arrives with the top's registers, and the top's tree balances each partition only to within 15 ps of its mean latency at the mean of the slow and fast corners. At the fast corner a slice's registers came up to 20 ps later than the top's (a hold miss of 19.7 ps on ``setup3_ready`` into a slice, at the top's clock-tree stage). Those inputs (the slice's ``ret_*`` inputs and ``setup_ready``) therefore have a minimum input delay of -30 ps, so that the partition's own hold repair covers the skew. The reorder takes -30 ps on every input. The slice's spine inputs keep 0 ps, because they come from top registers whose clock-to-output at the fast corner (20 ps or more) covers the skew, and because -30 ps on every slice input took hold repair past its buffer limit (7,330 buffers). The slice's ``setup_ready`` takes -50 ps instead. Its net runs from the top's north pin straight into the slice's pin, across the 1.08 um margin outside the top's rows, so the top has no place for a delay cell on it, and with -30 ps the top's repair after routing left ``u_slice3/setup_ready`` at -5.2 ps of hold at the fast corner (flow commit ``c77434d``).
 
 Top-level port budgets
 ----------------------
@@ -224,6 +224,8 @@ ECO revision
 A late change raises three of the top's link budgets and moves the return link of cluster 3 (``ret3_*``) from the south edge under ``u_slice3`` to the lower half of the east edge, below 128.52 um, where it enters through the east bay. The RTL does not change, and the base constraints and configurations stay as they are. The revision has its own files for every level and mode, ``constraints/<level>_eco_func.sdc`` and ``constraints/<level>_eco_shift.sdc``, each a whole copy of the base file with the new budgets. The readies follow their links as in the base, so ``retN_ready`` takes 500 ps and ``desc_ready`` 450 ps, while ``setupN_ready`` keeps 40% of the period in ``func``. In ``shift`` every port of the three links takes its link's budget, as in the base.
 
 The partition budgets are derived as in the base, from the top's budget and the top's own wire. The setup and descriptor wires do not change. The return pins of a slice lie between 84.1 and 91.7 um from its west edge, which puts those of ``u_slice3`` at 482.4 to 490.0 um on the die, 86.4 um above its south edge. A ``ret3_*`` pin at the foot of the east edge is therefore 44.7 um east and 85.3 um south of the farthest slice pin, about 130 um of wire, against the 86.4 um straight across the spine under the base. In the routed top of 8066219 the return links took 70.6 ps (``ret3_valid``, 17.2 fF) to 90.2 ps (``ret0_data[0]``, 22.1 fF) at the slow corner across the spine, driven by the port's ``BUFx2`` and with no repeater, which is at most 1.05 ps a micron. A wire of this length buffered at about every 65 um grows about linearly, so the 130 um are estimated at 136 ps and budgeted at 140 ps. The slice is one netlist for all four instances, so its return ports take the budget of ``u_slice3``. This is an estimate until the top's revision is routed. If the flow puts the ``ret3_*`` pins level with the top of the spine, the wire is about 45 um and the budget is pessimistic by up to 90 ps, so you should read the routed wire and revise the figure.
+
+The base reorder's repair after routing already reads the revision's functional constraints, which differ from the base's only in the descriptor budget, because the clock tree and the pins are frozen once the late change comes. At flow commit ``945d2eb`` a hold cell of the base's repair on a net of the descriptor path took that path's margin under the revision's budget to -33.0 ps. The slice's base repair keeps the base budgets, because its return inputs under the revision's estimated 640 ps need the tree stage's delay cells sized down, which costs hold margin that flat timing needs.
 
 .. list-table::
    :header-rows: 1

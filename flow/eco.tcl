@@ -288,6 +288,35 @@ if {$eco_route ni {changed whole}} {
 set whole_reroute [expr {$eco_route eq "whole" && [dict size $rerouted] > 0}]
 if {!$whole_reroute && [dict size $rerouted] > 0} {
   lassign [route_once $report_dir/eco_drc.rpt 15] outcome detail
+
+  # Take the wires off the net of a pin without access point, and route the changed nets again
+  # The router can stop on a pin of a net that the repair did not touch. With that net's wires gone
+  # it gets a fresh access, as 40 hold buffers on another routed block did. The top's first stop, on
+  # a scan enable pin, sent it to a whole reroute of more than two hours, so two such starts are
+  # tried first.
+  set access_starts 2
+  while {$outcome eq "access" && $access_starts > 0} {
+    incr access_starts -1
+    set slash [string last "/" $detail]
+    set inst_name [string range $detail 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} $inst_name]]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $detail [expr {$slash + 1}] end]]}]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL"} {
+      puts "eco $level: no net found on $detail"
+      break
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted [$net getName] $net
+    puts "eco $level: the changed nets' reroute stopped on $detail without access point; [$net getName] is routed again with them"
+    lassign [route_once $report_dir/eco_drc.rpt 15] outcome detail
+  }
   if {$outcome eq "access"} {
     puts "eco $level: the changed nets' reroute stopped on $detail without access point; the whole level is routed again"
     set whole_reroute 1
