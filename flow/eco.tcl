@@ -299,9 +299,12 @@ if {!$whole_reroute && [dict size $rerouted] > 0} {
     incr access_starts -1
     set slash [string last "/" $detail]
     set inst_name [string range $detail 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {"\\" ""} $inst_name]]
+    set plain_name [string map {"\\" ""} $inst_name]
+    set inst "NULL"
+    foreach name [list $inst_name $plain_name [string map {"[" "\\[" "]" "\\]"} $plain_name]] {
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+      }
     }
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $detail [expr {$slash + 1}] end]]}]
     set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
