@@ -185,6 +185,7 @@ module germander_pa_tb;
   int              desc_gap_left = 0;
   int              desc_gap_percent = 0;
   int              desc_gap_max = 1;
+  int              desc_stride = 0;
   int              inflight_limit = 0;
   bit              desc_waiting = 1'b0;
   logic [63:0]     desc_offered = '0;
@@ -567,6 +568,9 @@ module germander_pa_tb;
         batch_by_serial[int'(desc_current.serial)] = desc_current;
         schedule_returns(desc_current);
         desc_current = null;
+      end
+      if (desc_stride > 1) begin
+        desc_gap_left = desc_stride - 1;
       end
     end
     desc_waiting = desc_valid && !desc_ready;
@@ -2478,6 +2482,267 @@ module germander_pa_tb;
     expect_register(ADDR_WINDOW_LIMIT, 32'(WINDOW_DEPTH), "WINDOW_LIMIT after unmapped writes");
   endtask
 
+  // Watch the descriptor hold. The allocation goes out to the slice and its acknowledge comes
+  // back across the spine and four partition boundaries, a register at each, so the last beat
+  // of a batch can never be taken within ACK_EDGES edges of the first offer of its descriptor.
+  localparam int ACK_EDGES = 8;
+
+  longint watch_edge = 0;
+  longint hold_offered_edge = -1;
+  int     hold_beats_left = 0;
+  int     hold_shortest = -1;
+
+  always @(posedge clk) begin
+    watch_edge++;
+    if (!rst_n || !traffic_on || scan_mode) begin
+      hold_offered_edge = -1;
+      hold_beats_left = 0;
+    end else begin
+      if (desc_valid && hold_beats_left == 0 && hold_offered_edge < 0) begin
+        hold_offered_edge = watch_edge;
+      end
+      if (desc_valid && desc_ready) begin
+        if (hold_beats_left == 0) begin
+          hold_beats_left = 1 + (int'(desc_data[32:24]) + 3) / 4;
+        end
+        hold_beats_left--;
+        if (hold_beats_left == 0) begin
+          if (hold_shortest < 0 || watch_edge - hold_offered_edge < longint'(hold_shortest)) begin
+            hold_shortest = int'(watch_edge - hold_offered_edge);
+          end
+          if (watch_edge - hold_offered_edge < longint'(ACK_EDGES)) begin
+            error($sformatf("last beat of a batch taken %0d edges after its descriptor was offered, before the slice can have acknowledged the allocation",
+                            watch_edge - hold_offered_edge));
+          end
+          hold_offered_edge = -1;
+        end
+      end
+    end
+  end
+
+  // Watch each return link's ready while it takes good vertices back to back. A staged vertex
+  // waits for its bank write, which needs the write request to reach the top's arbiter and the
+  // grant to come back, so ready must fall well within RETURN_RUN_LIMIT beats. A dropped vertex
+  // leaves its staging register at once, so its beats end the run. The beats are judged at the
+  // falling edge, where the job on each link is the one whose beat the next rising edge takes.
+  localparam int RETURN_RUN_LIMIT = 16;
+
+  int return_run [LINKS] = '{default: 0};
+  int return_run_longest [LINKS] = '{default: 0};
+
+  always @(negedge clk) begin
+    for (int link = 0; link < LINKS; link++) begin
+      bit good;
+      good = 1'b0;
+      if (ret_valid[link] && ret_ready[link]) begin
+        if (return_job[link] != null) begin
+          good = return_job[link].errors == 0;
+        end
+      end
+      if (good) begin
+        return_run[link]++;
+        if (return_run[link] > return_run_longest[link]) begin
+          return_run_longest[link] = return_run[link];
+        end
+        if (return_run[link] == RETURN_RUN_LIMIT + 1) begin
+          error($sformatf("ret%0d took %0d beats of good vertices back to back without lowering ready",
+                          link, return_run[link]));
+        end
+      end else begin
+        return_run[link] = 0;
+      end
+    end
+  end
+
+  // Time the gaps inside each batch on the setup links. Only the phases below watch them,
+  // because they keep every setup ready high.
+  int turn_gap_limit = 40;
+  bit turn_watch = 1'b0;
+  bit turn_inside [LINKS] = '{default: 1'b0};
+  int turn_gap [LINKS] = '{default: 0};
+  int turn_gap_longest [LINKS] = '{default: 0};
+  int turn_transfers [LINKS] = '{default: 0};
+  int turn_cycles = 0;
+
+  always @(posedge clk) begin
+    if (turn_watch) begin
+      turn_cycles++;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      if (!turn_watch) begin
+        turn_inside[link] = 1'b0;
+        turn_gap[link] = 0;
+      end else if (setup_valid[link] && setup_ready[link]) begin
+        turn_inside[link] = !setup_end[link];
+        turn_gap[link] = 0;
+        turn_transfers[link]++;
+      end else if (turn_inside[link]) begin
+        turn_gap[link]++;
+        if (turn_gap[link] > turn_gap_longest[link]) begin
+          turn_gap_longest[link] = turn_gap[link];
+        end
+        if (turn_gap[link] == turn_gap_limit + 1) begin
+          error($sformatf("setup%0d idle for %0d cycles inside a batch", link, turn_gap[link]));
+        end
+      end
+    end
+  end
+
+  task automatic report_turns(string phase);
+    $display("bench: %s: setup0 to setup3 took %0d %0d %0d %0d transfers in %0d cycles, longest gaps inside a batch %0d %0d %0d %0d",
+             phase, turn_transfers[0], turn_transfers[1], turn_transfers[2], turn_transfers[3],
+             turn_cycles, turn_gap_longest[0], turn_gap_longest[1], turn_gap_longest[2],
+             turn_gap_longest[3]);
+    turn_cycles = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      turn_gap_longest[link] = 0;
+      turn_transfers[link] = 0;
+    end
+  endtask
+
+  // build a list on its own vertices, with restarts after each triangle
+  function automatic pa_batch long_list(int cluster, int count, int restarts);
+    pa_batch batch;
+    batch = gen.start(cluster, 16, TYPE_LIST, 1'b0);
+    while (batch.entries.size() < count) begin
+      for (int corner = 0; corner < 3; corner++) begin
+        batch.entries.push_back(16'(rng.below(16)));
+      end
+      for (int position = 0; position < restarts; position++) begin
+        batch.entries.push_back(RESTART);
+      end
+    end
+    gen.finish(batch);
+    return batch;
+  endfunction
+
+  task automatic wait_vertices(pa_batch batches[$]);
+    foreach (batches[position]) begin
+      while (!vertices_in.exists(int'(batches[position].serial))
+             || vertices_in[int'(batches[position].serial)] != batches[position].vertices) begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  function automatic void align_assembler(int assembler);
+    while ((model.taken + desc_queue.size()) % LINKS != assembler) begin
+      push(gen.empty_batch(0));
+    end
+  endfunction
+
+  function automatic void set_fast_returns();
+    ret_mix = 1'b0;
+    ret_shuffle = 1'b1;
+    ret_latency_min = 1;
+    ret_latency_max = 4;
+    ret_gap_percent = 0;
+    desc_gap_percent = 0;
+    inflight_limit = 0;
+    set_ready_all(100, 0, 1);
+  endfunction
+
+  // Three assemblers read one slice, more than its read port serves. Their setup links are held
+  // until the vertex buffers are full and then opened in the same cycle. With reads taking turns
+  // each gets about a third of the port, and no link stops inside its batch.
+  task automatic expect_read_turns(int slice);
+    pa_batch batches[$];
+    int      first;
+    first = (slice + 1) % LINKS;
+    $display("bench: assemblers %0d to %0d read slice %0d together", first, (first + 2) % LINKS,
+             slice);
+    wait_drained("before read turns");
+    gen.cluster = (slice + 2) % LINKS;
+    align_assembler(first);
+    for (int number = 0; number < 3; number++) begin
+      setup_force_low[(first + number) % LINKS] = 1'b1;
+      batches.push_back(long_list(slice, 240, 0));
+      push(batches[number]);
+    end
+    wait_vertices(batches);
+    wait_cycles(150);
+    turn_watch = 1'b1;
+    for (int link = 0; link < LINKS; link++) begin
+      setup_force_low[link] = 1'b0;
+    end
+    wait_drained($sformatf("read turns on slice %0d", slice));
+    turn_watch = 1'b0;
+    gen.cluster = -1;
+    report_turns($sformatf("slice %0d read by three assemblers", slice));
+  endtask
+
+  // Allow for the fetch round trip, which is far longer than the wait for a turn.
+  task automatic test_read_turns();
+    set_fast_returns();
+    turn_gap_limit = 40;
+    for (int slice = 0; slice < LINKS; slice++) begin
+      expect_read_turns(slice);
+    end
+  endtask
+
+  // Every assembler streams a list that is mostly restarts, so that each would take about a
+  // word every four cycles, while the descriptor link writes the connectivity store in every
+  // other cycle. The reads left between the writes must take turns among the four dispatch
+  // queues, which gives each a word every eight cycles and a triangle every 32.
+  task automatic test_conn_turns();
+    pa_batch batches[$];
+    $display("bench: dispatch reads between connectivity writes in every other cycle");
+    wait_drained("before dispatch turns");
+    set_fast_returns();
+    turn_gap_limit = 64;
+
+    // fill every assembler's buffers behind held setup links
+    for (int link = 0; link < LINKS; link++) begin
+      setup_force_low[link] = 1'b1;
+    end
+    for (int number = 0; number < LINKS; number++) begin
+      batches.push_back(long_list((model.taken + desc_queue.size()) % LINKS, 240, 13));
+      push(batches[number]);
+    end
+    wait_vertices(batches);
+    wait_cycles(200);
+
+    // write more such lists at half rate while the held batches stream
+    desc_stride = 2;
+    for (int number = 0; number < 2 * LINKS; number++) begin
+      push(long_list((model.taken + desc_queue.size()) % LINKS, 240, 13));
+    end
+    while (!desc_valid) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    turn_watch = 1'b1;
+    for (int link = 0; link < LINKS; link++) begin
+      setup_force_low[link] = 1'b0;
+    end
+    wait_drained("dispatch turns");
+    turn_watch = 1'b0;
+    desc_stride = 0;
+    report_turns("dispatch reads between writes");
+  endtask
+
+  task automatic report_watches();
+    $display("bench: shortest hold of a last descriptor beat %0d edges, longest good return runs %0d %0d %0d %0d beats",
+             hold_shortest, return_run_longest[0], return_run_longest[1], return_run_longest[2],
+             return_run_longest[3]);
+  endtask
+
+  // add phases to existing runs
+  task automatic run_added_phases();
+    case (test_name)
+      "bank_stress": begin
+        test_read_turns();
+        report_watches();
+      end
+      "slow_conn": begin
+        test_conn_turns();
+        report_watches();
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
   // run the selected test
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2539,6 +2804,7 @@ module germander_pa_tb;
         fail_now($sformatf("unknown test %s", test_name));
       end
     endcase
+    run_added_phases();
 
     finish_run();
   end
