@@ -87,7 +87,7 @@ Bits 15:5 of an entry other than a restart must be zero. An entry that names a v
 
 Acceptance. The core takes a descriptor beat only when all of these hold: ``intake_enable`` is set, fewer than ``window_limit`` batches are in the window, the connectivity store has room for the batch's entries (2,045 of its 2,048 entries can be held, because the partly filled word at the end of a batch is always written whole), and slice ``cluster`` has enough free vertex regions (one region for up to 8 vertices, two for 9 to 16). A descriptor that waits for room blocks the link. The last beat of a batch (the descriptor itself when ``entries`` is 0) is taken only after the slice has recorded the batch's allocation. When that beat is taken, the batch has its tag, and its vertices may be returned from the next cycle on.
 
-Tags. The tag of a batch is the number of descriptors taken since the core left reset, modulo ``WINDOW_DEPTH``. The front end keeps the same count and gives the tag to the cluster with the batch. Every return of a batch, including a repeated one, must be offered before the descriptor that reuses its tag (``WINDOW_DEPTH`` descriptors later) is taken. A later one would be taken as a vertex of the new batch.
+Tags. The tag of a batch is the number of descriptors taken since the core left reset, modulo ``WINDOW_DEPTH``. The front end keeps the same count and gives the tag to the cluster with the batch. Every return of a batch, including a repeated one, must be offered, up to its last beat, before the first beat of the descriptor that reuses its tag (``WINDOW_DEPTH`` descriptors later) is offered. A later one can be taken as a vertex of the new batch, because the slice opens the tag as soon as the allocation arrives, a few cycles after the descriptor is first offered and before its last beat is taken.
 
 Sequence check. The core expects each descriptor's ``seq`` to be one more than the previous one's, modulo 65,536. The first descriptor after reset sets the expectation. A descriptor that breaks it, while ``seq_check_enable`` is set, increments ``SEQ_ERRORS`` and is still processed normally, and the expectation follows its ``seq``.
 
