@@ -4,14 +4,14 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 ![Routed top level at flow commit c77434d, before its repair: the reorder and four slices in one row above the spine, whose wiring is densest in the crossbar near the middle](runs/germander_pa_routed_c77434d.png)
 
-**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Both partitions, repaired after routing with a whole reroute at flow commit `945d2eb`, end their whole runs SIGNOFF PASS at commit `8506d0e` (28 checks each): the slice at +3.1 ps setup and +4.6 ps hold, the reorder at +26.0 ps and +1.2 ps (record "Repair with a whole reroute, and the revision's first repairs"). The top, built against the partitions' routed views (flow commit `c77434d`), routed to zero router violations; its repair took the routed -92.8 ps of setup (crossbar destination registers) to +5.3 ps and left -5.2 ps of hold at the fast corner on `u_slice3/setup_ready`, a net outside the core rows, and the changed nets' reroute stopped on a scan enable pin without access point, so the stage was routing the whole top again at landing. The top therefore has no final database and no whole run at this flow; its last whole run is the SIGNOFF FAIL of `8066219`. The slice's ECO revision, repaired to the revision's budgets on the base's final database and routed again whole, ends its whole run SIGNOFF PASS at commit `b7de74c` (29 checks, +1.5 ps setup, +1.7 ps hold, 191 cells changed, 0.47% of the base), the first revision to pass; the reorder's and the top's revisions are not built. The open items of the last whole runs stand in `signoff/pending`.
+**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Both partitions, rebuilt from an empty build folder at flow commit `a2b4be5` and repaired after routing with a whole reroute, end their whole runs SIGNOFF PASS at commit `09550f6` (28 checks each): the slice at +3.7 ps setup and +4.2 ps hold, the reorder at +36.9 ps and +1.4 ps (record "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair"). The slice now holds 50 ps of hold skew on `setup_ready`, and the base reorder is repaired against the revision's descriptor budget, so it already meets it (+14.7 ps under the revision's SDC, against -33.0 ps before). The top has no final database and no whole run at this flow: it was placed and given its tree against the partitions' routed views, and its detailed routing was stopped to free the cores for the partitions' repairs; its last whole run is the SIGNOFF FAIL of `8066219`. The slice's ECO revision ends its whole run SIGNOFF PASS at commit `b7de74c` on the base of flow `945d2eb` (29 checks, +1.5 ps setup, +1.7 ps hold, 191 cells changed, 0.47% of the base); it has not been rebuilt on the base of flow `a2b4be5`, and the reorder's and the top's revisions are not built. The open items of the last whole runs stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 ns | slice +3.1 ps and reorder +26.0 ps in their whole runs at `8506d0e` (flow `945d2eb`); top -92.8 ps routed and +5.3 ps after its repair, before its reroute (flow `c77434d`), -102.2 ps in its whole run at `8066219`; flat across the hierarchy -168.6 ps at `8066219`, not yet run at the new flow | sign-off runs, stage logs, `checks/flat_timing.tcl` |
-| Hold, fast corner | 8 ps uncertainty | slice +4.6 ps and reorder +1.2 ps in their whole runs at `8506d0e`; top -10.9 ps routed and -5.2 ps after its repair (flow `c77434d`); flat -6.6 ps at `8066219` | same |
+| Core clock, slow corner | 1.0 ns | slice +3.7 ps and reorder +36.9 ps in their whole runs at `09550f6` (flow `a2b4be5`); top -0.7 ps on its global routes (flow `a2b4be5`, not routed in detail), -92.8 ps routed and +5.3 ps after its repair at flow `c77434d`, -102.2 ps in its whole run at `8066219`; flat across the hierarchy -168.6 ps at `8066219`, not yet run at the new flow | sign-off runs, stage logs, `checks/flat_timing.tcl` |
+| Hold, fast corner | 8 ps uncertainty | slice +4.2 ps and reorder +1.4 ps in their whole runs at `09550f6`; top -10.9 ps routed and -5.2 ps after its repair (flow `c77434d`); flat -6.6 ps at `8066219` | same |
 | APB clock | 5.0 ns, asynchronous | constrained; crossings pass at the top with every crossing listed (`8066219`) | top sign-off run |
 | Scan shift | 10 ns | the shift simulation passes all 14 chains of the routed netlists of `8066219`; shift hold at the top's tree stage (flow `c77434d`, with the lockup latches) -44.9 ps at FF before repair and +8.0 ps after it, against -89.4 ps on the routed top of `8066219` | `checks/scan_shift.sh`, top tree stage, top sign-off run |
 | Port budgets, base | setup out 600, return in 450, descriptors in 400 ps | in the SDC, counted from the mean register clock arrival; the partition budgets are derived in the constraints document | `signoff run --early` (CI) |
@@ -29,7 +29,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | set in the route and repair stages; checked at placement | same |
 | SLVT share | at most 25% | 0.06% (slice), 0.12% (reorder), 0.05% (top) of the logic cells at `8066219` | `checks/slvt_share.tcl` |
 | Core skew across the hierarchy | at most 100 ps | 104.0 ps at the slow corner and 86.6 ps at the fast corner at `8066219` | `checks/clock_skew.tcl` |
-| Static IR drop | 3% per rail (2% top, 1% partition) | slice 0.53% (VDD) and 0.56% (VSS), reorder 0.32% and 0.33%, in their whole runs at `8506d0e`; top 2.67% (VDD) and 2.98% (VSS) at `8066219`, before the denser mesh | sign-off runs |
+| Static IR drop | 3% per rail (2% top, 1% partition) | slice 0.56% and reorder 0.33% (worst rail) in their whole runs at `09550f6`; top 2.67% (VDD) and 2.98% (VSS) at `8066219`, before the denser mesh | sign-off runs |
 
 The size is over the requirement's estimate at every window depth tried (32, 64 and 96). Depth 32, the nearest, is built, and the run record "First synthesis and the window depth" gives the counts and the cause: the slice's return writer and vertex buffer and the top's crossbar, which hold the function that the specification asks for. The clock trees, the hold buffers and the repairs add about 20% to the synthesized count. Nothing was padded or cut.
 
@@ -39,17 +39,17 @@ The size is over the requirement's estimate at every window depth tried (32, 64 
 
 | Level | Revision | Commit | Verdict | Passed | Open or failed |
 |---|---|---|---|---|---|
-| `pa_reorder` | base | `8506d0e` (build: repair at flow `945d2eb`) | SIGNOFF PASS | 28: every check that applies, among them slack (+26.0 / +1.2 ps), electrical, clocks, routing, DRC, LVS, equiv, rtl, IR 0.33%, power 12.8 mW, bench, coverage, mutants | none |
-| `pa_slice` | base | `8506d0e` (build: repair at flow `945d2eb`) | SIGNOFF PASS | 28: every check that applies, among them slack (+3.1 / +4.6 ps), electrical, clocks, routing, DRC (41 of 204 windows drawn), LVS, equiv, rtl, IR 0.56%, power 31.3 mW, bench, coverage, mutants | none |
+| `pa_reorder` | base | `09550f6` (build: every stage at flow `a2b4be5`) | SIGNOFF PASS | 28: every check that applies, among them slack (+36.9 / +1.4 ps), electrical, clocks, routing, DRC, LVS, equiv, rtl, IR 0.33%, power 12.8 mW, bench, coverage, mutants | none |
+| `pa_slice` | base | `09550f6` (build: every stage at flow `a2b4be5`) | SIGNOFF PASS | 28: every check that applies, among them slack (+3.7 / +4.2 ps), electrical, clocks, routing, DRC (41 of 204 windows drawn), LVS, equiv, rtl, IR 0.56%, power 31.3 mW, bench, coverage, mutants | none |
 | `germander_pa` | base | `8066219` | SIGNOFF FAIL | 18, among them equiv, crossings, gatesim, exceptions, sdc, grid, bench, coverage, mutants | slack (-102.2 ps setup, -5.9 ps hold, -89.4 ps shift hold), electrical, clocks, IR (2.67% / 2.98% against 2%), rtl, levels; rebuilt at flow `c77434d` and routed to zero router violations, repaired to +5.3 ps setup and -5.2 ps hold, and routing again whole at landing |
 | `pa_slice` | ECO | `b7de74c` (build: revision repair at flow `945d2eb` on the base of `8506d0e`) | SIGNOFF PASS | 29: every check that applies, among them frozen (ports, logic, clock tree, pins, pin order, outline), equiv, rtl, slack (+1.5 / +1.7 ps), DRC, LVS, the 3% goal (0.47%) | none |
 | `pa_reorder`, `germander_pa` | ECO | none | not run | | the reorder's revision was in its repair stage at landing, and the top's waits for its base's final database |
 
-The check lines are in `runs/pa_slice_signoff_945d2eb.txt`, `runs/pa_reorder_signoff_945d2eb.txt`, `runs/pa_slice_eco_signoff_945d2eb.txt` (the slice's revision) and `runs/germander_pa_signoff.txt` (commit `8066219`). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it. From the current flow on, only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links get a port buffer at their pin.
+The check lines are in `runs/pa_slice_signoff_a2b4be5.txt`, `runs/pa_reorder_signoff_a2b4be5.txt`, `runs/pa_slice_eco_signoff_945d2eb.txt` (the slice's revision) and `runs/germander_pa_signoff.txt` (commit `8066219`). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it. From the current flow on, only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links get a port buffer at their pin.
 
 The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. `make checks` and `make checks-faults` last ran in full at commit `8066219`, where flat timing (setup -168.6 ps, hold -6.6 ps) and core skew at the slow corner (104.0 ps) failed and the rest passed. `checks/frozen_macros.tcl` is new. No revision is built yet, so it has run only on stand-in databases (two copies of each partition's clock-tree database, the reorder's standing in for the top), where it passed, and on the same with its spoiled input, where it failed on the moved macro of each level as it must.
 
-Known weak points: the repair after routing reroutes a whole partition (79 minutes for the slice on seven threads, 87 for the reorder on eight), because rerouting only the changed nets cost the same whole-level passes and stopped on pins without access point (DRT-1231), which the top's repair met too; the cause of those stops was not found; the top's repair left -5.2 ps of hold on `u_slice3/setup_ready`, a net outside the core rows that only the slice's budget for `setup_ready` can cover; the reorder's hold margin in its whole run (+1.2 ps at the fast corner on `desc_valid`) is below the 4 to 6 ps by which flat timing reads a partition's hold worse; the base repair does not hold the late change's 50 ps on the descriptor inputs, and the slice's return inputs carry delay cells from the tree stage that the revision has to size down; the slice's DRC deck judged 41 of 204 windows; the top has not been signed off since `8066219`, so its crossbar setup, slew, clock slew, drop and flat timing fixes are not yet judged by sign-off; the mutants that survive (listed in each run's `mutants.csv`, seven at the slice) have no better test yet, and among them is tag-table close logic in the slice that no port can observe.
+Known weak points: the repair after routing reroutes a whole partition (77 minutes for the slice on seven threads, 95 for the reorder on eight), because rerouting only the changed nets cost the same whole-level passes and stopped on pins without access point (DRT-1231), whose cause was not found; the top's changed-net reroute now routes a stopping pin's net again, twice, before it routes the whole top, which is untried on a top; the slice's setup repair on the global routes removes the `setup_ready` hold buffers of its tree stage, so its routed views, which the top is routed against, read up to -30 ps of fast hold on that pin that its final views do not; the reorder's hold margin in its whole run (+1.4 ps at the fast corner on `desc_valid`) is below the 4 to 6 ps by which flat timing reads a partition's hold worse; the slice's DRC deck judged 41 of 204 windows; the top has not been signed off since `8066219`, so its crossbar setup, slew, clock slew, drop and flat timing fixes are not yet judged by sign-off; the mutants that survive (the record "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair" lists them with the reason of each: five at the slice, four at the reorder) have no better test yet, and among them is tag-table close logic in the slice that no port can observe; a stale return offered in the cycles after a descriptor is offered is taken as the new batch's vertex, which the interface description now states and the bench does not test; a build takes longer than a session (about four hours for the partitions and as long again for the top after them), so the top's closure depends on a build folder that outlives a session.
 
 ## Work items
 
@@ -58,7 +58,7 @@ Known weak points: the repair after routing reroutes a whole partition (79 minut
 | Trial netlist: specification, models, RTL, bench, constraints and flow through placement | resolved; the size estimate is missed at every window depth (see the synthesis record) |
 | Cases from a second review of the plan | resolved; each has its bench case or run, listed in the design review table as R13 to R16 |
 | First full pass: scan, clock trees, routing, GDS, whole sign-off, RTL freeze | resolved at `8066219` |
-| Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: both partitions pass their whole runs at `8506d0e`; the top is routed and repaired at the current flow and was routing again whole at landing, with -5.2 ps of hold left on `u_slice3/setup_ready`; `make checks` and `make checks-faults` wait for the top's final database |
+| Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: both partitions pass their whole runs at `09550f6` (flow `a2b4be5`); the top has no routed database at this flow; `make checks` and `make checks-faults` wait for the top's final database |
 | Late change: the ECO revision of every level, hand-off and release 1.0 | open: constraints, budgets, configurations with `[frozen]` tables and the 3% goal, the return link move, make targets, the macro check, pin orders and integration notes are written; the slice's revision passes its whole run at `b7de74c`; the reorder's and the top's revisions are not built, and release 1.0 is not declared |
 
 ## Using the repository
