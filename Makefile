@@ -135,12 +135,14 @@ $(addprefix eco-,$(LEVELS)): eco-%: route-% $$(call top_needs,$$*)
 final_outputs = $(addprefix $(BUILD)/$(1)/final.,odb def v spef gds)
 partition_gds = $(if $(filter germander_pa,$(1)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds))
 
+# The last setup misses that the repair's reroute leaves are recovered first by threshold swaps alone
+# (flow/eco_trim.tcl), which route nothing again.
 $(addprefix final-,$(LEVELS)): final-%: eco-%
 	@$(STAGE) $(BUILD)/$*/final.stamp \
-	  --inputs $(call flow_inputs,$*) flow/final.tcl flow/stream.sh $(BUILD)/$*/6_eco.odb $(call views,$*) $(call partition_gds,$*) \
-	  --outputs $(call final_outputs,$*) \
+	  --inputs $(call flow_inputs,$*) $(call eco_sdc,$*) flow/eco_trim.tcl flow/final.tcl flow/stream.sh $(BUILD)/$*/6_eco.odb $(call views,$*) $(call partition_gds,$*) \
+	  --outputs $(BUILD)/$*/6_1_trim.odb $(call final_outputs,$*) \
 	  --settings LEVEL=$* \
-	  -- sh -c '$(call stage_env,$*) $(call openroad_run,$*,final,final) && $(call stage_env,$*) flow/stream.sh'
+	  -- sh -c '$(call stage_env,$*) $(call openroad_run,$*,eco_trim,eco_trim) && $(call stage_env,$*) $(call openroad_run,$*,final,final) && $(call stage_env,$*) flow/stream.sh'
 
 # Write each level's views from its routed database, one corner a session
 # The top reads the partitions' views; the top's own views are for chip integration.
@@ -183,10 +185,10 @@ $(addprefix revision-,$(LEVELS)): revision-%: final-% $$(call revision_needs,$$*
 
 $(addprefix revision-final-,$(LEVELS)): revision-final-%: revision-%
 	@$(STAGE) $(REVISION_BUILD)/$*/final.stamp \
-	  --inputs $(call revision_inputs,$*) flow/final.tcl flow/stream.sh $(REVISION_BUILD)/$*/6_eco.odb $(call revision_views,$*) $(call revision_gds,$*) \
-	  --outputs $(addprefix $(REVISION_BUILD)/$*/final.,odb def v spef gds) \
+	  --inputs $(call revision_inputs,$*) flow/eco_trim.tcl flow/final.tcl flow/stream.sh $(REVISION_BUILD)/$*/6_eco.odb $(call revision_views,$*) $(call revision_gds,$*) \
+	  --outputs $(REVISION_BUILD)/$*/6_1_trim.odb $(addprefix $(REVISION_BUILD)/$*/final.,odb def v spef gds) \
 	  --settings LEVEL=$* REVISION=eco \
-	  -- sh -c '$(call revision_env,$*) openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$*/final.log flow/final.tcl && $(call revision_env,$*) flow/stream.sh'
+	  -- sh -c '$(call revision_env,$*) openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$*/eco_trim.log flow/eco_trim.tcl && $(call revision_env,$*) openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$*/final.log flow/final.tcl && $(call revision_env,$*) flow/stream.sh'
 
 revision_view_runs = $(foreach corner,$(view_corners),$(call revision_env,$(1)) CORNERS=$(corner) openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$(1)/abstract_$(corner).log flow/abstract.tcl &&) true
 

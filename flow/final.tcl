@@ -7,8 +7,9 @@ source flow/common.tcl
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
 set sdc_name [expr {$revision eq "eco" ? "${level}_eco" : $level}]
 
-puts "final $level: reading $build_dir/6_eco.odb"
-load_design $build_dir/6_eco.odb
+# Read the repaired database after its threshold swaps (flow/eco_trim.tcl)
+puts "final $level: reading $build_dir/6_1_trim.odb"
+load_design $build_dir/6_1_trim.odb
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 
