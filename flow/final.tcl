@@ -69,13 +69,15 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 puts "final $level: wrote final.spef"
 
-# Read constraints with the tree built
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-read_sdc constraints/${sdc_name}_func.sdc
+# Read the parasitics, then the constraints with the tree built
+# The SDC picks the register that its port budgets count from when it is read, so it is read after
+# the parasitics, as sign-off reads it (see flow/eco_trim.tcl).
 foreach corner $corners {
   read_spef -corner $corner $build_dir/final.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/${sdc_name}_func.sdc
+set_propagated_clock [all_clocks]
 
 # Report timing at both corners
 set timing_report $report_dir/final_timing.rpt

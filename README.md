@@ -74,7 +74,7 @@ The project needs the installed tools of its machine: Yosys (with `read_slang`),
 | `make cts-<level>`, `make route-<level>` | Clock tree and repair with it (`4_cts.odb`), then global and detailed routing and fill (`5_route.odb`) |
 | `make route-abstract-<partition>` | A partition's LEF and Liberty from its routed database before its repair (`route_views/`), which the top is placed, given its tree and routed against |
 | `make eco-<level>` | Repair on the extracted routed database, with the clock tree held, then the reroute: the whole partition, or the top's changed nets (`6_eco.odb`, `reports/eco_changes.rpt`) |
-| `make final-<level>`, `make abstract-<level>` | Final database, DEF, netlist, SPEF and GDS (`build/<level>/final.*`); then the level's LEF and Liberty views, one corner a session |
+| `make final-<level>`, `make abstract-<level>` | Threshold swaps for the setup that the repair's reroute lost (`6_1_trim.odb`, `reports/trim.rpt`), then the final database, DEF, netlist, SPEF and GDS (`build/<level>/final.*`); then the level's LEF and Liberty views, one corner a session |
 | `make revision-final-<level>`, `make revision-abstract-<level>` | The ECO revision of a level, built from its base's final database with its own constraints (`build/revision/<level>/`) |
 | `make signoff` | Every level of both revisions to GDS, a whole `signoff run` at each, `make checks` and `make checks-revision`; hours, outside CI |
 | `make checks`, `make checks-revision`, `make checks-faults` | The project's own checks on the base's final data, on the revision's, and each on a spoiled input |
