@@ -38,6 +38,76 @@ if {[info exists ::env(TRIM_EXTRACT)]} {
 }
 exec env TRIM_EXTRACT=1 openroad -no_init -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
 
+# Clock slew at the typical corner, in the base only
+# Sign-off holds the slew at every register clock pin to 60 ps at the typical corner, which the flow
+# does not time. The reorder of flow commit 8706199 passed it at 61.3 ps on two pins of one leaf
+# (u_intake/conn_write_word[6]_inverted_reg/CLK). A leaf driver that reaches more than 58 ps at a
+# register takes the next faster threshold flavor, which keeps its footprint and its wires; it runs
+# before the setup and hold swaps below, so that they time the tree as it will stand. The late
+# change's revision freezes the clock tree and skips this.
+set clock_limit 58.0
+if {[info exists ::env(TRIM_CLOCK)]} {
+  load_design $input_db
+  set block [ord::get_db_block]
+  read_spef $build_dir/trim_before.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/${sdc_name}_func.sdc
+  set_propagated_clock [all_clocks]
+  set top_layer [expr {$level eq "germander_pa" ? "M7" : "M6"}]
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  global_route -start_incremental
+  set swaps {}
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+      set slew [get_property $pin slew_max]
+      if {$slew <= $clock_limit} {
+        continue
+      }
+      set name [get_full_name $pin]
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] [format "%.1f ps at %s" $slew $name]
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    dict for {name reason} $drivers {
+      set master [get_property [get_cells $name] ref_name]
+      if {![regexp {^(.*)_(R|L)$} $master -> base flavor]} {
+        puts "trim $level: clock driver $name ($master) has no faster flavor; $reason"
+        continue
+      }
+      set target ${base}_[expr {$flavor eq "R" ? "L" : "SL"}]
+      # The repair marked every clock driver dont_touch; the mark is lifted for the swap and set again.
+      unset_dont_touch [get_cells $name]
+      replace_cell [get_cells $name] $target
+      set_dont_touch [get_cells $name]
+      lappend swaps "clock slew: $name $master -> $target ($reason at the typical corner)"
+    }
+  }
+  set worst_clock_slew 0.0
+  foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+    set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
+  }
+  set stream [open $build_dir/reports/trim_clock.rpt w]
+  puts $stream "clock slew swaps: [llength $swaps]"
+  foreach line $swaps {
+    puts $stream "  $line"
+  }
+  puts $stream [format "worst register clock pin slew at the typical corner: %.1f ps" $worst_clock_slew]
+  close $stream
+  puts [format "trim %s: %d clock driver swaps; worst register clock slew at the typical corner %.1f ps" \
+    $level [llength $swaps] $worst_clock_slew]
+  write_db $build_dir/6_0_clock.odb
+  exit
+}
+if {$revision ne "eco"} {
+  file mkdir $build_dir/reports
+  exec env TRIM_CLOCK=1 CORNERS=typical openroad -no_init -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+  set input_db $build_dir/6_0_clock.odb
+}
+
 puts "trim $level: reading $input_db against constraints/${sdc_name}_func.sdc"
 load_design $input_db
 set block [ord::get_db_block]
@@ -198,6 +268,14 @@ for {set step 0} {$step < 200} {incr step} {
 }
 
 set swapped [llength $changed]
+if {$revision ne "eco"} {
+  set stream [open $build_dir/reports/trim_clock.rpt]
+  set clock_text [read $stream]
+  close $stream
+  set stream [open $trim_report a]
+  puts -nonewline $stream $clock_text
+  close $stream
+}
 set stream [open $trim_report a]
 puts $stream "threshold swaps: $swapped"
 foreach line $changed {
