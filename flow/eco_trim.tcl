@@ -174,7 +174,9 @@ proc worst_path {kind} {
       set worst_slack $slack
     }
   }
-  return [lindex [find_timing_paths -path_delay $kind -scene $worst_corner] 0]
+  # Sorted by slack, since without it the first path is that of the first clock group (the top's
+  # first path was a met pclk path while clk missed by 74.6 ps).
+  return [lindex [find_timing_paths -path_delay $kind -scene $worst_corner -sort_by_slack -group_path_count 1] 0]
 }
 
 # The cell on a path with the largest delay that has a flavor in the given direction
@@ -224,7 +226,7 @@ set changed {}
 # Setup: to a faster flavor, undone where hold falls below the lower of its figure and zero
 set hold_floor [expr {min([worst min], 0.0)}]
 set refused {}
-for {set step 0} {$step < 200} {incr step} {
+for {set step 0} {$step < 1500} {incr step} {
   set path [worst_path max]
   if {$path eq "" || [get_property $path slack] >= 2.0} {
     break
@@ -247,7 +249,7 @@ for {set step 0} {$step < 200} {incr step} {
 # Hold: to a slower flavor, undone where setup falls below the lower of its figure and zero
 set setup_floor [expr {min([worst max], 0.0)}]
 set refused {}
-for {set step 0} {$step < 200} {incr step} {
+for {set step 0} {$step < 1500} {incr step} {
   set path [worst_path min]
   if {$path eq "" || [get_property $path slack] >= $hold_target} {
     break
