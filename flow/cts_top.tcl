@@ -69,7 +69,21 @@ report_slack "leaves upsized" $timing_report
 # long net into a partition. slice_alloc_tag[2] reached u_slice3 over 117.7 fF with 1.44 ns of slew
 # in flat timing. No wire at the top runs longer than 150 um unbuffered, about 60 ps of wire delay
 # at the platform's average resistance.
+# The clock nets are held while it runs: at flow commit 546843b it put two BUFx16f buffers
+# (wire15657, wire15658) on clock nets, and registers behind them saw up to 118 ps of clock slew at
+# the typical corner against sign-off's 60 ps, beyond what the leaf drivers' threshold swaps reach.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
 repair_design -max_wire_length 150
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+puts "cts_top $level: [llength $clock_nets] clock nets held while long wires were buffered"
 report_slack "long wires buffered" $timing_report
 
 # Repair setup with margin for the routes
