@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs", "The top's detailed routing and the whole sign-off runs of every level", "The top placed over the whole spine against the routed partitions", "Every level at one commit, and the next build", "Slice routing and the hold buffers at its south corners", "Hold repair that keeps setup", "Repair after routing", "Repair with a whole reroute, and the revision's first repairs" and "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair".
+One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs", "The top's detailed routing and the whole sign-off runs of every level", "The top placed over the whole spine against the routed partitions", "Every level at one commit, and the next build", "Slice routing and the hold buffers at its south corners", "Hold repair that keeps setup", "Repair after routing", "Repair with a whole reroute, and the revision's first repairs" "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair" and "Threshold swaps after the repair, and the order of parasitics and constraints".
 
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 Run                 Commit, depth  Level        Stage reached WNS (ps)   TNS (ps) Hold    DRC     Area (um2)
@@ -77,6 +77,16 @@ rebuild repair      a2b4be5, 32    pa_reorder   final         +36.9      0      
 whole run           09550f6, 32    pa_slice     sign-off      +3.7       0        +4.2    0       7,478
 whole run           09550f6, 32    pa_reorder   sign-off      +36.9      0        +1.4    0       3,895
 top GRT             a2b4be5, 32    germander_pa global route  -0.7       not read -30.4   stopped overflow 0
+rebuild GRT repair  4a12859, 32    pa_slice     global route  +7.5       0        -30.0   0       n/a
+rebuild GRT repair  4a12859, 32    pa_reorder   global route  +0.7       0        -24.2   0       n/a
+repair, whole       4a12859, 32    pa_slice     ECO reroute   -15.6      not read 0.0     0       n/a
+threshold swaps     8706199, 32    pa_slice     final         +12.8      0        0.0     0       n/a
+whole run           8706199, 32    pa_slice     sign-off      +13.6      0        +0.0    0       7,477
+threshold swaps     546843b, 32    pa_reorder   final         +50.4      0        +3.4    0       n/a
+whole run           546843b, 32    pa_reorder   sign-off      +50.4      0        +3.4    0       3,866
+top tree            546843b, 32    germander_pa clock tree    +26.6      0        -16.8   not run n/a
+top routed          546843b, 32    germander_pa detailed rte  -95.7      not read -6.0    0       n/a
+top repair          546843b, 32    germander_pa ECO, before rt +5.2      0        +2.1    running n/a
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
@@ -100,3 +110,5 @@ The global placer stopped at an overflow of 0.19 to 0.20 in every run, its own t
 The rows from commits ``945d2eb`` and ``8506d0e`` are from the record "Repair with a whole reroute, and the revision's first repairs". The repair rows give the final databases after the repair and the whole reroute, with the router's violations left, and the whole runs (``runs/pa_slice_signoff_945d2eb.txt``, ``runs/pa_reorder_signoff_945d2eb.txt``) end SIGNOFF PASS with sign-off's own slack and the DRC deck's count. The reorder's hold is at the fast corner on ``desc_valid`` into ``u_intake/port_taken``, where the stage's own timing read +5.5 ps. The top's routed row is its route stage against the partitions' routed views, timed on the repair stage's extraction before repair, with the router's violations at the end of its seven passes. The top's repair row gives slack after the repair, before the reroute, and the DRC column the router's violations after the first pass of the whole reroute that followed the stop on a pin without access point; it was running at landing. The revision row is the slice's ECO revision's whole run (``runs/pa_slice_eco_signoff_945d2eb.txt``), SIGNOFF PASS with 0.47% of its base's cells changed.
 
 The rows from commits ``a2b4be5`` and ``09550f6`` are from the record "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair", every stage built again from an empty build folder. The global route repair rows give slack after the repair on the global routes and the detailed router's violations at the end of the route stage; the repair rows give the final databases after the repair and the whole reroute; the whole runs (``runs/pa_slice_signoff_a2b4be5.txt``, ``runs/pa_reorder_signoff_a2b4be5.txt``) end SIGNOFF PASS with sign-off's own slack. The top's global route row is before any repair, against the partitions' routed views; its hold total is -114.1 ps, and its detailed routing was stopped.
+
+The rows from commits ``4a12859`` to ``546843b`` are from the record "Threshold swaps after the repair, and the order of parasitics and constraints", built again from an empty build folder on a faster machine. The slice's repair row gives its final stage's timing of the repaired and rerouted database with the parasitics read first, before any swap; the threshold swap rows are the final stage after ``flow/eco_trim.tcl``. The whole runs' hold is sign-off's (the slice's is +0.005 ps). The top's tree row is after its tree stage against the partitions' routed views, whose only fast hold misses are the four ``u_sliceN/setup_ready`` pins; its routed row is the repair stage's timing of the routed top against the partitions' final views, and the repair row its figures after repair, before the reroute of its changed nets.

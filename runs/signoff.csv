@@ -22,35 +22,35 @@ pa_reorder,bench_list_triangles_per_kcycle,731
 pa_reorder,bench_steady_end_ns,3648.5
 pa_reorder,bench_steady_start_ns,753.5
 pa_reorder,bench_triangles_per_kcycle,1146
-pa_reorder,cell_area_um2,3895.15
+pa_reorder,cell_area_um2,3866.31
 pa_reorder,core_area_um2,7678.64
 pa_reorder,die_area_um2,7910.99
 pa_reorder,excepted_endpoints,0
 pa_reorder,exceptions,4
-pa_reorder,hold_slack_ns,0.001404
+pa_reorder,hold_slack_ns,0.003415
 pa_reorder,period_ns,1
-pa_reorder,power_mw,12.7658
-pa_reorder,setup_slack_ns,0.03686
+pa_reorder,power_mw,12.7515
+pa_reorder,setup_slack_ns,0.050413
 pa_reorder,synth_cells,19041
 pa_reorder,timed_endpoints,22740
-pa_reorder,wire_length_um,150112
+pa_reorder,wire_length_um,149474
 pa_slice,bench_cycles,4049
 pa_slice,bench_list_triangles_per_kcycle,731
 pa_slice,bench_steady_end_ns,3648.5
 pa_slice,bench_steady_start_ns,753.5
 pa_slice,bench_triangles_per_kcycle,1146
-pa_slice,cell_area_um2,7478.45
+pa_slice,cell_area_um2,7476.52
 pa_slice,core_area_um2,18523.4
 pa_slice,die_area_um2,18825.2
 pa_slice,excepted_endpoints,0
 pa_slice,exceptions,4
-pa_slice,hold_slack_ns,0.004194
+pa_slice,hold_slack_ns,5e-06
 pa_slice,period_ns,1
-pa_slice,power_mw,31.2506
-pa_slice,setup_slack_ns,0.003655
+pa_slice,power_mw,31.2419
+pa_slice,setup_slack_ns,0.013635
 pa_slice,synth_cells,32055
 pa_slice,timed_endpoints,53222
-pa_slice,wire_length_um,355619
+pa_slice,wire_length_um,354790
 pa_slice_eco,bench_cycles,4049
 pa_slice_eco,bench_list_triangles_per_kcycle,731
 pa_slice_eco,bench_steady_end_ns,3648.5
