@@ -81,12 +81,15 @@ rebuild GRT repair  4a12859, 32    pa_slice     global route  +7.5       0      
 rebuild GRT repair  4a12859, 32    pa_reorder   global route  +0.7       0        -24.2   0       n/a
 repair, whole       4a12859, 32    pa_slice     ECO reroute   -15.6      not read 0.0     0       n/a
 threshold swaps     8706199, 32    pa_slice     final         +12.8      0        0.0     0       n/a
-whole run           8706199, 32    pa_slice     sign-off      +13.6      0        +0.0    0       7,477
+whole run           546843b, 32    pa_slice     sign-off      +13.6      0        +0.0    0       7,477
 threshold swaps     546843b, 32    pa_reorder   final         +50.4      0        +3.4    0       n/a
 whole run           546843b, 32    pa_reorder   sign-off      +50.4      0        +3.4    0       3,866
 top tree            546843b, 32    germander_pa clock tree    +26.6      0        -16.8   not run n/a
 top routed          546843b, 32    germander_pa detailed rte  -95.7      not read -6.0    0       n/a
-top repair          546843b, 32    germander_pa ECO, before rt +5.2      0        +2.1    running n/a
+top repair          546843b, 32    germander_pa ECO, before rt +5.2      0        +2.1    0       n/a
+top threshold swaps 6905fd5, 32    germander_pa final         +3.0       0        +1.0    0       n/a
+top whole run       6905fd5, 32    germander_pa sign-off      met (func) 0        -17.2 sh see rec  n/a
+revision, whole run 6905fd5, 32    pa_reorder ECO sign-off    met        0        met     0       3,867
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
@@ -111,4 +114,4 @@ The rows from commits ``945d2eb`` and ``8506d0e`` are from the record "Repair wi
 
 The rows from commits ``a2b4be5`` and ``09550f6`` are from the record "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair", every stage built again from an empty build folder. The global route repair rows give slack after the repair on the global routes and the detailed router's violations at the end of the route stage; the repair rows give the final databases after the repair and the whole reroute; the whole runs (``runs/pa_slice_signoff_a2b4be5.txt``, ``runs/pa_reorder_signoff_a2b4be5.txt``) end SIGNOFF PASS with sign-off's own slack. The top's global route row is before any repair, against the partitions' routed views; its hold total is -114.1 ps, and its detailed routing was stopped.
 
-The rows from commits ``4a12859`` to ``546843b`` are from the record "Threshold swaps after the repair, and the order of parasitics and constraints", built again from an empty build folder on a faster machine. The slice's repair row gives its final stage's timing of the repaired and rerouted database with the parasitics read first, before any swap; the threshold swap rows are the final stage after ``flow/eco_trim.tcl``. The whole runs' hold is sign-off's (the slice's is +0.005 ps). The top's tree row is after its tree stage against the partitions' routed views, whose only fast hold misses are the four ``u_sliceN/setup_ready`` pins; its routed row is the repair stage's timing of the routed top against the partitions' final views, and the repair row its figures after repair, before the reroute of its changed nets.
+The rows from commits ``4a12859`` to ``546843b`` are from the record "Threshold swaps after the repair, and the order of parasitics and constraints", built again from an empty build folder on a faster machine. The slice's repair row gives its final stage's timing of the repaired and rerouted database with the parasitics read first, before any swap; the threshold swap rows are the final stage after ``flow/eco_trim.tcl``. The whole runs' hold is sign-off's (the slice's is +0.005 ps). The top's tree row is after its tree stage against the partitions' routed views, whose only fast hold misses are the four ``u_sliceN/setup_ready`` pins; its routed row is the repair stage's timing of the routed top against the partitions' final views, and the repair row its figures after repair, before the reroute of its changed nets, whose router reached zero. The top's threshold swap row is its final stage's own timing; its whole run meets setup and hold in the functional mode and misses shift hold by 17.2 ps at the slow corner (its DRC figure is in its excerpt, where given). The revision row is the reorder's ECO revision, SIGNOFF FAIL on 0.3 ps of slew and a missing record row, with slack met.
