@@ -116,11 +116,13 @@ Whole runs and the project's checks
 
 Both partitions end their whole runs SIGNOFF PASS at commit ``546843b`` (``runs/pa_slice_signoff_546843b.txt``, ``runs/pa_reorder_signoff_546843b.txt``): the slice at +13.6 ps of setup and +0.005 ps of hold, IR 0.53% and 0.56%, 31.24 mW; the reorder at +50.4 ps and +3.4 ps, IR 0.32% and 0.33%, 12.75 mW, with its clock slew under 60 ps after the leaf driver's swap. The slice's hold is the scan path named above, which no swap reaches.
 
-The top's whole run at commit ``6905fd5`` (``runs/germander_pa_signoff_6905fd5.txt``) reads the threshold-swapped top. In the functional mode setup and hold pass at every corner. Its rtl check and its static drop (0.50% on VDD and 0.55% on VSS against 2%, with the denser mesh fed at the bumps) pass for the first time, and so does the capacitance of the long spine nets, so their pending rows are removed. It fails on:
+The top's whole run at commit ``6905fd5`` (``runs/germander_pa_signoff_6905fd5.txt``) reads the threshold-swapped top. In the functional mode setup and hold pass at every corner. Its rtl check and its static drop (0.50% on VDD and 0.55% on VSS against 2%, with the denser mesh fed at the bumps) pass for the first time, and so does the capacitance of the long spine nets, so their pending rows are removed. Its DRC deck passed on 276 of 1,378 windows in 76 minutes, and its power is 28.4 mW. It fails on:
 
 - slew at 109 pins at the slow corner: 1.11 ns at the reset synchronizers' D and SETN pins (``u_core_reset.u_sync``, ``u_apb_slave.u_reset_sync``), on the scan mode net that case analysis keeps out of repair; up to 0.44 ns at inputs of the scan enable tree's first level; and crossbar nets after the reroute;
 - clock slew of 117.96 ps at the typical corner at 34 register clock pins, behind ``wire15657`` and ``wire15658``;
 - shift hold of -17.2 ps at the slow corner on 32 endpoints from ``clk`` into ``pclk`` registers (``core_read_data[23]_inverted_reg`` to ``apb_prdata[23]_inverted_reg``), whose ``clk`` launch path runs through three more long-wire buffers on the ``clk`` root (``wire15654`` to ``wire15656``), put there after ``pclk`` had been balanced against it;
+- levels: the slice's final stage wrote its GDS again at ``6905fd5`` after the slice's whole run, so no slice run has judged the GDS that the top reads (the reorder's has);
+- record: its figures differ from those recorded at ``8066219`` (cell area 4,932 against 4,722 um2, 23 exceptions against 24);
 - the port buffer item, tried again as the ``tool:`` row asks: it lists exactly the 2,194 ports that abut a partition pin (``setup0_`` to ``setup3_`` and ``desc_``), and no return or scan link port, which now have a port buffer at their pin; ``checks/port_buffers.tcl`` passes on all 2,194.
 
 ``make checks`` at the same build (``runs/checks_6905fd5.txt``): SLVT share (1.52% at most), utilization, channels, port buffers, the scan shift simulation through all 14 chains and the four-state simulation pass. Flat timing fails: setup -31.1 ps at the slow corner inside the slices, on return inputs (``ret1_data[51]`` into ``u_slice1/u_writer/beat_data[51]_reg``), hold -21.6 ps at the slow and -9.8 ps at the fast corner at the top; and core skew is 139.0 ps at the slow corner (106.4 ps at the fast), from ``u_reorder/u_intake/allocate_entries[5]_reg`` to ``u_core_reset.stretch_count[2]_inverted_reg``, a register behind ``wire15658``. The buffers that the tree stage put on clock nets move the top's clock against the partitions', which is the likely cause of the skew and, through the port budgets that count from the top's mean arrival, of part of the flat setup on the return inputs; that was reasoned from the paths, not shown by a run. ``make checks-faults`` was not run at this build.
