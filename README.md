@@ -42,7 +42,7 @@ The size is over the requirement's estimate at every window depth tried (32, 64 
 | `pa_reorder` | base | `546843b` (build: every stage from an empty folder, flow `546843b`) | SIGNOFF PASS | 28: every check that applies, among them slack (+50.4 / +3.4 ps), electrical, clocks (after one clock driver swap), routing, DRC, LVS, equiv, rtl, IR 0.33%, power 12.8 mW, bench, coverage, mutants | none |
 | `pa_slice` | base | `546843b` (build: every stage from an empty folder, flow `546843b`) | SIGNOFF PASS | 28: every check that applies, among them slack (+13.6 / +0.005 ps), electrical, clocks, routing, DRC, LVS, equiv, rtl, IR 0.56%, power 31.2 mW, bench, coverage, mutants | none |
 | `germander_pa` | base | `6905fd5` (build: every stage from an empty folder, final stage at flow `6905fd5`) | SIGNOFF FAIL (23 passed) | among them slack in func (setup and hold met at every corner), equiv, rtl, ir (0.50% VDD, 0.55% VSS), routing, lvs, DRC (276 of 1,378 windows, 76 minutes), macros, gatesim, crossings, power 28.4 mW, bench, coverage, mutants, goals | electrical: slew at 109 pins (1.11 ns at the reset synchronizers on the scan mode net, scan enable tree inputs, crossbar nets) and the `tool:` port buffer row (2,194 abutting ports); clocks: 118 ps of clock slew at TT behind buffers that the tree stage's long-wire buffering put on clock nets; slack in shift: -17.2 ps hold at SS on 32 clk-to-pclk endpoints, from the same buffers on the clk root; levels: the slice's final stage wrote its GDS again after its whole run, so no slice run has judged that GDS (the reorder's has); record: the figures differ from those recorded at `8066219` (cell area 4,932 against 4,722 um2, one exception fewer); the pending rows that no longer fail (rtl, ir, capacitance) are removed from `signoff/pending` |
-| `pa_slice` | ECO | `b7de74c` (build: revision repair at flow `945d2eb` on the base of `8506d0e`) | SIGNOFF PASS on that older base | 29 | rebuilt on the base of `546843b`: its repair added 35 cells, resized 134 and moved 28 (+4.6 ps setup, +0.3 ps hold before its reroute), and its whole reroute was running at landing; no run on the new base |
+| `pa_slice` | ECO | `b7de74c` (build: revision repair at flow `945d2eb` on the base of `8506d0e`) | SIGNOFF PASS on that older base | 29 | rebuilt on the base of `546843b`: its repair added 35 cells, resized 134 and moved 28 (0.46%), its whole reroute took 55.3 minutes on four threads, and six threshold swaps left +1.7 ps setup and +4.1 ps hold in its own timing; its whole run on the new base had not ended at landing |
 | `pa_reorder` | ECO | `6905fd5` (build: revision repair on the base of `546843b`) | SIGNOFF FAIL | 28, among them frozen (6 of 6), slack, equiv, rtl, DRC, LVS, the goals (3% cell limit: 5 added and 1 resized of 26,776, 0.02%) | electrical: slew 0.3203 ns against 0.32 ns at 3 pins in `u_conn_store` (0.3 ps over), which the repair's slew margin does not cover; record: the run was made without `--record`, so `runs/signoff.csv` has no row for it |
 | `germander_pa` | ECO | none | not run | | waits for a base top that passes and both partitions' revisions |
 
