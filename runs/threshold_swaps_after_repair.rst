@@ -127,4 +127,4 @@ The top's whole run at commit ``6905fd5`` (``runs/germander_pa_signoff_6905fd5.t
 
 ``make checks`` at the same build (``runs/checks_6905fd5.txt``): SLVT share (1.52% at most), utilization, channels, port buffers, the scan shift simulation through all 14 chains and the four-state simulation pass. Flat timing fails: setup -31.1 ps at the slow corner inside the slices, on return inputs (``ret1_data[51]`` into ``u_slice1/u_writer/beat_data[51]_reg``), hold -21.6 ps at the slow and -9.8 ps at the fast corner at the top; and core skew is 139.0 ps at the slow corner (106.4 ps at the fast), from ``u_reorder/u_intake/allocate_entries[5]_reg`` to ``u_core_reset.stretch_count[2]_inverted_reg``, a register behind ``wire15658``. The buffers that the tree stage put on clock nets move the top's clock against the partitions', which is the likely cause of the skew and, through the port budgets that count from the top's mean arrival, of part of the flat setup on the return inputs; that was reasoned from the paths, not shown by a run. ``make checks-faults`` was not run at this build.
 
-The reorder's ECO revision, repaired on that base (5 cells added and 1 resized of 26,776, 0.02%, whole reroute 82.1 minutes on four threads, no swap needed: +19.2 ps setup and +4.6 ps hold), ends its whole run SIGNOFF FAIL at commit ``6905fd5`` (``runs/pa_reorder_eco_signoff_6905fd5.txt``) on two items: slew of 0.3203 ns against 0.32 ns at three pins in ``u_conn_store`` (0.3 ps over), and the record check, because the run was made without ``--record``. Its frozen check (clock tree, pins, macros) and both goals, the 3% cell limit among them, pass. The slice's revision on the new base was in its whole reroute at landing.
+The reorder's ECO revision, repaired on that base (5 cells added and 1 resized of 26,776, 0.02%, whole reroute 82.1 minutes on four threads, no swap needed: +19.2 ps setup and +4.6 ps hold), ends its whole run SIGNOFF FAIL at commit ``6905fd5`` (``runs/pa_reorder_eco_signoff_6905fd5.txt``) on two items: slew of 0.3203 ns against 0.32 ns at three pins in ``u_conn_store`` (0.3 ps over), and the record check, because the run was made without ``--record``. Its frozen check (clock tree, pins, macros) and both goals, the 3% cell limit among them, pass. The slice's revision on the new base (35 cells added, 134 resized and 28 moved, whole reroute 55.3 minutes on four threads, six threshold swaps) ends its whole run SIGNOFF PASS at commit ``9f1507c`` (``runs/pa_slice_eco_signoff_9f1507c.txt``): +3.4 ps of setup and +3.8 ps of hold, 0.49% of its base's cells changed.

@@ -4,7 +4,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 ![Routed top level at flow commit c77434d, before its repair: the reorder and four slices in one row above the spine, whose wiring is densest in the crossbar near the middle](runs/germander_pa_routed_c77434d.png)
 
-**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every level was built again from an empty build folder at flow commits `4a12859` to `6905fd5`. Both partitions end their whole runs SIGNOFF PASS at commit `546843b` (28 checks each): the slice at +13.6 ps setup and +0.005 ps hold, the reorder at +50.4 ps and +3.4 ps (record "Threshold swaps after the repair, and the order of parasitics and constraints"). The final stage now first recovers what the repair's reroute loses by threshold swaps alone (`flow/eco_trim.tcl`), which route nothing again, and reads the parasitics before the constraints, as sign-off does. The top was routed to zero violations, repaired after routing with a reroute of its 376 changed nets (zero violations, no pin access stop), and its threshold swaps took setup from -74.6 to +3.0 ps (own timing, fast hold +1.0 ps); its clock slew at the typical corner reaches 118 ps behind two buffers that the tree stage's long-wire buffering put on clock nets, which flow commit `1847e3b` prevents and which is not yet built. The top's whole run at this build is given in the sign-off table below. The ECO revisions are not signed off at this build (see the sign-off table). The open items of the last whole runs stand in `signoff/pending`.
+**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every level was built again from an empty build folder at flow commits `4a12859` to `6905fd5`. Both partitions end their whole runs SIGNOFF PASS at commit `546843b` (28 checks each): the slice at +13.6 ps setup and +0.005 ps hold, the reorder at +50.4 ps and +3.4 ps (record "Threshold swaps after the repair, and the order of parasitics and constraints"). The final stage now first recovers what the repair's reroute loses by threshold swaps alone (`flow/eco_trim.tcl`), which route nothing again, and reads the parasitics before the constraints, as sign-off does. The top was routed to zero violations, repaired after routing with a reroute of its 376 changed nets (zero violations, no pin access stop), and its threshold swaps took setup from -74.6 to +3.0 ps (own timing, fast hold +1.0 ps); its clock slew at the typical corner reaches 118 ps behind two buffers that the tree stage's long-wire buffering put on clock nets, which flow commit `1847e3b` prevents and which is not yet built. The top's whole run at this build is given in the sign-off table below. The slice's ECO revision ends its whole run SIGNOFF PASS at commit `9f1507c` on the new base; the reorder's fails by 0.3 ps of slew and a missing record row, and the top's is not built. The open items of the last whole runs stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ The size is over the requirement's estimate at every window depth tried (32, 64 
 | `pa_reorder` | base | `546843b` (build: every stage from an empty folder, flow `546843b`) | SIGNOFF PASS | 28: every check that applies, among them slack (+50.4 / +3.4 ps), electrical, clocks (after one clock driver swap), routing, DRC, LVS, equiv, rtl, IR 0.33%, power 12.8 mW, bench, coverage, mutants | none |
 | `pa_slice` | base | `546843b` (build: every stage from an empty folder, flow `546843b`) | SIGNOFF PASS | 28: every check that applies, among them slack (+13.6 / +0.005 ps), electrical, clocks, routing, DRC, LVS, equiv, rtl, IR 0.56%, power 31.2 mW, bench, coverage, mutants | none |
 | `germander_pa` | base | `6905fd5` (build: every stage from an empty folder, final stage at flow `6905fd5`) | SIGNOFF FAIL (23 passed) | among them slack in func (setup and hold met at every corner), equiv, rtl, ir (0.50% VDD, 0.55% VSS), routing, lvs, DRC (276 of 1,378 windows, 76 minutes), macros, gatesim, crossings, power 28.4 mW, bench, coverage, mutants, goals | electrical: slew at 109 pins (1.11 ns at the reset synchronizers on the scan mode net, scan enable tree inputs, crossbar nets) and the `tool:` port buffer row (2,194 abutting ports); clocks: 118 ps of clock slew at TT behind buffers that the tree stage's long-wire buffering put on clock nets; slack in shift: -17.2 ps hold at SS on 32 clk-to-pclk endpoints, from the same buffers on the clk root; levels: the slice's final stage wrote its GDS again after its whole run, so no slice run has judged that GDS (the reorder's has); record: the figures differ from those recorded at `8066219` (cell area 4,932 against 4,722 um2, one exception fewer); the pending rows that no longer fail (rtl, ir, capacitance) are removed from `signoff/pending` |
-| `pa_slice` | ECO | `b7de74c` (build: revision repair at flow `945d2eb` on the base of `8506d0e`) | SIGNOFF PASS on that older base | 29 | rebuilt on the base of `546843b`: its repair added 35 cells, resized 134 and moved 28 (0.46%), its whole reroute took 55.3 minutes on four threads, and six threshold swaps left +1.7 ps setup and +4.1 ps hold in its own timing; its whole run on the new base had not ended at landing |
+| `pa_slice` | ECO | `9f1507c` (build: revision repair, whole reroute and threshold swaps on the base of `546843b`) | SIGNOFF PASS | 29: every check that applies, among them frozen, equiv, rtl, slack (+3.4 / +3.8 ps), DRC, LVS, the 3% goal (0.49%: 35 added, 134 resized, 28 moved, 6 swaps) | none |
 | `pa_reorder` | ECO | `6905fd5` (build: revision repair on the base of `546843b`) | SIGNOFF FAIL | 28, among them frozen (6 of 6), slack, equiv, rtl, DRC, LVS, the goals (3% cell limit: 5 added and 1 resized of 26,776, 0.02%) | electrical: slew 0.3203 ns against 0.32 ns at 3 pins in `u_conn_store` (0.3 ps over), which the repair's slew margin does not cover; record: the run was made without `--record`, so `runs/signoff.csv` has no row for it |
 | `germander_pa` | ECO | none | not run | | waits for a base top that passes and both partitions' revisions |
 
@@ -60,7 +60,7 @@ Known weak points: the repair after routing (`flow/eco.tcl`) reads the SDC befor
 | Cases from a second review of the plan | resolved; each has its bench case or run, listed in the design review table as R13 to R16 |
 | First full pass: scan, clock trees, routing, GDS, whole sign-off, RTL freeze | resolved at `8066219` |
 | Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: both partitions pass their whole runs at `546843b`; the top fails its whole run at `6905fd5` on slew, clock slew, shift hold and the `tool:` port buffer row, and `make checks` fails on flat timing and core skew; the tree-stage fix for the clock-net buffers is written and not built |
-| Late change: the ECO revision of every level, hand-off and release 1.0 | open: the reorder's revision fails its whole run at `6905fd5` by 0.3 ps of slew at three pins and a missing record row; the slice's revision was rerouting on the new base at landing; the top's revision is not built; release 1.0 is not declared |
+| Late change: the ECO revision of every level, hand-off and release 1.0 | open: the reorder's revision fails its whole run at `6905fd5` by 0.3 ps of slew at three pins and a missing record row; the slice's revision passes its whole run at `9f1507c`; the top's revision is not built; release 1.0 is not declared |
 
 ## Using the repository
 
