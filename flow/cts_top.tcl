@@ -64,6 +64,44 @@ puts "cts_top $level: $upsized leaf drivers upsized to [$leaf_master getName]"
 estimate_parasitics -placement
 report_slack "leaves upsized" $timing_report
 
+# Give each tie load a tie cell of its own
+# Synthesis maps every constant to one tie cell (hilomap -singleton). At the top, one TIEHIx1 drove
+# 11 pins over 414 um, among them the D and SETN pins of both reset synchronizers, and sign-off read
+# 1.11 ns of slew there at every corner (flow commit 6905fd5). repair_design leaves tie nets alone.
+foreach {cell port} {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L} {
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  set library [get_name [get_property $lib_cell library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
+# Strengthen the return links' port buffers
+# A return-link input is buffered at its pin on the south edge and crosses the 85 um spine to the
+# slice's pin. Flat timing at flow commit 6905fd5 read -31.1 ps of setup on ret1_data[51] into
+# u_slice1/u_writer/beat_data[51]_reg: the port buffer, a BUFx2, drove 22.8 fF with 116 ps of slew,
+# and the slice's two hold delay cells behind the pin, whose delay follows their input slew, took
+# 171 and 129 ps where the slice alone, driven by a BUFx2 without wire, reads less. The top's own
+# timing reads a partition view, which does not show it.
+set port_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set strengthened 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![string match ret* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUFx2_ASAP7_75t_* [[$inst getMaster] getName]]} {
+      $inst swapMaster $port_buffer_master
+      incr strengthened
+    }
+  }
+}
+puts "cts_top $level: $strengthened return-link port buffers strengthened to [$port_buffer_master getName]"
+estimate_parasitics -placement
+
 # Buffer long wires
 # The top's own timing sees a partition's input pin without a slew limit, so repair passes over a
 # long net into a partition. slice_alloc_tag[2] reached u_slice3 over 117.7 fF with 1.44 ns of slew
@@ -72,6 +110,11 @@ report_slack "leaves upsized" $timing_report
 # The clock nets are held while it runs: at flow commit 546843b it put two BUFx16f buffers
 # (wire15657, wire15658) on clock nets, and registers behind them saw up to 118 ps of clock slew at
 # the typical corner against sign-off's 60 ps, beyond what the leaf drivers' threshold swaps reach.
+# The scan enable and scan mode nets are held at 0 by case analysis, which keeps repair_design off
+# them; at flow commit 6905fd5 sign-off read 0.44 ns of slew at the SS corner on the inputs of the
+# scan enable tree (scan_en_tree_0_108/A and 44 more), so the case is lifted while it runs. The slew
+# and capacitance are repaired with 15% margin, since the routed wires detour beyond the placement
+# estimate: 55 crossbar pins reached up to 0.39 ns against 0.32 after the repair's reroute.
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
@@ -79,7 +122,10 @@ foreach net [$block getNets] {
     lappend clock_nets $net
   }
 }
-repair_design -max_wire_length 150
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
+repair_design -max_wire_length 150 -slew_margin 15 -cap_margin 10
+set_case_analysis 0 $test_ports
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }
