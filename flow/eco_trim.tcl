@@ -269,7 +269,112 @@ for {set step 0} {$step < 1500} {incr step} {
   lappend changed "hold: $name $before -> $after"
 }
 
-set swapped [llength $changed]
+# Slew: the driver of a pin near the limit to a faster flavor
+# The repair's reroute lengthens some wires after repair_design has run, and the late change's
+# reorder revision of flow commit 6905fd5 ended with 0.3203 ns against sign-off's 0.32 ns at three
+# pins in u_conn_store. A faster flavor drives the same load with a sharper edge, in the same
+# footprint. Every pin over the limit less 10 ps at a corner is searched, the scan enable and scan
+# mode nets with their case lifted, since sign-off judges their slew in every mode. A swap that takes
+# hold below the lower of its figure and zero is undone.
+set slew_limit 320.0
+set slew_target [expr {$slew_limit - 10.0}]
+set test_ports [get_ports -quiet {scan_en scan_mode}]
+if {[llength $test_ports] > 0} {
+  unset_case_analysis $test_ports
+}
+set hold_floor [expr {min([worst min], 0.0)}]
+set refused {}
+set slew_swaps 0
+proc slew_drivers {target} {
+  global block
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    set worst_slew 0.0
+    set worst_pin ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    if {$worst_slew > $target} {
+      dict set drivers [$driver getName] [format "%.1f ps at %s" $worst_slew $worst_pin]
+    }
+  }
+  return $drivers
+}
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [slew_drivers $slew_target]
+  set swapped_now 0
+  dict for {name reason} $drivers {
+    if {[dict exists $refused $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [$master isSequential]
+        || ![regexp {^(.*)_(R|L)$} [$master getName] -> base flavor]} {
+      puts "trim $level: slew driver $name ([$master getName]) has no faster flavor to take; $reason"
+      dict set refused $name 1
+      continue
+    }
+    set before [$master getName]
+    set after ${base}_[expr {$flavor eq "R" ? "L" : "SL"}]
+    if {[get_lib_cells -quiet */$after] eq ""} {
+      dict set refused $name 1
+      continue
+    }
+    replace_cell [get_cells $name] $after
+    if {[llength $test_ports] > 0} {
+      set_case_analysis 0 $test_ports
+    }
+    set hold_now [worst min]
+    if {[llength $test_ports] > 0} {
+      unset_case_analysis $test_ports
+    }
+    if {$hold_now < $hold_floor} {
+      replace_cell [get_cells $name] $before
+      dict set refused $name 1
+      continue
+    }
+    lappend changed "slew: $name $before -> $after ($reason)"
+    incr slew_swaps
+    incr swapped_now
+  }
+  if {$swapped_now == 0} {
+    break
+  }
+}
+set left [slew_drivers $slew_limit]
+if {[llength $test_ports] > 0} {
+  set_case_analysis 0 $test_ports
+}
+puts "trim $level: $slew_swaps slew swaps; [dict size $left] drivers still over [format %.0f $slew_limit] ps"
+dict for {name reason} $left {
+  lappend changed "slew left: $name ($reason)"
+}
+
+set swapped [llength [lsearch -all -inline -not -glob $changed "slew left:*"]]
 if {$revision ne "eco"} {
   set stream [open $build_dir/reports/trim_clock.rpt]
   set clock_text [read $stream]
