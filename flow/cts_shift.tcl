@@ -12,6 +12,15 @@ read_sdc constraints/${level}_shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Time the registers behind clock gates
+# With scan_en and scan_mode held at 1, OpenSTA passes no rising edge through a clock gate whose SE
+# pin is held at 1, so the registers behind it launch nothing in this session, while sign-off times
+# them. At flow commit 6905fd5 sign-off read -17.2 ps of shift hold at SS on 32 paths from
+# core_read_data[*] (clk, behind u_apb_core.u_read_gate) to apb_prdata[*] (pclk), which this
+# session did not see; with the case lifted it reads the same -17.2 ps on the routed top. Lifting
+# it times the functional and the scan paths together, which only adds hold checks.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
 # Report timing at both corners
 proc report_slack {stage path} {
   global corners level
@@ -31,9 +40,11 @@ report_slack "shift before" $timing_report
 
 # Repair hold in shift
 # The flow repairs hold in func, where scan_en holds every chain link off, so the links are repaired
-# here with the same margin. A chain passes between clk and pclk only through a lockup latch, which
-# keeps the tree skew between the two clocks out of its hold.
-repair_timing -hold -hold_margin 8
+# here. A chain passes between clk and pclk only through a lockup latch, which keeps the tree skew
+# between the two clocks out of its hold; the functional paths from clk to pclk, which func holds
+# asynchronous, are timed only here, and the repair after routing does not time shift, so the margin
+# is 15 ps, above the func margin of 8, for the routes to come.
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 global_connect
