@@ -34,6 +34,24 @@ pa_reorder,setup_slack_ns,0.050413
 pa_reorder,synth_cells,19041
 pa_reorder,timed_endpoints,22740
 pa_reorder,wire_length_um,149474
+pa_reorder_eco,bench_cycles,4049
+pa_reorder_eco,bench_list_triangles_per_kcycle,731
+pa_reorder_eco,bench_steady_end_ns,3648.5
+pa_reorder_eco,bench_steady_start_ns,753.5
+pa_reorder_eco,bench_triangles_per_kcycle,1146
+pa_reorder_eco,cell_area_um2,3866.82
+pa_reorder_eco,core_area_um2,7678.64
+pa_reorder_eco,die_area_um2,7910.99
+pa_reorder_eco,eco_changed_cells_pct,0.0237982
+pa_reorder_eco,excepted_endpoints,0
+pa_reorder_eco,exceptions,4
+pa_reorder_eco,hold_slack_ns,0.004582
+pa_reorder_eco,period_ns,1
+pa_reorder_eco,power_mw,12.7508
+pa_reorder_eco,setup_slack_ns,0.019279
+pa_reorder_eco,synth_cells,19041
+pa_reorder_eco,timed_endpoints,22740
+pa_reorder_eco,wire_length_um,149491
 pa_slice,bench_cycles,4049
 pa_slice,bench_list_triangles_per_kcycle,731
 pa_slice,bench_steady_end_ns,3648.5
