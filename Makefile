@@ -137,23 +137,12 @@ partition_gds = $(if $(filter germander_pa,$(1)),$(foreach part,$(PARTITIONS),$(
 
 # The last setup misses that the repair's reroute leaves are recovered first by threshold swaps alone
 # (flow/eco_trim.tcl), which route nothing again.
-# The top takes a second round of the repair after routing, on its swapped database, in a folder of
-# its own beside the levels (so that it finds the partitions' views as the level does), and then its
-# threshold swaps again. Its first round's reroute of the changed nets at flow commit 39dd538 left
-# 61 pins over the 0.32 ns slew limit in the crossbar, up to 0.46 ns behind the BUFx2 buffers that
-# the round had put on 110 to 118 um wires, which threshold swaps cannot mend; the second round
-# repairs them on the extracted wires and routes only the nets that it changes.
-ROUND2 := $(BUILD)/germander_pa_round2
-top_round = $(if $(filter germander_pa,$(1)),&& mkdir -p $(ROUND2) && env LEVEL=$(1) BUILD_DIR=$(ROUND2) THREADS=$(THREADS) ECO_ROUTE=changed ECO_INPUT=$(BUILD)/$(1)/6_1_trim.odb openroad -exit -no_init -threads $(THREADS) -log $(ROUND2)/eco.log flow/eco.tcl && env LEVEL=$(1) BUILD_DIR=$(ROUND2) THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS) -log $(ROUND2)/eco_trim.log flow/eco_trim.tcl && cp $(ROUND2)/6_1_trim.odb $(BUILD)/$(1)/6_1_trim.odb)
-top_round_inputs = $(if $(filter germander_pa,$(1)),flow/eco.tcl)
-top_round_settings = $(if $(filter germander_pa,$(1)),ECO_ROUNDS=2)
-
 $(addprefix final-,$(LEVELS)): final-%: eco-%
 	@$(STAGE) $(BUILD)/$*/final.stamp \
-	  --inputs $(call flow_inputs,$*) $(call eco_sdc,$*) flow/eco_trim.tcl flow/final.tcl flow/stream.sh $(BUILD)/$*/6_eco.odb $(call views,$*) $(call partition_gds,$*) $(call top_round_inputs,$*) \
+	  --inputs $(call flow_inputs,$*) $(call eco_sdc,$*) flow/eco_trim.tcl flow/final.tcl flow/stream.sh $(BUILD)/$*/6_eco.odb $(call views,$*) $(call partition_gds,$*) \
 	  --outputs $(BUILD)/$*/6_1_trim.odb $(call final_outputs,$*) \
-	  --settings LEVEL=$* $(call top_round_settings,$*) \
-	  -- sh -c '$(call stage_env,$*) $(call openroad_run,$*,eco_trim,eco_trim) $(call top_round,$*) && $(call stage_env,$*) $(call openroad_run,$*,final,final) && $(call stage_env,$*) flow/stream.sh'
+	  --settings LEVEL=$* \
+	  -- sh -c '$(call stage_env,$*) $(call openroad_run,$*,eco_trim,eco_trim) && $(call stage_env,$*) $(call openroad_run,$*,final,final) && $(call stage_env,$*) flow/stream.sh'
 
 # Write each level's views from its routed database, one corner a session
 # The top reads the partitions' views; the top's own views are for chip integration.
