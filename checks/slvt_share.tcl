@@ -35,6 +35,11 @@ proc spoil {block} {
       continue
     }
     set twin [$db findMaster $twin_name]
+    # The final databases keep the flow's dont_touch marks on clock cells, which swapMaster refuses
+    # (ODB-0368); the mark is lifted in memory only.
+    if {$twin ne "NULL" && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+    }
     if {$twin ne "NULL" && [$inst swapMaster $twin]} {
       incr swapped
     }

@@ -40,7 +40,7 @@ Clock latency
 
 ``clk`` and ``pclk`` enter at the west edge. Every input and output delay in the constraints counts from the mean arrival of its clock at the level's registers (``at_mean_arrival``), so a budget holds once the clock tree is built, whatever the tree's insertion delay. The chip's own flops at the far end of each link (the front end, the shader clusters and setup) must therefore be clocked at the latency of the top's registers below, to within the specification's core skew limit of 100 ps. Balance the chip's clock tree to it as you would to a hard macro's insertion delay.
 
-The descriptor, return and setup links pass the top without registers, so the registers behind them are in the partitions. The top feeds the partitions by a branch of its own and balances their registers to within 15 ps of its own at the mean of the slow and fast corners, on placement parasitics. The table gives the routed mean latency from each clock port, measured across the hierarchy by ``checks/clock_skew.tcl`` on the build at commit ``8066219`` (extracted parasitics, each pin midway between its early and late arrival), with the spread of the top's registers in brackets.
+The descriptor, return and setup links pass the top without registers, so the registers behind them are in the partitions. The top feeds the partitions by a branch of its own and balances their registers to within 15 ps of its own at the mean of the slow and fast corners, on placement parasitics. The table gives the routed mean latency from each clock port, measured across the hierarchy by ``checks/clock_skew.tcl`` on the build read at commit ``d032aea`` (``runs/checks_d032aea.txt``) (extracted parasitics, each pin midway between its early and late arrival), with the spread of the top's registers in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -52,48 +52,53 @@ The descriptor, return and setup links pass the top without registers, so the re
      - Fast (ps)
    * - the top's ``clk`` registers
      - reference of every ``clk`` budget
-     - 629.2 (588.3 to 692.2)
-     - 367.7 (339.9 to 426.6)
+     - 624.2 (600.4 to 708.3)
+     - 366.3 (346.0 to 439.0)
    * - ``u_reorder``
      - ``desc_*``
-     - 630.3
-     - 378.5
+     - 605.5
+     - 372.7
    * - ``u_slice0``
      - ``setup0_*``, ``ret0_*``
-     - 627.1
-     - 374.9
+     - 623.7
+     - 369.9
    * - ``u_slice1``
      - ``setup1_*``, ``ret1_*``
-     - 610.9
-     - 360.3
+     - 606.9
+     - 355.2
    * - ``u_slice2``
      - ``setup2_*``, ``ret2_*``
-     - 622.6
-     - 370.5
+     - 614.3
+     - 362.0
    * - ``u_slice3``
      - ``setup3_*``, ``ret3_*``
-     - 621.3
-     - 379.3
+     - 613.0
+     - 370.4
    * - the top's ``pclk`` registers
      - reference of the ``apb_*`` budgets
      - 668.4
      - not measured
 
-The typical corner was not measured at the top. The ``pclk`` figure is from the run record "The top placed over the whole spine against the routed partitions". Note that at the slow corner the top's own registers spread over 104.0 ps, more than the skew limit, so the 8066219 build does not meet it. The tree stage's report (``reports/cts_tree_repaired.rpt``) is taken on placement parasitics and counts the partitions' clock pins among its sinks, so its range (391.2 to 795.7 ps at the slow corner in the same build) is not the registers' latency.
+The typical corner was not measured at the top. The ``pclk`` figure is from the run record "The top placed over the whole spine against the routed partitions" (build of ``8066219``) and was not measured again. At the slow corner the top's own registers spread over 107.9 ps, more than the skew limit, and the latest of them, ``u_core_reset.stretch_count[2]_inverted_reg``, is the latest register of the whole design; this build does not meet the core skew limit (135.7 ps at the slow corner, 103.8 ps at the fast corner), and the chip's tree should be balanced to the mean, not to the latest register. The tree stage's report (``reports/cts_tree_repaired.rpt``) is taken on placement parasitics and counts the partitions' clock pins among its sinks, so its range is not the registers' latency.
 
 A partition's registers see the clock at its pin plus the partition's own latency, which its abstract stage writes next to its views and the top's tree stage balances against.
 
 ============== ====================== ========== ============= ==========
 Level          Build                  Slow (ps)  Typical (ps)  Fast (ps)
 ============== ====================== ========== ============= ==========
-``pa_slice``   commit ``8066219``     275.6      210.0         172.6
-``pa_reorder`` commit ``8066219``     251.5      191.3         157.1
-``pa_reorder`` commit ``897bcd4``     247.6      188.6         155.0
+``pa_slice``   base, final stage of   271.7      205.4         167.7
+               ``c94bc52``
+``pa_reorder`` base, final stage of   265.4      204.6         170.1
+               ``c94bc52``
+``pa_slice``   ECO revision,          270.9      204.6         167.0
+               ``3fa5f11``
+``pa_reorder`` ECO revision,          265.0      204.2         169.7
+               ``3fa5f11``
 ============== ====================== ========== ============= ==========
 
-The reorder at ``897bcd4`` is the current build. The slice and the top have no build at that flow yet, so their figures are those of ``8066219``.
+The figures are the abstract stages' ``views/<partition>_latency_<corner>.txt`` of the build read at ``d032aea``; the earlier builds' figures (slice 275.6 / 210.0 / 172.6 ps and reorder 251.5 / 191.3 / 157.1 ps at ``8066219``) are superseded.
 
-No build of the ECO revision exists yet, so each of its figures is to be read from that build: the partitions' from ``build/revision/<partition>/views/<partition>_latency_<corner>.txt`` and the top's from ``checks/clock_skew.tcl`` run with ``BUILD=build/revision``. The revision's ECO stage never touches a clock cell and sign-off holds its clock tree to the base's, so its latency should stay close to the base's, but its wires and parasitics change.
+The partitions' ECO revisions are built (table above); their latency stays within 1 ps of the base's, since the revision's ECO stage never touches a clock cell. The top's revision has no final build yet, so its registers' latency is to be read from that build with ``checks/clock_skew.tcl`` run with ``BUILD=build/revision``.
 
 Port budgets
 ------------

@@ -90,6 +90,19 @@ top repair          546843b, 32    germander_pa ECO, before rt +5.2      0      
 top threshold swaps 6905fd5, 32    germander_pa final         +3.0       0        +1.0    0       n/a
 top whole run       6905fd5, 32    germander_pa sign-off      met (func) 0        -17.2 sh see rec  n/a
 revision, whole run 6905fd5, 32    pa_reorder ECO sign-off    met        0        met     0       3,867
+threshold swaps     c94bc52, 32    pa_slice     final         +12.8      0        0.0     0       n/a
+threshold swaps     c94bc52, 32    pa_reorder   final         +4.2       0        +3.4    0       n/a
+top tree            3fa5f11, 32    germander_pa clock tree    +26.0      0        -16.7   not run n/a
+top global route    3fa5f11, 32    germander_pa global route  +2.6       0        -12.8   not run n/a
+top routed          3fa5f11, 32    germander_pa detailed rte  -62.7      not read +1.1    0       n/a
+top repair          3fa5f11, 32    germander_pa ECO, before rt +6.2      0        +2.3    0       n/a
+top threshold swaps 3fa5f11, 32    germander_pa final         +2.7       0        +2.3    0       n/a
+top second round    d28d7cb, 32    germander_pa final         -71.0      not read +2.3    0       n/a
+revision, whole run 3fa5f11, 32    pa_slice ECO sign-off      +3.4       0        +3.8    0       7,480
+revision, whole run 3fa5f11, 32    pa_reorder ECO sign-off    +19.3      0        +4.6    0       3,867
+whole run           d032aea, 32    pa_slice     sign-off      +13.6      0        +0.0    0       7,477
+whole run           d032aea, 32    pa_reorder   sign-off      +50.4      0        +3.4    0       3,866
+top whole run       d032aea, 32    germander_pa sign-off      +2.7       0        -10.4 sh 0       5,036
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
@@ -115,3 +128,5 @@ The rows from commits ``945d2eb`` and ``8506d0e`` are from the record "Repair wi
 The rows from commits ``a2b4be5`` and ``09550f6`` are from the record "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair", every stage built again from an empty build folder. The global route repair rows give slack after the repair on the global routes and the detailed router's violations at the end of the route stage; the repair rows give the final databases after the repair and the whole reroute; the whole runs (``runs/pa_slice_signoff_a2b4be5.txt``, ``runs/pa_reorder_signoff_a2b4be5.txt``) end SIGNOFF PASS with sign-off's own slack. The top's global route row is before any repair, against the partitions' routed views; its hold total is -114.1 ps, and its detailed routing was stopped.
 
 The rows from commits ``4a12859`` to ``546843b`` are from the record "Threshold swaps after the repair, and the order of parasitics and constraints", built again from an empty build folder on a faster machine. The slice's repair row gives its final stage's timing of the repaired and rerouted database with the parasitics read first, before any swap; the threshold swap rows are the final stage after ``flow/eco_trim.tcl``. The whole runs' hold is sign-off's (the slice's is +0.005 ps). The top's tree row is after its tree stage against the partitions' routed views, whose only fast hold misses are the four ``u_sliceN/setup_ready`` pins; its routed row is the repair stage's timing of the routed top against the partitions' final views, and the repair row its figures after repair, before the reroute of its changed nets, whose router reached zero. The top's threshold swap row is its final stage's own timing; its whole run meets setup and hold in the functional mode and misses shift hold by 17.2 ps at the slow corner (its DRC figure is in its excerpt, where given). The revision row is the reorder's ECO revision, SIGNOFF FAIL on 0.3 ps of slew and a missing record row, with slack met.
+
+The rows from commits ``c94bc52`` to ``d032aea`` are from the record "Tie cells, the shift session's clock gates, a slew step and a second repair round at the top". The partitions' threshold swap rows are their final stages run again with the slew step; the top's rows follow its rebuild from the tree stage, against the partitions' routed views up to its routing and their final views from its repair on. The top's routed row is the repair stage's timing before repair, its repair row after repair and before the reroute of its 292 changed nets, and its threshold swap row its final stage's own timing. The second round row is the final stage of ``d28d7cb``, taken back out at ``d032aea``. The whole runs give sign-off's own slack; the revisions' runs are at ``3fa5f11`` and the base runs at ``d032aea``, where ``runs/signoff.csv`` was renewed with ``--record``.
