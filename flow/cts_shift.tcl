@@ -44,6 +44,14 @@ report_slack "shift before" $timing_report
 # between the two clocks out of its hold; the functional paths from clk to pclk, which func holds
 # asynchronous, are timed only here, and the repair after routing does not time shift, so the margin
 # is 15 ps, above the func margin of 8, for the routes to come.
+# The clk-to-pclk paths into apb_prdata cross between two trees whose skew the routes change: at flow
+# commit d032aea this session read +21.2 ps of hold on them at the slow corner with no hold cell on
+# them, and sign-off read -6.6 ps (SS), -10.4 ps (TT) and -6.2 ps (FF) on the routed top, 28 ps
+# lost. Those paths alone get 30 ps more hold uncertainty in this session (38 ps in place of 8), so
+# that they leave it with 45 ps of hold; shift setup from clk to pclk has some 240 ps to spare, and
+# func times them only against a maximum delay of 1,000 ps.
+set_clock_uncertainty -hold 38 -from [get_clocks clk] -to [get_clocks pclk]
+report_slack "shift with the clk-to-pclk uncertainty" $timing_report
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose

@@ -29,12 +29,64 @@ set timing_report $report_dir/cts_top_timing.rpt
 file delete $timing_report
 report_slack "before" $timing_report
 
-# Upsize the drivers of long leaf nets
-# The tree builder's clusters of 24 registers spread up to 160 um at the top, whose cells sit at a
-# density of 0.35. Routed, such leaves on BUFx8 reached 92.4 ps of clock slew at TT against 60 ps, and
-# the crossbar's were the latest registers of the whole design. Each leaf wider than 60 um gets the
-# tree's strongest buffer.
+# Centre the drivers of wide leaves
+# clock_tree_synthesis -repair_clock_nets (flow/cts.tcl, shared with the partitions) buffers a long
+# leaf net by a wire buffer in series with the leaf driver, placed where the wire crosses its length
+# limit rather than among the registers. At flow commit d032aea two BUFx16f wire buffers drove
+# registers 145 um away: wire15657 at x = 277 um drove six registers from 282 to 423 um, and wire15658
+# at 154.6 um drove seven from 8.7 to 150.4 um. Sign-off read 116.3 ps of clock slew at the typical
+# corner at the far ends (u_crossbar/vertex_valid[3]_inverted_reg; at most 60), and
+# u_core_reset.stretch_count[2]_inverted_reg, at 8.7 um, was the latest register of the top (708.3
+# ps at the slow corner against a mean of 624.2), which took the core skew across the hierarchy to
+# 135.7 ps. The tree builder's clusters also spread up to 147 um at the top, where the request
+# network's and the links' registers lie thinly along the spine, and such leaves reached 83.2 ps on
+# BUFx12f (clkbuf_leaf_38_clk_regs, 132 um wide). The far end's slew grows with the square of its
+# distance from the driver, so a driver whose registers span more than 90 um is moved to the centre
+# of their bounding box, which halves the longest run where the driver sat at one end; its own input
+# wire grows by as much as the run shrinks. Copies of the driver for groups of the registers, fed
+# from the driver's input net, were tried first: their input wires, up to 190 um on the leaf nets,
+# took the latest register from 782.9 to 803.6 ps on placement parasitics.
 set block [ord::get_db_block]
+set centred 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$driver eq "" || [llength $xs] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set x_max [tcl::mathfunc::max {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set y_max [tcl::mathfunc::max {*}$ys]
+  if {$x_max - $x_min + $y_max - $y_min <= 90000} {
+    continue
+  }
+  lassign [$driver getLocation] old_x old_y
+  set new_x [expr {($x_min + $x_max) / 2}]
+  set new_y [expr {($y_min + $y_max) / 2}]
+  $driver setLocation $new_x $new_y
+  puts [format "cts_top %s: %s moved from (%.1f, %.1f) to (%.1f, %.1f), the centre of registers %.1f by %.1f um" \
+    $level [$driver getName] [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$new_x / 1000.0}] \
+    [expr {$new_y / 1000.0}] [expr {($x_max - $x_min) / 1000.0}] [expr {($y_max - $y_min) / 1000.0}]]
+  incr centred
+}
+puts "cts_top $level: $centred drivers of wide leaves centred"
+
+# Upsize the drivers of long leaf nets
+# Each leaf still wider than 60 um gets the tree's strongest buffer.
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set upsized 0
 foreach net [$block getNets] {
@@ -62,7 +114,7 @@ foreach net [$block getNets] {
 }
 puts "cts_top $level: $upsized leaf drivers upsized to [$leaf_master getName]"
 estimate_parasitics -placement
-report_slack "leaves upsized" $timing_report
+report_slack "leaf drivers centred" $timing_report
 
 # Give each tie load a tie cell of its own
 # Synthesis maps every constant to one tie cell (hilomap -singleton). At the top, one TIEHIx1 drove
@@ -80,7 +132,10 @@ foreach {cell port} {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L} {
 # u_slice1/u_writer/beat_data[51]_reg: the port buffer, a BUFx2, drove 22.8 fF with 116 ps of slew,
 # and the slice's two hold delay cells behind the pin, whose delay follows their input slew, took
 # 171 and 129 ps where the slice alone, driven by a BUFx2 without wire, reads less. The top's own
-# timing reads a partition view, which does not show it.
+# timing reads a partition view, which does not show it. Flat timing at flow commit d032aea still read
+# -14.3 ps on ret3_data[24], with 119.8 ps of slew at the slice's pin. A BUFx6f halfway to the pin
+# was tried on the tree stage: the top's own worst setup became +13.9 ps on ret3_data[8] into
+# u_slice3, since the slice's view does not credit the sharper slew, and it was not kept.
 set port_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set strengthened 0
 foreach bterm [$block getBTerms] {
@@ -100,21 +155,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "cts_top $level: $strengthened return-link port buffers strengthened to [$port_buffer_master getName]"
+
 estimate_parasitics -placement
 
 # Buffer long wires
 # The top's own timing sees a partition's input pin without a slew limit, so repair passes over a
 # long net into a partition. slice_alloc_tag[2] reached u_slice3 over 117.7 fF with 1.44 ns of slew
-# in flat timing. No wire at the top runs longer than 150 um unbuffered, about 60 ps of wire delay
-# at the platform's average resistance.
-# The clock nets are held while it runs: at flow commit 546843b it put two BUFx16f buffers
-# (wire15657, wire15658) on clock nets, and registers behind them saw up to 118 ps of clock slew at
-# the typical corner against sign-off's 60 ps, beyond what the leaf drivers' threshold swaps reach.
+# in flat timing.
+# The clock nets are held while it runs, so that the leaves split above stay as they are.
 # The scan enable and scan mode nets are held at 0 by case analysis, which keeps repair_design off
 # them; at flow commit 6905fd5 sign-off read 0.44 ns of slew at the SS corner on the inputs of the
-# scan enable tree (scan_en_tree_0_108/A and 44 more), so the case is lifted while it runs. The slew
-# and capacitance are repaired with 15% margin, since the routed wires detour beyond the placement
-# estimate: 55 crossbar pins reached up to 0.39 ns against 0.32 after the repair's reroute.
+# scan enable tree (scan_en_tree_0_108/A and 44 more), so the case is lifted while it runs.
+# The routed wires are slower than the placement estimate: at flow commit d032aea, with 150 um wires
+# and 15% slew margin here, the extraction of the routed top read 240 pins over the 0.32 ns limit at
+# the slow corner (up to 0.454 ns), most of them behind this step's BUFx3 repeaters on spine nets of
+# 143 to 149 um (u_crossbar/place13786 and others) and behind NAND2x1 and NOR2x1 gates driving 50 to
+# 78 um; the repair after routing then buffered 133 nets, and its reroute left 58 pins over. The
+# wires are now cut at 120 um, and slew and capacitance repaired with 35% and 20% margin (cut at
+# 100 um, 2,474 wires took 2,890 buffers).
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
@@ -124,7 +182,7 @@ foreach net [$block getNets] {
 }
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_ports
-repair_design -max_wire_length 150 -slew_margin 15 -cap_margin 10
+repair_design -max_wire_length 120 -slew_margin 35 -cap_margin 20
 set_case_analysis 0 $test_ports
 foreach net $clock_nets {
   $net setDoNotTouch 0
@@ -138,6 +196,14 @@ report_slack "long wires buffered" $timing_report
 # detoured wires across the spine. Those paths are sized now with 50 ps to spare, and hold is
 # repaired again behind them.
 repair_timing -setup -setup_margin 50 -sequence "sizeup,swap,buffer"
+
+# Give the scan inputs hold margin against flat timing's reference register
+# The port budgets count from the register whose clock arrival lies nearest the mean. Across the
+# hierarchy that is a slice register whose early arrival at the slow corner is about 32 ps ahead of
+# the top's own (550.4 ps against 581.8 at flow commit d032aea), and flat timing read -22.6 ps of hold
+# from scan_in[3] into u_crossbar/g_source[0].data[292]_reg/SI where the top alone reads +8.8 ps.
+# The scan inputs are repaired here as if they arrived 35 ps earlier.
+set_input_delay {*}[at_mean_arrival clk] -min -35 [get_ports scan_in]
 repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
