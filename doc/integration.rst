@@ -40,7 +40,7 @@ Clock latency
 
 ``clk`` and ``pclk`` enter at the west edge. Every input and output delay in the constraints counts from the mean arrival of its clock at the level's registers (``at_mean_arrival``), so a budget holds once the clock tree is built, whatever the tree's insertion delay. The chip's own flops at the far end of each link (the front end, the shader clusters and setup) must therefore be clocked at the latency of the top's registers below, to within the specification's core skew limit of 100 ps. Balance the chip's clock tree to it as you would to a hard macro's insertion delay.
 
-The descriptor, return and setup links pass the top without registers, so the registers behind them are in the partitions. The top feeds the partitions by a branch of its own and balances their registers to within 15 ps of its own at the mean of the slow and fast corners, on placement parasitics. The table gives the routed mean latency from each clock port, measured across the hierarchy by ``checks/clock_skew.tcl`` on the build read at commit ``d032aea`` (``runs/checks_d032aea.txt``) (extracted parasitics, each pin midway between its early and late arrival), with the spread of the top's registers in brackets.
+The descriptor, return and setup links pass the top without registers, so the registers behind them are in the partitions. The top feeds the partitions by a branch of its own and balances their registers to within 15 ps of its own at the mean of the slow and fast corners, on placement parasitics. The table gives the routed mean latency from each clock port, measured across the hierarchy by ``checks/clock_skew.tcl`` on the build read at commit ``e6c4ae0`` (``runs/checks_e6c4ae0.txt``) (extracted parasitics, each pin midway between its early and late arrival), with the spread of the top's registers in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -52,34 +52,34 @@ The descriptor, return and setup links pass the top without registers, so the re
      - Fast (ps)
    * - the top's ``clk`` registers
      - reference of every ``clk`` budget
-     - 624.2 (600.4 to 708.3)
-     - 366.3 (346.0 to 439.0)
+     - 617.6 (589.2 to 721.4)
+     - 361.9 (343.4 to 456.4)
    * - ``u_reorder``
      - ``desc_*``
-     - 605.5
-     - 372.7
+     - 604.4
+     - 372.1
    * - ``u_slice0``
      - ``setup0_*``, ``ret0_*``
-     - 623.7
-     - 369.9
+     - 626.2
+     - 372.0
    * - ``u_slice1``
      - ``setup1_*``, ``ret1_*``
-     - 606.9
-     - 355.2
+     - 608.7
+     - 356.7
    * - ``u_slice2``
      - ``setup2_*``, ``ret2_*``
-     - 614.3
-     - 362.0
+     - 615.2
+     - 362.6
    * - ``u_slice3``
      - ``setup3_*``, ``ret3_*``
-     - 613.0
-     - 370.4
+     - 614.8
+     - 371.4
    * - the top's ``pclk`` registers
      - reference of the ``apb_*`` budgets
      - 668.4
      - not measured
 
-The typical corner was not measured at the top. The ``pclk`` figure is from the run record "The top placed over the whole spine against the routed partitions" (build of ``8066219``) and was not measured again. At the slow corner the top's own registers spread over 107.9 ps, more than the skew limit, and the latest of them, ``u_core_reset.stretch_count[2]_inverted_reg``, is the latest register of the whole design; this build does not meet the core skew limit (135.7 ps at the slow corner, 103.8 ps at the fast corner), and the chip's tree should be balanced to the mean, not to the latest register. The tree stage's report (``reports/cts_tree_repaired.rpt``) is taken on placement parasitics and counts the partitions' clock pins among its sinks, so its range is not the registers' latency.
+The typical corner was not measured at the top. The ``pclk`` figure is from the run record "The top placed over the whole spine against the routed partitions" (build of ``8066219``) and was not measured again. At the slow corner the top's own registers spread over 132.2 ps, more than the skew limit, and the latest of them, ``u_request_network/g_arbiter[2].u_arbiter.bank_valid_inverted_reg``, is the latest register of the whole design; this build does not meet the core skew limit (150.0 ps at the slow corner, 119.7 ps at the fast corner), and the chip's tree should be balanced to the mean, not to the latest register. The tree stage's report (``reports/cts_tree_repaired.rpt``) is taken on placement parasitics and counts the partitions' clock pins among its sinks, so its range is not the registers' latency.
 
 A partition's registers see the clock at its pin plus the partition's own latency, which its abstract stage writes next to its views and the top's tree stage balances against.
 
@@ -96,7 +96,7 @@ Level          Build                  Slow (ps)  Typical (ps)  Fast (ps)
                ``3fa5f11``
 ============== ====================== ========== ============= ==========
 
-The figures are the abstract stages' ``views/<partition>_latency_<corner>.txt`` of the build read at ``d032aea``; the earlier builds' figures (slice 275.6 / 210.0 / 172.6 ps and reorder 251.5 / 191.3 / 157.1 ps at ``8066219``) are superseded.
+The figures are the abstract stages' ``views/<partition>_latency_<corner>.txt`` of the build read at ``d032aea`` and again at ``e6c4ae0`` (the partitions were not built again); the earlier builds' figures (slice 275.6 / 210.0 / 172.6 ps and reorder 251.5 / 191.3 / 157.1 ps at ``8066219``) are superseded.
 
 The partitions' ECO revisions are built (table above); their latency stays within 1 ps of the base's, since the revision's ECO stage never touches a clock cell. The top's revision has no final build yet, so its registers' latency is to be read from that build with ``checks/clock_skew.tcl`` run with ``BUILD=build/revision``.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs", "The top's detailed routing and the whole sign-off runs of every level", "The top placed over the whole spine against the routed partitions", "Every level at one commit, and the next build", "Slice routing and the hold buffers at its south corners", "Hold repair that keeps setup", "Repair after routing", "Repair with a whole reroute, and the revision's first repairs" "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair" and "Threshold swaps after the repair, and the order of parasitics and constraints".
+One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs", "The top's detailed routing and the whole sign-off runs of every level", "The top placed over the whole spine against the routed partitions", "Every level at one commit, and the next build", "Slice routing and the hold buffers at its south corners", "Hold repair that keeps setup", "Repair after routing", "Repair with a whole reroute, and the revision's first repairs" "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair", "Threshold swaps after the repair, and the order of parasitics and constraints", "Tie cells, the shift session's clock gates, a slew step and a second repair round at the top" and "Top clock leaves, long-wire margins and the clk-to-pclk shift hold".
 
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 Run                 Commit, depth  Level        Stage reached WNS (ps)   TNS (ps) Hold    DRC     Area (um2)
@@ -103,6 +103,15 @@ revision, whole run 3fa5f11, 32    pa_reorder ECO sign-off    +19.3      0      
 whole run           d032aea, 32    pa_slice     sign-off      +13.6      0        +0.0    0       7,477
 whole run           d032aea, 32    pa_reorder   sign-off      +50.4      0        +3.4    0       3,866
 top whole run       d032aea, 32    germander_pa sign-off      +2.7       0        -10.4 sh 0       5,036
+top tree            e6c4ae0, 32    germander_pa clock tree    +26.0      0        -16.7   not run n/a
+top global route    e6c4ae0, 32    germander_pa global route  -4.4       -4.4     -12.7   not run n/a
+top routed          e6c4ae0, 32    germander_pa detailed rte  -98.0      not read -0.8    0       n/a
+top repair          e6c4ae0, 32    germander_pa ECO, before rt +5.0      0        +2.1    0       n/a
+top threshold swaps e6c4ae0, 32    germander_pa final         +2.2       0        -1.0    0       n/a
+whole run           e6c4ae0, 32    pa_slice     sign-off      +13.6      0        +0.0    0       7,477
+whole run           e6c4ae0, 32    pa_reorder   sign-off      +50.4      0        +3.4    0       3,866
+revision, whole run e6c4ae0, 32    pa_slice ECO sign-off      +3.4       0        +3.8    0       7,480
+revision, whole run e6c4ae0, 32    pa_reorder ECO sign-off    +19.3      0        +4.6    0       3,867
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
@@ -130,3 +139,5 @@ The rows from commits ``a2b4be5`` and ``09550f6`` are from the record "Rebuild f
 The rows from commits ``4a12859`` to ``546843b`` are from the record "Threshold swaps after the repair, and the order of parasitics and constraints", built again from an empty build folder on a faster machine. The slice's repair row gives its final stage's timing of the repaired and rerouted database with the parasitics read first, before any swap; the threshold swap rows are the final stage after ``flow/eco_trim.tcl``. The whole runs' hold is sign-off's (the slice's is +0.005 ps). The top's tree row is after its tree stage against the partitions' routed views, whose only fast hold misses are the four ``u_sliceN/setup_ready`` pins; its routed row is the repair stage's timing of the routed top against the partitions' final views, and the repair row its figures after repair, before the reroute of its changed nets, whose router reached zero. The top's threshold swap row is its final stage's own timing; its whole run meets setup and hold in the functional mode and misses shift hold by 17.2 ps at the slow corner (its DRC figure is in its excerpt, where given). The revision row is the reorder's ECO revision, SIGNOFF FAIL on 0.3 ps of slew and a missing record row, with slack met.
 
 The rows from commits ``c94bc52`` to ``d032aea`` are from the record "Tie cells, the shift session's clock gates, a slew step and a second repair round at the top". The partitions' threshold swap rows are their final stages run again with the slew step; the top's rows follow its rebuild from the tree stage, against the partitions' routed views up to its routing and their final views from its repair on. The top's routed row is the repair stage's timing before repair, its repair row after repair and before the reroute of its 292 changed nets, and its threshold swap row its final stage's own timing. The second round row is the final stage of ``d28d7cb``, taken back out at ``d032aea``. The whole runs give sign-off's own slack; the revisions' runs are at ``3fa5f11`` and the base runs at ``d032aea``, where ``runs/signoff.csv`` was renewed with ``--record``.
+
+The rows from commit ``e6c4ae0`` are from the record "Top clock leaves, long-wire margins and the clk-to-pclk shift hold". Only the top was built again, from its tree stage, against the partitions' routed views up to its routing and their final views from its repair on; the partitions' and the partition revisions' databases are those of the rows above, and their whole runs were made again at ``e6c4ae0`` so that every level has a whole run at one commit, with the same figures. The top's global route row is before any repair, its routed row the repair stage's timing of the extracted routed top before repair, its repair row after repair and before the reroute of its 296 changed nets, and its threshold swap row its final stage's own timing, whose hold miss is at the fast corner. The whole runs give sign-off's own slack, with ``--record``.
