@@ -112,6 +112,7 @@ whole run           e6c4ae0, 32    pa_slice     sign-off      +13.6      0      
 whole run           e6c4ae0, 32    pa_reorder   sign-off      +50.4      0        +3.4    0       3,866
 revision, whole run e6c4ae0, 32    pa_slice ECO sign-off      +3.4       0        +3.8    0       7,480
 revision, whole run e6c4ae0, 32    pa_reorder ECO sign-off    +19.3      0        +4.6    0       3,867
+top whole run       e6c4ae0, 32    germander_pa sign-off      +2.2       0        -1.0    0       5,214
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.

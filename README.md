@@ -2,34 +2,34 @@
 
 Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four shader clusters shade vertex batches out of order and return 512-bit vertices on 128-bit links. Germander-PA stores them in four attribute slices, releases the batches in API order from a reorder window, and builds list, strip and fan triangles that four assemblers send to setup on 512-bit links, one vertex per cycle each. It is implemented in ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) as a top (`germander_pa`) with two hardened partitions: the attribute slice (`pa_slice`, placed four times, four 256x128 vertex banks each) and the reorder (`pa_reorder`, two 256x64 connectivity banks), 18 SRAMs in all. It ships in two revisions: the base, and the ECO revision, which tightens three link budgets by 50 ps and moves cluster 3's return link to the east edge.
 
-![Routed top level at commit d032aea: the reorder and four slices in one row above the spine, whose wiring is densest in the crossbar near the middle; return links enter at the south, setup links leave at the north](runs/germander_pa_routed_d032aea.png)
+![Routed top level at commit e6c4ae0: the reorder and four slices in one row above the spine, whose wiring is densest in the crossbar near the middle; return links enter at the south, setup links leave at the north](runs/germander_pa_routed_e6c4ae0.png)
 
-**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. The figures below come from the build folder of flow commits `4a12859` to `6905fd5`, whose partitions' final stages ran again at `c94bc52` and whose top was built again from its tree stage at `3fa5f11`; the runs of commit `d032aea` read it (record "Tie cells, the shift session's clock gates, a slew step and a second repair round at the top"). Both partitions end their whole runs SIGNOFF PASS at `d032aea` (the slice at +13.6 ps setup and +0.005 ps hold, the reorder at +50.4 ps and +3.4 ps), and so do both partitions' ECO revisions at `3fa5f11` (slice +3.4 / +3.8 ps with 0.49% of its cells changed, reorder +19.3 / +4.6 ps with 0.02%). The top ends its whole run at `d032aea` SIGNOFF OPEN: the reset synchronizers' 1.11 ns of slew (one tie cell for 11 pins across the die), the return links' flat setup (-31.1 to -14.3 ps) and most of the shift hold miss (-17.2 to -6.6 ps) are mended, while crossbar slew after the repair's reroute (58 pins, up to 0.46 ns), clock slew at the typical corner (116 ps, behind buffers that the tree builder's own long-wire repair puts on wide leaf nets) and shift hold on 8 clk-to-pclk paths remain. A second repair round after routing was tried and taken out: its reroute of 60 crossbar nets took setup from +2.7 to -109.1 ps. The top's ECO revision was being built at landing and has no whole run. The open items stand in `signoff/pending`.
+**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every whole run below is of flow commit `e6c4ae0`; the commits after it change documents only. The partitions' databases are those of the record "Tie cells, the shift session's clock gates, a slew step and a second repair round at the top" (final stages at `c94bc52`, revisions at `3fa5f11`), and the top was built again from its tree stage at `e6c4ae0` (record "Top clock leaves, long-wire margins and the clk-to-pclk shift hold"). Both partitions and both partitions' ECO revisions end their whole runs SIGNOFF PASS (slice +13.6 / +0.005 ps, reorder +50.4 / +3.4 ps; revisions +3.4 / +3.8 ps with 0.49% of the slice's cells changed and +19.3 / +4.6 ps with 0.02% of the reorder's). The top ends SIGNOFF OPEN: its shift hold (-6.6 ps at `d032aea`) and flat hold at the slow corner (-22.6 ps) are mended and its crossbar slew misses fell from 58 pins to 19, but those 19 pins (up to 0.521 ns, behind the repair's `BUFx2` wire buffers), one hold endpoint at -1.03 ps at FF, clock slew at TT (93.9 ps at 36 register pins, from 116.3 ps) and the `tool:` port buffer row remain, and moving the tree builder's wire buffers to the centre of their registers made the core skew across the hierarchy worse (150.0 ps, from 135.7). The top's ECO revision is built on the base top of `e6c4ae0`: its `ret3_*` pins moved to the east edge (140 ports, 39 cells added, 319 nets routed again), then its repair (4 cells added, 7 resized, 11 nets routed again) and swaps, with setup +7.9 ps and hold +2.1 ps in its final stage's own timing; its whole run was running at this commit. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 ns | slice +13.6 ps and reorder +50.4 ps in their whole runs at `d032aea`; top met in its whole run at `d032aea` (+2.7 ps in its final stage's own timing after 13 threshold swaps; -62.7 ps routed, +6.2 ps repaired, -75.7 ps after the changed nets' reroute); flat across the hierarchy -14.3 ps at the slow corner at the same build, on `ret3_data[24]` into `u_slice3/u_writer/beat_data[24]_reg` (-31.1 ps at `6905fd5`, -168.6 ps at `8066219`) | sign-off runs, stage logs, `checks/flat_timing.tcl` |
-| Hold, fast corner | 8 ps uncertainty | slice +0.005 ps and reorder +3.4 ps in their whole runs at `d032aea`; top met in func at every corner at `d032aea` (+2.3 ps at FF in its own timing); flat -22.6 ps at the slow corner (`scan_in[3]` into `u_crossbar/g_source[0].data[292]_reg`) and -6.5 ps at the fast corner at the same build | same |
+| Core clock, slow corner | 1.0 ns | slice +13.6 ps and reorder +50.4 ps in their whole runs at `e6c4ae0`; top met in its whole run at `e6c4ae0` (+2.2 ps in sign-off's own timing; +2.2 ps in its final stage's own timing after 62 threshold swaps; -98.0 ps routed, +5.0 ps repaired, -44.8 ps after the changed nets' reroute); flat across the hierarchy -14.6 ps at the slow corner at the same build, on `ret3_data[24]` into `u_slice3/u_writer/beat_data[24]_reg` (-14.3 ps at `d032aea`, -31.1 ps at `6905fd5`) | sign-off runs, stage logs, `checks/flat_timing.tcl` |
+| Hold, fast corner | 8 ps uncertainty | slice +0.005 ps and reorder +3.4 ps in their whole runs at `e6c4ae0`; top -1.03 ps at FF at one endpoint of 14,611 in func and in shift in its whole run at `e6c4ae0` (`g_link[2].u_dispatch_link.g_payload.near_payload[64]_reg` straight into `u_crossbar/vertex_data[1044]_inverted_reg/SI`; met at `d032aea`); flat +8.0 ps at the slow corner (-22.6 ps at `d032aea`) and -6.3 ps at the fast corner, from `u_slice1/read_data[343]_reg` into the crossbar | same |
 | APB clock | 5.0 ns, asynchronous | constrained; crossings pass at the top with every crossing listed (`8066219`) | top sign-off run |
-| Scan shift | 10 ns | the shift simulation passes all 14 chains of the final netlists of the build read at `d032aea`; the top's shift hold misses by 6.6 ps at SS, 10.4 ps at TT and 6.2 ps at FF on 8 to 13 clk-to-pclk paths into `apb_prdata` in its whole run at `d032aea` (-17.2 ps at `6905fd5`); the tree stage met them with 15 ps of margin, and no stage after routing times shift | `checks/scan_shift.sh`, top tree stage, top sign-off run |
+| Scan shift | 10 ns | the shift simulation passes all 14 chains of the final netlists at `e6c4ae0`; the top's shift hold meets at every corner in its whole run at `e6c4ae0` but for the one scan input above at FF (the clk-to-pclk paths into `apb_prdata`, -6.6 / -10.4 / -6.2 ps at `d032aea`, now leave the tree stage with 45 ps of hold) | `checks/scan_shift.sh`, top tree stage, top sign-off run |
 | Port budgets, base | setup out 600, return in 450, descriptors in 400 ps | in the SDC, counted from the mean register clock arrival; the partition budgets are derived in the constraints document | `signoff run --early` (CI) |
 | Port budgets, ECO revision | 650, 500 and 450 ps | in the revision's SDC and its own port budget file, which its configuration reads before the locked limits; on the base's final databases the slice's return inputs miss them by 104.1 ps and the reorder's descriptor path by 33.0 ps before the revision's repair | constraints document, record "Repair with a whole reroute, and the revision's first repairs" |
-| `ret3_*` pins, ECO revision | lower half of the east edge | placed by `flow/eco_return_pins.tcl` between 2 and 84 um on the east edge; not yet built on a final top | pin order `doc/pins/germander_pa_eco.csv` |
-| ECO changes | at most 3% of the cells of each level | reorder 5 added and 1 resized of 26,776 (0.02%) and slice 0.49% (35 added, 134 resized, 28 moved, 6 swaps), both in whole runs at `3fa5f11`; top not built; the goal `eco_changed_cells_pct` in each revision's configuration judges it | revision sign-off runs, repair stage |
+| `ret3_*` pins, ECO revision | lower half of the east edge | placed by `flow/eco_return_pins.tcl` between 2 and 84 um on the east edge (140 ports, 39 cells added, 319 nets routed again) on the final top of `e6c4ae0`; its whole run was running at this commit | pin order `doc/pins/germander_pa_eco.csv`, revision sign-off run |
+| ECO changes | at most 3% of the cells of each level | reorder 5 added and 1 resized of 26,776 (0.02%) and slice 0.49% (35 added, 134 resized, 28 moved, 6 swaps), both in whole runs at `e6c4ae0` of the databases built at `3fa5f11`; top 39 cells added by the pin move and 4 added and 7 resized by the repair on the base top of `e6c4ae0`, its whole run running at this commit; the goal `eco_changed_cells_pct` in each revision's configuration judges it | revision sign-off runs, repair stage |
 | Throughput, tube workload | at least 1,000 triangles per 1,000 cycles | 1,146 | bench `test=workload` |
 | Throughput, list mesh | reported only | 731 | bench `test=list_mesh` |
-| Size | about 120,000 placed cells (estimate) | 217,234 placed cells at `8066219`, taps and fill aside: slice 41,116 four times, reorder 22,711, top 30,059; at the current flow, with taps and fill aside, the slice has 42,918 cells, the reorder 27,172, and the top 35,885 before its repair, 234,729 in all | `checks/slvt_share.tcl`, sign-off, repair stage |
+| Size | about 120,000 placed cells (estimate) | 217,234 placed cells at `8066219`, taps and fill aside: slice 41,116 four times, reorder 22,711, top 30,059; at the current flow, with taps and fill aside, the slice has 42,918 cells, the reorder 27,172, and the top 35,885 before its repair at `d032aea` (1,027 more long-wire buffers at `e6c4ae0`), 234,729 in all | `checks/slvt_share.tcl`, sign-off, repair stage |
 | SRAMs | 18 | 16 vertex banks and 2 connectivity banks | floorplan check |
 | Partition utilization | 53% | 53.6% slice and 54.1% reorder at the floorplan, 61.7% and 64.6% in the final databases of `546843b` | `checks/utilization.tcl` |
 | Outline | about 2:1, long sides north and south | 527.04 x 257.04 um, 2.05:1; partitions held at their declared outlines | floorplan scripts, sign-off goal `die_area_um2` |
 | Channels | at most 12 um | 4.32 um, spine 85.32 um | `checks/channels.tcl` |
 | Edges | returns south, setup north, the rest west | held by the floorplan check | `flow/check_floorplan.tcl` |
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | set in the route and repair stages; checked at placement | same |
-| SLVT share | at most 25% | 1.62% of placed logic cells at most, at the build read at `d032aea`, after the threshold swaps | `checks/slvt_share.tcl` |
-| Core skew across the hierarchy | at most 100 ps | 135.7 ps at the slow corner and 103.8 ps at the fast corner at the build read at `d032aea`, from a reorder (slow) or slice (fast) register to the top's `u_core_reset.stretch_count[2]_inverted_reg`, the latest register; the top's own registers spread over 107.9 ps at the slow corner (139.0 / 106.4 ps at `6905fd5`) | `checks/clock_skew.tcl` |
-| Static IR drop | 3% per rail (2% top, 1% partition) | slice 0.56% and reorder 0.33% (worst rail) in their whole runs at `d032aea`; top 0.55% (worst rail) in its whole run at `d032aea` (0.50% VDD, 0.55% VSS at `6905fd5`) | sign-off runs |
+| SLVT share | at most 25% | 1.41% of placed logic cells at most (the top), at the build read at `e6c4ae0`, after the threshold swaps | `checks/slvt_share.tcl` |
+| Core skew across the hierarchy | at most 100 ps | 150.0 ps at the slow corner and 119.7 ps at the fast corner at the build read at `e6c4ae0`, to the top's `u_request_network/g_arbiter[2].u_arbiter.bank_valid_inverted_reg`, behind the tree builder's wire buffer that the tree stage moved to the centre of its registers and so to the end of a 137 um input wire; the top's own registers spread over 132.2 ps at the slow corner (135.7 / 103.8 ps and 107.9 ps at `d032aea`) | `checks/clock_skew.tcl` |
+| Static IR drop | 3% per rail (2% top, 1% partition) | slice 0.56% and reorder 0.33% (worst rail) in their whole runs at `e6c4ae0`; top 1.57% (worst rail) in its whole run at `e6c4ae0`, with each partition counted at its own run's power (0.55% at `d032aea`, whose run did not yet read the slice's power), within the top's 2% share | sign-off runs |
 
 The size is over the requirement's estimate at every window depth tried (32, 64 and 96). Depth 32, the nearest, is built, and the run record "First synthesis and the window depth" gives the counts and the cause: the slice's return writer and vertex buffer and the top's crossbar, which hold the function that the specification asks for. The clock trees, the hold buffers and the repairs add about 20% to the synthesized count. Nothing was padded or cut.
 
@@ -39,18 +39,18 @@ The size is over the requirement's estimate at every window depth tried (32, 64 
 
 | Level | Revision | Commit | Verdict | Passed | Open or failed |
 |---|---|---|---|---|---|
-| `pa_reorder` | base | `d032aea` (build: every stage from an empty folder at flow `4a12859` to `546843b`, final stage at `c94bc52`) | SIGNOFF PASS | 28: every check that applies, among them slack (+50.4 / +3.4 ps), electrical, clocks, routing, DRC, LVS, equiv, rtl, IR 0.33%, power 12.8 mW, bench, coverage, mutants | none |
-| `pa_slice` | base | `d032aea` (build: every stage from an empty folder at flow `4a12859` to `546843b`, final stage at `c94bc52`) | SIGNOFF PASS | 28: every check that applies, among them slack (+13.6 / +0.005 ps), electrical, clocks, routing, DRC, LVS, equiv, rtl, IR 0.56%, power 31.2 mW, bench, coverage, mutants | none |
-| `germander_pa` | base | `d032aea` (build: every stage up to routing from an empty folder, tree stage and after again at `3fa5f11`, final stage at `d032aea`) | SIGNOFF OPEN (25 passed) | among them slack in func (setup +2.7 ps, hold met at every corner), equiv, rtl, ir (0.55%), routing, lvs, DRC (276 of 1,378 windows, 72 minutes), macros, gatesim, crossings, power 28.6 mW, bench, coverage, mutants, goals; levels passes in a run of its own after both partitions' runs had ended (the whole run judged it while the slice's run was still writing its report) | electrical: slew at 58 pins at SS (crossbar nets behind the repair's BUFx2 wire buffers, lengthened by its reroute; up to 0.464 ns) and the `tool:` port buffer row (2,194 abutting ports); clocks: 116.3 ps of clock slew at TT at 30 register pins behind the tree builder's own wire buffers on wide leaves; slack in shift: hold -6.6 ps at SS, -10.4 ps at TT, -6.2 ps at FF on 8 to 13 clk-to-pclk paths into `apb_prdata`; record: renewed with `--record` |
-| `pa_slice` | ECO | `3fa5f11` (build: revision repair and whole reroute on the base, then the threshold swaps of `c94bc52`) | SIGNOFF PASS | 29: every check that applies, among them frozen, equiv, rtl, slack (+3.4 / +3.8 ps), DRC, LVS, the 3% goal (0.49%: 35 added, 134 resized, 28 moved, 6 swaps) | none |
-| `pa_reorder` | ECO | `3fa5f11` (build: revision repair and whole reroute on the base of `c94bc52`) | SIGNOFF PASS | 29: every check that applies, among them frozen, equiv, rtl, slack (+19.3 / +4.6 ps), electrical (the slew miss of `6905fd5` gone with the base's two slew swaps), DRC, LVS, the 3% goal (0.02%: 5 added, 1 resized) | none |
-| `germander_pa` | ECO | none | not run | | its build (`make revision-final-germander_pa` on the base top of `d032aea`) was running at landing; it waits for a base top that passes |
+| `pa_reorder` | base | `e6c4ae0` (build: every stage from an empty folder at flow `4a12859` to `546843b`, final stage at `c94bc52`) | SIGNOFF PASS | 28: every check that applies, among them slack (+50.4 / +3.4 ps), electrical, clocks, routing, DRC, LVS, equiv, rtl, IR 0.33%, power 12.8 mW, bench, coverage, mutants | none |
+| `pa_slice` | base | `e6c4ae0` (build: every stage from an empty folder at flow `4a12859` to `546843b`, final stage at `c94bc52`) | SIGNOFF PASS | 28: every check that applies, among them slack (+13.6 / +0.005 ps), electrical, clocks, routing, DRC, LVS, equiv, rtl, IR 0.56%, power 31.2 mW, bench, coverage, mutants | none |
+| `germander_pa` | base | `e6c4ae0` (build: every stage up to placement from an empty folder, tree stage and after again at `e6c4ae0`) | SIGNOFF OPEN (26 passed) | among them setup in func and shift (+2.2 ps), shift hold but for the one endpoint at FF, equiv, rtl, ir (1.57%), routing, lvs, DRC (276 of 1,378 windows, 87 minutes), macros, levels, gatesim, crossings, power 153.9 mW (the partitions at their own runs' power), bench, coverage, mutants, goals | electrical: slew at 19 pins at SS (up to 0.521 ns, behind the repair's `BUFx2` wire buffers on 112 to 115 um wires) and the `tool:` port buffer row (2,194 abutting ports); clocks: 93.9 ps of clock slew at TT at 36 register pins, on two leaf nets; slack: hold -1.03 ps at FF at one scan input, in func and shift |
+| `pa_slice` | ECO | `e6c4ae0` (build: revision repair and whole reroute on the base at `3fa5f11`, then the threshold swaps of `c94bc52`) | SIGNOFF PASS | 29: every check that applies, among them frozen, equiv, rtl, slack (+3.4 / +3.8 ps), DRC, LVS, the 3% goal (0.49%: 35 added, 134 resized, 28 moved, 6 swaps) | none |
+| `pa_reorder` | ECO | `e6c4ae0` (build: revision repair and whole reroute on the base of `c94bc52`, at `3fa5f11`) | SIGNOFF PASS | 29: every check that applies, among them frozen, equiv, rtl, slack (+19.3 / +4.6 ps), electrical, DRC, LVS, the 3% goal (0.02%: 5 added, 1 resized) | none |
+| `germander_pa` | ECO | `e6c4ae0` (build: pin move, repair and the changed nets' reroute on the base top of `e6c4ae0`) | running | | its whole run was running at this commit | |
 
-The check lines are in `runs/pa_slice_signoff_d032aea.txt`, `runs/pa_reorder_signoff_d032aea.txt`, `runs/germander_pa_signoff_d032aea.txt` (the top), `runs/pa_slice_eco_signoff_3fa5f11.txt` and `runs/pa_reorder_eco_signoff_3fa5f11.txt` (the revisions); the earlier runs' excerpts stay beside them. The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it (2,194 of 2,194 at `d032aea`). Only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links have a port buffer at their pin.
+The check lines are in `runs/pa_slice_signoff_e6c4ae0.txt`, `runs/pa_reorder_signoff_e6c4ae0.txt`, `runs/germander_pa_signoff_e6c4ae0.txt` (the top), `runs/pa_slice_eco_signoff_e6c4ae0.txt`, `runs/pa_reorder_eco_signoff_e6c4ae0.txt` and `runs/germander_pa_eco_signoff_e6c4ae0.txt` (the revisions); the earlier runs' excerpts stay beside them. The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it (2,194 of 2,194 at `e6c4ae0`); the row was tried again in the top's whole run at `e6c4ae0`, with the same 2,194 ports. Only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links have a port buffer at their pin.
 
-The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. At commit `d032aea` (`runs/checks_d032aea.txt`) flat timing (setup -14.3 ps, hold -22.6 ps at the slow corner, hold -6.5 ps at the fast corner) and core skew (135.7 ps slow, 103.8 ps fast) fail and the rest pass. `make checks-faults` at the same commit (`runs/checks_faults_d032aea.txt`) saw every check fail on its spoiled input except two: `checks/slvt_share.tcl` stopped on an error (ODB-0368: its spoiling swap met a cell that the final database keeps dont_touch), mended in the next commit, after which it fails on its spoiled input as it must; and `checks/frozen_macros.tcl` cannot run, since the top's revision has no final database, so `make checks-faults` ends failed. `make checks-revision` was not run.
+The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. At commit `e6c4ae0` (`runs/checks_e6c4ae0.txt`) flat timing (setup -14.6 ps at the slow corner on the return links into `u_slice3`, hold -6.3 ps at the fast corner from a slice into the crossbar; slow hold now met at +8.0 ps) and core skew (150.0 ps slow, 119.7 ps fast) fail, and SLVT share, utilization, channels, port buffers (2,194 of 2,194), scan shift (14 chains) and four-state pass. `make checks-faults` and `make checks-revision` were running at this commit.
 
-Known weak points: the repair after routing (`flow/eco.tcl`) reads the SDC before the parasitics, so it counts the port budgets from another register than sign-off does (6.6 ps apart on the reorder's descriptor inputs), and the threshold-swap step after it takes up the difference; the repair reroutes a whole partition (36 minutes for the slice on seven threads, 50 for the reorder on eight), which moves setup by up to 17 ps, and only threshold swaps recover that; at the top, every reroute of changed crossbar nets detours them (setup -62.7 to +6.2 ps by the repair, then -75.7 ps after its reroute; a second round went to -109.1 ps), so the repair after routing cannot close the crossbar's slew there; the threshold-swap step reads its parasitics with the scan enable tree's nets still bearing their buffers' names, which the SPEF reader takes for pins (STA-1652), so those nets' parasitics are incomplete in that step (the final stage renames them first); the top's shift hold is repaired only at the tree stage, since the flow's shift session must lift the scan case to see registers behind clock gates, and no stage after routing times shift; the tree builder's long-wire repair (`-repair_clock_nets` in `flow/cts.tcl`, shared with the partitions) puts buffers on the top's wide leaf nets, which give 116 ps of clock slew at TT and the top's late registers; the slice's sign-off hold is +0.005 ps, on a scan path from one register's output straight into the next one's scan input, where no swap reaches; the same flow gave different figures on two machines from global routing on, so a build is not repeated exactly across machines, and the cause was not read; the slice's route views miss the `setup_ready` hold cell that its final views hold; the slice's DRC deck judged 41 of 204 windows and the reorder's 36 of 85; the mutants that survive (the record "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair" lists them with the reason of each: five at the slice, four at the reorder) have no better test yet, and among them is tag-table close logic in the slice that no port can observe; a stale return offered in the cycles after a descriptor is offered is taken as the new batch's vertex, which the interface description now states and the bench does not test.
+Known weak points: the repair after routing (`flow/eco.tcl`) reads the SDC before the parasitics, so it counts the port budgets from another register than sign-off does (6.6 ps apart on the reorder's descriptor inputs), and the threshold-swap step after it takes up the difference; the repair reroutes a whole partition (36 minutes for the slice on seven threads, 50 for the reorder on eight), which moves setup by up to 17 ps, and only threshold swaps recover that; at the top, every reroute of changed crossbar nets detours them (at `e6c4ae0` setup went from -98.0 to +5.0 ps by the repair and back to -44.8 ps after the reroute of its 296 changed nets, and the swaps took it to +2.2 ps; at `d032aea` a second round went to -109.1 ps), so the repair after routing cannot close the crossbar's slew there, and the `BUFx2` wire buffers that its slew repair chooses for 110 to 118 um wires end over the limit once routed; the threshold-swap step reads its parasitics with the scan enable tree's nets still bearing their buffers' names, which the SPEF reader takes for pins (STA-1652), so those nets' parasitics are incomplete in that step (the final stage renames them first), and the repair after routing reads its extraction with the same warnings; the top's shift hold is repaired only at the tree stage (the clk-to-pclk paths with 30 ps more uncertainty, for what the routes take), since the flow's shift session must lift the scan case to see registers behind clock gates, and no stage after routing times shift; the tree builder's long-wire repair (`-repair_clock_nets` in `flow/cts.tcl`, shared with the partitions) puts wire buffers in series with the top's leaf drivers, away from their registers, and the top's tree stage, which moves them to the centre of their registers, puts their input wires on the leaf nets instead (93.9 ps of clock slew at TT, the latest register of the design); a select net of the crossbar (`u_crossbar/net11899`, a `BUFx10` driving 56 inputs within 18 x 30 um) reaches 0.45 ns of slew once routed, over 21.5 fF of wire, and the tree stage sets no fanout limit; the slice's sign-off hold is +0.005 ps, on a scan path from one register's output straight into the next one's scan input, where no swap reaches; the same flow gave different figures on two machines from global routing on, so a build is not repeated exactly across machines, and the cause was not read; the slice's route views miss the `setup_ready` hold cell that its final views hold; the slice's DRC deck judged 41 of 204 windows and the reorder's 36 of 85; the mutants that survive (the record "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair" lists them with the reason of each: five at the slice, four at the reorder) have no better test yet, and among them is tag-table close logic in the slice that no port can observe; a stale return offered in the cycles after a descriptor is offered is taken as the new batch's vertex, which the interface description now states and the bench does not test.
 
 ## Work items
 
@@ -59,8 +59,8 @@ Known weak points: the repair after routing (`flow/eco.tcl`) reads the SDC befor
 | Trial netlist: specification, models, RTL, bench, constraints and flow through placement | resolved; the size estimate is missed at every window depth (see the synthesis record) |
 | Cases from a second review of the plan | resolved; each has its bench case or run, listed in the design review table as R13 to R16 |
 | First full pass: scan, clock trees, routing, GDS, whole sign-off, RTL freeze | resolved at `8066219` |
-| Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: both partitions pass their whole runs at `d032aea`; the top's whole run at the same commit ends SIGNOFF OPEN on crossbar slew, clock slew at TT, shift hold and the `tool:` port buffer row; `make checks` fails on flat timing and core skew |
-| Late change: the ECO revision of every level, hand-off and release 1.0 | open: both partitions' revisions pass their whole runs at `3fa5f11`; the top's revision was being built at landing and has no whole run; release 1.0 is not declared |
+| Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: both partitions pass their whole runs at `e6c4ae0`; the top's whole run at the same commit ends SIGNOFF OPEN on 19 crossbar slew pins, clock slew at TT, one hold endpoint at -1.03 ps and the `tool:` port buffer row; `make checks` fails on flat timing and core skew |
+| Late change: the ECO revision of every level, hand-off and release 1.0 | open: both partitions' revisions pass their whole runs at `e6c4ae0`; the top's revision is built on the base top of `e6c4ae0` and its whole run was running at this commit; release 1.0 is not declared |
 
 ## Using the repository
 
