@@ -48,7 +48,7 @@ The size is over the requirement's estimate at every window depth tried (32, 64 
 
 The check lines are in `runs/pa_slice_signoff_e6c4ae0.txt`, `runs/pa_reorder_signoff_e6c4ae0.txt`, `runs/germander_pa_signoff_e6c4ae0.txt` (the top), `runs/pa_slice_eco_signoff_e6c4ae0.txt`, `runs/pa_reorder_eco_signoff_e6c4ae0.txt` and `runs/germander_pa_eco_signoff_e6c4ae0.txt` (the revisions); the earlier runs' excerpts stay beside them. The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it (2,194 of 2,194 at `e6c4ae0`); the row was tried again in the top's whole run at `e6c4ae0`, with the same 2,194 ports. Only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links have a port buffer at their pin.
 
-The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. At commit `e6c4ae0` (`runs/checks_e6c4ae0.txt`) flat timing (setup -14.6 ps at the slow corner on the return links into `u_slice3`, hold -6.3 ps at the fast corner from a slice into the crossbar; slow hold now met at +8.0 ps) and core skew (150.0 ps slow, 119.7 ps fast) fail, and SLVT share, utilization, channels, port buffers (2,194 of 2,194), scan shift (14 chains) and four-state pass. `make checks-faults` and `make checks-revision` were running at this commit.
+The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. At commit `e6c4ae0` (`runs/checks_e6c4ae0.txt`) flat timing (setup -14.6 ps at the slow corner on the return links into `u_slice3`, hold -6.3 ps at the fast corner from a slice into the crossbar; slow hold now met at +8.0 ps) and core skew (150.0 ps slow, 119.7 ps fast) fail, and SLVT share, utilization, channels, port buffers (2,194 of 2,194), scan shift (14 chains) and four-state pass. `make checks-revision` at the same build (`runs/checks_revision_e6c4ae0.txt`) reads the revision's flat timing at the slow corner met (setup +7.9 ps, hold +6.9 ps, with `ret3_*` entering at the east edge), flat hold -6.5 ps at the fast corner and core skew 150.7 / 119.4 ps (the base's tree, which the revision holds), and the macros of every level held against the base. `make checks-faults` (`runs/checks_faults_e6c4ae0.txt`) saw every check fail on its spoiled input, the revision's macro check among them, and passes.
 
 Known weak points: the repair after routing (`flow/eco.tcl`) reads the SDC before the parasitics, so it counts the port budgets from another register than sign-off does (6.6 ps apart on the reorder's descriptor inputs), and the threshold-swap step after it takes up the difference; the repair reroutes a whole partition (36 minutes for the slice on seven threads, 50 for the reorder on eight), which moves setup by up to 17 ps, and only threshold swaps recover that; at the top, every reroute of changed crossbar nets detours them (at `e6c4ae0` setup went from -98.0 to +5.0 ps by the repair and back to -44.8 ps after the reroute of its 296 changed nets, and the swaps took it to +2.2 ps; at `d032aea` a second round went to -109.1 ps), so the repair after routing cannot close the crossbar's slew there, and the `BUFx2` wire buffers that its slew repair chooses for 110 to 118 um wires end over the limit once routed; the threshold-swap step reads its parasitics with the scan enable tree's nets still bearing their buffers' names, which the SPEF reader takes for pins (STA-1652), so those nets' parasitics are incomplete in that step (the final stage renames them first), and the repair after routing reads its extraction with the same warnings; the top's shift hold is repaired only at the tree stage (the clk-to-pclk paths with 30 ps more uncertainty, for what the routes take), since the flow's shift session must lift the scan case to see registers behind clock gates, and no stage after routing times shift; the tree builder's long-wire repair (`-repair_clock_nets` in `flow/cts.tcl`, shared with the partitions) puts wire buffers in series with the top's leaf drivers, away from their registers, and the top's tree stage, which moves them to the centre of their registers, puts their input wires on the leaf nets instead (93.9 ps of clock slew at TT, the latest register of the design); a select net of the crossbar (`u_crossbar/net11899`, a `BUFx10` driving 56 inputs within 18 x 30 um) reaches 0.45 ns of slew once routed, over 21.5 fF of wire, and the tree stage sets no fanout limit; the slice's sign-off hold is +0.005 ps, on a scan path from one register's output straight into the next one's scan input, where no swap reaches; the same flow gave different figures on two machines from global routing on, so a build is not repeated exactly across machines, and the cause was not read; the slice's route views miss the `setup_ready` hold cell that its final views hold; the slice's DRC deck judged 41 of 204 windows and the reorder's 36 of 85; the mutants that survive (the record "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair" lists them with the reason of each: five at the slice, four at the reorder) have no better test yet, and among them is tag-table close logic in the slice that no port can observe; a stale return offered in the cycles after a descriptor is offered is taken as the new batch's vertex, which the interface description now states and the bench does not test.
 
