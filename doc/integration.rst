@@ -98,7 +98,7 @@ Level          Build                  Slow (ps)  Typical (ps)  Fast (ps)
 
 The figures are the abstract stages' ``views/<partition>_latency_<corner>.txt`` of the build read at ``d032aea`` and again at ``e6c4ae0`` (the partitions were not built again); the earlier builds' figures (slice 275.6 / 210.0 / 172.6 ps and reorder 251.5 / 191.3 / 157.1 ps at ``8066219``) are superseded.
 
-The partitions' ECO revisions are built (table above); their latency stays within 1 ps of the base's, since the revision's ECO stage never touches a clock cell. The top's revision has no final build yet, so its registers' latency is to be read from that build with ``checks/clock_skew.tcl`` run with ``BUILD=build/revision``.
+The partitions' ECO revisions are built (table above); their latency stays within 1 ps of the base's, since the revision's ECO stage never touches a clock cell. The top's revision, built on the base top of ``e6c4ae0``, read the base's figures in ``make checks-revision`` (its own registers 617.6 ps mean, 589.0 to 720.9 ps, at the slow corner), since its repair touches no clock cell; ``checks/clock_skew.tcl`` with ``BUILD=build/revision`` reads them from a revision build.
 
 Port budgets
 ------------

@@ -53,7 +53,37 @@ Stage results of the top
 Whole runs and checks at ``e6c4ae0``
 ------------------------------------
 
-The figures are in ``runs/*_signoff_e6c4ae0.txt`` and ``runs/checks_e6c4ae0.txt``; the README's sign-off table gives each verdict.
+The lines are in ``runs/*_signoff_e6c4ae0.txt``, ``runs/checks_e6c4ae0.txt``, ``runs/checks_revision_e6c4ae0.txt`` and ``runs/checks_faults_e6c4ae0.txt``. Every whole run was made with ``--record``; the partitions' runs ended before the top's began.
+
+============================ ================ ======================================================================
+Run                          Verdict          Figures
+============================ ================ ======================================================================
+``pa_slice``                 SIGNOFF PASS     setup +13.6 ps, hold +0.005 ps, IR 0.56%, 31.24 mW (same database as at ``d032aea``)
+``pa_reorder``               SIGNOFF PASS     setup +50.4 ps, hold +3.4 ps, IR 0.33%, 12.75 mW
+``pa_slice_eco``             SIGNOFF PASS     setup +3.4 ps, hold +3.8 ps, 0.49% of cells changed
+``pa_reorder_eco``           SIGNOFF PASS     setup +19.3 ps, hold +4.6 ps, 0.02% of cells changed
+``germander_pa``             SIGNOFF OPEN     26 passed; setup +2.2 ps; hold -1.03 ps at FF at one endpoint; slew at 19 pins at SS
+                                              (0.521 ns); clock slew 93.9 ps at TT at 36 pins; the ``tool:`` port buffer row; IR 1.57%
+                                              with the partitions at their own runs' power; DRC 87 minutes on 276 of 1,378 windows
+``germander_pa_eco``         not reached      cut off in its DRC check when the machine was shut down; its output folder and the
+                                              build were lost with the machine, so no excerpt is in ``runs/`` (see below)
+============================ ================ ======================================================================
+
+The top's revision was built by ``make revision-final-germander_pa THREADS=8`` on the base top of ``e6c4ae0``: the ``ret3_*`` pin move (140 ports to the east edge between 2 and 84 um, 39 cells added, 319 nets routed again), then the repair against the revision's budgets (routed +2.5 ps setup and -1.3 ps hold at FF; 12 slew violations, 3 buffers; 1 hold buffer; 4 added, 7 resized, 11 nets routed again in 30.1 minutes), then two slew swaps; its final stage reads +7.9 ps of setup and +2.1 ps of fast hold.
+
+Changes of each revision against its base, as the revision's repair stage counts them and sign-off's goal judges them:
+
+================== ========== ===== ======= ===== ============ =======================
+Level              Base cells Added Resized Moved Nets routed  Share (sign-off goal)
+================== ========== ===== ======= ===== ============ =======================
+``pa_slice``       42,826     35    134     28    42,121       0.49%
+``pa_reorder``     26,776     5     1       0     25,158       0.02%
+``germander_pa``   37,768     43    7       0     330          not read (run cut off)
+================== ========== ===== ======= ===== ============ =======================
+
+The top's row counts the pin move's 39 cells with the repair's 4; its nets routed again are the pin move's 319 and the repair's 11; its cells before are the repair stage's count after the pin move. The partitions reroute every signal net in their revision's repair (``ECO_ROUTE=whole``), 316 and 10 of them changed. The share is sign-off's own figure (``eco_changed_cells_pct``), whose base count leaves the taps out and whose changes include the final stage's threshold swaps, so it differs from the stage's counts.
+
+The top revision's whole run (``signoff run signoff/germander_pa_eco.toml -j 4 --record``) did not end: the machine was shut down while its DRC check ran, and the build folder, the run's output folder and its console log went with the machine. Before that its progress lines had shown frozen, equiv, slack (36 of 36 items), mutants and the lock passing, the clocks item open on its pending row (clock slew at TT, the base's tree), and the electrical check failing on slew at 15 pins at SS (up to 0.366 ns, crossbar pins as in the base) beside the ``tool:`` port buffer row; the pending row for that slew was written while the run was going on, so the run did not read it. These lines were read off the screen and no file of them survives, so they are no sign-off result; the revision has no verdict at ``e6c4ae0``.
 
 What the changes gained and what they lost
 ------------------------------------------

@@ -4,7 +4,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 ![Routed top level at commit e6c4ae0: the reorder and four slices in one row above the spine, whose wiring is densest in the crossbar near the middle; return links enter at the south, setup links leave at the north](runs/germander_pa_routed_e6c4ae0.png)
 
-**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every whole run below is of flow commit `e6c4ae0`; the commits after it change documents only. The partitions' databases are those of the record "Tie cells, the shift session's clock gates, a slew step and a second repair round at the top" (final stages at `c94bc52`, revisions at `3fa5f11`), and the top was built again from its tree stage at `e6c4ae0` (record "Top clock leaves, long-wire margins and the clk-to-pclk shift hold"). Both partitions and both partitions' ECO revisions end their whole runs SIGNOFF PASS (slice +13.6 / +0.005 ps, reorder +50.4 / +3.4 ps; revisions +3.4 / +3.8 ps with 0.49% of the slice's cells changed and +19.3 / +4.6 ps with 0.02% of the reorder's). The top ends SIGNOFF OPEN: its shift hold (-6.6 ps at `d032aea`) and flat hold at the slow corner (-22.6 ps) are mended and its crossbar slew misses fell from 58 pins to 19, but those 19 pins (up to 0.521 ns, behind the repair's `BUFx2` wire buffers), one hold endpoint at -1.03 ps at FF, clock slew at TT (93.9 ps at 36 register pins, from 116.3 ps) and the `tool:` port buffer row remain, and moving the tree builder's wire buffers to the centre of their registers made the core skew across the hierarchy worse (150.0 ps, from 135.7). The top's ECO revision is built on the base top of `e6c4ae0`: its `ret3_*` pins moved to the east edge (140 ports, 39 cells added, 319 nets routed again), then its repair (4 cells added, 7 resized, 11 nets routed again) and swaps, with setup +7.9 ps and hold +2.1 ps in its final stage's own timing; its whole run was running at this commit. The open items stand in `signoff/pending`.
+**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze is at commit `2b43d95`, with the die outline of 527.04 x 257.04 um (2.05:1) and the partition outlines declared there (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every whole run below is of flow commit `e6c4ae0`; the commits after it change documents only. The partitions' databases are those of the record "Tie cells, the shift session's clock gates, a slew step and a second repair round at the top" (final stages at `c94bc52`, revisions at `3fa5f11`), and the top was built again from its tree stage at `e6c4ae0` (record "Top clock leaves, long-wire margins and the clk-to-pclk shift hold"). Both partitions and both partitions' ECO revisions end their whole runs SIGNOFF PASS (slice +13.6 / +0.005 ps, reorder +50.4 / +3.4 ps; revisions +3.4 / +3.8 ps with 0.49% of the slice's cells changed and +19.3 / +4.6 ps with 0.02% of the reorder's). The top ends SIGNOFF OPEN: its shift hold (-6.6 ps at `d032aea`) and flat hold at the slow corner (-22.6 ps) are mended and its crossbar slew misses fell from 58 pins to 19, but those 19 pins (up to 0.521 ns, behind the repair's `BUFx2` wire buffers), one hold endpoint at -1.03 ps at FF, clock slew at TT (93.9 ps at 36 register pins, from 116.3 ps) and the `tool:` port buffer row remain, and moving the tree builder's wire buffers to the centre of their registers made the core skew across the hierarchy worse (150.0 ps, from 135.7). The top's ECO revision is built on the base top of `e6c4ae0`: its `ret3_*` pins moved to the east edge (140 ports, 39 cells added, 319 nets routed again), then its repair (4 cells added, 7 resized, 11 nets routed again) and swaps, with setup +7.9 ps and hold +2.1 ps in its final stage's own timing; its whole run was cut off in its DRC check when that machine was shut down, so it has no verdict, and the build folder went with the machine. Every level is being built again from an empty build folder on a new machine, at the flow of `e6c4ae0`; until those builds and their whole runs land, the figures below are those of the lost build. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -16,8 +16,8 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 | Scan shift | 10 ns | the shift simulation passes all 14 chains of the final netlists at `e6c4ae0`; the top's shift hold meets at every corner in its whole run at `e6c4ae0` but for the one scan input above at FF (the clk-to-pclk paths into `apb_prdata`, -6.6 / -10.4 / -6.2 ps at `d032aea`, now leave the tree stage with 45 ps of hold) | `checks/scan_shift.sh`, top tree stage, top sign-off run |
 | Port budgets, base | setup out 600, return in 450, descriptors in 400 ps | in the SDC, counted from the mean register clock arrival; the partition budgets are derived in the constraints document | `signoff run --early` (CI) |
 | Port budgets, ECO revision | 650, 500 and 450 ps | in the revision's SDC and its own port budget file, which its configuration reads before the locked limits; on the base's final databases the slice's return inputs miss them by 104.1 ps and the reorder's descriptor path by 33.0 ps before the revision's repair | constraints document, record "Repair with a whole reroute, and the revision's first repairs" |
-| `ret3_*` pins, ECO revision | lower half of the east edge | placed by `flow/eco_return_pins.tcl` between 2 and 84 um on the east edge (140 ports, 39 cells added, 319 nets routed again) on the final top of `e6c4ae0`; its whole run was running at this commit | pin order `doc/pins/germander_pa_eco.csv`, revision sign-off run |
-| ECO changes | at most 3% of the cells of each level | reorder 5 added and 1 resized of 26,776 (0.02%) and slice 0.49% (35 added, 134 resized, 28 moved, 6 swaps), both in whole runs at `e6c4ae0` of the databases built at `3fa5f11`; top 39 cells added by the pin move and 4 added and 7 resized by the repair on the base top of `e6c4ae0`, its whole run running at this commit; the goal `eco_changed_cells_pct` in each revision's configuration judges it | revision sign-off runs, repair stage |
+| `ret3_*` pins, ECO revision | lower half of the east edge | placed by `flow/eco_return_pins.tcl` between 2 and 84 um on the east edge (140 ports, 39 cells added, 319 nets routed again) on the final top of `e6c4ae0`; its whole run was cut off before its verdict (machine shut down) | pin order `doc/pins/germander_pa_eco.csv`, revision sign-off run |
+| ECO changes | at most 3% of the cells of each level | reorder 5 added and 1 resized of 26,776 (0.02%) and slice 0.49% (35 added, 134 resized, 28 moved, 6 swaps), both in whole runs at `e6c4ae0` of the databases built at `3fa5f11`; top 39 cells added by the pin move and 4 added and 7 resized by the repair on the base top of `e6c4ae0`, sign-off's share not read (its whole run was cut off); the goal `eco_changed_cells_pct` in each revision's configuration judges it | revision sign-off runs, repair stage |
 | Throughput, tube workload | at least 1,000 triangles per 1,000 cycles | 1,146 | bench `test=workload` |
 | Throughput, list mesh | reported only | 731 | bench `test=list_mesh` |
 | Size | about 120,000 placed cells (estimate) | 217,234 placed cells at `8066219`, taps and fill aside: slice 41,116 four times, reorder 22,711, top 30,059; at the current flow, with taps and fill aside, the slice has 42,918 cells, the reorder 27,172, and the top 35,885 before its repair at `d032aea` (1,027 more long-wire buffers at `e6c4ae0`), 234,729 in all | `checks/slvt_share.tcl`, sign-off, repair stage |
@@ -44,7 +44,7 @@ The size is over the requirement's estimate at every window depth tried (32, 64 
 | `germander_pa` | base | `e6c4ae0` (build: every stage up to placement from an empty folder, tree stage and after again at `e6c4ae0`) | SIGNOFF OPEN (26 passed) | among them setup in func and shift (+2.2 ps), shift hold but for the one endpoint at FF, equiv, rtl, ir (1.57%), routing, lvs, DRC (276 of 1,378 windows, 87 minutes), macros, levels, gatesim, crossings, power 153.9 mW (the partitions at their own runs' power), bench, coverage, mutants, goals | electrical: slew at 19 pins at SS (up to 0.521 ns, behind the repair's `BUFx2` wire buffers on 112 to 115 um wires) and the `tool:` port buffer row (2,194 abutting ports); clocks: 93.9 ps of clock slew at TT at 36 register pins, on two leaf nets; slack: hold -1.03 ps at FF at one scan input, in func and shift |
 | `pa_slice` | ECO | `e6c4ae0` (build: revision repair and whole reroute on the base at `3fa5f11`, then the threshold swaps of `c94bc52`) | SIGNOFF PASS | 29: every check that applies, among them frozen, equiv, rtl, slack (+3.4 / +3.8 ps), DRC, LVS, the 3% goal (0.49%: 35 added, 134 resized, 28 moved, 6 swaps) | none |
 | `pa_reorder` | ECO | `e6c4ae0` (build: revision repair and whole reroute on the base of `c94bc52`, at `3fa5f11`) | SIGNOFF PASS | 29: every check that applies, among them frozen, equiv, rtl, slack (+19.3 / +4.6 ps), electrical, DRC, LVS, the 3% goal (0.02%: 5 added, 1 resized) | none |
-| `germander_pa` | ECO | `e6c4ae0` (build: pin move, repair and the changed nets' reroute on the base top of `e6c4ae0`) | running | | its whole run was running at this commit | |
+| `germander_pa` | ECO | `e6c4ae0` (build: pin move, repair and the changed nets' reroute on the base top of `e6c4ae0`) | none (run cut off) | frozen, equiv, slack, mutants, lock, as its progress lines showed before the machine was shut down in its DRC check; no output survives | electrical: slew at 15 pins at SS (up to 0.366 ns) in the same progress lines, and the `tool:` port buffer row; clocks: the base's clock slew (pending row); DRC and the rest not reached |
 
 The check lines are in `runs/pa_slice_signoff_e6c4ae0.txt`, `runs/pa_reorder_signoff_e6c4ae0.txt`, `runs/germander_pa_signoff_e6c4ae0.txt` (the top), `runs/pa_slice_eco_signoff_e6c4ae0.txt`, `runs/pa_reorder_eco_signoff_e6c4ae0.txt` and `runs/germander_pa_eco_signoff_e6c4ae0.txt` (the revisions); the earlier runs' excerpts stay beside them. The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it (2,194 of 2,194 at `e6c4ae0`); the row was tried again in the top's whole run at `e6c4ae0`, with the same 2,194 ports. Only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links have a port buffer at their pin.
 
@@ -60,7 +60,7 @@ Known weak points: the repair after routing (`flow/eco.tcl`) reads the SDC befor
 | Cases from a second review of the plan | resolved; each has its bench case or run, listed in the design review table as R13 to R16 |
 | First full pass: scan, clock trees, routing, GDS, whole sign-off, RTL freeze | resolved at `8066219` |
 | Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: both partitions pass their whole runs at `e6c4ae0`; the top's whole run at the same commit ends SIGNOFF OPEN on 19 crossbar slew pins, clock slew at TT, one hold endpoint at -1.03 ps and the `tool:` port buffer row; `make checks` fails on flat timing and core skew |
-| Late change: the ECO revision of every level, hand-off and release 1.0 | open: both partitions' revisions pass their whole runs at `e6c4ae0`; the top's revision is built on the base top of `e6c4ae0` and its whole run was running at this commit; release 1.0 is not declared |
+| Late change: the ECO revision of every level, hand-off and release 1.0 | open: both partitions' revisions pass their whole runs at `e6c4ae0`; the top's revision was built on the base top of `e6c4ae0`, and its whole run was cut off by the machine's shutdown before its verdict; every level is being built again on a new machine; release 1.0 is not declared |
 
 ## Using the repository
 
