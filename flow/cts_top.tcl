@@ -85,6 +85,150 @@ foreach net [$block getNets] {
 }
 puts "cts_top $level: $centred drivers of wide leaves centred"
 
+# Give each far wire buffer a feed of its own
+# A wire buffer that the centring moved away from its leaf driver takes its input wire with it onto
+# the leaf's net. At flow commit e6c4ae0 wire15657, moved from 277.0 to 352.9 um, put 137 um of wire
+# on clknet_leaf_38_clk_regs, whose registers then read 93.9 ps of clock slew at the typical corner
+# (at most 60), and its own registers, at the end of that loaded wire, held the latest register of
+# the design (u_request_network/g_arbiter[2].u_arbiter.bank_valid_inverted_reg, 720.9 ps at the slow
+# corner against a mean of 617.6). Such a wire buffer is now fed by a buffer of its own beside the
+# leaf driver, on the leaf driver's input net, so that the leaf's net keeps only its registers and
+# the far registers keep their number of stages.
+proc clock_net_ends {net} {
+  set driver {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $driver $sinks]
+}
+set feed_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set fed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [clock_net_ends $net] driver_term sinks
+  if {$driver_term eq "" || ![string match BUF* [[[$driver_term getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf_driver [$driver_term getInst]
+  set registers 0
+  set far {}
+  lassign [$leaf_driver getLocation] driver_x driver_y
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      incr registers
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      # A dummy load of the tree builder (clkload*) drives nothing and stays where it is.
+      set output_net [[$inst findITerm Y] getNet]
+      if {$output_net eq "NULL" || [llength [$output_net getITerms]] < 2} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 40000} {
+        lappend far $iterm
+      }
+    }
+  }
+  set input_net [[$leaf_driver findITerm A] getNet]
+  if {$registers == 0 || [llength $far] == 0 || $input_net eq "NULL"} {
+    continue
+  }
+  foreach iterm $far {
+    set wire_buffer [$iterm getInst]
+    set name feed_[$wire_buffer getName]
+    set feed [odb::dbInst_create $block $feed_master $name]
+    set feed_net [odb::dbNet_create $block ${name}_net]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $input_net
+    [$feed findITerm Y] connect $feed_net
+    $iterm disconnect
+    $iterm connect $feed_net
+    $feed setLocation $driver_x $driver_y
+    $feed setPlacementStatus PLACED
+    lassign [$wire_buffer getLocation] x y
+    puts [format "cts_top %s: %s fed by %s beside %s, %.1f um away, from %s" $level \
+      [$wire_buffer getName] $name [$leaf_driver getName] \
+      [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}] [$input_net getName]]
+    incr fed
+  }
+}
+puts "cts_top $level: $fed far wire buffers fed from their leaf driver's input net"
+
+# Split the leaves that stay wide
+# clknet_leaf_31_clk_regs, centred, still read 81.0 ps of clock slew at the typical corner at flow
+# commit e6c4ae0: its registers span 145 um, and half of that from the centre is too long. A leaf
+# whose registers span more than 120 um after the centring is cut in two halves along its longer
+# side; the leaf driver goes to the centre of one half and a copy of it, on the same input net, to
+# the centre of the other. The copies of the earlier trial (groups of 45 or 60 um, record "Top clock
+# leaves, long-wire margins and the clk-to-pclk shift hold") split nine leaves with twelve copies and
+# loaded the input nets with their wires; only the few widest leaves are cut here, in two.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [clock_net_ends $net] driver_term sinks
+  if {$driver_term eq "" || ![string match BUF* [[[$driver_term getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf_driver [$driver_term getInst]
+  set registers {}
+  set others 0
+  foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend registers [list $x $y $iterm]
+    } else {
+      incr others
+    }
+  }
+  set input_net [[$leaf_driver findITerm A] getNet]
+  if {[llength $registers] < 4 || $others > 0 || $input_net eq "NULL"} {
+    continue
+  }
+  set xs [lmap r $registers {lindex $r 0}]
+  set ys [lmap r $registers {lindex $r 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= 120000} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $registers]
+  set half [expr {[llength $sorted] / 2}]
+  set name [$leaf_driver getName]_split
+  set copy [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input_net
+  [$copy findITerm Y] connect $copy_net
+  foreach r [lrange $sorted $half end] {
+    set iterm [lindex $r 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  foreach {inst group} [list $leaf_driver [lrange $sorted 0 [expr {$half - 1}]] $copy [lrange $sorted $half end]] {
+    set gx [lmap r $group {lindex $r 0}]
+    set gy [lmap r $group {lindex $r 1}]
+    set cx [expr {([tcl::mathfunc::min {*}$gx] + [tcl::mathfunc::max {*}$gx]) / 2}]
+    set cy [expr {([tcl::mathfunc::min {*}$gy] + [tcl::mathfunc::max {*}$gy]) / 2}]
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "cts_top %s: %s split, registers %.1f by %.1f um, %d to it and %d to %s" $level \
+    [$net getName] [expr {$width / 1000.0}] [expr {$height / 1000.0}] $half \
+    [expr {[llength $sorted] - $half}] $name]
+  incr split
+}
+puts "cts_top $level: $split wide leaves split in two"
+
 # Upsize the drivers of long leaf nets
 # Each leaf still wider than 60 um gets the tree's strongest buffer.
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -107,7 +251,9 @@ foreach net [$block getNets] {
   }
   set box [$net getTermBBox]
   set width [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / 1000.0}]
-  if {$width > 60 && [[$driver getMaster] getName] ne [$leaf_master getName]} {
+  # A driver that is already stronger (the tree builder's BUFx16f wire buffers, the feeds above) keeps
+  # its cell; at flow commit e6c4ae0 this step took wire15657 down from BUFx16f to BUFx12f.
+  if {$width > 60 && [lsearch -exact {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} [[$driver getMaster] getName]] < 0} {
     $driver swapMaster $leaf_master
     incr upsized
   }
@@ -180,10 +326,17 @@ foreach net [$block getNets] {
     lappend clock_nets $net
   }
 }
+# BUFx2 and BUFx3 are kept out of it: at flow commit e6c4ae0 the extraction of the routed top still
+# read slew within 46 ps over the limit behind this step's BUFx3 repeaters on 105 to 108 um spine
+# wires, and the repair after routing's BUFx2 wire buffers on 112 to 115 um took two pins to 0.455 and
+# 0.521 ns.
+set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
+set_dont_use $weak_buffers
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_ports
 repair_design -max_wire_length 120 -slew_margin 35 -cap_margin 20
 set_case_analysis 0 $test_ports
+unset_dont_use $weak_buffers
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }

@@ -136,16 +136,28 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # endpoint takes one or two new cells. Setup is repaired by threshold swaps first, which keep every pin
 # shape and need no new routes. Pin swaps are left out, because they move a net to another pin of an
 # unmoved cell.
+# At the top, BUFx2 and BUFx3 are kept out of the slew repair: at flow commit e6c4ae0 its BUFx2 wire
+# buffers on 112 to 115 um crossbar wires (u_crossbar/wire20011, wire20015) left 0.521 and 0.455 ns
+# of slew at their loads once routed, over the 0.32 ns limit.
 global_route -start_incremental
+set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
+if {$level eq "germander_pa"} {
+  set_dont_use $weak_buffers
+}
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+if {$level eq "germander_pa"} {
+  unset_dont_use $weak_buffers
+}
 repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,buffer"
 
 # Repair hold without giving back setup
 # Setup is repaired first, because its upsizing shortens the hold paths again. The routed slice
 # repaired hold first and setup after it, and its fast hold went from -15.3 to -4.3 ps only.
-set hold_margin [expr {$level eq "germander_pa" ? 2 : 6}]
+# The top takes 4 ps: with 2 ps its whole run at flow commit e6c4ae0 read -1.03 ps at FF on
+# g_link[2].u_dispatch_link.g_payload.near_payload[64]_reg into u_crossbar/vertex_data[1044]_inverted_reg/SI.
+set hold_margin [expr {$level eq "germander_pa" ? 4 : 6}]
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin
 
