@@ -255,6 +255,12 @@ module germander_pa_tb;
   longint          rate_first_cycle[LINKS];
   longint          rate_last_cycle[LINKS];
 
+  // time every batch of a run of lists
+  bit              run_watch[int];
+  int              run_transfers[int];
+  longint          run_first_cycle[int];
+  longint          run_last_cycle[int];
+
   // mark the throughput window by batches ended
   int              steady_from_batch = -1;
   int              steady_to_batch = -1;
@@ -807,6 +813,13 @@ module germander_pa_tb;
         end
         rate_last_cycle[link] = cycle;
         rate_transfers[link]++;
+      end
+      if (run_watch.exists(int'(wanted.serial))) begin
+        if (run_transfers[int'(wanted.serial)] == 0) begin
+          run_first_cycle[int'(wanted.serial)] = cycle;
+        end
+        run_last_cycle[int'(wanted.serial)] = cycle;
+        run_transfers[int'(wanted.serial)]++;
       end
       setup_batch_serial[link] = int'(wanted.serial);
       setup_batch_transfers[link]++;
@@ -2721,6 +2734,72 @@ module germander_pa_tb;
     report_turns("dispatch reads between writes");
   endtask
 
+  // Give each assembler several lists in a row, each on the vertices of a slice that no other
+  // assembler reads, and hold setup until every vertex is in. Once setup is ready, the later
+  // lists must go out at one vertex a cycle like the first, so the done of each list must not
+  // wait for the fetches of the lists behind it.
+  task automatic expect_peak_run(int rounds, int entries);
+    pa_batch batch;
+    pa_batch batches[$];
+    int      serial;
+    int      sent;
+    longint  span;
+    longint  longest;
+    int      slow;
+
+    $display("bench: %0d lists in a row on each assembler at the peak rate", rounds);
+    wait_drained("before list runs");
+    set_fast_returns();
+    align_assembler(0);
+
+    // queue the lists behind held setup links
+    for (int link = 0; link < LINKS; link++) begin
+      setup_force_low[link] = 1'b1;
+    end
+    for (int round = 0; round < rounds; round++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        batch = gen.start((link + 1) % LINKS, 16, TYPE_LIST, 1'b0);
+        for (int position = 0; position < entries; position++) begin
+          batch.entries.push_back(16'(rng.below(16)));
+        end
+        gen.finish(batch);
+        run_watch[int'(batch.serial)] = 1'b1;
+        run_transfers[int'(batch.serial)] = 0;
+        batches.push_back(batch);
+        push(batch);
+      end
+    end
+    wait_vertices(batches);
+    wait_cycles(150);
+
+    // open every link in one cycle
+    for (int link = 0; link < LINKS; link++) begin
+      setup_force_low[link] = 1'b0;
+    end
+    wait_drained("list runs");
+
+    // expect no idle cycle inside any list
+    sent = entries - entries % 3;
+    longest = 0;
+    slow = 0;
+    foreach (batches[position]) begin
+      serial = int'(batches[position].serial);
+      span = run_last_cycle[serial] - run_first_cycle[serial] + 1;
+      if (span > longest) begin
+        longest = span;
+      end
+      if (run_transfers[serial] != sent || span != longint'(sent)) begin
+        slow++;
+        error($sformatf("list %0d of setup%0d (seq 0x%04h) sent %0d transfers of %0d in %0d cycles with setup ready, expected one a cycle",
+                        position / LINKS, position % LINKS, batches[position].seq,
+                        run_transfers[serial], sent, span));
+      end
+      run_watch.delete(serial);
+    end
+    $display("bench: %0d lists of %0d entries, %0d slower than one vertex a cycle, longest took %0d cycles",
+             batches.size(), entries, slow, longest);
+  endtask
+
   task automatic report_watches();
     $display("bench: shortest hold of a last descriptor beat %0d edges, longest good return runs %0d %0d %0d %0d beats",
              hold_shortest, return_run_longest[0], return_run_longest[1], return_run_longest[2],
@@ -2737,6 +2816,9 @@ module germander_pa_tb;
       "slow_conn": begin
         test_conn_turns();
         report_watches();
+      end
+      "list_mesh": begin
+        expect_peak_run(6, 36);
       end
       default: begin
       end
