@@ -55,6 +55,8 @@ foreach net [$block getNets] {
   set driver {}
   set xs {}
   set ys {}
+  set dummies {}
+  set others 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
@@ -62,6 +64,10 @@ foreach net [$block getNets] {
       lassign [$iterm getAvgXY] found x y
       lappend xs $x
       lappend ys $y
+    } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+    } else {
+      incr others
     }
   }
   if {$driver eq "" || [llength $xs] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
@@ -71,13 +77,24 @@ foreach net [$block getNets] {
   set x_max [tcl::mathfunc::max {*}$xs]
   set y_min [tcl::mathfunc::min {*}$ys]
   set y_max [tcl::mathfunc::max {*}$ys]
-  if {$x_max - $x_min + $y_max - $y_min <= 90000} {
+
+  # A driver left far from compact registers is moved too
+  # After d60720d's first build clkbuf_leaf_38_clk_regs sat 100 um east of its five registers, beside
+  # the wire buffer that it had fed, and read 104 ps of clock slew at the slow corner.
+  lassign [$driver getLocation] old_x old_y
+  set farthest [tcl::mathfunc::max [expr {abs($x_min - $old_x)}] [expr {abs($x_max - $old_x)}]]
+  set farthest [expr {$farthest + [tcl::mathfunc::max [expr {abs($y_min - $old_y)}] [expr {abs($y_max - $old_y)}]]}]
+  if {$x_max - $x_min + $y_max - $y_min <= 90000 && ($farthest <= 60000 || $others > 0)} {
     continue
   }
-  lassign [$driver getLocation] old_x old_y
   set new_x [expr {($x_min + $x_max) / 2}]
   set new_y [expr {($y_min + $y_max) / 2}]
   $driver setLocation $new_x $new_y
+
+  # Take the tree builder's dummy loads along, so that their wires stay short
+  foreach dummy $dummies {
+    $dummy setLocation $new_x $new_y
+  }
   puts [format "cts_top %s: %s moved from (%.1f, %.1f) to (%.1f, %.1f), the centre of registers %.1f by %.1f um" \
     $level [$driver getName] [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$new_x / 1000.0}] \
     [expr {$new_y / 1000.0}] [expr {($x_max - $x_min) / 1000.0}] [expr {($y_max - $y_min) / 1000.0}]]
@@ -124,12 +141,9 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isSequential]} {
       incr registers
-    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-      # A dummy load of the tree builder (clkload*) drives nothing and stays where it is.
-      set output_net [[$inst findITerm Y] getNet]
-      if {$output_net eq "NULL" || [llength [$output_net getITerms]] < 2} {
-        continue
-      }
+    } elseif {[string match wire* [$inst getName]]} {
+      # Only the tree builder's wire buffers are fed; its delay buffers and leaf drivers keep their
+      # place in the tree, which balances them.
       lassign [$inst getLocation] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > 40000} {
         lappend far $iterm
@@ -162,10 +176,11 @@ foreach net [$block getNets] {
 puts "cts_top $level: $fed far wire buffers fed from their leaf driver's input net"
 
 # Split the leaves that stay wide
-# clknet_leaf_31_clk_regs, centred, still read 81.0 ps of clock slew at the typical corner at flow
+# A centred leaf of 99 um (clknet_leaf_0 of u_crossbar/g_source[2]) still read 76 ps at the slow
+# corner after d60720d's first build. clknet_leaf_31_clk_regs, centred, still read 81.0 ps of clock slew at the typical corner at flow
 # commit e6c4ae0: its registers span 145 um, and half of that from the centre is too long. A leaf
-# whose registers span more than 120 um after the centring is cut in two halves along its longer
-# side; the leaf driver goes to the centre of one half and a copy of it, on the same input net, to
+# whose registers span more than 90 um after the centring is cut in two halves at the middle of
+# its longer side; the leaf driver goes to the centre of one half and a copy of it, on the same input net, to
 # the centre of the other. The copies of the earlier trial (groups of 45 or 60 um, record "Top clock
 # leaves, long-wire margins and the clk-to-pclk shift hold") split nine leaves with twelve copies and
 # loaded the input nets with their wires; only the few widest leaves are cut here, in two.
@@ -182,9 +197,13 @@ foreach net [$block getNets] {
   set registers {}
   set others 0
   foreach iterm $sinks {
-    if {[[[$iterm getInst] getMaster] isSequential]} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
       lassign [$iterm getAvgXY] found x y
       lappend registers [list $x $y $iterm]
+    } elseif {[string match clkload* [$inst getName]]} {
+      # Keep the tree builder's dummy load, which drives nothing, on the driver's half
+      continue
     } else {
       incr others
     }
@@ -197,12 +216,19 @@ foreach net [$block getNets] {
   set ys [lmap r $registers {lindex $r 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= 120000} {
+  if {$width + $height <= 90000} {
     continue
   }
   set axis [expr {$width >= $height ? 0 : 1}]
+  set coordinates [expr {$axis == 0 ? $xs : $ys}]
+  set middle [expr {([tcl::mathfunc::min {*}$coordinates] + [tcl::mathfunc::max {*}$coordinates]) / 2}]
   set sorted [lsort -integer -index $axis $registers]
-  set half [expr {[llength $sorted] / 2}]
+  set half 0
+  foreach r $sorted {
+    if {[lindex $r $axis] <= $middle} {
+      incr half
+    }
+  }
   set name [$leaf_driver getName]_split
   set copy [odb::dbInst_create $block [$leaf_driver getMaster] $name]
   set copy_net [odb::dbNet_create $block ${name}_net]
@@ -221,6 +247,13 @@ foreach net [$block getNets] {
     set cy [expr {([tcl::mathfunc::min {*}$gy] + [tcl::mathfunc::max {*}$gy]) / 2}]
     $inst setLocation $cx $cy
     $inst setPlacementStatus PLACED
+    if {$inst eq $leaf_driver} {
+      foreach iterm $sinks {
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          [$iterm getInst] setLocation $cx $cy
+        }
+      }
+    }
   }
   puts [format "cts_top %s: %s split, registers %.1f by %.1f um, %d to it and %d to %s" $level \
     [$net getName] [expr {$width / 1000.0}] [expr {$height / 1000.0}] $half \
