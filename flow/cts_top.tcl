@@ -47,59 +47,68 @@ report_slack "before" $timing_report
 # from the driver's input net, were tried first: their input wires, up to 190 um on the leaf nets,
 # took the latest register from 782.9 to 803.6 ps on placement parasitics.
 set block [ord::get_db_block]
-set centred 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver {}
-  set xs {}
-  set ys {}
-  set dummies {}
-  set others 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    } elseif {[string match clkload* [[$iterm getInst] getName]]} {
-      lappend dummies [$iterm getInst]
-    } else {
-      incr others
+proc centre_leaves {} {
+  global level
+  set block [ord::get_db_block]
+  set centred 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
     }
-  }
-  if {$driver eq "" || [llength $xs] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  set x_min [tcl::mathfunc::min {*}$xs]
-  set x_max [tcl::mathfunc::max {*}$xs]
-  set y_min [tcl::mathfunc::min {*}$ys]
-  set y_max [tcl::mathfunc::max {*}$ys]
+    set driver {}
+    set xs {}
+    set ys {}
+    set dummies {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+      } else {
+        incr others
+      }
+    }
+    if {$driver eq "" || [llength $xs] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set x_max [tcl::mathfunc::max {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set y_max [tcl::mathfunc::max {*}$ys]
 
-  # A driver left far from compact registers is moved too
-  # After d60720d's first build clkbuf_leaf_38_clk_regs sat 100 um east of its five registers, beside
-  # the wire buffer that it had fed, and read 104 ps of clock slew at the slow corner.
-  lassign [$driver getLocation] old_x old_y
-  set farthest [tcl::mathfunc::max [expr {abs($x_min - $old_x)}] [expr {abs($x_max - $old_x)}]]
-  set farthest [expr {$farthest + [tcl::mathfunc::max [expr {abs($y_min - $old_y)}] [expr {abs($y_max - $old_y)}]]}]
-  if {$x_max - $x_min + $y_max - $y_min <= 90000 && ($farthest <= 60000 || $others > 0)} {
-    continue
-  }
-  set new_x [expr {($x_min + $x_max) / 2}]
-  set new_y [expr {($y_min + $y_max) / 2}]
-  $driver setLocation $new_x $new_y
+    # A driver left far from compact registers is moved too
+    # After d60720d's first build clkbuf_leaf_38_clk_regs sat 100 um east of its five registers, beside
+    # the wire buffer that it had fed, and read 104 ps of clock slew at the slow corner.
+    lassign [$driver getLocation] old_x old_y
+    set farthest [tcl::mathfunc::max [expr {abs($x_min - $old_x)}] [expr {abs($x_max - $old_x)}]]
+    set farthest [expr {$farthest + [tcl::mathfunc::max [expr {abs($y_min - $old_y)}] [expr {abs($y_max - $old_y)}]]}]
+    if {$x_max - $x_min + $y_max - $y_min <= 90000 && ($farthest <= 60000 || $others > 0)} {
+      continue
+    }
+    set new_x [expr {($x_min + $x_max) / 2}]
+    set new_y [expr {($y_min + $y_max) / 2}]
+    if {abs($new_x - $old_x) + abs($new_y - $old_y) < 1000} {
+      continue
+    }
+    $driver setLocation $new_x $new_y
 
-  # Take the tree builder's dummy loads along, so that their wires stay short
-  foreach dummy $dummies {
-    $dummy setLocation $new_x $new_y
+    # Take the tree builder's dummy loads along, so that their wires stay short
+    foreach dummy $dummies {
+      $dummy setLocation $new_x $new_y
+    }
+    puts [format "cts_top %s: %s moved from (%.1f, %.1f) to (%.1f, %.1f), the centre of registers %.1f by %.1f um" \
+      $level [$driver getName] [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$new_x / 1000.0}] \
+      [expr {$new_y / 1000.0}] [expr {($x_max - $x_min) / 1000.0}] [expr {($y_max - $y_min) / 1000.0}]]
+    incr centred
   }
-  puts [format "cts_top %s: %s moved from (%.1f, %.1f) to (%.1f, %.1f), the centre of registers %.1f by %.1f um" \
-    $level [$driver getName] [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$new_x / 1000.0}] \
-    [expr {$new_y / 1000.0}] [expr {($x_max - $x_min) / 1000.0}] [expr {($y_max - $y_min) / 1000.0}]]
-  incr centred
+  return $centred
 }
+set centred [centre_leaves]
 puts "cts_top $level: $centred drivers of wide leaves centred"
 
 # Give each far wire buffer a feed of its own
@@ -174,6 +183,13 @@ foreach net [$block getNets] {
   }
 }
 puts "cts_top $level: $fed far wire buffers fed from their leaf driver's input net"
+
+# Centre again the drivers that the feeds left with registers alone
+# A leaf driver that fed a wire buffer was held in place while it drove one; after d60720d's first
+# build clkbuf_leaf_38_clk_regs stayed 100 um east of its five registers and read 104 ps of clock
+# slew at the slow corner.
+set centred [centre_leaves]
+puts "cts_top $level: $centred more drivers centred"
 
 # Split the leaves that stay wide
 # A centred leaf of 99 um (clknet_leaf_0 of u_crossbar/g_source[2]) still read 76 ps at the slow
