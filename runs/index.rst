@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs", "The top's detailed routing and the whole sign-off runs of every level", "The top placed over the whole spine against the routed partitions", "Every level at one commit, and the next build", "Slice routing and the hold buffers at its south corners", "Hold repair that keeps setup", "Repair after routing", "Repair with a whole reroute, and the revision's first repairs" "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair", "Threshold swaps after the repair, and the order of parasitics and constraints", "Tie cells, the shift session's clock gates, a slew step and a second repair round at the top" and "Top clock leaves, long-wire margins and the clk-to-pclk shift hold".
+One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs", "The top's detailed routing and the whole sign-off runs of every level", "The top placed over the whole spine against the routed partitions", "Every level at one commit, and the next build", "Slice routing and the hold buffers at its south corners", "Hold repair that keeps setup", "Repair after routing", "Repair with a whole reroute, and the revision's first repairs" "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair", "Threshold swaps after the repair, and the order of parasitics and constraints", "Tie cells, the shift session's clock gates, a slew step and a second repair round at the top" "Top clock leaves, long-wire margins and the clk-to-pclk shift hold" and "A new machine, the rebuild of every level, and the top's clock leaves split".
 
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 Run                 Commit, depth  Level        Stage reached WNS (ps)   TNS (ps) Hold    DRC     Area (um2)
@@ -113,6 +113,13 @@ whole run           e6c4ae0, 32    pa_reorder   sign-off      +50.4      0      
 revision, whole run e6c4ae0, 32    pa_slice ECO sign-off      +3.4       0        +3.8    0       7,480
 revision, whole run e6c4ae0, 32    pa_reorder ECO sign-off    +19.3      0        +4.6    0       3,867
 top whole run       e6c4ae0, 32    germander_pa sign-off      +2.2       0        -1.0    0       5,214
+new machine, routed 5d84c6b, 32    pa_slice     detailed rte  +6.1       0        -31.0   0       n/a
+new machine, repair 5d84c6b, 32    pa_slice     ECO reroute   +8.5       0        +2.6    0       n/a
+new machine, final  5d84c6b, 32    pa_slice     final         +8.2       0        +5.0    0       n/a
+new machine, whole  5d84c6b, 32    pa_slice     sign-off      +9.8       0        +5.0    0       7,476
+new machine, routed 5d84c6b, 32    pa_reorder   detailed rte  -10.4      -22.8    -25.9   0       n/a
+new machine, tree   8b59f0b, 32    germander_pa clock tree    +24.4      0        -12.2   not run n/a
+new machine, GRT    8b59f0b, 32    germander_pa global route  -5.7       -5.7     -6.5    running n/a
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
@@ -142,3 +149,5 @@ The rows from commits ``4a12859`` to ``546843b`` are from the record "Threshold 
 The rows from commits ``c94bc52`` to ``d032aea`` are from the record "Tie cells, the shift session's clock gates, a slew step and a second repair round at the top". The partitions' threshold swap rows are their final stages run again with the slew step; the top's rows follow its rebuild from the tree stage, against the partitions' routed views up to its routing and their final views from its repair on. The top's routed row is the repair stage's timing before repair, its repair row after repair and before the reroute of its 292 changed nets, and its threshold swap row its final stage's own timing. The second round row is the final stage of ``d28d7cb``, taken back out at ``d032aea``. The whole runs give sign-off's own slack; the revisions' runs are at ``3fa5f11`` and the base runs at ``d032aea``, where ``runs/signoff.csv`` was renewed with ``--record``.
 
 The rows from commit ``e6c4ae0`` are from the record "Top clock leaves, long-wire margins and the clk-to-pclk shift hold". Only the top was built again, from its tree stage, against the partitions' routed views up to its routing and their final views from its repair on; the partitions' and the partition revisions' databases are those of the rows above, and their whole runs were made again at ``e6c4ae0`` so that every level has a whole run at one commit, with the same figures. The top's global route row is before any repair, its routed row the repair stage's timing of the extracted routed top before repair, its repair row after repair and before the reroute of its 296 changed nets, and its threshold swap row its final stage's own timing, whose hold miss is at the fast corner. The whole runs give sign-off's own slack, with ``--record``.
+
+The rows marked "new machine" are from the record "A new machine, the rebuild of every level, and the top's clock leaves split", built from an empty build folder after the machine of ``e6c4ae0`` was shut down. The routed rows of the partitions give slack after the repair on the global routes and the detailed router's violations at its end; the slice's repair row is after its repair, before the whole reroute; its final row is the final stage's own timing, and its whole run ends SIGNOFF PASS (``runs/pa_slice_signoff_5d84c6b.txt``). The top's tree row is after the tree stage's repair (its fast hold is the four ``u_sliceN/setup_ready`` pins) and its global route row before repair, with detailed routing running at landing.
