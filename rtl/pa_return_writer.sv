@@ -66,11 +66,17 @@ module pa_return_writer
   end
 
   // beat count and vertex end
+  // The count starts again only after a beat with ret_last. A vertex whose fourth beat has ret_last
+  // clear ends there, and the beats after it, up to and including the next one with ret_last, are
+  // its overrun: they are neither staged nor counted.
   logic [1:0] beat_count;
+  logic       overrun;
+  logic       beat_counted;
   logic       vertex_end;
   logic       framing_ok;
 
-  assign vertex_end = beat_valid && (beat_last || beat_count == 2'd3);
+  assign beat_counted = beat_valid && !overrun;
+  assign vertex_end = beat_counted && (beat_last || beat_count == 2'd3);
   assign framing_ok = beat_last && beat_count == 2'd3;
 
   always_ff @(posedge clk) begin
@@ -78,8 +84,18 @@ module pa_return_writer
       beat_count <= '0;
     end else if (vertex_end) begin
       beat_count <= '0;
-    end else if (beat_valid) begin
+    end else if (beat_counted) begin
       beat_count <= beat_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overrun <= 1'b0;
+    end else if (vertex_end && !beat_last) begin
+      overrun <= 1'b1;
+    end else if (beat_valid && beat_last) begin
+      overrun <= 1'b0;
     end
   end
 
@@ -100,7 +116,7 @@ module pa_return_writer
 
       pa_clock_gate u_quarter_gate (
         .clk(clk),
-        .enable(beat_valid && fill_index == 1'(r) && beat_count == 2'(q)),
+        .enable(beat_counted && fill_index == 1'(r) && beat_count == 2'(q)),
         .test_enable(scan_en),
         .gated_clk(quarter_clk)
       );
@@ -295,6 +311,7 @@ module pa_return_writer
   // ready loop
   logic [3:0] occupied;
 
+  // An overrun beat takes its input register only, and the count stays at zero under it.
   assign occupied = 4'(busy[0]) * 4'd4 + 4'(busy[1]) * 4'd4 + 4'(beat_count) + 4'(beat_valid);
 
   // Lower ready while two or fewer beat slots are free, because two more beats can already be on their way.
@@ -318,7 +335,7 @@ module pa_return_writer
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (!(write_grant && waiting == '0)) else $error("write grant with no staged vertex");
-      assert (!(beat_valid && beat_count == '0 && busy[fill_index])) else $error("beat into a busy staging register");
+      assert (!(beat_counted && beat_count == '0 && busy[fill_index])) else $error("beat into a busy staging register");
     end
   end
 `endif

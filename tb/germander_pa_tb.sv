@@ -470,12 +470,13 @@ module germander_pa_tb;
       scheduled.insert(1, job);
     end
 
-    // send four beats without the last flag and a lone beat with it, which are two drops
+    // send four beats without the last flag and up to eight more, the last flag on the final
+    // one, which are one dropped vertex
     if (batch.inject_late_last != 0) begin
       job = make_job(batch.tag, 4'(rng.below(batch.vertices)), junk(), ready,
                 batch.serial);
-      job.beats = 5;
-      job.errors = 2;
+      job.beats = batch.inject_late_last;
+      job.errors = 1;
       scheduled.insert(1, job);
     end
 
@@ -496,6 +497,15 @@ module germander_pa_tb;
                 junk(), ready, batch.serial);
       job.errors = 1;
       scheduled.insert(1, job);
+    end
+
+    // send a vertex 1 of eight beats, the data twice and the last flag on the eighth only,
+    // ahead of every good vertex, which is one dropped vertex
+    if (batch.inject_overrun != 0) begin
+      job = make_job(batch.tag, 4'd1, junk(), ready, batch.serial);
+      job.beats = batch.inject_overrun;
+      job.errors = 1;
+      scheduled.push_front(job);
     end
 
     foreach (scheduled[position]) begin
@@ -1722,8 +1732,43 @@ module germander_pa_tb;
     end
   endtask
 
+  // From reset: eight beats of vertex 1 of tag 0 on ret1, the last flag on the eighth only, then
+  // the batch's four vertices. The eight beats are one dropped vertex, nothing of them is written,
+  // and setup0 sends V0, V1, V2.
+  task automatic test_framing_overrun();
+    pa_batch batch;
+    $display("bench: eight beats with the last flag on the eighth only, from reset");
+    ret_mix = 1'b0;
+    ret_shuffle = 1'b0;
+    ret_latency_min = 0;
+    ret_latency_max = 0;
+    set_ready_all(100, 0, 1);
+    gen.junk = 1'b0;
+    gen.next_seq = 16'h0000;
+    batch = gen.start(1, 4, TYPE_LIST, 1'b0);
+    batch.entries.push_back(16'h0000);
+    batch.entries.push_back(16'h0001);
+    batch.entries.push_back(16'h0002);
+    gen.finish(batch);
+    batch.inject_overrun = 8;
+    push(batch);
+    wait_drained("eight-beat vertex");
+    if (batch.tag != 0 || batch.assembler != 0 || batch.triangles != 1) begin
+      error($sformatf("eight-beat vertex: the batch took tag %0d, assembler %0d, %0d triangles, expected tag 0, assembler 0, one triangle",
+                      batch.tag, batch.assembler, batch.triangles));
+    end
+    if (model.return_errors != 1) begin
+      error($sformatf("eight-beat vertex: the model counts %0d return errors, expected 1",
+                      model.return_errors));
+    end
+    expect_register(ADDR_RETURN_ERRORS, 32'd1, "RETURN_ERRORS");
+    gen.junk = 1'b1;
+  endtask
+
   task automatic test_errors();
     pa_batch batch;
+
+    test_framing_overrun();
 
     // no tag is open before the first descriptor
     $display("bench: stray vertices before any allocation");
@@ -1745,7 +1790,7 @@ module germander_pa_tb;
       batch.inject_out_of_range = int'(rng.chance(30));
       batch.inject_foreign_tag = rng.chance(30) ? rng.range(1, 2) : 0;
       batch.inject_early_last = int'(rng.chance(20));
-      batch.inject_late_last = int'(rng.chance(15));
+      batch.inject_late_last = rng.chance(15) ? rng.range(5, 12) : 0;
       push(batch);
     end
     wait_drained("return errors");

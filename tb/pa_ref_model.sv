@@ -63,6 +63,7 @@ package pa_ref_model;
     int          inject_foreign_tag;
     int          inject_early_last;
     int          inject_late_last;
+    int          inject_overrun;
 
     // hold this vertex back until the batch reaches the head of the window
     int          late_vertex;
@@ -86,6 +87,7 @@ package pa_ref_model;
       inject_foreign_tag = 0;
       inject_early_last = 0;
       inject_late_last = 0;
+      inject_overrun = 0;
       late_vertex = -1;
     endfunction
 
@@ -271,18 +273,14 @@ package pa_ref_model;
     endfunction
 
     // Count the vertices dropped by one group of beats that a link took, the last flag on the
-    // final beat only. A group longer than four beats is judged at its fourth beat, where the
-    // flag is clear, and the beats after it form a group of their own.
+    // final beat only. A group longer than four beats is one vertex, dropped at its fourth beat,
+    // where the flag is clear; the beats after it, up to the one with the flag, belong to it.
     function int return_group(int link, int tag, int vertex, int beats);
       int key;
       int drops;
       drops = 0;
-      while (beats > 4) begin
-        drops++;
-        beats -= 4;
-      end
       key = link * WINDOW_DEPTH + tag;
-      if (beats < 4) begin
+      if (beats != 4) begin
         drops++;
       end else if (!open_vertices.exists(key)) begin
         drops++;
