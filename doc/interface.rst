@@ -20,13 +20,13 @@ Port        Dir    Description
                    through a synchronizer in the ``pclk`` domain.
 =========== ====== ================================================================
 
-Both clocks must run while their reset is asserted. A pulse of ``rst_n`` of any length resets the whole core, because the synchronizer is cleared asynchronously and the core then stays in reset for 32 ``clk`` cycles after the synchronizer releases it. That is more than four ``pclk`` periods, so the APB side always sees the core's reset. After ``rst_n`` rises, ``desc_ready`` and the ``retN_ready`` ports stay low for at least 34 cycles. The APB side needs 4 ``pclk`` cycles of ``presetn`` low.
+Both clocks must run while their reset is asserted. ``pclk`` may be stopped between accesses. A pulse of ``rst_n`` of any length resets the whole core, because the synchronizer is cleared asynchronously and the core then stays in reset for 32 ``clk`` cycles after the synchronizer releases it. That is more than four ``pclk`` periods, so the APB side always sees the core's reset. ``desc_ready`` and the ``retN_ready`` ports are low from the third ``clk`` edge after ``rst_n`` falls until at least 34 cycles after it rises, for a pulse of any length. The APB side needs 4 ``pclk`` cycles of ``presetn`` low.
 
 Core reset alone
-   Every batch, allocation, vertex, configuration register and counter of the core is cleared. No port of the ``clk`` domain accepts a transfer while the core is in reset: ``desc_ready``, ``ret0_ready`` to ``ret3_ready`` and ``setup0_valid`` to ``setup3_valid`` are low from the third ``clk`` edge after ``rst_n`` falls until the core leaves reset, because the reset reaches the partitions through two register stages. After reset the next descriptor gets tag 0 and its batch goes to assembler 0. The front end must restart its tag count at 0 with the core, and the front end, the clusters and setup must discard all outstanding work before ``rst_n`` rises, because a return of a batch from before the reset would be taken as a vertex of the new batch with the same tag. A return beat that arrives after the reset for a tag that has no open batch is dropped and counted in ``RETURN_ERRORS`` like any other unknown tag. The APB side is not reset. An APB access that is waiting for the core when ``rst_n`` falls, or that starts while the core is in reset, ends within 5 ``pclk`` cycles with ``apb_pslverr`` high and no effect. The core's reset state reaches the APB side through a two-stage synchronizer, so two windows follow. An access whose ``apb_pready`` would have risen within 4 ``pclk`` cycles after ``rst_n`` falls may instead complete normally: the core had already taken it, and the reset then clears its effect with the rest of the core. The APB side learns that the core has left reset up to 2 ``pclk`` cycles after the ``retN_ready`` ports rise (``desc_ready`` rises with them when a descriptor is offered), and an access that starts before then ends with ``apb_pslverr`` high and no effect. The core acts only on an access that starts after it has left reset.
+   Every batch, allocation, vertex, configuration register and counter of the core is cleared. No port of the ``clk`` domain accepts a transfer while the core is in reset: ``desc_ready``, ``ret0_ready`` to ``ret3_ready`` and ``setup0_valid`` to ``setup3_valid`` are low from the third ``clk`` edge after ``rst_n`` falls until the core leaves reset, because the reset reaches the partitions through two register stages. After reset the next descriptor gets tag 0 and its batch goes to assembler 0. The front end must restart its tag count at 0 with the core, and the front end, the clusters and setup must discard all outstanding work before ``rst_n`` rises, because a return of a batch from before the reset would be taken as a vertex of the new batch with the same tag. A return beat that arrives after the reset for a tag that has no open batch is dropped and counted in ``RETURN_ERRORS`` like any other unknown tag. The APB side is not reset. An APB access that is waiting for the core when ``rst_n`` falls, or that starts while the core is in reset, ends within 5 ``pclk`` cycles with ``apb_pslverr`` high and no effect. The core's reset state reaches the APB side through a two-stage synchronizer, so two windows follow. An access whose ``apb_pready`` would have risen within 4 ``pclk`` cycles after ``rst_n`` falls may instead complete normally: the core had already taken it, and the reset then clears its effect with the rest of the core. The APB side learns that the core has left reset up to 2 ``pclk`` cycles after the ``retN_ready`` ports rise (``desc_ready`` rises 2 cycles after them when a descriptor with entries is offered, later for one without entries), and an access that starts before then ends with ``apb_pslverr`` high and no effect. The core acts only on an access that starts after it has left reset.
 
 APB reset alone
-   The APB slave returns to idle. The core keeps running, and its configuration registers and counters keep their values. An access that the APB reset cuts off may or may not have taken effect in the core. After ``presetn`` rises, the first access completes normally (it may take a few more ``pclk`` cycles while the clock-crossing handshake settles).
+   The APB slave returns to idle. The core keeps running, and its configuration registers and counters keep their values. An access that the APB reset cuts off may or may not have taken effect in the core. After ``presetn`` rises, the first access completes normally (it may take a few more ``pclk`` cycles while the clock-crossing handshake settles). If ``presetn`` rises while the core is in reset, the first access after the rise is judged by the rules of a core reset when the slave has settled, up to 7 ``pclk`` cycles after the rise, instead of when it starts. It has its effect exactly when it ends normally.
 
 Scan
    ``scan_en`` and ``scan_mode`` must be low in functional operation.
@@ -83,7 +83,7 @@ bit 4 = 0     Vertex ``bits 3:0`` of this batch
 bit 4 = 1     Vertex ``bits 3:0`` of the batch before this one in API order
 ============= =============================================================
 
-Bits 15:5 of an entry other than a restart must be zero. An entry that names a vertex at or above its batch's vertex count, or a vertex of the previous batch when ``refs_prev`` is clear or when no batch has gone before since reset, gives a vertex of unspecified value at setup. Triangles and flags are not affected.
+Bits 15:5 of an entry other than a restart must be zero. An entry that names a vertex at or above the vertex count of the batch that it names, or a vertex of the previous batch when ``refs_prev`` is clear or when no batch has gone before since reset, gives a vertex of unspecified value at setup. Triangles and flags are not affected.
 
 Acceptance. The core takes a descriptor beat only when all of these hold: ``intake_enable`` is set, fewer than ``window_limit`` batches are in the window, the connectivity store has room for the batch's entries (2,045 of its 2,048 entries can be held, because the partly filled word at the end of a batch is always written whole), and slice ``cluster`` has enough free vertex regions (one region for up to 8 vertices, two for 9 to 16). A descriptor that waits for room blocks the link. The last beat of a batch (the descriptor itself when ``entries`` is 0) is taken only after the slice has recorded the batch's allocation. When that beat is taken, the batch has its tag, and its vertices may be returned from the next cycle on.
 
@@ -114,7 +114,7 @@ A vertex is dropped, and ``RETURN_ERRORS`` incremented by one, when any of these
 * its tag has no open batch in that slice (never allocated there, or all its vertices have already arrived),
 * its vertex number is at or above the batch's vertex count,
 * the same vertex of the batch has already arrived,
-* ``retN_last`` is set on a beat that is not the fourth, or is clear on the fourth beat. The beat count starts again after every beat with ``retN_last`` set.
+* ``retN_last`` is set on a beat that is not the fourth, or is clear on the fourth beat. The beat count starts again after every beat with ``retN_last`` set. The beats after a fourth beat with ``retN_last`` clear, up to the next beat with ``retN_last`` set, belong to that dropped vertex, which is counted once.
 
 A batch is complete when each of its vertex numbers has arrived once. Its connectivity must also have been taken before it can be released.
 
@@ -136,7 +136,7 @@ Port               Dir  Width   Description
 ``setupN_end``     out  1       Last transfer of the batch
 ================== ==== ======= ======================================================
 
-Batches are released in API order (the order in which their descriptors were taken) and dealt to the assemblers in turn: the k-th batch taken since reset (k = 0, 1, 2, ...) goes to assembler ``k mod 4``. Each link carries its batches in that order. The four links are independent, so setup restores the overall order from ``setupN_seq``. Once offered, a transfer is held until it is taken.
+Batches are released in API order (the order in which their descriptors were taken) and dealt to the assemblers in turn: the k-th batch taken since reset (k = 0, 1, 2, ...) goes to assembler ``k mod 4``. Each link carries its batches in that order. Each link has its own flow control, and setup restores the overall order from ``setupN_seq``. Because release is in order, a link that stays stalled also stops the others. How many more batches they send first is free. Once offered, a transfer is held until it is taken.
 
 Each triangle is three consecutive transfers with ``setupN_tri`` set, in the vertex order given below. ``setupN_end`` is set on the third transfer of the batch's last triangle. A batch that gives no triangle sends one transfer with ``setupN_tri`` clear and ``setupN_end`` set. Its ``setupN_data`` is unspecified.
 
@@ -170,7 +170,7 @@ Port               Dir  Width   Description
 ``apb_pslverr``    out  1       Access failed, valid with ``apb_pready``
 ================== ==== ======= ==================================================
 
-All APB ports are in the ``pclk`` domain. Every access crosses into the ``clk`` domain, so it takes several ``pclk`` cycles: about 5 from idle, and up to 10 when accesses follow each other, because the handshake must also see the acknowledge fall. Accesses are taken one at a time, as APB3 requires. ``apb_pready`` is low while ``presetn`` is low.
+All APB ports are in the ``pclk`` domain. Every access crosses into the ``clk`` domain, so it takes several ``pclk`` cycles: about 5 from idle, and up to 10 when accesses follow each other, counted from the setup cycle to the cycle in which ``apb_pready`` is high, because the handshake must also see the acknowledge fall. Accesses are taken one at a time, as APB3 requires. ``apb_pready`` is low while ``presetn`` is low.
 
 ====== ===================== ====== =========== =====================================================
 Offset Register              Access Reset       Description
@@ -221,4 +221,4 @@ Two completions and a release in one cycle       Completions are recorded. A com
 Throughput
 ----------
 
-The peak is four triangles per three cycles over the four links. On a tube of 16-vertex rings, each batch a strip of 34 entries between the previous ring and its own (32 triangles and 16 new vertices), with all four ``setupN_ready`` high and returns offered as fast as the links take them, the core must sustain at least 1,000 triangles per 1,000 cycles.
+The peak is four triangles per three cycles over the four links. On a tube of 16-vertex rings, batch k shaded by cluster k mod 4, each batch a strip of 34 entries between the previous ring and its own (32 triangles and 16 new vertices), with all four ``setupN_ready`` high and returns offered as fast as the links take them, the core must sustain at least 1,000 triangles per 1,000 cycles. The same holds for the list mesh: the same tube written as triangle lists, each batch of 96 entries of type list with ``refs_prev`` set, holding the same 32 triangles in the strip's winding and 16 new vertices, under the same conditions, must sustain at least 1,000 triangles per 1,000 cycles.

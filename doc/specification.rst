@@ -53,7 +53,7 @@ Life of a batch
 #. When it has a window entry, room for the entries and enough free regions in slice ``cluster``, the reorder gives the batch its tag, records it in the window and sends the allocation (tag, regions, vertex count) to the slice.
 #. The reorder takes the descriptor beat and the connectivity beats, writing entries into the store as they arrive. It holds the batch's last beat (the descriptor itself when there are no entries) until the slice has acknowledged the allocation, and only then takes it.
 #. The slice's return writer stores the returned vertices and sends ``complete`` with the tag when every vertex has been written.
-#. Release (retire): the head batch of the window leaves when it is complete and all its connectivity is written. The window entry is free again from the next cycle. The batch is written into the dispatch queue of the next assembler in turn, and its region set into that assembler's queue of retired batches.
+#. Release (retire): the head batch of the window leaves when it is complete and all its connectivity is written. The window entry is free again from the next cycle. The batch is written into the dispatch queue of the next assembler in turn, and its region set into that assembler's queue of retired batches. Release also waits while the next assembler's dispatch queue holds two batches.
 #. The dispatch queue streams a header and the connectivity words to the assembler, which fetches the vertices, sends triangles to setup and reports ``done`` when every fetch of the batch has returned.
 #. A batch's regions are freed when it is done and either the next batch is done, or the next batch has been released with ``refs_prev`` clear. The next batch may read the regions until then. Its connectivity room is freed, in API order, when its dispatch queue has read its last word.
 
@@ -78,7 +78,7 @@ Attribute slice
 ---------------
 
 Return writer
-   Beats from ``ret_*`` are registered at the slice's south edge and collected into one of two 512-bit staging registers. When a fourth beat with ``ret_last`` arrives, the vertex's tag and vertex number are checked against the slice's tag table (``WINDOW_DEPTH`` entries of open flag, regions, vertex count and a 16-bit arrival mask). A valid vertex sets its mask bit and sends one ``write_request`` pulse to the top. An invalid one is dropped and ``return_error`` pulses. Staged vertices are written in arrival order, each in the bank cycle that the top grants. When the mask covers the vertex count and the last of the batch's writes has been made, the tag is closed and ``complete`` is sent. ``ret_ready`` is a flop and falls while the free beat slots of the staging registers are no more than the ready loop's length (two beats).
+   Beats from ``ret_*`` are registered at the slice's south edge and collected into one of two 512-bit staging registers. When a fourth beat with ``ret_last`` arrives, the vertex's tag and vertex number are checked against the slice's tag table (``WINDOW_DEPTH`` entries of open flag, regions, vertex count and a 16-bit arrival mask). A valid vertex sets its mask bit and sends one ``write_request`` pulse to the top. An invalid one is dropped and ``return_error`` pulses. A vertex with broken framing ends at an early beat with ``ret_last`` or at a fourth beat without it; in the second case the beats after it, up to and including the next one with ``ret_last``, are neither staged nor counted, so the vertex pulses ``return_error`` once. Staged vertices are written in arrival order, each in the bank cycle that the top grants. When the mask covers the vertex count and the last of the batch's writes has been made, the tag is closed and ``complete`` is sent. ``ret_ready`` is a flop and falls while the free beat slots of the staging registers are no more than the ready loop's length (two beats).
 
 Bank array
    Four ``fakeram_256x128`` banks, read and written together, so that one access covers a whole vertex. Bank ``b`` holds bits ``128*b+127 : 128*b``.
@@ -266,7 +266,7 @@ The round trip is 8 cycles without a bank conflict, within the 10 allowed. A wri
 Throughput
 ----------
 
-Each assembler sends one vertex a cycle and a triangle needs three, so the peak is four triangles per three cycles. The workload is a closed tube of 16-vertex rings, one ring per batch. Each batch is a strip of 34 entries between the previous ring and its own, which gives 32 triangles and one new vertex per two triangles. It needs 75% of the links' peak (1,000 of 1,333 triangles per 1,000 cycles). A strip fetches one vertex a triangle, so a slice's read port is about one third busy, and its return link carries 64 beats for every batch of its cluster.
+Each assembler sends one vertex a cycle and a triangle needs three, so the peak is four triangles per three cycles. The workload is a closed tube of 16-vertex rings, one ring per batch. Each batch is a strip of 34 entries between the previous ring and its own, which gives 32 triangles and one new vertex per two triangles. It needs 75% of the links' peak (1,000 of 1,333 triangles per 1,000 cycles). A strip fetches one vertex a triangle, so a slice's read port is about one third busy, and its return link carries 64 beats for every batch of its cluster. The list mesh, the same tube written as lists of 96 entries, is held to the same figure. An assembler fetches every entry that is not a restart, so a list triangle costs three slice reads where a strip triangle costs one, and at one triangle a cycle the four single-port slices would carry about 3.5 accesses a cycle with the returns' writes. The design falls short of the figure on the list mesh for that reason.
 
 Floorplan, power and budgets
 ----------------------------
