@@ -64,6 +64,11 @@ input_ns = [0.0, 0.400]
 figure = "bench_triangles_per_kcycle"
 min = 1000
 
+# the same mesh as a triangle list: one triangle per cycle
+[[goal]]
+figure = "bench_list_triangles_per_kcycle"
+min = 1000
+
 # die outline from 53% partition utilization and the spine, 527.04 x 257.04 um
 [[goal]]
 figure = "die_area_um2"

@@ -18,8 +18,8 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 | Port budgets, ECO revision | 650, 500 and 450 ps | in the revision's SDC and its own port budget file, which its configuration reads before the locked limits; on the base's final databases the slice's return inputs miss them by 104.1 ps and the reorder's descriptor path by 33.0 ps before the revision's repair | constraints document, record "Repair with a whole reroute, and the revision's first repairs" |
 | `ret3_*` pins, ECO revision | lower half of the east edge | placed by `flow/eco_return_pins.tcl` between 2 and 84 um on the east edge (140 ports, 39 cells added, 319 nets routed again) on the final top of `e6c4ae0`; its whole run was cut off before its verdict (machine shut down) | pin order `doc/pins/germander_pa_eco.csv`, revision sign-off run |
 | ECO changes | at most 3% of the cells of each level | reorder 5 added and 1 resized of 26,776 (0.02%) and slice 0.49% (35 added, 134 resized, 28 moved, 6 swaps), both in whole runs at `e6c4ae0` of the databases built at `3fa5f11`; top 39 cells added by the pin move and 4 added and 7 resized by the repair on the base top of `e6c4ae0`, sign-off's share not read (its whole run was cut off); the goal `eco_changed_cells_pct` in each revision's configuration judges it | revision sign-off runs, repair stage |
-| Throughput, tube workload | at least 1,000 triangles per 1,000 cycles | 1,146 | bench `test=workload` |
-| Throughput, list mesh | reported only | 731 | bench `test=list_mesh` |
+| Throughput, tube workload | at least 1,000 triangles per 1,000 cycles | 1,146 (bench run at `275185a`) | bench `test=workload` |
+| Throughput, list mesh | at least 1,000 triangles per 1,000 cycles | 731, missed (bench run at `275185a`; the same in every whole run of the top before it): a list triangle costs three slice reads where a strip triangle costs one; pending row `germander_pa:goals:bench_list_triangles_per_kcycle`, and the same for the revision | bench `test=list_mesh` |
 | Size | about 120,000 placed cells (estimate) | 217,234 placed cells at `8066219`, taps and fill aside: slice 41,116 four times, reorder 22,711, top 30,059; at the current flow, with taps and fill aside, the slice has 42,918 cells, the reorder 27,172, and the top 35,885 before its repair at `d032aea` (1,027 more long-wire buffers at `e6c4ae0`), 234,729 in all | `checks/slvt_share.tcl`, sign-off, repair stage |
 | SRAMs | 18 | 16 vertex banks and 2 connectivity banks | floorplan check |
 | Partition utilization | 53% | 53.6% slice and 54.1% reorder at the floorplan, 61.7% and 64.6% in the final databases of `546843b` | `checks/utilization.tcl` |
