@@ -95,10 +95,12 @@ $(addprefix place-,$(LEVELS)): place-%: pdn-%
 	  -- $(call early_env,$*) $(call openroad_run,$*,place,place)
 
 # Build the clock tree, then repair timing against it in a session of its own
-# The top repairs setup again with margin for its routes, and hold in shift, each in a session of its
-# own, since a session reads one mode's constraints.
-top_cts_scripts = $(if $(filter germander_pa,$(1)),flow/cts_partitions.tcl flow/cts_top.tcl flow/cts_shift.tcl)
-top_cts_runs = $(if $(filter germander_pa,$(1)), && $(call early_env,$(1)) $(call openroad_run,$(1),cts_top,cts_top) && $(call early_env,$(1)) $(call openroad_run,$(1),cts_shift,cts_shift))
+# The top then edits its leaves and buffers its long wires, repairs setup again with margin for its
+# routes, and hold in shift, each in a session of its own: a session reads one mode's constraints,
+# and the port budgets' reference register is chosen when they are read, so the repair reads them
+# afresh on the finished tree.
+top_cts_scripts = $(if $(filter germander_pa,$(1)),flow/cts_partitions.tcl flow/cts_top.tcl flow/cts_top_repair.tcl flow/cts_shift.tcl)
+top_cts_runs = $(if $(filter germander_pa,$(1)), && $(call early_env,$(1)) $(call openroad_run,$(1),cts_top,cts_top) && $(call early_env,$(1)) $(call openroad_run,$(1),cts_top_repair,cts_top_repair) && $(call early_env,$(1)) $(call openroad_run,$(1),cts_shift,cts_shift))
 $(addprefix cts-,$(LEVELS)): cts-%: place-%
 	@$(STAGE) $(BUILD)/$*/cts.stamp \
 	  --inputs $(call flow_inputs,$*) flow/cts.tcl flow/cts_repair.tcl $(call top_cts_scripts,$*) $(BUILD)/$*/3_place.odb $(call early_views,$*) \

@@ -203,9 +203,9 @@ Every level builds its register tree with the tree builder from low-threshold bu
 
 The memories are taken off the clock net before the tree is built and are clocked from its root: one ``BUFx12f`` at the clock port feeds one ``BUFx12f`` beside each memory's clock pin. A memory therefore sees the clock about 100 ps (slow corner) before the registers. Its inputs need 50 ps of hold at every corner, and on the register tree a memory needed about five hold buffers on each of its 138 inputs, while its setup and read paths have several hundred picoseconds to spare. Hung on a leaf of the register tree instead, the slice's banks took 6,514 hold buffers and ran out of the repair's buffer budget.
 
-The top builds its own tree in the same way and feeds the five partitions by a branch of its own: a chain of ``BUFx12f`` from the clock port to the middle of the row, one buffer every 60 um, and from there one chain to each partition's clock pin. A partition's registers see the clock at its pin plus its own latency, which its abstract stage writes for each corner next to its views. The tree stage then balances the two sides on the mean of the slow and fast offsets, because the top's tree and the partition branch scale differently between the corners: where a partition's registers are early, delay buffers go in front of its pin, and where they are late, delay buffers go in front of every root of the top's own tree. It stops once every partition is within 15 ps of the top's mean. After its repair session, the top's tree stage runs ``flow/cts_top.tcl``. It gives every leaf whose registers spread over more than 60 um the tree's strongest buffer, because the clusters at the top's low density spread up to 160 um and such leaves on ``BUFx8`` reached 92.4 ps of clock slew at TT once routed. It buffers every wire longer than 150 um, since the top's timing sees a partition's input pin without a slew limit and repair had left a 117.7 fF net into ``u_slice3``. It then repairs setup again with 50 ps of margin, because the crossbar met setup by 2.7 ps on placement parasitics and missed by 102.2 ps once routed and extracted, and the top has no repair after routing.
+The top builds its own tree in the same way and feeds the five partitions by a branch of its own: a chain of ``BUFx12f`` from the clock port to the middle of the row, one buffer every 60 um, and from there one chain to each partition's clock pin. A partition's registers see the clock at its pin plus its own latency, which its abstract stage writes for each corner next to its views. The tree stage then balances the two sides on the mean of the slow and fast offsets, because the top's tree and the partition branch scale differently between the corners: where a partition's registers are early, delay buffers go in front of its pin, and where they are late, delay buffers go in front of every root of the top's own tree. It stops once every partition is within 15 ps of the top's mean. After its repair session, the top's tree stage runs ``flow/cts_top.tcl``. It gives every leaf whose registers spread over more than 60 um the tree's strongest buffer, because the clusters at the top's low density spread up to 160 um and such leaves on ``BUFx8`` reached 92.4 ps of clock slew at TT once routed. It buffers every wire longer than 150 um, since the top's timing sees a partition's input pin without a slew limit and repair had left a 117.7 fF net into ``u_slice3``. A session of its own (``flow/cts_top_repair.tcl``) then reads the constraints afresh and repairs setup again with 50 ps of margin, because the crossbar met setup by 2.7 ps on placement parasitics and missed by 102.2 ps once routed and extracted. It is a session of its own because the port budgets count from the register nearest the mean clock arrival, chosen when the constraints are read, and the leaf changes before it move that mean.
 
-In ``shift`` the tester drives ``clk`` and ``pclk`` from one source, so the chain links and the synchronizers' data pins between the two domains are timed as paths of one clock. The ``pclk`` tree serves 56 registers and reached them about 600 ps (slow corner) ahead of the ``clk`` registers, which wait for the partitions, and those paths missed hold by up to 526 ps. The tree stage therefore also puts delay buffers in front of the ``pclk`` tree until its registers are within 15 ps of the ``clk`` registers' mean, by the same rule. In ``func`` the two clocks are asynchronous, their crossings are bounded without clock latency and the APB budgets count from the ``pclk`` registers' own mean arrival, so the delay changes nothing there. The balance holds on placement parasitics only, and in the routed top of ``8066219`` the ``pclk`` registers saw the clock about 40 ps after the ``clk`` mean. A scan chain therefore passes between the two clocks only through a lockup latch (``DLLx1``, transparent while its clock is low, clocked by the launching register's clock), which holds the bit for half a period and keeps the skew between the trees out of shift hold. Every chain starts and ends on ``clk`` registers, against which both scan ports are budgeted, and the ``pclk`` registers go in as one run where they add the least wire. A chain with no ``clk`` register gets a latch at each end. The synchronizers' data pins carry nothing in ``shift`` and are left out of its hold check. The last session of the top's tree stage (``flow/cts_shift.tcl``) reads the ``shift`` constraints and repairs hold on the chain links, which ``func`` holds off with ``scan_en``.
+In ``shift`` the tester drives ``clk`` and ``pclk`` from one source, so the chain links and the synchronizers' data pins between the two domains are timed as paths of one clock. The ``pclk`` tree serves 56 registers and reached them about 600 ps (slow corner) ahead of the ``clk`` registers, which wait for the partitions, and those paths missed hold by up to 526 ps. The tree stage therefore also puts delay buffers in front of the ``pclk`` tree until its registers are within 15 ps of the ``clk`` registers' mean, by the same rule. In ``func`` the two clocks are asynchronous, their crossings are bounded without clock latency and the APB budgets count from the ``pclk`` registers' own mean arrival, so the delay changes nothing there. The balance holds on placement parasitics only, and in the routed top of ``8066219`` the ``pclk`` registers saw the clock about 40 ps after the ``clk`` mean. A scan chain therefore passes between the two clocks only through a lockup latch (``DLLx1``, transparent while its clock is low, clocked by the launching register's clock), which holds the bit for half a period and keeps the skew between the trees out of shift hold. Every chain starts and ends on ``clk`` registers, against which both scan ports are budgeted, and the ``pclk`` registers go in as one run where they add the least wire. A chain with no ``clk`` register gets a latch at each end. The synchronizers' data pins carry nothing in ``shift`` and are left out of its hold check. The last session of the top's tree stage (``flow/cts_shift.tcl``) reads the ``shift`` constraints and repairs hold on the chain links, which ``func`` holds off with ``scan_en``. It reads them with the scan case off, so that the budgets' reference register is chosen among all registers, the gated ones too, as sign-off times them in ``shift``.
 
 Running the stages
 ------------------
@@ -228,7 +228,7 @@ Each stage is an OpenROAD script that reads ``LEVEL``, ``BUILD_DIR`` and ``THREA
    openroad -exit -no_init -threads $THREADS flow/check_floorplan.tcl
    CHECK_FAULTS=1 openroad -exit -no_init -threads $THREADS flow/check_floorplan.tcl
 
-The top uses ``flow/floorplan_germander_pa.tcl`` and ``flow/pdn_top.tcl``, and runs ``flow/cts_top.tcl`` and ``flow/cts_shift.tcl`` after ``flow/cts_repair.tcl``. The top's stages up to routing need both partitions' routed views (``make route-abstract-<partition>``), and its repair after routing and final stage their final views (``make abstract-<partition>``).
+The top uses ``flow/floorplan_germander_pa.tcl`` and ``flow/pdn_top.tcl``, and runs ``flow/cts_top.tcl``, ``flow/cts_top_repair.tcl`` and ``flow/cts_shift.tcl`` after ``flow/cts_repair.tcl``. The top's stages up to routing need both partitions' routed views (``make route-abstract-<partition>``), and its repair after routing and final stage their final views (``make abstract-<partition>``).
 
 The ECO stage (``flow/eco.tcl``) repairs the routed database. It extracts the routed database in a session of its own, because extraction drops the router's patches, and reads the parasitics back at both corners. Every cell that drives a clock net is held (``dont_touch``), so the repair never adds, moves or resizes a clock cell. It repairs slew and capacitance first, with the case on ``scan_en`` lifted so that the scan enable tree is not passed over, then hold with 6 ps of margin in the partitions (2 ps at the top), for the 4 to 6 ps by which flat timing reads hold inside a partition worse than alone, with the delay cells ``HB*xp67`` free, then setup with 5 ps by threshold swaps first, which keep every pin shape. Every unchanged cell is locked while the new and resized cells are legalized, and each new cell keeps one site clear on each side. The nets whose pins changed or moved lose their wires and get new global routes; every net keeps its guides. The hold on the clock nets is released before routing. A partition is then routed whole afresh from the guides (``ECO_ROUTE=whole``), as in its route stage. Rerouting only the changed nets saved no time there, since the router's first three passes visit every window however few nets are open, and on both partitions it stopped on pins without access point (DRT-1231), where each new start began from more violations; on the slice it also ended at 246 violations that two reroutes of their nets left in place, which sign-off's routing check did not find (record "Repair after routing"). The top routes its changed nets first (``ECO_ROUTE=changed``) and routes whole only where that stops on a pin without access or leaves violations. The rows are then filled with the widest decap cells first and the fillers after them. The stage writes ``reports/eco_changes.rpt`` (cells added, removed, resized and moved, nets routed again, and the routing time) and ``6_eco.odb``. The reroute moves slack: on the slice rebuilt at flow commit ``4a12859`` the repair left +5.6 ps of setup and the whole reroute took it to -11.8 ps on three return inputs, whose paths run through ``HB4xp67`` delay cells whose delay follows their load. The final stage therefore first runs ``flow/eco_trim.tcl`` on ``6_eco.odb``: it extracts the database again and, while any setup is missed, swaps the cell with the largest delay on the worst path to its next faster threshold flavor (R to L, L to SL), one cell at a time, with the clock tree held. A threshold swap keeps the footprint and every pin shape, so nothing is routed again and the extraction stays valid. A swap that takes the worst hold below the lower of its earlier figure and zero is undone, and a change other than a threshold swap stops the step. It writes ``reports/trim.rpt`` (the swaps and the slack) and ``6_1_trim.odb``, from which the final stage writes the hand-off files. On that slice it made three swaps (+4.1 ps); on the reorder, with setup met, none.
 

@@ -6,20 +6,27 @@ puts "cts_shift $level: reading $build_dir/4_cts.odb"
 load_design $build_dir/4_cts.odb
 set report_dir $build_dir/reports
 
-# Read the shift constraints with the tree built
-set ::clock_tree_built 1
-read_sdc constraints/${level}_shift.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Time the registers behind clock gates
+# Read the shift constraints with the tree built, and time the registers behind clock gates
 # With scan_en and scan_mode held at 1, OpenSTA passes no rising edge through a clock gate whose SE
 # pin is held at 1, so the registers behind it launch nothing in this session, while sign-off times
 # them. At flow commit 6905fd5 sign-off read -17.2 ps of shift hold at SS on 32 paths from
 # core_read_data[*] (clk, behind u_apb_core.u_read_gate) to apb_prdata[*] (pclk), which this
 # session did not see; with the case lifted it reads the same -17.2 ps on the routed top. Lifting
 # it times the functional and the scan paths together, which only adds hold checks.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# The case is kept off while the SDC is read, because the port budgets' reference register is
+# chosen then, at the mean clock arrival of the registers that the clock reaches: with the case
+# held, the gated registers were left out of that mean (fast 416.1 ps against 378.9 ps in func on
+# the tree of commit 81d72dd), the reference sat 37 ps late at the fast corner, and the setup links'
+# outputs, which abut the slices' pins and take no cell at the top, read -23.9 ps of hold there
+# (3,080 endpoints, 1,121 hold buffers added elsewhere in vain).
+set ::clock_tree_built 1
+rename set_case_analysis flow_set_case_analysis
+proc set_case_analysis {args} {}
+read_sdc constraints/${level}_shift.sdc
+rename set_case_analysis {}
+rename flow_set_case_analysis set_case_analysis
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # Report timing at both corners
 proc report_slack {stage path} {

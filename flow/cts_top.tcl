@@ -1,4 +1,4 @@
-# Top setup repair with margin
+# Top clock leaves, tie cells, return-link port buffers and long wires on the built tree
 
 source flow/common.tcl
 
@@ -391,32 +391,6 @@ foreach net $clock_nets {
 }
 puts "cts_top $level: [llength $clock_nets] clock nets held while long wires were buffered"
 report_slack "long wires buffered" $timing_report
-
-# Repair setup with margin for the routes
-# The top is not repaired after the tree. Its crossbar met setup by 2.7 ps on placement parasitics,
-# read -34.7 ps on the global routes and -102.2 ps extracted, where its select gates drive long
-# detoured wires across the spine. Those paths are sized now with 50 ps to spare, and hold is
-# repaired again behind them.
-repair_timing -setup -setup_margin 50 -sequence "sizeup,swap,buffer"
-
-# Give the scan inputs hold margin against flat timing's reference register
-# The port budgets count from the register whose clock arrival lies nearest the mean. Across the
-# hierarchy that is a slice register whose early arrival at the slow corner is about 32 ps ahead of
-# the top's own (550.4 ps against 581.8 at flow commit d032aea), and flat timing read -22.6 ps of hold
-# from scan_in[3] into u_crossbar/g_source[0].data[292]_reg/SI where the top alone reads +8.8 ps.
-# The scan inputs are repaired here as if they arrived 35 ps earlier.
-set_input_delay {*}[at_mean_arrival clk] -min -35 [get_ports scan_in]
-repair_timing -hold -hold_margin 8
-detailed_placement
-check_placement -verbose
-global_connect
-
-# Report the result
-estimate_parasitics -placement
-report_slack "repaired with margin" $timing_report
-foreach corner $corners {
-  report_checks -path_delay max -scenes $corner -format full_clock_expanded -digits 1 >> $timing_report
-}
 
 puts "cts_top $level: writing $build_dir/4_cts.odb"
 write_db $build_dir/4_cts.odb
