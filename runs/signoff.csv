@@ -57,18 +57,18 @@ pa_slice,bench_list_triangles_per_kcycle,731
 pa_slice,bench_steady_end_ns,3648.5
 pa_slice,bench_steady_start_ns,753.5
 pa_slice,bench_triangles_per_kcycle,1146
-pa_slice,cell_area_um2,7476.13
+pa_slice,cell_area_um2,7396.99
 pa_slice,core_area_um2,18523.4
 pa_slice,die_area_um2,18825.2
 pa_slice,excepted_endpoints,0
 pa_slice,exceptions,4
-pa_slice,hold_slack_ns,0.005019
+pa_slice,hold_slack_ns,0.004514
 pa_slice,period_ns,1
-pa_slice,power_mw,31.2574
-pa_slice,setup_slack_ns,0.009798
-pa_slice,synth_cells,32055
-pa_slice,timed_endpoints,53222
-pa_slice,wire_length_um,355297
+pa_slice,power_mw,31.2867
+pa_slice,setup_slack_ns,0.012442
+pa_slice,synth_cells,32119
+pa_slice,timed_endpoints,53226
+pa_slice,wire_length_um,355199
 pa_slice_eco,bench_cycles,4049
 pa_slice_eco,bench_list_triangles_per_kcycle,731
 pa_slice_eco,bench_steady_end_ns,3648.5
