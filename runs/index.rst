@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs", "The top's detailed routing and the whole sign-off runs of every level", "The top placed over the whole spine against the routed partitions", "Every level at one commit, and the next build", "Slice routing and the hold buffers at its south corners", "Hold repair that keeps setup", "Repair after routing", "Repair with a whole reroute, and the revision's first repairs" "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair", "Threshold swaps after the repair, and the order of parasitics and constraints", "Tie cells, the shift session's clock gates, a slew step and a second repair round at the top" "Top clock leaves, long-wire margins and the clk-to-pclk shift hold" and "A new machine, the rebuild of every level, and the top's clock leaves split".
+One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs", "The top's detailed routing and the whole sign-off runs of every level", "The top placed over the whole spine against the routed partitions", "Every level at one commit, and the next build", "Slice routing and the hold buffers at its south corners", "Hold repair that keeps setup", "Repair after routing", "Repair with a whole reroute, and the revision's first repairs" "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair", "Threshold swaps after the repair, and the order of parasitics and constraints", "Tie cells, the shift session's clock gates, a slew step and a second repair round at the top" "Top clock leaves, long-wire margins and the clk-to-pclk shift hold", "A new machine, the rebuild of every level, and the top's clock leaves split" and "The return framing repair, and the layout run that carries it".
 
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 Run                 Commit, depth  Level        Stage reached WNS (ps)   TNS (ps) Hold    DRC     Area (um2)
@@ -120,6 +120,18 @@ new machine, whole  5d84c6b, 32    pa_slice     sign-off      +9.8       0      
 new machine, routed 5d84c6b, 32    pa_reorder   detailed rte  -10.4      -22.8    -25.9   0       n/a
 new machine, tree   8b59f0b, 32    germander_pa clock tree    +24.4      0        -12.2   not run n/a
 new machine, GRT    8b59f0b, 32    germander_pa global route  -5.7       -5.7     -6.5    running n/a
+framing, routed     6554d1d, 32    pa_slice     detailed rte  +2.2       0        +3.5    0       n/a
+framing, repair     6554d1d, 32    pa_slice     ECO reroute   +6.3       0        +6.0    0       n/a
+framing, whole      6554d1d, 32    pa_slice     sign-off      +12.4      0        +4.5    0       7,397
+framing, routed     6554d1d, 32    pa_reorder   detailed rte  +0.7       0        -24.2   0       n/a
+framing, repair     6554d1d, 32    pa_reorder   ECO reroute   +12.3      0        +6.0    0       n/a
+framing, whole      6554d1d, 32    pa_reorder   sign-off      +50.4      0        +3.4    0       3,866
+framing, tree       6554d1d, 32    germander_pa clock tree    +1.9       0        -21.2   not run n/a
+framing, GRT        6554d1d, 32    germander_pa global route  -64.8      -445.6   -10.2   not run n/a
+framing, routed     6554d1d, 32    germander_pa detailed rte  -107.0     n/a      -22.3   0       n/a
+framing, final      6554d1d, 32    germander_pa final         +2.4       0        +4.1    0       n/a
+framing, whole      cc97a0a, 32    germander_pa sign-off      +2.4       0        +4.1    TOPDRC  n/a
+framing, revision   2a07f14, 32    pa_slice     sign-off      -2.6       -2.6     +3.7    0       7,399
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
@@ -151,3 +163,5 @@ The rows from commits ``c94bc52`` to ``d032aea`` are from the record "Tie cells,
 The rows from commit ``e6c4ae0`` are from the record "Top clock leaves, long-wire margins and the clk-to-pclk shift hold". Only the top was built again, from its tree stage, against the partitions' routed views up to its routing and their final views from its repair on; the partitions' and the partition revisions' databases are those of the rows above, and their whole runs were made again at ``e6c4ae0`` so that every level has a whole run at one commit, with the same figures. The top's global route row is before any repair, its routed row the repair stage's timing of the extracted routed top before repair, its repair row after repair and before the reroute of its 296 changed nets, and its threshold swap row its final stage's own timing, whose hold miss is at the fast corner. The whole runs give sign-off's own slack, with ``--record``.
 
 The rows marked "new machine" are from the record "A new machine, the rebuild of every level, and the top's clock leaves split", built from an empty build folder after the machine of ``e6c4ae0`` was shut down. The routed rows of the partitions give slack after the repair on the global routes and the detailed router's violations at its end; the slice's repair row is after its repair, before the whole reroute; its final row is the final stage's own timing, and its whole run ends SIGNOFF PASS (``runs/pa_slice_signoff_5d84c6b.txt``). The top's tree row is after the tree stage's repair (its fast hold is the four ``u_sliceN/setup_ready`` pins) and its global route row before repair, with detailed routing running at landing.
+
+The rows marked "framing" are from the record "The return framing repair, and the layout run that carries it": every level built from an empty build folder with the RTL of ``275185a`` and the flow of ``6554d1d``. The partitions' routed rows give slack after the repair on the global routes and the router's violations at its end, the repair rows the repair stage's figures before the whole reroute, and the whole runs sign-off's own slack. The top's tree row is after ``flow/cts_top_repair.tcl`` (its fast hold is the descriptor inputs, read against the flow's two-corner reference register), its global route row before any repair, its routed row the repair stage's timing of the extracted routed top before repair, and its final row the final stage's own timing. The revision row is the slice's ECO revision's whole run, SIGNOFF FAIL on one endpoint.
