@@ -12,7 +12,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 |---|---|---|---|
 | Core clock, slow corner | 1.0 ns | slice +12.4 ps and reorder +50.4 ps in their whole runs at `6554d1d`; top +2.4 ps in its whole run at `cc97a0a` (-64.8 ps on global routes, -107.0 ps routed and extracted, +5.4 ps repaired, +2.4 ps after the changed nets' reroute and 25 slew swaps); slice revision -2.6 ps (pending row); flat across the hierarchy -29.4 ps at the slow corner on `ret3_data[109]` into `u_slice3/u_writer/beat_data[109]_reg` (-14.6 ps at `e6c4ae0`) | sign-off runs, stage logs, `checks/flat_timing.tcl` |
 | Hold, fast corner | 8 ps uncertainty | slice +4.5 ps and reorder +3.4 ps in their whole runs at `6554d1d`; top +4.1 ps at FF (+5.7 ps at SS) in func and shift in its whole run at `cc97a0a`; flat +0.5 ps at the slow corner and -8.3 ps at the fast corner, from `u_slice2/read_data[403]_reg` into `u_crossbar/g_source[2].data[403]_reg` | same |
-| APB clock | 5.0 ns, asynchronous | constrained; crossings pass at the top with every crossing listed (`8066219`) | top sign-off run |
+| APB clock | 5.0 ns, asynchronous | constrained; crossings pass at the top with every crossing listed (whole run at `cc97a0a`) | top sign-off run |
 | Scan shift | 10 ns | the shift simulation passes all 14 chains of the final netlists (`make checks` at `cc97a0a`); the top's shift setup and hold meet at every corner in its whole run at `cc97a0a` | `checks/scan_shift.sh`, top tree stage, top sign-off run |
 | Port budgets, base | setup out 600, return in 450, descriptors in 400 ps | in the SDC, counted from the mean register clock arrival; the partition budgets are derived in the constraints document | `signoff run --early` (CI) |
 | Port budgets, ECO revision | 650, 500 and 450 ps | in the revision's SDC and its own port budget file, which its configuration reads before the locked limits; on the base's final databases of this build the slice's return inputs miss them by 104.8 ps before the revision's repair and by 2.6 ps in the revision's whole run (one endpoint, pending row) | constraints document, revision sign-off run |
