@@ -132,6 +132,7 @@ framing, routed     6554d1d, 32    germander_pa detailed rte  -107.0     n/a    
 framing, final      6554d1d, 32    germander_pa final         +2.4       0        +4.1    0       n/a
 framing, whole      cc97a0a, 32    germander_pa sign-off      +2.4       0        +4.1    running n/a
 framing, revision   2a07f14, 32    pa_slice     sign-off      -2.6       -2.6     +3.7    0       7,399
+framing, revision   ba0c24b, 32    pa_reorder   sign-off      +19.3      0        +4.6    0       3,867
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
@@ -164,4 +165,4 @@ The rows from commit ``e6c4ae0`` are from the record "Top clock leaves, long-wir
 
 The rows marked "new machine" are from the record "A new machine, the rebuild of every level, and the top's clock leaves split", built from an empty build folder after the machine of ``e6c4ae0`` was shut down. The routed rows of the partitions give slack after the repair on the global routes and the detailed router's violations at its end; the slice's repair row is after its repair, before the whole reroute; its final row is the final stage's own timing, and its whole run ends SIGNOFF PASS (``runs/pa_slice_signoff_5d84c6b.txt``). The top's tree row is after the tree stage's repair (its fast hold is the four ``u_sliceN/setup_ready`` pins) and its global route row before repair, with detailed routing running at landing.
 
-The rows marked "framing" are from the record "The return framing repair, and the layout run that carries it": every level built from an empty build folder with the RTL of ``275185a`` and the flow of ``6554d1d``. The partitions' routed rows give slack after the repair on the global routes and the router's violations at its end, the repair rows the repair stage's figures before the whole reroute, and the whole runs sign-off's own slack. The top's tree row is after ``flow/cts_top_repair.tcl`` (its fast hold is the descriptor inputs, read against the flow's two-corner reference register), its global route row before any repair, its routed row the repair stage's timing of the extracted routed top before repair, and its final row the final stage's own timing. The revision row is the slice's ECO revision's whole run, SIGNOFF FAIL on one endpoint.
+The rows marked "framing" are from the record "The return framing repair, and the layout run that carries it": every level built from an empty build folder with the RTL of ``275185a`` and the flow of ``6554d1d``. The partitions' routed rows give slack after the repair on the global routes and the router's violations at its end, the repair rows the repair stage's figures before the whole reroute, and the whole runs sign-off's own slack. The top's tree row is after ``flow/cts_top_repair.tcl`` (its fast hold is the descriptor inputs, read against the flow's two-corner reference register), its global route row before any repair, its routed row the repair stage's timing of the extracted routed top before repair, and its final row the final stage's own timing. The revision rows are the ECO revisions' whole runs: the slice's SIGNOFF FAIL on one endpoint, the reorder's SIGNOFF PASS.

@@ -125,12 +125,12 @@ The slice's revision (repair against the revision's budgets, with the clock tree
                             repaired -4.5 ps setup, +9.6 / +0.2 ps hold; 19 added, 130 resized, 39 moved
    final pa_slice (revision): -4.3 ps setup, +5.7 / +3.8 ps hold
 
-Its whole run (``signoff run signoff/pa_slice_eco.toml -j 3 --record`` at ``2a07f14``, ``runs/pa_slice_eco_signoff_2a07f14.txt``) ends SIGNOFF FAIL with 28 passed: setup -2.6 ps at SS on ``ret_valid`` into ``u_writer/u_beat_gate.u_icg/ENA``, one endpoint of 25,533; hold +3.7 ps; 0.47% of the cells changed. The path runs from the input through the base's hold buffer on ``ret_valid``'s stem (``hold8661``, sized by the repair to ``BUFx12f``), the port buffer and an ``AND2x4`` into the clock gate's enable, every cell at SLVT; the clock gate sees the clock 156 ps before the budgets' reference register (240.5 against 396.9 ps at SS), and its enable needs 69 ps of setup, so the revision's 110 ps less on the return inputs leaves it 2.6 ps short. The revision of ``e6c4ae0``'s layout met it by 3.4 ps. It stands as a pending row. The reorder's revision (5 added and 1 resized by its repair, +15.2 / +6.0 ps after it) was still in its whole reroute on four threads at landing. The top's revision was not built.
+Its whole run (``signoff run signoff/pa_slice_eco.toml -j 3 --record`` at ``2a07f14``, ``runs/pa_slice_eco_signoff_2a07f14.txt``) ends SIGNOFF FAIL with 28 passed: setup -2.6 ps at SS on ``ret_valid`` into ``u_writer/u_beat_gate.u_icg/ENA``, one endpoint of 25,533; hold +3.7 ps; 0.47% of the cells changed. The path runs from the input through the base's hold buffer on ``ret_valid``'s stem (``hold8661``, sized by the repair to ``BUFx12f``), the port buffer and an ``AND2x4`` into the clock gate's enable, every cell at SLVT; the clock gate sees the clock 156 ps before the budgets' reference register (240.5 against 396.9 ps at SS), and its enable needs 69 ps of setup, so the revision's 110 ps less on the return inputs leaves it 2.6 ps short. The revision of ``e6c4ae0``'s layout met it by 3.4 ps. It stands as a pending row. The reorder's revision (5 added and 1 resized by its repair, +15.2 / +6.0 ps after it; whole reroute 86.0 minutes on four threads, 0 violations; final stage +19.2 / +4.6 ps) ends its whole run (``signoff run signoff/pa_reorder_eco.toml -j 3 --record`` at ``ba0c24b``, ``runs/pa_reorder_eco_signoff_ba0c24b.txt``) SIGNOFF PASS with 29 passed, +19.3 / +4.6 ps and 0.02% of its cells changed. The top's revision was not built.
 
 What was not run
 ----------------
 
 * The path behind the top's global-route setup of -64.8 ps was not read; the route stage keeps no database of its global routes.
-* The top's ECO revision, ``make checks-revision`` and ``make checks-faults`` were not run on this build, nor ``make signoff`` from a fresh clone.
+* The top's ECO revision and ``make checks-revision`` were not run on this build, nor ``make signoff`` from a fresh clone. ``make checks-faults`` at ``ba0c24b`` (``runs/checks_faults_ba0c24b.txt``) saw the base's eight checks fail on their spoiled inputs and failed itself, since the revision's macro check could not run without the top's revision.
 * Whether the top's repair after routing saw the six slew drivers over the limit on its own extraction was not read.
 * ``.ci/run`` from a fresh clone of ``2a07f14`` with an empty HOME, beside the running builds, ended without error in 13 minutes 17 seconds.

@@ -4,7 +4,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 ![Routed top level of the build of commit 6554d1d: the reorder and four slices in one row above the spine, whose wiring is densest in the crossbar near the middle; return links enter at the south, setup links leave at the north](runs/germander_pa_routed_6554d1d.png)
 
-**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze was at commit `2b43d95`; the RTL changed once since, at `275185a`, where the slice's return writer counts the beats of a vertex whose fourth beat has `retN_last` clear up to the next beat with it set as one dropped vertex (record "The return framing repair, and the layout run that carries it"). The die outline is 527.04 x 257.04 um (2.05:1) and the partition outlines are those declared at the freeze (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every level was built from an empty build folder with the repaired RTL and the flow of `6554d1d`, and every figure below comes from that build unless it names another commit. The slice and the reorder end their whole runs SIGNOFF PASS (slice +12.4 / +4.5 ps, reorder +50.4 / +3.4 ps). The top's whole run at `cc97a0a` had no verdict at landing: it was in its DRC check (105 of 276 windows done). Of the checks it had ended, 23 passed; slack (setup +2.4 ps, hold +4.1 ps at FF) and clocks met every item and failed only on the pending rows for hold and clock slew, which had nothing left under them and are removed since; electrical stays open on crossbar slew (24 pins at SS, up to 0.409 ns) and the `tool:` port buffer row. The slice's ECO revision ends SIGNOFF FAIL on one setup endpoint at SS (-2.6 ps, now a pending row), the reorder's ECO revision was still in its repair's whole reroute at landing, and the top's ECO revision was not built. `make checks` fails on flat timing (setup -29.4 ps at the slow corner on the return links into the slices, hold -8.3 ps at the fast corner from a slice into the crossbar) and core skew (156.1 ps at the slow corner, all of it the top's own registers), and passes its six other checks. The open items stand in `signoff/pending`.
+**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze was at commit `2b43d95`; the RTL changed once since, at `275185a`, where the slice's return writer counts the beats of a vertex whose fourth beat has `retN_last` clear up to the next beat with it set as one dropped vertex (record "The return framing repair, and the layout run that carries it"). The die outline is 527.04 x 257.04 um (2.05:1) and the partition outlines are those declared at the freeze (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every level was built from an empty build folder with the repaired RTL and the flow of `6554d1d`, and every figure below comes from that build unless it names another commit. The slice and the reorder end their whole runs SIGNOFF PASS (slice +12.4 / +4.5 ps, reorder +50.4 / +3.4 ps). The top's whole run at `cc97a0a` had no verdict at landing: it was in its DRC check (105 of 276 windows done). Of the checks it had ended, 23 passed; slack (setup +2.4 ps, hold +4.1 ps at FF) and clocks met every item and failed only on the pending rows for hold and clock slew, which had nothing left under them and are removed since; electrical stays open on crossbar slew (24 pins at SS, up to 0.409 ns) and the `tool:` port buffer row. The slice's ECO revision ends SIGNOFF FAIL on one setup endpoint at SS (-2.6 ps, now a pending row), the reorder's ECO revision ends SIGNOFF PASS (+19.3 / +4.6 ps, 0.02% of its cells changed), and the top's ECO revision was not built. `make checks` fails on flat timing (setup -29.4 ps at the slow corner on the return links into the slices, hold -8.3 ps at the fast corner from a slice into the crossbar) and core skew (156.1 ps at the slow corner, all of it the top's own registers), and passes its six other checks. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 | Port budgets, base | setup out 600, return in 450, descriptors in 400 ps | in the SDC, counted from the mean register clock arrival; the partition budgets are derived in the constraints document | `signoff run --early` (CI) |
 | Port budgets, ECO revision | 650, 500 and 450 ps | in the revision's SDC and its own port budget file, which its configuration reads before the locked limits; on the base's final databases of this build the slice's return inputs miss them by 104.8 ps before the revision's repair and by 2.6 ps in the revision's whole run (one endpoint, pending row) | constraints document, revision sign-off run |
 | `ret3_*` pins, ECO revision | lower half of the east edge | placed by `flow/eco_return_pins.tcl` between 2 and 84 um on the east edge (140 ports) in the build of `e6c4ae0`; not built on this build's top | pin order `doc/pins/germander_pa_eco.csv` |
-| ECO changes | at most 3% of the cells of each level | slice 0.47% in its revision's whole run at `2a07f14` (19 added, 130 resized, 39 moved by the repair); reorder 5 added and 1 resized by its repair, its whole run not reached; top not built on this build | revision sign-off runs, repair stage |
+| ECO changes | at most 3% of the cells of each level | slice 0.47% in its revision's whole run at `2a07f14` (19 added, 130 resized, 39 moved by the repair); reorder 0.02% in its revision's whole run at `ba0c24b` (5 added and 1 resized by the repair); top not built on this build | revision sign-off runs, repair stage |
 | Throughput, tube workload | at least 1,000 triangles per 1,000 cycles | 1,146 (bench run at `275185a`) | bench `test=workload` |
 | Throughput, list mesh | at least 1,000 triangles per 1,000 cycles | 731, missed (bench run at `275185a`; the same in every whole run of the top before it): a list triangle costs three slice reads where a strip triangle costs one; pending row `germander_pa:goals:bench_list_triangles_per_kcycle`, and the same for the revision | bench `test=list_mesh` |
 | Size | about 120,000 placed cells (estimate) | 220,511 placed cells in the build of `6554d1d`, taps and fill aside: slice 40,329 four times, reorder 25,212, top 33,983 (`make checks` at `cc97a0a`) | `checks/slvt_share.tcl` |
@@ -43,12 +43,12 @@ The size is over the requirement's estimate at every window depth tried (32, 64 
 | `pa_reorder` | base | `6554d1d` (build: every stage from an empty folder) | SIGNOFF PASS | 28: every check that applies, among them slack (+50.4 / +3.4 ps), electrical, clocks, routing, DRC (36 of 85 windows), LVS, equiv, rtl, IR 0.33%, power 12.8 mW, bench, coverage, mutants | none |
 | `germander_pa` | base | `cc97a0a` (build: every stage from an empty folder, flow of `6554d1d`) | none at landing (run in its DRC check) | 23 by landing: lock, size, placement, structure, crossings, design, grid, equiv, parasitics, corners, power, macros, rtl, bench, coverage, ir (1.58%), exceptions, constrained, sdc, lvs, routing, gatesim, mutants (no survivor); slack (+2.4 / +4.1 ps, every corner and both modes) and clocks met every item | electrical: slew at 24 pins at SS (up to 0.409 ns, behind buffers of the placement's repair) and the `tool:` port buffer row (pending rows); slack and clocks failed only on pending rows with nothing left under them, removed since; DRC, levels, goals (the list mesh's pending row) and record not reached by landing |
 | `pa_slice` | ECO | `2a07f14` (build: revision repair and whole reroute on the base of `6554d1d`) | SIGNOFF FAIL (28 passed); its one miss now stands in a pending row | frozen, equiv, rtl, electrical, clocks, DRC, LVS, gatesim, the 3% goal (0.47%) | slack: setup -2.6 ps at SS on `ret_valid` into the beat gate's enable, one endpoint (pending row) |
-| `pa_reorder` | ECO | none | not run | its repair's whole reroute was running at landing | all |
+| `pa_reorder` | ECO | `ba0c24b` (build: revision repair and whole reroute on the base of `6554d1d`) | SIGNOFF PASS | 29: every check that applies, among them frozen, equiv, rtl, slack (+19.3 / +4.6 ps), electrical, DRC, LVS, the 3% goal (0.02%: 5 added, 1 resized) | none |
 | `germander_pa` | ECO | none | not run | not built on this build (it needs both partitions' revisions) | all |
 
-The check lines are in `runs/pa_slice_signoff_6554d1d.txt`, `runs/pa_reorder_signoff_6554d1d.txt`, `runs/germander_pa_signoff_cc97a0a.txt` and `runs/pa_slice_eco_signoff_2a07f14.txt`; the earlier runs' excerpts stay beside them (those of `e6c4ae0` and before are of the RTL before the return framing repair). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it (2,194 of 2,194 at `cc97a0a`); the row was tried again in the top's whole run at `cc97a0a`, with the same 2,194 ports. Only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links have a port buffer at their pin.
+The check lines are in `runs/pa_slice_signoff_6554d1d.txt`, `runs/pa_reorder_signoff_6554d1d.txt`, `runs/germander_pa_signoff_cc97a0a.txt` and `runs/pa_slice_eco_signoff_2a07f14.txt` and `runs/pa_reorder_eco_signoff_ba0c24b.txt`; the earlier runs' excerpts stay beside them (those of `e6c4ae0` and before are of the RTL before the return framing repair). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it (2,194 of 2,194 at `cc97a0a`); the row was tried again in the top's whole run at `cc97a0a`, with the same 2,194 ports. Only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links have a port buffer at their pin.
 
-The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. At commit `cc97a0a` (`runs/checks_cc97a0a.txt`, the build of `6554d1d`) flat timing (setup -29.4 ps at the slow corner, hold +0.5 ps there and -8.3 ps at the fast corner) and core skew (156.1 ps slow, 132.6 ps fast) fail, and SLVT share, utilization, channels, port buffers (2,194 of 2,194), scan shift (14 chains) and four-state pass. `make checks-revision` and `make checks-faults` were not run on this build; their last runs are at `e6c4ae0` (`runs/checks_revision_e6c4ae0.txt`, `runs/checks_faults_e6c4ae0.txt`), where every check failed on its spoiled input.
+The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. At commit `cc97a0a` (`runs/checks_cc97a0a.txt`, the build of `6554d1d`) flat timing (setup -29.4 ps at the slow corner, hold +0.5 ps there and -8.3 ps at the fast corner) and core skew (156.1 ps slow, 132.6 ps fast) fail, and SLVT share, utilization, channels, port buffers (2,194 of 2,194), scan shift (14 chains) and four-state pass. `make checks-faults` at `ba0c24b` (`runs/checks_faults_ba0c24b.txt`) saw each of the base's eight checks fail on its spoiled input, and itself fails, because the revision's macro check cannot run without the top's revision (not built). `make checks-revision` was not run on this build; its last run is at `e6c4ae0` (`runs/checks_revision_e6c4ae0.txt`).
 
 Known weak points: the flow's sessions load the slow and fast corners together and so choose one budget reference register for both (the register whose larger offset from the two corners' means is least), while sign-off times one corner a run with that corner's own reference; at the top no register lies within 44.9 ps of both means, so the tree stage and the repair after routing read -21.2 to -22.3 ps of hold at the fast corner on the descriptor inputs, which abut the reorder's pins and take no cell, where sign-off reads them met (the top's worst hold at FF is +4.1 ps), and they repair the other inputs against a reference 44.9 ps early at that corner; the repair after routing (`flow/eco.tcl`) reads the SDC before the parasitics, and the threshold-swap step after it takes up the difference; the repair reroutes a whole partition (29.9 minutes for the slice on seven threads, 66.6 for the slice's revision on four), and the top's reroute of its changed nets detours crossbar nets (setup -107.0 ps routed, +5.4 ps repaired, +2.4 ps after the reroute and the swaps), and its slew repair does not hold once those nets are routed (24 pins over at SS, behind buffers that the placement's repair chose, `BUFx3` and `BUFx10`); the top's global routes read -64.8 ps of setup, whose path was not read; the threshold-swap step reads its parasitics with the scan enable tree's nets still bearing their buffers' names, which the SPEF reader takes for pins (STA-1652), so those nets' parasitics are incomplete there (the final stage renames them first); the top's shift hold is repaired only at the tree stage, where the clk-to-pclk paths still carry 30 ps more hold uncertainty for what the routes take, and no stage after routing times shift; the top's own registers spread 156.1 ps at the slow corner, late behind one branch that no step of the tree stage moves; the same flow gave different figures on different machines from global routing on, so a build is not repeated exactly across machines; the slice's revision misses its return-input budget by 2.6 ps at the beat gate's enable, whose clock gate sees the clock 156 ps before the budgets' reference register; the slice's DRC deck judged 41 of 204 windows and the reorder's 36 of 85; of the mutants that survive (slice 11, 14, 92, 101; reorder 11, 21, 27, 97), the records "A new machine, the rebuild of every level, and the top's clock leaves split" and "The return framing repair, and the layout run that carries it" read each as reaching no output under any legal input, but for slice mutant 92's stuck term of entry 1 to 3, which only delays a done that the specification does not time; a stale return offered in the cycles after a descriptor is offered is taken as the new batch's vertex, which the interface description states and the bench does not test; the list mesh runs at 731 triangles per 1,000 cycles against 1,000.
 
@@ -60,7 +60,7 @@ Known weak points: the flow's sessions load the slow and fast corners together a
 | Cases from a second review of the plan | resolved; each has its bench case or run, listed in the design review table as R13 to R16 |
 | First full pass: scan, clock trees, routing, GDS, whole sign-off, RTL freeze | resolved at `8066219` |
 | Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: slice and reorder pass at `6554d1d`; the top's whole run at `cc97a0a` had no verdict at landing (in its DRC check), with electrical open on crossbar slew and the `tool:` port buffer row; `make checks` fails on flat timing and core skew |
-| Late change: the ECO revision of every level, hand-off and release 1.0 | open: on this build only the slice's revision ran (SIGNOFF FAIL, -2.6 ps setup); release 1.0 is not declared |
+| Late change: the ECO revision of every level, hand-off and release 1.0 | open: on this build the reorder's revision passes and the slice's fails on 2.6 ps of setup; the top's revision is not built; release 1.0 is not declared |
 | Return framing: the beats after a fourth beat with `retN_last` clear belong to the dropped vertex | open: RTL and bench case at `275185a` (the case fails before the repair and passes after it); every level laid out again with it; slice and reorder SIGNOFF PASS, top without a verdict at landing (its whole run at `cc97a0a` was in its DRC check; electrical open on crossbar slew), the slice's revision SIGNOFF FAIL on 2.6 ps, the other revisions not run; `make checks` fails on flat timing and core skew |
 | List mesh held to one triangle per cycle | resolved as a listed miss: the limit is in the top's locked limits, the interface defines the list mesh, and 731 triangles per 1,000 cycles stands in pending rows for the top and its revision |
 | Interface description and specification: a false sentence and eight missing rules | resolved at `5497baa` |
