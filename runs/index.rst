@@ -130,7 +130,7 @@ framing, tree       6554d1d, 32    germander_pa clock tree    +1.9       0      
 framing, GRT        6554d1d, 32    germander_pa global route  -64.8      -445.6   -10.2   not run n/a
 framing, routed     6554d1d, 32    germander_pa detailed rte  -107.0     n/a      -22.3   0       n/a
 framing, final      6554d1d, 32    germander_pa final         +2.4       0        +4.1    0       n/a
-framing, whole      cc97a0a, 32    germander_pa sign-off      +2.4       0        +4.1    running n/a
+framing, whole      cc97a0a, 32    germander_pa sign-off      +2.4       0        +4.1    0       n/a
 framing, revision   2a07f14, 32    pa_slice     sign-off      -2.6       -2.6     +3.7    0       7,399
 framing, revision   ba0c24b, 32    pa_reorder   sign-off      +19.3      0        +4.6    0       3,867
 =================== ============== ============ ============= ========== ======== ======= ======= ==========

@@ -109,7 +109,7 @@ The top's routing, repair and final stage
 
 The fast hold of -22.3 ps that the repair could not mend is the descriptor inputs' (see above): the top's whole run, one corner a run, reads hold met at every corner.
 
-The top's whole run (``signoff run signoff/germander_pa.toml -j 4 --record`` at ``cc97a0a``, ``runs/germander_pa_signoff_cc97a0a.txt``) was in its DRC check at landing (105 of 276 windows done), without a verdict; 23 checks had passed by then, among them equiv, rtl, LVS, routing, gate-level simulation (24 of 24), crossings, IR drop (1.58% on the worst rail, with each partition at its own run's power), bench, coverage and mutants (no survivor). Setup is +2.4 ps at SS in func (+271.6 ps in shift), hold +5.7 ps at SS, +13.8 ps at TT and +4.1 ps at FF in both modes; the pending rows for the top's hold and its clock slew at TT had nothing left under them and were removed, since the leaves split at the tree stage (``8b59f0b``) took every register's clock slew under 60 ps at TT. Its electrical check reads slew over 0.32 ns at 24 pins at SS, all in the crossbar: the worst three (0.409 ns) on one net that a ``BUFx3`` of the placement's repair drives (``u_crossbar/place12269``), eleven more (0.33 to 0.35 ns) on a net of a ``BUFx10`` of the same repair, and one behind a wire buffer. The port buffer item lists the same 2,194 abutting ports as before (``tool:`` row).
+The top's whole run (``signoff run signoff/germander_pa.toml -j 4 --record`` at ``cc97a0a``, ``runs/germander_pa_signoff_cc97a0a.txt``) took 88 minutes and ends SIGNOFF FAIL with 25 passed, among them DRC (276 of 1,378 windows), levels, equiv, rtl, LVS, routing, gate-level simulation (24 of 24), crossings, IR drop (1.58% on the worst rail, with each partition at its own run's power), bench, coverage and mutants (no survivor). Setup is +2.4 ps at SS in func (+271.6 ps in shift), hold +5.7 ps at SS, +13.8 ps at TT and +4.1 ps at FF in both modes; the pending rows for the top's hold and its clock slew at TT had nothing left under them, which is all that failed the slack and clocks checks, and were removed, since the leaves split at the tree stage (``8b59f0b``) took every register's clock slew under 60 ps at TT. Its electrical check reads slew over 0.32 ns at 24 pins at SS, all in the crossbar: the worst three (0.409 ns) on one net that a ``BUFx3`` of the placement's repair drives (``u_crossbar/place12269``), eleven more (0.33 to 0.35 ns) on a net of a ``BUFx10`` of the same repair, and one behind a wire buffer. The port buffer item lists the same 2,194 abutting ports as before (``tool:`` row). The goals check is open on the list mesh (731 against 1,000, pending row).
 
 ``make checks`` at ``cc97a0a`` (``runs/checks_cc97a0a.txt``) fails on flat timing (setup -29.4 ps at the slow corner on ``ret3_data[109]`` into ``u_slice3/u_writer/beat_data[109]_reg``; hold +0.5 ps there and -8.3 ps at the fast corner from ``u_slice2/read_data[403]_reg`` into the crossbar) and core skew (156.1 ps at the slow corner and 132.6 ps at the fast corner, all between the top's own registers, each partition 62.1 ps), and passes SLVT share (3.15% at most), utilization, channels, port buffers (2,194 of 2,194), scan shift (14 chains) and four-state.
 
