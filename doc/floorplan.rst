@@ -234,4 +234,4 @@ The ECO stage (``flow/eco.tcl``) repairs the routed database. It extracts the ro
 
 At the top the ECO stage first runs ``flow/eco_slew.tcl`` on the routed database. The cell libraries give the 0.32 ns slew limit on output pins only, so the repair sees a driver's own transition and not the one that its routed wire delivers to a load pin far away; in the top of the build of ``6554d1d`` 24 pins at SS were over the limit after the repair, the worst 0.409 ns on a net that a ``BUFx3`` drives over 93 um of routed wire with 36 fF extracted, 0.39 fF per um of the pins' bounding box against the estimate's 0.17. The session extracts the routed database, puts the limit on every pin, and buffers again each net with a pin over the limit less 15%, every other net held, ``BUFx2`` and ``BUFx3`` kept out, and the wire's resistance and capacitance per um taken at 2.2 times the estimate, the ratio that those nets' extraction shows. It legalizes its new cells, takes the wires off the changed nets and gives them new global routes, and writes ``5_3_slew.odb`` and ``reports/eco_slew.rpt``; the repair reads that database (``ECO_INPUT``) and routes those nets with its own changed nets.
 
-The late change's revision of every level is built by ``make revision`` in ``build/revision/<level>`` with the same ECO stage on the base's final database, reading ``constraints/<level>_eco_<mode>.sdc`` (``REVISION=eco``). At the top it first runs ``flow/eco_return_pins.tcl``, which moves the ``ret3_*`` ports to the east edge between 2 and 84 um, brings each port buffer to its pin, buffers the link's long wires with every other net held, and routes the link's nets alone, and then ``flow/eco_slew.tcl`` as the base does. The slice's revision first runs ``flow/eco_gate_enable.tcl`` on the base's final database and parasitics: a clock gate's enable is timed against the gate's own clock pin, early on the tree, so its setup is tight where its hold is loose. For every clock gate enable with less than 10 ps of setup under the revision's constraints, it takes each hold buffer (a buffer named ``hold*``) off the enable's worst path and puts a buffer of the same cell, at the branch's driver, on each branch that leaves the path after it, so that every other load keeps its delay. Each cell left on the path then takes the SLVT size of its function that gives the enable the most setup, because the changed nets have no wires until the revision's repair routes the level again, and the repair, timing them without wire, would see the enable better than it will be. In the slice that is the base's hold buffer on the stem of ``ret_valid`` (``hold8661``, ``BUFx2``), which also fed the writer's beat gate enable (``u_writer/u_beat_gate.u_icg/ENA``); its new place is in front of the ``beat_valid`` register's logic alone, the port's input buffer becomes ``BUFx12f`` and the AND2 ``AND2x4``, and the enable's setup on the base's database under the revision's constraints, without the new wires, rises from -58.8 to +26.1 ps (``reports/eco_gate_enable.rpt``). The revision's repair then reads that database and routes the level again.
+The late change's revision of every level is built by ``make revision`` in ``build/revision/<level>`` with the same ECO stage on the base's final database, reading ``constraints/<level>_eco_<mode>.sdc`` (``REVISION=eco``). At the top it first runs ``flow/eco_return_pins.tcl``, which moves the ``ret3_*`` ports to the east edge between 2 and 84 um, brings each port buffer to its pin, buffers the link's long wires with every other net held, and routes the link's nets alone, and then ``flow/eco_slew.tcl`` as the base does. The slice's revision first runs ``flow/eco_gate_enable.tcl`` on the base's final database and parasitics: a clock gate's enable is timed against the gate's own clock pin, early on the tree, so its setup is tight where its hold is loose. For every clock gate enable with less than 10 ps of setup under the revision's constraints, it takes each hold buffer (a buffer named ``hold*``) off the enable's worst path and puts a buffer of the same cell, at the branch's driver, on each branch that leaves the path after it, so that every other load keeps its delay. Each cell left on the path then takes the SLVT size of its function that gives the enable the most setup, because the changed nets have no wires until the revision's repair routes the level again, and the repair, timing them without wire, would see the enable better than it will be. In the slice that is the base's hold buffer on the stem of ``ret_valid`` (``hold8661``, ``BUFx2``), which also fed the writer's beat gate enable (``u_writer/u_beat_gate.u_icg/ENA``); its new place is in front of the ``beat_valid`` register's logic alone, the port's input buffer becomes ``BUFx12f`` and the AND2 ``AND2x4``, and the enable's setup on the base's database under the revision's constraints, without the new wires, rises from -58.8 to +26.1 ps (``reports/eco_gate_enable.rpt``). The session makes its edits on the database and then checks every connection that it made and that no input pin is left without a net (``GATE_FAULT=1`` leaves the branch's loads off the new net, and the session stops: "1 more input pins without a net after the moves"). The revision's repair then reads that database and routes the level again.

@@ -106,55 +106,116 @@ foreach inst [$block getInsts] {
 set changed_nets {}
 set lines {}
 set count 0
+
+# Find the database pin of a timing pin name
+proc db_iterm {block pin} {
+  set inst_name [file dirname $pin]
+  foreach name [list $inst_name [string map {"\\" ""} $inst_name]] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [file tail $pin]]
+      if {$iterm ne "NULL"} {
+        return $iterm
+      }
+    }
+  }
+  error "gate $level: no database pin for $pin"
+}
+
+# Count the signal input pins without a net, which no move may add to
+proc open_inputs {block} {
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  return $open
+}
+set open_before [open_inputs $block]
+
+# The edits are made on the database, whose changes the timer follows
+set checks {}
 foreach move $moves {
   lassign $move enable slack holder master branches
-  set in_net [get_full_name [get_nets -of_objects [get_pins $holder/A]]]
-  set out_net [get_full_name [get_nets -of_objects [get_pins $holder/Y]]]
-  set out_loads [lmap pin [get_pins -of_objects [get_nets $out_net] -filter "direction == input"] {get_full_name $pin}]
+  set holder_inst [$block findInst $holder]
+  set in_db [[$holder_inst findITerm A] getNet]
+  set out_db [[$holder_inst findITerm Y] getNet]
+  set in_net [$in_db getName]
+  set out_net [$out_db getName]
+  set out_iterms {}
+  foreach iterm [$out_db getITerms] {
+    if {[$iterm getInst] ne $holder_inst} {
+      lappend out_iterms $iterm
+    }
+  }
   lappend lines [format "%s: setup %.1f ps; %s (%s) taken off the path, between %s and %s" $enable $slack $holder $master $in_net $out_net]
 
   # The buffer's loads go to its input net
-  delete_instance $holder
-  foreach load $out_loads {
-    disconnect_pin $out_net $load
-    connect_pin $in_net $load
+  odb::dbInst_destroy $holder_inst
+  foreach iterm $out_iterms {
+    $iterm disconnect
+    $iterm connect $in_db
+    lappend checks [list $iterm $in_db]
   }
-  delete_net $out_net
+  if {[llength [$out_db getITerms]] == 0 && [llength [$out_db getBTerms]] == 0} {
+    odb::dbNet_destroy $out_db
+  }
   dict set changed_nets $in_net 1
 
   # Each branch off the path takes a buffer of the same cell
   foreach branch $branches {
     lassign $branch driver side
     if {$driver eq "$holder/Y"} {
-      set driver_net $in_net
+      set driver_db $in_db
     } else {
-      set driver_net [get_full_name [get_nets -of_objects [get_pins $driver]]]
+      set driver_db [[db_iterm $block $driver] getNet]
     }
     incr count
     set name gate_hold_$count
     set net_name gate_hold_net_$count
-    make_instance $name $master
-    make_net $net_name
-    connect_pin $driver_net $name/A
-    connect_pin $net_name $name/Y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType SIGNAL
+    [$inst findITerm A] connect $driver_db
+    [$inst findITerm Y] connect $net
+    lappend checks [list [$inst findITerm A] $driver_db] [list [$inst findITerm Y] $net]
     foreach load $side {
-      disconnect_pin $driver_net $load
-      connect_pin $net_name $load
+      set iterm [db_iterm $block $load]
+      $iterm disconnect
+      # GATE_FAULT=1 leaves the loads off the new net, which the checks below must refuse.
+      if {[info exists ::env(GATE_FAULT)]} {
+        continue
+      }
+      $iterm connect $net
+      lappend checks [list $iterm $net]
     }
     # The buffer stands at the branch's driver, so that the enable's net does not run to the
     # branch's loads: at the first load, 23 um west of the driver, the enable's net ran there too.
     if {$driver eq "$holder/Y"} {
-      set anchor [$block findInst [file dirname [lindex $side 0]]]
+      set anchor [[db_iterm $block [lindex $side 0]] getInst]
     } else {
-      set anchor [$block findInst [file dirname $driver]]
+      set anchor [[db_iterm $block $driver] getInst]
     }
-    set inst [$block findInst $name]
     $inst setLocation {*}[$anchor getLocation]
     $inst setPlacementStatus PLACED
-    dict set changed_nets $driver_net 1
+    dict set changed_nets [$driver_db getName] 1
     dict set changed_nets $net_name 1
-    lappend lines "  $name ($master) on $driver_net now drives [join $side {, }]"
+    lappend lines "  $name ($master) on [$driver_db getName] now drives [join $side {, }]"
   }
+}
+
+# Check every connection that the moves made
+foreach check $checks {
+  lassign $check iterm net
+  if {[$iterm getNet] ne $net} {
+    error "gate $level: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on [$net getName]"
+  }
+}
+if {[open_inputs $block] != $open_before} {
+  error "gate $level: [expr {[open_inputs $block] - $open_before}] more input pins without a net after the moves"
 }
 
 # Size the cells left on each enable's path for the wires to come
