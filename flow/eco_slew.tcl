@@ -12,9 +12,9 @@ source flow/common.tcl
 # box, where the placement's estimate takes 0.17 fF per um. This session puts the limit on every
 # pin, finds the nets over it on the extracted routes, and buffers them again with the wire's
 # resistance and capacitance per um taken at 2.2 times the estimate, the ratio that the worst nets'
-# extraction shows. It routes nothing: it gives every changed net new global route guides and no
-# wires, and the repair after routing, which reads this database, routes them with its own changed
-# nets. Clock nets, clock cells and the scan enable case stay as the repair after routing takes them.
+# extraction shows. It routes the changed nets, every other wire kept, so that the repair after
+# routing, which reads this database, times them as routed. Clock cells and the scan enable case stay
+# as the repair after routing takes them.
 
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
 set sdc_name [expr {$revision eq "eco" ? "${level}_eco" : $level}]
@@ -180,6 +180,31 @@ foreach net [dict values $changed] {
 }
 global_route -end_incremental
 
+# Route the changed nets
+# The repair after routing times this database from its own extraction. With the changed nets left
+# without wires (flow commit e3816f4), it timed them as if they had none, read +5.3 ps of setup at SS
+# and changed little, and once its reroute had given them wires the top read -130.0 ps (-20.2 ps
+# after the threshold swaps) on crossbar paths through the new wire buffers. The nets are therefore
+# routed here, every other wire kept, and the repair reads them as routed.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 0
+  }
+}
+set route_start [clock seconds]
+utl::teeStringBegin
+detailed_route -output_drc $report_dir/eco_slew_drc.rpt -droute_end_iter 30 -verbose 1
+set route_log [utl::teeStringEnd]
+set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+if {[llength $counts] == 0} {
+  error "slew $level: the router's log gives no violation count"
+}
+set violations [lindex $counts end]
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+if {$violations > 0} {
+  error "slew $level: the changed nets' route left $violations violations ($report_dir/eco_slew_drc.rpt)"
+}
+
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -187,9 +212,9 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-set summary [format "pins over %.0f ps before: %d (worst %s); nets repaired: %d; cells added: %d, resized: %d; nets without wires for the repair's route: %d" \
+set summary [format "pins over %.0f ps before: %d (worst %s); nets repaired: %d; cells added: %d, resized: %d; nets routed again: %d in %.1f minutes on %d threads, 0 violations" \
   $slew_limit [llength $before] [expr {[llength $before] ? [join [lindex $before 0] " at "] : "none"}] \
-  [dict size $repair_nets] [llength $new_cells] $resized [dict size $changed]]
+  [dict size $repair_nets] [llength $new_cells] $resized [dict size $changed] $route_minutes $::env(THREADS)]
 puts "slew $level: $summary"
 set stream [open $report_dir/eco_slew.rpt w]
 puts $stream $summary
