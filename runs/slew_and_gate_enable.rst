@@ -53,4 +53,4 @@ Three versions were run:
        whole reroute on 7 threads, 0 violations
    final pa_slice (revision): 36 threshold swaps; +6.7 ps setup at SS, +3.3 ps hold at FF
 
-The revision's whole run (``signoff run signoff/pa_slice_eco.toml -j 3 --record``) read setup +6.3 ps and hold +3.3 ps with 0.48% of the cells changed, and failed only its slack check on the pending row for the 2.6 ps miss, which had nothing left under it; the row is removed.
+The revision's first whole run on this layout (``signoff run signoff/pa_slice_eco.toml -j 3 --record``, flow of ``82e9225``) read setup +6.3 ps and hold +3.3 ps with 0.48% of the cells changed, and failed only its slack check on the pending row for the 2.6 ps miss, which had nothing left under it. With the row removed (``fd2d182``) the same run ends SIGNOFF PASS with 29 passed, among them frozen, equiv, LVS, DRC, electrical, slack (+6.3 / +3.3 ps), IR, bench and mutants (``runs/pa_slice_eco_signoff_fd2d182.txt``, 26 minutes).
