@@ -54,3 +54,15 @@ Three versions were run:
    final pa_slice (revision): 36 threshold swaps; +6.7 ps setup at SS, +3.3 ps hold at FF
 
 The revision's first whole run on this layout (``signoff run signoff/pa_slice_eco.toml -j 3 --record``, flow of ``82e9225``) read setup +6.3 ps and hold +3.3 ps with 0.48% of the cells changed, and failed only its slack check on the pending row for the 2.6 ps miss, which had nothing left under it. With the row removed (``fd2d182``) the same run ends SIGNOFF PASS with 29 passed, among them frozen, equiv, LVS, DRC, electrical, slack (+6.3 / +3.3 ps), IR, bench and mutants (``runs/pa_slice_eco_signoff_fd2d182.txt``, 26 minutes).
+
+The top with the slew step routing its own nets
+-----------------------------------------------
+
+After the repair above, the repair's reroute of its 42 changed nets stopped on ``u_crossbar/g_source[2].data[72]_reg/SE`` without access point; the net ``scan_en_tree_0_58`` was routed again with them, and that second start began from the 1,052 violations that the stopped start had left (530 shorts, 253 end-of-line keep-outs, 177 metal spacing, mostly clock nets against the supply rails and the ``pclk`` delay chain at the west edge) and held them for 15 passes. The repair then routed the whole top again, which also ended with 1,052 violations. The run was stopped there at landing: no final stage, no whole run, and the top's build folder holds no usable top. Whether a resized cell of the slew step (resized cells take no site padding) took the scan enable pin's access was not read.
+
+What was not run
+----------------
+
+* The top's whole run on either version of the slew step; the top's figures of record stay those of its whole run at ``cc97a0a`` on the flow of ``6554d1d``.
+* The top's ECO revision, ``make checks``, ``make checks-revision``, ``make checks-faults`` and ``make signoff`` from a fresh clone.
+* ``.ci/run`` was not run from a fresh clone at this landing; ``make -n ci`` parses, and the changes touch only the repair and revision rules of the Makefile.
