@@ -125,17 +125,17 @@ eco_route = $(if $(filter germander_pa,$(1)),changed,whole)
 # The base reorder is repaired against its revision's descriptor budget (flow/eco.tcl).
 eco_sdc = $(if $(filter pa_reorder,$(1)),constraints/$(1)_eco_func.sdc)
 # The top's ECO reads the routed partitions' views, in place of the clock-tree-stage views that it
-# was routed against. The top first buffers again the nets whose routes take a load pin over the
-# slew limit (flow/eco_slew.tcl), and the repair routes them with its own changed nets.
+# was routed against. After its repair the top sizes the drivers whose routes take a load pin over
+# the slew limit (flow/eco_slew.tcl): the repair's database is kept as 6_eco_repair.odb, and the
+# slew step writes 6_eco.odb from it and routes the nets of the cells that it added or resized.
 eco_slew_script = $(if $(filter germander_pa,$(1)),flow/eco_slew.tcl)
-eco_slew_run = $(if $(filter germander_pa,$(1)),$(2) SLEW_INPUT=$(3) openroad -exit -no_init -threads $(THREADS) -log $(4)/eco_slew.log flow/eco_slew.tcl &&)
-eco_input = $(if $(filter germander_pa,$(1)),ECO_INPUT=$(2)/5_3_slew.odb)
+eco_slew_run = $(if $(filter germander_pa,$(1)),&& mv $(3)/6_eco.odb $(3)/6_eco_repair.odb && $(2) SLEW_INPUT=$(3)/6_eco_repair.odb SLEW_OUTPUT=$(3)/6_eco.odb openroad -exit -no_init -threads $(THREADS) -log $(3)/eco_slew.log flow/eco_slew.tcl)
 $(addprefix eco-,$(LEVELS)): eco-%: route-% $$(call top_needs,$$*)
 	@$(STAGE) $(BUILD)/$*/eco.stamp \
 	  --inputs $(call flow_inputs,$*) $(call eco_sdc,$*) flow/eco.tcl $(call eco_slew_script,$*) $(BUILD)/$*/5_route.odb $(call views,$*) \
 	  --outputs $(BUILD)/$*/6_eco.odb \
 	  --settings LEVEL=$* ECO_ROUTE=$(call eco_route,$*) \
-	  -- sh -c '$(call eco_slew_run,$*,$(call stage_env,$*),$(BUILD)/$*/5_route.odb,$(BUILD)/$*) $(call stage_env,$*) ECO_ROUTE=$(call eco_route,$*) $(call eco_input,$*,$(BUILD)/$*) $(call openroad_run,$*,eco,eco)'
+	  -- sh -c '$(call stage_env,$*) ECO_ROUTE=$(call eco_route,$*) $(call openroad_run,$*,eco,eco) $(call eco_slew_run,$*,$(call stage_env,$*),$(BUILD)/$*)'
 
 # Write the final database, netlist, parasitics and GDS
 final_outputs = $(addprefix $(BUILD)/$(1)/final.,odb def v spef gds)
@@ -173,10 +173,10 @@ revision_env = env LEVEL=$(1) BUILD_DIR=$(REVISION_BUILD)/$(1) THREADS=$(THREADS
 revision_views = $(if $(filter germander_pa,$(1)),$(foreach part,$(PARTITIONS),$(REVISION_BUILD)/$(part)/views/$(part).lef $(foreach corner,slow fast,$(REVISION_BUILD)/$(part)/views/$(part)_$(corner).lib $(REVISION_BUILD)/$(part)/views/$(part)_latency_$(corner).txt)))
 revision_needs = $(if $(filter germander_pa,$(1)),$(addprefix revision-abstract-,$(PARTITIONS)))
 # The slice first moves the base's hold buffer off the beat gate's enable (flow/eco_gate_enable.tcl),
-# and the top buffers again the nets over the slew limit after its pin move, as its base does.
+# and the top sizes the drivers over the slew limit after its repair, as its base does.
 revision_pins = $(if $(filter germander_pa,$(1)),flow/eco_return_pins.tcl flow/eco_slew.tcl)$(if $(filter pa_slice,$(1)),flow/eco_gate_enable.tcl)
-revision_input = $(if $(filter germander_pa,$(1)),$(REVISION_BUILD)/$(1)/5_3_slew.odb,$(if $(filter pa_slice,$(1)),$(REVISION_BUILD)/$(1)/5_3_gate.odb,$(BUILD)/$(1)/final.odb))
-revision_pin_run = $(if $(filter germander_pa,$(1)),$(call revision_env,$(1)) ECO_BASE=$(BUILD)/$(1)/final.odb openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$(1)/eco_return_pins.log flow/eco_return_pins.tcl && $(call eco_slew_run,$(1),$(call revision_env,$(1)),$(REVISION_BUILD)/$(1)/5_route.odb,$(REVISION_BUILD)/$(1)))$(if $(filter pa_slice,$(1)),$(call revision_env,$(1)) ECO_BASE=$(BUILD)/$(1)/final.odb GATE_SPEF=$(BUILD)/$(1)/final.spef openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$(1)/eco_gate_enable.log flow/eco_gate_enable.tcl &&)
+revision_input = $(if $(filter germander_pa,$(1)),$(REVISION_BUILD)/$(1)/5_route.odb,$(if $(filter pa_slice,$(1)),$(REVISION_BUILD)/$(1)/5_3_gate.odb,$(BUILD)/$(1)/final.odb))
+revision_pin_run = $(if $(filter germander_pa,$(1)),$(call revision_env,$(1)) ECO_BASE=$(BUILD)/$(1)/final.odb openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$(1)/eco_return_pins.log flow/eco_return_pins.tcl &&)$(if $(filter pa_slice,$(1)),$(call revision_env,$(1)) ECO_BASE=$(BUILD)/$(1)/final.odb GATE_SPEF=$(BUILD)/$(1)/final.spef openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$(1)/eco_gate_enable.log flow/eco_gate_enable.tcl &&)
 revision_gds = $(if $(filter germander_pa,$(1)),$(foreach part,$(PARTITIONS),$(REVISION_BUILD)/$(part)/final.gds))
 
 .PHONY: revision $(addprefix revision-,$(LEVELS)) $(addprefix revision-final-,$(LEVELS)) $(addprefix revision-abstract-,$(LEVELS))
@@ -189,7 +189,7 @@ $(addprefix revision-,$(LEVELS)): revision-%: final-% $$(call revision_needs,$$*
 	  --inputs $(call revision_inputs,$*) flow/eco.tcl $(call revision_pins,$*) $(BUILD)/$*/final.odb $(if $(filter pa_slice,$*),$(BUILD)/$*/final.spef) $(call revision_views,$*) \
 	  --outputs $(REVISION_BUILD)/$*/6_eco.odb \
 	  --settings LEVEL=$* REVISION=eco ECO_ROUTE=$(call eco_route,$*) \
-	  -- sh -c '$(call revision_pin_run,$*) $(call revision_env,$*) ECO_ROUTE=$(call eco_route,$*) ECO_INPUT=$(call revision_input,$*) openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$*/eco.log flow/eco.tcl'
+	  -- sh -c '$(call revision_pin_run,$*) $(call revision_env,$*) ECO_ROUTE=$(call eco_route,$*) ECO_INPUT=$(call revision_input,$*) openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$*/eco.log flow/eco.tcl $(call eco_slew_run,$*,$(call revision_env,$*),$(REVISION_BUILD)/$*)'
 
 $(addprefix revision-final-,$(LEVELS)): revision-final-%: revision-%
 	@$(STAGE) $(REVISION_BUILD)/$*/final.stamp \
