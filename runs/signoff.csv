@@ -4,19 +4,19 @@ germander_pa,bench_list_triangles_per_kcycle,731
 germander_pa,bench_steady_end_ns,3648.5
 germander_pa,bench_steady_start_ns,753.5
 germander_pa,bench_triangles_per_kcycle,1146
-germander_pa,cell_area_um2,5202.39
+germander_pa,cell_area_um2,5204.94
 germander_pa,core_area_um2,133671
 germander_pa,die_area_um2,135470
 germander_pa,excepted_endpoints,427
 germander_pa,exceptions,23
-germander_pa,hold_slack_ns,0.004058
+germander_pa,hold_slack_ns,0.003903
 germander_pa,max_delays_ns,1
 germander_pa,period_ns,1
-germander_pa,power_mw,154.145
-germander_pa,setup_slack_ns,0.002435
+germander_pa,power_mw,154.148
+germander_pa,setup_slack_ns,0.002556
 germander_pa,synth_cells,24100
 germander_pa,timed_endpoints,33582
-germander_pa,wire_length_um,975062
+germander_pa,wire_length_um,975006
 pa_reorder,bench_cycles,4049
 pa_reorder,bench_list_triangles_per_kcycle,731
 pa_reorder,bench_steady_end_ns,3648.5

@@ -60,9 +60,39 @@ The top with the slew step routing its own nets
 
 After the repair above, the repair's reroute of its 42 changed nets stopped on ``u_crossbar/g_source[2].data[72]_reg/SE`` without access point; the net ``scan_en_tree_0_58`` was routed again with them, and that second start began from the 1,052 violations that the stopped start had left (530 shorts, 253 end-of-line keep-outs, 177 metal spacing, mostly clock nets against the supply rails and the ``pclk`` delay chain at the west edge) and held them for 15 passes. The repair then routed the whole top again, which also ended with 1,052 violations. The run was stopped there at landing: no final stage, no whole run, and the top's build folder holds no usable top. Whether a resized cell of the slew step (resized cells take no site padding) took the scan enable pin's access was not read.
 
+Why the top with the buffering step did not route
+-------------------------------------------------
+
+Read this session on the stopped run's reports (``eco_drc.rpt``) and databases (``5_route.odb``, ``5_3_slew.odb``, ``6_eco.odb``) with OpenROAD scripts of the session, not kept: the changed nets' reroute went from 2,705 violations after its first pass to 1,052 after its fifth and held that count for its last twelve passes; the whole reroute went from 19,811 to 1,054 and ended at 1,052. The 1,052 are 530 shorts, 253 end-of-line keep-outs and 177 spacing violations; most are between two signal nets on M2 to M7, spread over the crossbar from x = 125 to 375 um below the partitions. 572 of them lie within 3 um of the 653 buffers of the slew step, 261 within 1 um; 207 lie within 3 um of the 69 cells that the repair resized. No cell overlaps another and none has its row's orientation. The step's buffers had crowded the crossbar past what the router closes; a pin without access point was the first sign of it, not its cause.
+
+The slew step after the repair, by sizing
+-----------------------------------------
+
+``886eaa8`` runs the slew step after the repair after routing, on the repaired and rerouted top (the repair's database is kept as ``6_eco_repair.odb``), and changes it: for each net with a load pin over 290 ps (the limit less 30 ps, for the difference between the flow's extraction and sign-off's) it tries the driver's other cells of the same function and pins, threshold swaps first and then larger cells by area, and keeps the first that takes the net's loads and the loads of the nets that feed the driver to 290 ps or less without a worse setup slack at SS, hold slack at FF or total hold slack. The net keeps its routed wire, so each trial is timed on its extracted parasitics. The nets that no cell brings under 290 ps, those whose wire resistance sets the slew, are buffered again as before (wire at 2.2 times the estimate, every other net held). Only the nets of new, resized or moved cells are routed again.
+
+A trial without routing (``SLEW_DRY=1``) on the routed top before its repair, with the extraction of the run above: 214 pins over 320 ps and 429 over 290 ps before; 187 drivers sized, 114 pins left over 290 ps, on 10 nets, which 15 buffers took under (read without their new wires). The worst of those nets, ``u_crossbar/net11877``, read 575.5 ps with its ``BUFx10`` and 562.8 ps with a ``BUFx24``.
+
+The top's ECO stage with it, on the routed top of ``6554d1d`` (8 threads):
+
+.. code-block:: text
+
+   eco germander_pa: routed -107.0 ps setup at SS, +21.2 / -22.3 ps hold
+                     repaired +5.4 ps setup at SS, +5.7 ps hold at SS, -22.3 ps hold at FF (the descriptor inputs, as before)
+                     70 added, 83 resized, 4 moved; 222 nets routed again in 36.6 minutes, 0 violations
+   slew germander_pa: 32 pins over 320 ps and 231 over 290 ps at SS on its own extraction; setup -2.7 ps at SS
+                     116 drivers sized: 101 threshold swaps, 15 larger cells (place12269 BUFx3 -> BUFx10,
+                     place12156 BUFx10 -> BUFx24, wire20483 BUFx4f -> BUFx24, ...); 54 pins left over 290 ps
+                     5 nets buffered again with 5 cells (net12269, net12156, net20482, net20465, net20471)
+                     20 cells new or of another footprint, 5 moved; 37 nets routed again in 37.4 minutes, 0 violations
+   trim germander_pa: -2.0 ps setup at SS before, 2 threshold swaps, 0 slew swaps, no driver over 320 ps
+   final germander_pa: setup +2.6 ps at SS, hold +3.9 ps at FF
+
+The top's whole run on this layout (``signoff run signoff/germander_pa.toml -j 4 --record`` at ``886eaa8``, 102 minutes, ``runs/germander_pa_signoff_886eaa8.txt``) ends SIGNOFF FAIL with 27 passed: slack +2.6 ps of setup and +3.9 ps of hold in every corner and both modes, clocks, crossings, LVS, DRC on 276 of 1,378 windows, IR 1.58%, gatesim, bench and mutants (30 of 30 caught) among them. Its electrical check found no pin over the slew limit at any corner and failed on the pending slew row, which therefore had nothing left under it and is removed, and on the ``tool:`` port buffer row, whose 2,194 ports are the same as before; goals stay open on the list mesh (731 triangles per 1,000 cycles). ``make checks`` at ``886eaa8`` (``runs/checks_886eaa8.txt``) fails on flat timing (setup -29.4 ps at the slow corner, TNS -786.5 ps, on the slices' return inputs; hold -8.3 ps at the fast corner, TNS -193.3 ps, from ``u_slice2`` into the crossbar) and core skew (156.5 ps at the slow corner, 133.0 ps at the fast), as at ``cc97a0a``, and passes SLVT share (3.31% at the top), utilization, channels, port buffers, scan shift (14 chains) and four-state.
+
+``.ci/run`` from a fresh clone of ``886eaa8`` with an empty home folder passed in 12.2 minutes.
+
 What was not run
 ----------------
 
-* The top's whole run on either version of the slew step; the top's figures of record stay those of its whole run at ``cc97a0a`` on the flow of ``6554d1d``.
-* The top's ECO revision, ``make checks``, ``make checks-revision``, ``make checks-faults`` and ``make signoff`` from a fresh clone.
-* ``.ci/run`` was not run from a fresh clone at this landing; ``make -n ci`` parses, and the changes touch only the repair and revision rules of the Makefile.
+* ``make checks-revision`` and ``make checks-faults`` on this layout, and ``make signoff`` from a fresh clone.
+* The top's revision's whole run, at the time of this record (see the README for its state).

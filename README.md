@@ -2,34 +2,34 @@
 
 Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four shader clusters shade vertex batches out of order and return 512-bit vertices on 128-bit links. Germander-PA stores them in four attribute slices, releases the batches in API order from a reorder window, and builds list, strip and fan triangles that four assemblers send to setup on 512-bit links, one vertex per cycle each. It is implemented in ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) as a top (`germander_pa`) with two hardened partitions: the attribute slice (`pa_slice`, placed four times, four 256x128 vertex banks each) and the reorder (`pa_reorder`, two 256x64 connectivity banks), 18 SRAMs in all. It ships in two revisions: the base, and the ECO revision, which tightens three link budgets by 50 ps and moves cluster 3's return link to the east edge.
 
-![Routed top level of the build of commit 6554d1d: the reorder and four slices in one row above the spine, whose wiring is densest in the crossbar near the middle; return links enter at the south, setup links leave at the north](runs/germander_pa_routed_6554d1d.png)
+![Routed top level of the build of commit 886eaa8: the reorder and four slices in one row above the spine, whose wiring is densest in the crossbar near the middle; return links enter at the south, setup links leave at the north](runs/germander_pa_routed_886eaa8.png)
 
-**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze was at commit `2b43d95`; the RTL changed once since, at `275185a`, where the slice's return writer counts the beats of a vertex whose fourth beat has `retN_last` clear up to the next beat with it set as one dropped vertex (record "The return framing repair, and the layout run that carries it"). The die outline is 527.04 x 257.04 um (2.05:1) and the partition outlines are those declared at the freeze (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every level was built from an empty build folder with the repaired RTL and the flow of `6554d1d`, and every figure below comes from that build unless it names another commit. The slice and the reorder end their whole runs SIGNOFF PASS (slice +12.4 / +4.5 ps, reorder +50.4 / +3.4 ps). The top's whole run at `cc97a0a` ends SIGNOFF FAIL with 25 passed, DRC clean on 276 of 1,378 windows among them: slack (setup +2.4 ps, hold +4.1 ps at FF) and clocks met every item and failed only on the pending rows for hold and clock slew, which had nothing left under them and are removed since; electrical stays open on crossbar slew (24 pins at SS, up to 0.409 ns) and the `tool:` port buffer row, and goals on the list mesh's 731 triangles per 1,000 cycles. The slice's ECO revision, laid out again with the gate enable step (`flow/eco_gate_enable.tcl`, which moves the base's hold buffer off the beat gate's enable), ends SIGNOFF PASS at `fd2d182` (+6.3 / +3.3 ps, 0.48% of cells changed), the reorder's ECO revision ends SIGNOFF PASS (+19.3 / +4.6 ps, 0.02% of its cells changed), and the top's ECO revision was not built. `make checks` fails on flat timing (setup -29.4 ps at the slow corner on the return links into the slices, hold -8.3 ps at the fast corner from a slice into the crossbar) and core skew (156.1 ps at the slow corner, all of it the top's own registers), and passes its six other checks. The open items stand in `signoff/pending`. The flow of `82e9225` adds a slew step before the top's repair after routing (`flow/eco_slew.tcl`); the top rebuilt with it from its routed database is not usable: its first version (`e3816f4`) met slew (no load pin at or over 0.30 ns at SS) but read -20.2 ps of setup at SS after its final stage, and with the step routing its own nets (`82e9225`) the repair's reroute of its changed nets stopped on a scan enable pin without access point, restarted from 1,052 violations and its whole reroute of the top ended with 1,052 violations (stopped at landing, no final stage); the top's build folder therefore holds no signed-off top, and the top's figures below are those of its whole run at `cc97a0a` on the flow of `6554d1d` (record "Slew at the top's load pins, and the slice revision's beat gate enable").
+**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze was at commit `2b43d95`; the RTL changed once since, at `275185a`, where the slice's return writer counts the beats of a vertex whose fourth beat has `retN_last` clear up to the next beat with it set as one dropped vertex (record "The return framing repair, and the layout run that carries it"). The die outline is 527.04 x 257.04 um (2.05:1) and the partition outlines are those declared at the freeze (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every level was built from an empty build folder with the repaired RTL and the flow of `6554d1d`; the top's repair after routing, its slew step and its final stage were run again on that build's routed top with the flow of `886eaa8`, and every figure below comes from that build unless it names another commit. The slice and the reorder end their whole runs SIGNOFF PASS (slice +12.4 / +4.5 ps, reorder +50.4 / +3.4 ps). The top's whole run at `886eaa8` ends SIGNOFF FAIL with 27 passed, DRC clean on 276 of 1,378 windows among them: slack (setup +2.6 ps, hold +3.9 ps at FF) and clocks pass, and slew is met at every pin and corner for the first time; electrical failed only on the pending slew row, which had nothing left under it and is removed since, and on the `tool:` port buffer row, and goals stay open on the list mesh's 731 triangles per 1,000 cycles. The slice's ECO revision ends SIGNOFF PASS at `fd2d182` (+6.3 / +3.3 ps, 0.48% of cells changed) and the reorder's at `ba0c24b` (+19.3 / +4.6 ps, 0.02%). The top's ECO revision has no whole run at this commit. `make checks` at `886eaa8` fails on flat timing (setup -29.4 ps at the slow corner on the return links into the slices, hold -8.3 ps at the fast corner from a slice into the crossbar) and core skew (156.5 ps at the slow corner, all of it the top's own registers), and passes its six other checks. The open items stand in `signoff/pending`. The top's slew step (`flow/eco_slew.tcl`) now follows its repair after routing and sizes the drivers of the nets over 290 ps, buffering again only the few whose wire sets the slew; the earlier version, which buffered 314 nets ahead of the repair, left a crossbar that the router no longer closed (record "Slew at the top's load pins, and the slice revision's beat gate enable").
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 ns | slice +12.4 ps and reorder +50.4 ps in their whole runs at `6554d1d`; top +2.4 ps in its whole run at `cc97a0a` (-64.8 ps on global routes, -107.0 ps routed and extracted, +5.4 ps repaired, +2.4 ps after the changed nets' reroute and 25 slew swaps); slice revision +6.3 ps in its whole run at `fd2d182` (-2.6 ps at `2a07f14`); flat across the hierarchy -29.4 ps at the slow corner on `ret3_data[109]` into `u_slice3/u_writer/beat_data[109]_reg` (-14.6 ps at `e6c4ae0`) | sign-off runs, stage logs, `checks/flat_timing.tcl` |
-| Hold, fast corner | 8 ps uncertainty | slice +4.5 ps and reorder +3.4 ps in their whole runs at `6554d1d`; top +4.1 ps at FF (+5.7 ps at SS) in func and shift in its whole run at `cc97a0a`; flat +0.5 ps at the slow corner and -8.3 ps at the fast corner, from `u_slice2/read_data[403]_reg` into `u_crossbar/g_source[2].data[403]_reg` | same |
-| APB clock | 5.0 ns, asynchronous | constrained; crossings pass at the top with every crossing listed (whole run at `cc97a0a`) | top sign-off run |
-| Scan shift | 10 ns | the shift simulation passes all 14 chains of the final netlists (`make checks` at `cc97a0a`); the top's shift setup and hold meet at every corner in its whole run at `cc97a0a` | `checks/scan_shift.sh`, top tree stage, top sign-off run |
+| Core clock, slow corner | 1.0 ns | slice +12.4 ps and reorder +50.4 ps in their whole runs at `6554d1d`; top +2.6 ps in its whole run at `886eaa8` (-64.8 ps on global routes, -107.0 ps routed and extracted, +5.4 ps repaired, -2.7 ps after the changed nets' reroute, +2.6 ps after the slew step's sizing and 2 threshold swaps; +2.4 ps at `cc97a0a`); slice revision +6.3 ps in its whole run at `fd2d182` (-2.6 ps at `2a07f14`); flat across the hierarchy -29.4 ps at the slow corner on `ret3_data[109]` into `u_slice3/u_writer/beat_data[109]_reg` (`make checks` at `886eaa8`; -14.6 ps at `e6c4ae0`) | sign-off runs, stage logs, `checks/flat_timing.tcl` |
+| Hold, fast corner | 8 ps uncertainty | slice +4.5 ps and reorder +3.4 ps in their whole runs at `6554d1d`; top +3.9 ps at FF in func and shift in its whole run at `886eaa8` (+4.1 ps at `cc97a0a`); flat +0.5 ps at the slow corner and -8.3 ps at the fast corner (`make checks` at `886eaa8`), from `u_slice2/read_data[403]_reg` into `u_crossbar/g_source[2].data[403]_reg` | same |
+| APB clock | 5.0 ns, asynchronous | constrained; crossings pass at the top with every crossing listed (whole run at `886eaa8`) | top sign-off run |
+| Scan shift | 10 ns | the shift simulation passes all 14 chains of the final netlists (`make checks` at `886eaa8`); the top's shift setup and hold meet at every corner in its whole run at `886eaa8` | `checks/scan_shift.sh`, top tree stage, top sign-off run |
 | Port budgets, base | setup out 600, return in 450, descriptors in 400 ps | in the SDC, counted from the mean register clock arrival; the partition budgets are derived in the constraints document | `signoff run --early` (CI) |
 | Port budgets, ECO revision | 650, 500 and 450 ps | in the revision's SDC and its own port budget file, which its configuration reads before the locked limits; on the base's final databases of this build the slice's return inputs miss them by 104.8 ps before the revision's repair and by 2.6 ps in the revision's whole run (one endpoint, pending row) | constraints document, revision sign-off run |
 | `ret3_*` pins, ECO revision | lower half of the east edge | placed by `flow/eco_return_pins.tcl` between 2 and 84 um on the east edge (140 ports) in the build of `e6c4ae0`; not built on this build's top | pin order `doc/pins/germander_pa_eco.csv` |
 | ECO changes | at most 3% of the cells of each level | slice 0.47% in its revision's whole run at `2a07f14` (19 added, 130 resized, 39 moved by the repair); reorder 0.02% in its revision's whole run at `ba0c24b` (5 added and 1 resized by the repair); top not built on this build | revision sign-off runs, repair stage |
 | Throughput, tube workload | at least 1,000 triangles per 1,000 cycles | 1,146 (bench run at `275185a`) | bench `test=workload` |
 | Throughput, list mesh | at least 1,000 triangles per 1,000 cycles | 731, missed (bench run at `275185a`; the same in every whole run of the top before it): a list triangle costs three slice reads where a strip triangle costs one; pending row `germander_pa:goals:bench_list_triangles_per_kcycle`, and the same for the revision | bench `test=list_mesh` |
-| Size | about 120,000 placed cells (estimate) | 220,511 placed cells in the build of `6554d1d`, taps and fill aside: slice 40,329 four times, reorder 25,212, top 33,983 (`make checks` at `cc97a0a`) | `checks/slvt_share.tcl` |
+| Size | about 120,000 placed cells (estimate) | 220,511 placed cells in the build of `6554d1d`, taps and fill aside: slice 40,329 four times, reorder 25,212, top 33,983 (`make checks` at `cc97a0a`; the top's slew step adds 5 cells at `886eaa8`) | `checks/slvt_share.tcl` |
 | SRAMs | 18 | 16 vertex banks and 2 connectivity banks | floorplan check |
-| Partition utilization | 53% | 53.5% slice and 54.1% reorder at the floorplan, 61.0% and 64.6% in the final databases (`make checks` at `cc97a0a`) | `checks/utilization.tcl` |
+| Partition utilization | 53% | 53.5% slice and 54.1% reorder at the floorplan, 61.0% and 64.6% in the final databases (`make checks` at `886eaa8`) | `checks/utilization.tcl` |
 | Outline | about 2:1, long sides north and south | 527.04 x 257.04 um, 2.05:1; partitions held at their declared outlines | floorplan scripts, sign-off goal `die_area_um2` |
 | Channels | at most 12 um | 4.32 um, spine 85.32 um | `checks/channels.tcl` |
 | Edges | returns south, setup north, the rest west | held by the floorplan check | `flow/check_floorplan.tcl` |
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | set in the route and repair stages; checked at placement | same |
-| SLVT share | at most 25% | 3.15% of placed logic cells at most (the top), 0.06% slice, 0.13% reorder (`make checks` at `cc97a0a`) | `checks/slvt_share.tcl` |
-| Core skew across the hierarchy | at most 100 ps | 156.1 ps at the slow corner and 132.6 ps at the fast corner (`make checks` at `cc97a0a`), all of it between the top's own registers, from `u_crossbar/g_source[0].data[409]_reg` to `u_request_network/g_queue[0].u_queue.read_select[2]_inverted_reg`; each partition spreads 62.1 ps (150.0 ps at `e6c4ae0`) | `checks/clock_skew.tcl` |
-| Static IR drop | 3% per rail (2% top, 1% partition) | slice 0.48% and reorder 0.33% (worst rail) in their whole runs at `6554d1d`; top 1.58% (worst rail) in its whole run at `cc97a0a`, with each partition at its own run's power, within the top's 2% share | sign-off runs |
+| SLVT share | at most 25% | 3.31% of placed logic cells at most (the top, after the slew step's threshold swaps), 0.06% slice, 0.13% reorder (`make checks` at `886eaa8`) | `checks/slvt_share.tcl` |
+| Core skew across the hierarchy | at most 100 ps | 156.5 ps at the slow corner and 133.0 ps at the fast corner (`make checks` at `886eaa8`), all of it between the top's own registers, from `u_crossbar/g_source[0].data[409]_reg` to `u_request_network/g_queue[0].u_queue.read_select[2]_inverted_reg`; each partition spreads 62.1 ps (150.0 ps at `e6c4ae0`) | `checks/clock_skew.tcl` |
+| Static IR drop | 3% per rail (2% top, 1% partition) | slice 0.48% and reorder 0.33% (worst rail) in their whole runs at `6554d1d`; top 1.58% (worst rail) in its whole run at `886eaa8`, with each partition at its own run's power, within the top's 2% share | sign-off runs |
 
 The size is over the requirement's estimate at every window depth tried (32, 64 and 96). Depth 32, the nearest, is built, and the run record "First synthesis and the window depth" gives the counts and the cause: the slice's return writer and vertex buffer and the top's crossbar, which hold the function that the specification asks for. The clock trees, the hold buffers and the repairs add about 20% to the synthesized count. Nothing was padded or cut.
 
@@ -41,16 +41,16 @@ The size is over the requirement's estimate at every window depth tried (32, 64 
 |---|---|---|---|---|---|
 | `pa_slice` | base | `6554d1d` (build: every stage from an empty folder, RTL of `275185a`) | SIGNOFF PASS | 28: every check that applies, among them slack (+12.4 / +4.5 ps), electrical, clocks, routing, DRC (41 of 204 windows), LVS, equiv, rtl, gatesim, IR 0.48%, power 31.3 mW, bench, coverage, mutants | none |
 | `pa_reorder` | base | `6554d1d` (build: every stage from an empty folder) | SIGNOFF PASS | 28: every check that applies, among them slack (+50.4 / +3.4 ps), electrical, clocks, routing, DRC (36 of 85 windows), LVS, equiv, rtl, IR 0.33%, power 12.8 mW, bench, coverage, mutants | none |
-| `germander_pa` | base | `cc97a0a` (build: every stage from an empty folder, flow of `6554d1d`) | SIGNOFF FAIL (25 passed) | lock, size, placement, structure, crossings, design, grid, equiv, parasitics, corners, power (154.2 mW), macros, rtl, bench, coverage, ir (1.58%), exceptions, constrained, sdc, lvs, routing, gatesim, mutants (no survivor), DRC (276 of 1,378 windows), levels; slack (+2.4 / +4.1 ps, every corner and both modes) and clocks met every item | electrical: slew at 24 pins at SS (up to 0.409 ns, behind buffers of the placement's repair) and the `tool:` port buffer row; goals: the list mesh (pending rows); slack and clocks failed only on pending rows with nothing left under them, removed since |
+| `germander_pa` | base | `886eaa8` (build: every stage from an empty folder with the flow of `6554d1d`; repair after routing, slew step and final stage again with the flow of `886eaa8`) | SIGNOFF FAIL (27 passed) | lock, size, placement, structure, design, grid, equiv, parasitics, slack (+2.6 / +3.9 ps, every corner and both modes), power (154.1 mW), corners, macros, rtl, coverage, exceptions, clocks, constrained, sdc, ir (1.58%), lvs, routing, gatesim, mutants (no survivor), DRC (276 of 1,378 windows), levels, crossings, bench; slew met at every pin and corner | electrical: the pending slew row, with nothing left under it (removed since), and the `tool:` port buffer row; goals: the list mesh (pending row) |
 | `pa_slice` | ECO | `fd2d182` (build: gate enable step, revision repair and whole reroute on the base of `6554d1d`, flow of `82e9225`) | SIGNOFF PASS | 29: every check that applies, among them frozen, equiv, rtl, slack (+6.3 / +3.3 ps), electrical, clocks, DRC, LVS, gatesim, mutants, the 3% goal (0.48%) | none (at `2a07f14`, before the step: -2.6 ps setup at SS) |
 | `pa_reorder` | ECO | `ba0c24b` (build: revision repair and whole reroute on the base of `6554d1d`) | SIGNOFF PASS | 29: every check that applies, among them frozen, equiv, rtl, slack (+19.3 / +4.6 ps), electrical, DRC, LVS, the 3% goal (0.02%: 5 added, 1 resized) | none |
-| `germander_pa` | ECO | none | not run | not built on this build (it needs both partitions' revisions) | all |
+| `germander_pa` | ECO | none | not run | built on this build at `886eaa8`, with no whole run at this commit | all |
 
-The check lines are in `runs/pa_slice_signoff_6554d1d.txt`, `runs/pa_reorder_signoff_6554d1d.txt`, `runs/germander_pa_signoff_cc97a0a.txt` `runs/pa_slice_eco_signoff_fd2d182.txt` and `runs/pa_reorder_eco_signoff_ba0c24b.txt`; the earlier runs' excerpts stay beside them (those of `e6c4ae0` and before are of the RTL before the return framing repair). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it (2,194 of 2,194 at `cc97a0a`); the row was tried again in the top's whole run at `cc97a0a`, with the same 2,194 ports. Only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links have a port buffer at their pin.
+The check lines are in `runs/pa_slice_signoff_6554d1d.txt`, `runs/pa_reorder_signoff_6554d1d.txt`, `runs/germander_pa_signoff_886eaa8.txt`, `runs/pa_slice_eco_signoff_fd2d182.txt` and `runs/pa_reorder_eco_signoff_ba0c24b.txt`; the earlier runs' excerpts stay beside them (those of `e6c4ae0` and before are of the RTL before the return framing repair). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it (2,194 of 2,194 at `886eaa8`); the row was tried again in the top's whole run at `886eaa8`, with the same 2,194 ports. Only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links have a port buffer at their pin.
 
-The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. At commit `cc97a0a` (`runs/checks_cc97a0a.txt`, the build of `6554d1d`) flat timing (setup -29.4 ps at the slow corner, hold +0.5 ps there and -8.3 ps at the fast corner) and core skew (156.1 ps slow, 132.6 ps fast) fail, and SLVT share, utilization, channels, port buffers (2,194 of 2,194), scan shift (14 chains) and four-state pass. `make checks-faults` at `ba0c24b` (`runs/checks_faults_ba0c24b.txt`) saw each of the base's eight checks fail on its spoiled input, and itself fails, because the revision's macro check cannot run without the top's revision (not built). `make checks-revision` was not run on this build; its last run is at `e6c4ae0` (`runs/checks_revision_e6c4ae0.txt`).
+The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. At commit `886eaa8` (`runs/checks_886eaa8.txt`, the build of `6554d1d` with the top's repair, slew step and final stage of `886eaa8`) flat timing (setup -29.4 ps at the slow corner, hold +0.5 ps there and -8.3 ps at the fast corner) and core skew (156.5 ps slow, 133.0 ps fast) fail, and SLVT share, utilization, channels, port buffers (2,194 of 2,194), scan shift (14 chains) and four-state pass. `make checks-faults` at `ba0c24b` (`runs/checks_faults_ba0c24b.txt`) saw each of the base's eight checks fail on its spoiled input, and itself fails, because the revision's macro check cannot run without the top's revision (not built). `make checks-revision` was not run on this build; its last run is at `e6c4ae0` (`runs/checks_revision_e6c4ae0.txt`).
 
-Known weak points: the flow's sessions load the slow and fast corners together and so choose one budget reference register for both (the register whose larger offset from the two corners' means is least), while sign-off times one corner a run with that corner's own reference; at the top no register lies within 44.9 ps of both means, so the tree stage and the repair after routing read -21.2 to -22.3 ps of hold at the fast corner on the descriptor inputs, which abut the reorder's pins and take no cell, where sign-off reads them met (the top's worst hold at FF is +4.1 ps), and they repair the other inputs against a reference 44.9 ps early at that corner; the repair after routing (`flow/eco.tcl`) reads the SDC before the parasitics, and the threshold-swap step after it takes up the difference; the repair reroutes a whole partition (29.9 minutes for the slice on seven threads, 66.6 for the slice's revision on four), and the top's reroute of its changed nets detours crossbar nets (setup -107.0 ps routed, +5.4 ps repaired, +2.4 ps after the reroute and the swaps), and its slew repair does not hold once those nets are routed (24 pins over at SS, behind buffers that the placement's repair chose, `BUFx3` and `BUFx10`); the top's global routes read -64.8 ps of setup, whose path was not read; the threshold-swap step reads its parasitics with the scan enable tree's nets still bearing their buffers' names, which the SPEF reader takes for pins (STA-1652), so those nets' parasitics are incomplete there (the final stage renames them first); the top's shift hold is repaired only at the tree stage, where the clk-to-pclk paths still carry 30 ps more hold uncertainty for what the routes take, and no stage after routing times shift; the top's own registers spread 156.1 ps at the slow corner, late behind one branch that no step of the tree stage moves; the same flow gave different figures on different machines from global routing on, so a build is not repeated exactly across machines; the top's slew step (`flow/eco_slew.tcl`) buffers 314 nets with 653 cells and took the top's setup at SS to -172.2 ps before the repair, whose reroute then failed on a scan enable pin's access (see Status); the slice's DRC deck judged 41 of 204 windows and the reorder's 36 of 85; of the mutants that survive (slice 11, 14, 92, 101; reorder 11, 21, 27, 97), the records "A new machine, the rebuild of every level, and the top's clock leaves split" and "The return framing repair, and the layout run that carries it" read each as reaching no output under any legal input, but for slice mutant 92's stuck term of entry 1 to 3, which only delays a done that the specification does not time; a stale return offered in the cycles after a descriptor is offered is taken as the new batch's vertex, which the interface description states and the bench does not test; the list mesh runs at 731 triangles per 1,000 cycles against 1,000.
+Known weak points: the flow's sessions load the slow and fast corners together and so choose one budget reference register for both (the register whose larger offset from the two corners' means is least), while sign-off times one corner a run with that corner's own reference; at the top no register lies within 44.9 ps of both means, so the tree stage and the repair after routing read -21.2 to -22.3 ps of hold at the fast corner on the descriptor inputs, which abut the reorder's pins and take no cell, where sign-off reads them met (the top's worst hold at FF is +4.1 ps), and they repair the other inputs against a reference 44.9 ps early at that corner; the repair after routing (`flow/eco.tcl`) reads the SDC before the parasitics, and the threshold-swap step after it takes up the difference; the repair reroutes a whole partition (29.9 minutes for the slice on seven threads, 66.6 for the slice's revision on four), and the top's reroute of its changed nets detours crossbar nets (setup -107.0 ps routed, +5.4 ps repaired, -2.7 ps after the reroute, +2.6 ps after the slew step and the swaps at `886eaa8`), and its top-level setup margin at SS is 2.6 ps; the top's global routes read -64.8 ps of setup, whose path was not read; the threshold-swap step reads its parasitics with the scan enable tree's nets still bearing their buffers' names, which the SPEF reader takes for pins (STA-1652), so those nets' parasitics are incomplete there (the final stage renames them first); the top's shift hold is repaired only at the tree stage, where the clk-to-pclk paths still carry 30 ps more hold uncertainty for what the routes take, and no stage after routing times shift; the top's own registers spread 156.1 ps at the slow corner, late behind one branch that no step of the tree stage moves; the same flow gave different figures on different machines from global routing on, so a build is not repeated exactly across machines; the top's slew step (`flow/eco_slew.tcl`) reads the nets that it buffers again without their new wires, so their slack is read only by the final stage (5 nets at `886eaa8`), its 30 ps of margin against sign-off's extraction rests on this one run, its router visits the whole top for a few nets (37 minutes for 37 nets on eight threads), and it raised the top's SLVT share from 3.15% to 3.31% with 101 threshold swaps; the slice's DRC deck judged 41 of 204 windows and the reorder's 36 of 85; of the mutants that survive (slice 11, 14, 92, 101; reorder 11, 21, 27, 97), the records "A new machine, the rebuild of every level, and the top's clock leaves split" and "The return framing repair, and the layout run that carries it" read each as reaching no output under any legal input, but for slice mutant 92's stuck term of entry 1 to 3, which only delays a done that the specification does not time; a stale return offered in the cycles after a descriptor is offered is taken as the new batch's vertex, which the interface description states and the bench does not test; the list mesh runs at 731 triangles per 1,000 cycles against 1,000.
 
 ## Work items
 
@@ -59,9 +59,9 @@ Known weak points: the flow's sessions load the slow and fast corners together a
 | Trial netlist: specification, models, RTL, bench, constraints and flow through placement | resolved; the size estimate is missed at every window depth (see the synthesis record) |
 | Cases from a second review of the plan | resolved; each has its bench case or run, listed in the design review table as R13 to R16 |
 | First full pass: scan, clock trees, routing, GDS, whole sign-off, RTL freeze | resolved at `8066219` |
-| Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: slice and reorder pass at `6554d1d`; the top's whole run at `cc97a0a` ends SIGNOFF FAIL only on two pending rows with nothing left under them (removed since), with electrical open on crossbar slew and the `tool:` port buffer row; `make checks` fails on flat timing and core skew |
-| Late change: the ECO revision of every level, hand-off and release 1.0 | open: on this build the reorder's revision passes (`ba0c24b`) and the slice's passes (`fd2d182`); the top's revision is not built; release 1.0 is not declared |
-| Return framing: the beats after a fourth beat with `retN_last` clear belong to the dropped vertex | open: RTL and bench case at `275185a` (the case fails before the repair and passes after it); every level laid out again with it; slice and reorder SIGNOFF PASS, top SIGNOFF FAIL at `cc97a0a` only on two pending rows with nothing left under them (removed since), electrical open on crossbar slew (a slew step is in the flow at `82e9225`, its top build failed in routing), the slice's revision SIGNOFF PASS at `fd2d182`, the reorder's at `ba0c24b`, the top's revision not built; `make checks` fails on flat timing and core skew |
+| Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: slice and reorder pass at `6554d1d`; the top's whole run at `886eaa8` ends SIGNOFF FAIL only on the removed slew row (slew met at every pin), the `tool:` port buffer row and the list mesh goal; `make checks` fails on flat timing and core skew |
+| Late change: the ECO revision of every level, hand-off and release 1.0 | open: on this build the reorder's revision passes (`ba0c24b`) and the slice's passes (`fd2d182`); the top's revision is built on this build at `886eaa8` and has no whole run at this commit; release 1.0 is not declared |
+| Return framing: the beats after a fourth beat with `retN_last` clear belong to the dropped vertex | open: RTL and bench case at `275185a` (the case fails before the repair and passes after it); every level laid out again with it; slice and reorder SIGNOFF PASS at `6554d1d`, the top SIGNOFF FAIL at `886eaa8` only on the removed slew row, the `tool:` port buffer row and the list mesh goal; the slice's revision SIGNOFF PASS at `fd2d182`, the reorder's at `ba0c24b`; the top's revision has no whole run on this layout; `make checks` fails on flat timing and core skew |
 | List mesh held to one triangle per cycle | resolved as a listed miss: the limit is in the top's locked limits, the interface defines the list mesh, and 731 triangles per 1,000 cycles stands in pending rows for the top and its revision |
 | Interface description and specification: a false sentence and eight missing rules | resolved at `5497baa` |
 
@@ -77,7 +77,7 @@ The project needs the installed tools of its machine: Yosys (with `read_slang`),
 | `make place-<level>` | Floorplan with scan flops, power grid and placement (`build/<level>/3_place.odb`) |
 | `make cts-<level>`, `make route-<level>` | Clock tree and repair with it (`4_cts.odb`), then global and detailed routing and fill (`5_route.odb`) |
 | `make route-abstract-<partition>` | A partition's LEF and Liberty from its routed database before its repair (`route_views/`), which the top is placed, given its tree and routed against |
-| `make eco-<level>` | Repair on the extracted routed database, with the clock tree held, then the reroute: the whole partition, or the top's changed nets (`6_eco.odb`, `reports/eco_changes.rpt`) |
+| `make eco-<level>` | Repair on the extracted routed database, with the clock tree held, then the reroute: the whole partition, or the top's changed nets (`6_eco.odb`, `reports/eco_changes.rpt`); the top then sizes the drivers of the nets whose load pins are over 290 ps and buffers again those that sizing leaves over (`6_eco_repair.odb` before it, `reports/eco_slew.rpt`) |
 | `make final-<level>`, `make abstract-<level>` | Threshold swaps for the setup that the repair's reroute lost (`6_1_trim.odb`, `reports/trim.rpt`), then the final database, DEF, netlist, SPEF and GDS (`build/<level>/final.*`); then the level's LEF and Liberty views, one corner a session |
 | `make revision-final-<level>`, `make revision-abstract-<level>` | The ECO revision of a level, built from its base's final database with its own constraints (`build/revision/<level>/`) |
 | `make signoff` | Every level of both revisions to GDS, a whole `signoff run` at each, `make checks` and `make checks-revision`; hours, outside CI |
