@@ -137,6 +137,7 @@ gate, revision      fd2d182, 32    pa_slice     sign-off      +6.3       0      
 slew, repair        886eaa8, 32    germander_pa ECO reroute   -2.7       n/a      +4.1    0       n/a
 slew, sizing        886eaa8, 32    germander_pa slew step     +2.6       0        +3.9    0       n/a
 slew, whole         886eaa8, 32    germander_pa sign-off      +2.6       0        +3.9    0       n/a
+slew, revision      886eaa8, 32    germander_pa sign-off      +5.2       0        +4.2    0       n/a
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
@@ -171,4 +172,4 @@ The rows marked "new machine" are from the record "A new machine, the rebuild of
 
 The rows marked "framing" are from the record "The return framing repair, and the layout run that carries it": every level built from an empty build folder with the RTL of ``275185a`` and the flow of ``6554d1d``. The partitions' routed rows give slack after the repair on the global routes and the router's violations at its end, the repair rows the repair stage's figures before the whole reroute, and the whole runs sign-off's own slack. The top's tree row is after ``flow/cts_top_repair.tcl`` (its fast hold is the descriptor inputs, read against the flow's two-corner reference register), its global route row before any repair, its routed row the repair stage's timing of the extracted routed top before repair, and its final row the final stage's own timing. The revision rows are the ECO revisions' whole runs: the slice's SIGNOFF FAIL on one endpoint, the reorder's SIGNOFF PASS.
 
-The rows marked "gate" and "slew" are from the record "Slew at the top's load pins, and the slice revision's beat gate enable". The gate row is the slice revision's whole run after the gate enable step. The top's slew rows are on the routed top of the build of ``6554d1d``, with the flow of ``886eaa8``: the repair row is the slew step's own timing of the repaired top after the repair's reroute of its changed nets (hold at the fast corner), the sizing row the final stage's timing after the slew step and two threshold swaps, and the whole row sign-off's own slack.
+The rows marked "gate" and "slew" are from the record "Slew at the top's load pins, and the slice revision's beat gate enable". The gate row is the slice revision's whole run after the gate enable step. The top's slew rows are on the routed top of the build of ``6554d1d``, with the flow of ``886eaa8``: the repair row is the slew step's own timing of the repaired top after the repair's reroute of its changed nets (hold at the fast corner), the sizing row the final stage's timing after the slew step and two threshold swaps, the whole row sign-off's own slack, and the revision row the top's ECO revision's whole run, built at ``886eaa8`` on that top and the partitions' revisions.

@@ -17,6 +17,25 @@ germander_pa,setup_slack_ns,0.002556
 germander_pa,synth_cells,24100
 germander_pa,timed_endpoints,33582
 germander_pa,wire_length_um,975006
+germander_pa_eco,bench_cycles,4049
+germander_pa_eco,bench_list_triangles_per_kcycle,731
+germander_pa_eco,bench_steady_end_ns,3648.5
+germander_pa_eco,bench_steady_start_ns,753.5
+germander_pa_eco,bench_triangles_per_kcycle,1146
+germander_pa_eco,cell_area_um2,5213.56
+germander_pa_eco,core_area_um2,133671
+germander_pa_eco,die_area_um2,135470
+germander_pa_eco,eco_changed_cells_pct,0.638461
+germander_pa_eco,excepted_endpoints,427
+germander_pa_eco,exceptions,23
+germander_pa_eco,hold_slack_ns,0.004164
+germander_pa_eco,max_delays_ns,1
+germander_pa_eco,period_ns,1
+germander_pa_eco,power_mw,154.292
+germander_pa_eco,setup_slack_ns,0.005199
+germander_pa_eco,synth_cells,24100
+germander_pa_eco,timed_endpoints,33582
+germander_pa_eco,wire_length_um,974413
 pa_reorder,bench_cycles,4049
 pa_reorder,bench_list_triangles_per_kcycle,731
 pa_reorder,bench_steady_end_ns,3648.5

@@ -89,10 +89,27 @@ The top's ECO stage with it, on the routed top of ``6554d1d`` (8 threads):
 
 The top's whole run on this layout (``signoff run signoff/germander_pa.toml -j 4 --record`` at ``886eaa8``, 102 minutes, ``runs/germander_pa_signoff_886eaa8.txt``) ends SIGNOFF FAIL with 27 passed: slack +2.6 ps of setup and +3.9 ps of hold in every corner and both modes, clocks, crossings, LVS, DRC on 276 of 1,378 windows, IR 1.58%, gatesim, bench and mutants (30 of 30 caught) among them. Its electrical check found no pin over the slew limit at any corner and failed on the pending slew row, which therefore had nothing left under it and is removed, and on the ``tool:`` port buffer row, whose 2,194 ports are the same as before; goals stay open on the list mesh (731 triangles per 1,000 cycles). ``make checks`` at ``886eaa8`` (``runs/checks_886eaa8.txt``) fails on flat timing (setup -29.4 ps at the slow corner, TNS -786.5 ps, on the slices' return inputs; hold -8.3 ps at the fast corner, TNS -193.3 ps, from ``u_slice2`` into the crossbar) and core skew (156.5 ps at the slow corner, 133.0 ps at the fast), as at ``cc97a0a``, and passes SLVT share (3.31% at the top), utilization, channels, port buffers, scan shift (14 chains) and four-state.
 
+The top's revision on this layout
+--------------------------------
+
+``make revision-final-germander_pa THREADS=8`` at ``886eaa8``, on the top's final database above and the partitions' revisions of ``fd2d182`` (slice) and ``ba0c24b`` (reorder):
+
+.. code-block:: text
+
+   eco_return_pins: 140 ports of ret3 moved to the east edge between 2.0 and 84.0 um; 39 cells added, 319 nets routed again, 0 violations
+   eco germander_pa (revision budgets): routed +1.2 ps setup at SS, -19.7 ps hold at FF (the descriptor inputs)
+                     repaired +5.3 ps setup at SS; 25 added, 2 resized; 50 nets routed again in 36.2 minutes, 0 violations
+   slew germander_pa: 0 pins over 320 ps, 10 over 290 ps; 9 drivers sized, none buffered again
+                     7 cells of another footprint, 2 moved; 14 nets routed again in 33.8 minutes, 0 violations
+   trim germander_pa: 0 swaps; final +5.2 ps setup at SS, +4.2 ps hold at FF
+
+The revision's whole run (``signoff run signoff/germander_pa_eco.toml -j 8 --record`` at ``886eaa8``, 53 minutes, ``runs/germander_pa_eco_signoff_886eaa8.txt``) ends SIGNOFF OPEN with 28 passed and nothing failed: slack +5.2 ps of setup and +4.2 ps of hold, frozen (the 140 ``ret3_`` pins as the only pin and pin order changes), equiv, electrical slew met at every pin, clocks, LVS, DRC on 276 of 1,378 windows, IR 1.58%, mutants, and the 3% goal with 0.64% of the base's cells changed. It is open only on two pending rows: the ``tool:`` port buffer row (the same 2,194 ports) and the list mesh goal (731 triangles per 1,000 cycles).
+
+``make checks-revision`` at ``886eaa8`` (``runs/checks_revision_886eaa8.txt``) fails on the revision's flat timing (setup -10.1 ps at the slow corner on ``ret3_data[102]`` into ``u_slice3/u_writer/beat_data[102]_reg``, TNS -39.3 ps; hold -7.1 ps at the fast corner from ``u_slice3/u_assembler.u_output/setup_valid_inverted_reg`` to the port ``setup3_valid``, TNS -155.4 ps) and core skew (156.3 ps slow, 132.7 ps fast), and passes the frozen macro check (every SRAM and partition where the base has it). ``make checks-faults`` at ``886eaa8`` (``runs/checks_faults_886eaa8.txt``) saw each of the nine checks fail on its spoiled input, and passed.
+
 ``.ci/run`` from a fresh clone of ``886eaa8`` with an empty home folder passed in 12.2 minutes.
 
 What was not run
 ----------------
 
-* ``make checks-revision`` and ``make checks-faults`` on this layout, and ``make signoff`` from a fresh clone.
-* The top's revision's whole run, at the time of this record (see the README for its state).
+* ``make signoff`` from a fresh clone (every level from an empty build folder); the partitions and their revisions were not built again this session, and their figures stay those of their whole runs at ``6554d1d``, ``fd2d182`` and ``ba0c24b``.
