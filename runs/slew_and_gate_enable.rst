@@ -87,7 +87,7 @@ The top's ECO stage with it, on the routed top of ``6554d1d`` (8 threads):
    trim germander_pa: -2.0 ps setup at SS before, 2 threshold swaps, 0 slew swaps, no driver over 320 ps
    final germander_pa: setup +2.6 ps at SS, hold +3.9 ps at FF
 
-The top's whole run on this layout (``signoff run signoff/germander_pa.toml -j 4 --record`` at ``886eaa8``, 102 minutes, ``runs/germander_pa_signoff_886eaa8.txt``) ends SIGNOFF FAIL with 27 passed: slack +2.6 ps of setup and +3.9 ps of hold in every corner and both modes, clocks, crossings, LVS, DRC on 276 of 1,378 windows, IR 1.58%, gatesim, bench and mutants (30 of 30 caught) among them. Its electrical check found no pin over the slew limit at any corner and failed on the pending slew row, which therefore had nothing left under it and is removed, and on the ``tool:`` port buffer row, whose 2,194 ports are the same as before; goals stay open on the list mesh (731 triangles per 1,000 cycles). ``make checks`` at ``886eaa8`` (``runs/checks_886eaa8.txt``) fails on flat timing (setup -29.4 ps at the slow corner, TNS -786.5 ps, on the slices' return inputs; hold -8.3 ps at the fast corner, TNS -193.3 ps, from ``u_slice2`` into the crossbar) and core skew (156.5 ps at the slow corner, 133.0 ps at the fast), as at ``cc97a0a``, and passes SLVT share (3.31% at the top), utilization, channels, port buffers, scan shift (14 chains) and four-state.
+The top's whole run on this layout (``signoff run signoff/germander_pa.toml -j 4 --record`` at ``886eaa8``, 102 minutes, ``runs/germander_pa_signoff_886eaa8.txt``) ends SIGNOFF FAIL with 27 passed: slack +2.6 ps of setup and +3.9 ps of hold in every corner and both modes, clocks, crossings, LVS, DRC on 276 of 1,378 windows, IR 1.58%, gatesim, bench and mutants (30 of 30 caught) among them. Its electrical check found no pin over the slew limit at any corner and failed on the pending slew row, which therefore had nothing left under it and is removed, and on the ``tool:`` port buffer row, whose 2,194 ports are the same as before (the electrical check alone on the same layout at ``55925c0``, with the row removed, is open only on the ``tool:`` row: ``runs/germander_pa_electrical_55925c0.txt``); goals stay open on the list mesh (731 triangles per 1,000 cycles). ``make checks`` at ``886eaa8`` (``runs/checks_886eaa8.txt``) fails on flat timing (setup -29.4 ps at the slow corner, TNS -786.5 ps, on the slices' return inputs; hold -8.3 ps at the fast corner, TNS -193.3 ps, from ``u_slice2`` into the crossbar) and core skew (156.5 ps at the slow corner, 133.0 ps at the fast), as at ``cc97a0a``, and passes SLVT share (3.31% at the top), utilization, channels, port buffers, scan shift (14 chains) and four-state.
 
 The top's revision on this layout
 --------------------------------

@@ -4,7 +4,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 ![Routed top level of the build of commit 886eaa8: the reorder and four slices in one row above the spine, whose wiring is densest in the crossbar near the middle; return links enter at the south, setup links leave at the north](runs/germander_pa_routed_886eaa8.png)
 
-**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze was at commit `2b43d95`; the RTL changed once since, at `275185a`, where the slice's return writer counts the beats of a vertex whose fourth beat has `retN_last` clear up to the next beat with it set as one dropped vertex (record "The return framing repair, and the layout run that carries it"). The die outline is 527.04 x 257.04 um (2.05:1) and the partition outlines are those declared at the freeze (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every level was built from an empty build folder with the repaired RTL and the flow of `6554d1d`; the top's repair after routing, its slew step and its final stage were run again on that build's routed top with the flow of `886eaa8`, and every figure below comes from that build unless it names another commit. The slice and the reorder end their whole runs SIGNOFF PASS (slice +12.4 / +4.5 ps, reorder +50.4 / +3.4 ps). The top's whole run at `886eaa8` ends SIGNOFF FAIL with 27 passed, DRC clean on 276 of 1,378 windows among them: slack (setup +2.6 ps, hold +3.9 ps at FF) and clocks pass, and slew is met at every pin and corner for the first time; electrical failed only on the pending slew row, which had nothing left under it and is removed since, and on the `tool:` port buffer row, and goals stay open on the list mesh's 731 triangles per 1,000 cycles. The slice's ECO revision ends SIGNOFF PASS at `fd2d182` (+6.3 / +3.3 ps, 0.48% of cells changed) and the reorder's at `ba0c24b` (+19.3 / +4.6 ps, 0.02%). The top's ECO revision, built at `886eaa8` on that top and the partitions' revisions, ends its whole run SIGNOFF OPEN with 28 passed and nothing failed (+5.2 / +4.2 ps, 0.64% of the base's cells changed), open only on the `tool:` port buffer row and the list mesh goal. `make checks` at `886eaa8` fails on flat timing (setup -29.4 ps at the slow corner on the return links into the slices, hold -8.3 ps at the fast corner from a slice into the crossbar) and core skew (156.5 ps at the slow corner, all of it the top's own registers), and passes its six other checks. The open items stand in `signoff/pending`. The top's slew step (`flow/eco_slew.tcl`) now follows its repair after routing and sizes the drivers of the nets over 290 ps, buffering again only the few whose wire sets the slew; the earlier version, which buffered 314 nets ahead of the repair, left a crossbar that the router no longer closed (record "Slew at the top's load pins, and the slice revision's beat gate enable").
+**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze was at commit `2b43d95`; the RTL changed once since, at `275185a`, where the slice's return writer counts the beats of a vertex whose fourth beat has `retN_last` clear up to the next beat with it set as one dropped vertex (record "The return framing repair, and the layout run that carries it"). The die outline is 527.04 x 257.04 um (2.05:1) and the partition outlines are those declared at the freeze (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every level was built from an empty build folder with the repaired RTL and the flow of `6554d1d`; the top's repair after routing, its slew step and its final stage were run again on that build's routed top with the flow of `886eaa8`, and every figure below comes from that build unless it names another commit. The slice and the reorder end their whole runs SIGNOFF PASS (slice +12.4 / +4.5 ps, reorder +50.4 / +3.4 ps). The top's whole run at `886eaa8` ends SIGNOFF FAIL with 27 passed, DRC clean on 276 of 1,378 windows among them: slack (setup +2.6 ps, hold +3.9 ps at FF) and clocks pass, and slew is met at every pin and corner for the first time; electrical failed only on the pending slew row, which had nothing left under it and is removed since (the electrical check alone at `55925c0` on the same layout is open only on the `tool:` row, `runs/germander_pa_electrical_55925c0.txt`), and on the `tool:` port buffer row, and goals stay open on the list mesh's 731 triangles per 1,000 cycles. The slice's ECO revision ends SIGNOFF PASS at `fd2d182` (+6.3 / +3.3 ps, 0.48% of cells changed) and the reorder's at `ba0c24b` (+19.3 / +4.6 ps, 0.02%). The top's ECO revision, built at `886eaa8` on that top and the partitions' revisions, ends its whole run SIGNOFF OPEN with 28 passed and nothing failed (+5.2 / +4.2 ps, 0.64% of the base's cells changed), open only on the `tool:` port buffer row and the list mesh goal. `make checks` at `886eaa8` fails on flat timing (setup -29.4 ps at the slow corner on the return links into the slices, hold -8.3 ps at the fast corner from a slice into the crossbar) and core skew (156.5 ps at the slow corner, all of it the top's own registers), and passes its six other checks. The open items stand in `signoff/pending`. The top's slew step (`flow/eco_slew.tcl`) now follows its repair after routing and sizes the drivers of the nets over 290 ps, buffering again only the few whose wire sets the slew; the earlier version, which buffered 314 nets ahead of the repair, left a crossbar that the router no longer closed (record "Slew at the top's load pins, and the slice revision's beat gate enable").
 
 ## Targets and results
 
