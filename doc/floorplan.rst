@@ -232,6 +232,6 @@ The top uses ``flow/floorplan_germander_pa.tcl`` and ``flow/pdn_top.tcl``, and r
 
 The ECO stage (``flow/eco.tcl``) repairs the routed database. It extracts the routed database in a session of its own, because extraction drops the router's patches, and reads the parasitics back at both corners. Every cell that drives a clock net is held (``dont_touch``), so the repair never adds, moves or resizes a clock cell. It repairs slew and capacitance first, with the case on ``scan_en`` lifted so that the scan enable tree is not passed over, then hold with 6 ps of margin in the partitions (2 ps at the top), for the 4 to 6 ps by which flat timing reads hold inside a partition worse than alone, with the delay cells ``HB*xp67`` free, then setup with 5 ps by threshold swaps first, which keep every pin shape. Every unchanged cell is locked while the new and resized cells are legalized, and each new cell keeps one site clear on each side. The nets whose pins changed or moved lose their wires and get new global routes; every net keeps its guides. The hold on the clock nets is released before routing. A partition is then routed whole afresh from the guides (``ECO_ROUTE=whole``), as in its route stage. Rerouting only the changed nets saved no time there, since the router's first three passes visit every window however few nets are open, and on both partitions it stopped on pins without access point (DRT-1231), where each new start began from more violations; on the slice it also ended at 246 violations that two reroutes of their nets left in place, which sign-off's routing check did not find (record "Repair after routing"). The top routes its changed nets first (``ECO_ROUTE=changed``) and routes whole only where that stops on a pin without access or leaves violations. The rows are then filled with the widest decap cells first and the fillers after them. The stage writes ``reports/eco_changes.rpt`` (cells added, removed, resized and moved, nets routed again, and the routing time) and ``6_eco.odb``. The reroute moves slack: on the slice rebuilt at flow commit ``4a12859`` the repair left +5.6 ps of setup and the whole reroute took it to -11.8 ps on three return inputs, whose paths run through ``HB4xp67`` delay cells whose delay follows their load. The final stage therefore first runs ``flow/eco_trim.tcl`` on ``6_eco.odb``: it extracts the database again and, while any setup is missed, swaps the cell with the largest delay on the worst path to its next faster threshold flavor (R to L, L to SL), one cell at a time, with the clock tree held. A threshold swap keeps the footprint and every pin shape, so nothing is routed again and the extraction stays valid. A swap that takes the worst hold below the lower of its earlier figure and zero is undone, and a change other than a threshold swap stops the step. It writes ``reports/trim.rpt`` (the swaps and the slack) and ``6_1_trim.odb``, from which the final stage writes the hand-off files. On that slice it made three swaps (+4.1 ps); on the reorder, with setup met, none.
 
-At the top the ECO stage first runs ``flow/eco_slew.tcl`` on the routed database. The cell libraries give the 0.32 ns slew limit on output pins only, so the repair sees a driver's own transition and not the one that its routed wire delivers to a load pin far away; in the top of the build of ``6554d1d`` 24 pins at SS were over the limit after the repair, the worst 0.409 ns on a net that a ``BUFx3`` drives over 93 um of routed wire with 36 fF extracted, 0.39 fF per um of the pins' bounding box against the estimate's 0.17. The session extracts the routed database, puts the limit on every pin, and buffers again each net with a pin over the limit less 15%, every other net held, ``BUFx2`` and ``BUFx3`` kept out, and the wire's resistance and capacitance per um taken at 2.2 times the estimate, the ratio that those nets' extraction shows. It legalizes its new and resized cells, takes the wires off the changed nets, gives them new global routes and routes them with every other wire kept, and stops if the router leaves a violation; it writes ``5_3_slew.odb`` and ``reports/eco_slew.rpt``, and the repair reads that database (``ECO_INPUT``) with every net routed. Left without wires, the changed nets were timed by the repair as if they had none: it read +5.3 ps of setup at SS and changed little, and after its reroute the top read -130.0 ps (-20.2 ps after the threshold swaps) on crossbar paths through the new wire buffers.
+At the top the ECO stage runs ``flow/eco_slew.tcl`` after the repair, on the repaired and rerouted database (the repair's own is kept as ``6_eco_repair.odb``). The cell libraries give the 0.32 ns slew limit on output pins only, so the repair sees a driver's own transition and not the one that its routed wire delivers to a load pin far away; in the top of the build of ``6554d1d`` 24 pins at SS were over the limit after the repair, the worst 0.409 ns on a net that a ``BUFx3`` drives over 93 um of routed wire with 36 fF extracted, 0.39 fF per um of the pins' bounding box against the estimate's 0.17. The session extracts the database, puts the limit on every pin, and for each net with a load pin over 290 ps (the limit less 30 ps, for the difference between the flow's extraction and sign-off's) tries the driver's other cells of the same function and pins, threshold swaps first and then larger cells by area, and keeps the first that takes the net's loads and the loads of the nets that feed the driver to 290 ps or less without a worse setup slack at SS, hold slack at FF or total hold slack; the net keeps its routed wire, so each trial is timed on its extracted parasitics. The nets that no cell brings under 290 ps, those whose wire resistance sets the slew, are buffered again with every other net held, ``BUFx2`` and ``BUFx3`` kept out, and the wire's resistance and capacitance per um taken at 2.2 times the estimate. It legalizes its new and resized cells with one site clear on each side, takes the wires off their nets, gives them new global routes and routes them with every other wire kept, starting again up to three times where the router stops on a pin without access point, and stops if the router leaves a violation; it writes ``6_eco.odb`` and ``reports/eco_slew.rpt``. At flow commit ``886eaa8`` it sized 116 drivers (101 threshold swaps) and buffered 5 nets with 5 cells, and sign-off found no pin over the limit. The earlier version of the step (``82e9225``) ran before the repair and buffered 314 nets with 653 cells; the crossbar was then more than the router closed (1,052 violations left after a whole reroute).
 
-The late change's revision of every level is built by ``make revision`` in ``build/revision/<level>`` with the same ECO stage on the base's final database, reading ``constraints/<level>_eco_<mode>.sdc`` (``REVISION=eco``). At the top it first runs ``flow/eco_return_pins.tcl``, which moves the ``ret3_*`` ports to the east edge between 2 and 84 um, brings each port buffer to its pin, buffers the link's long wires with every other net held, and routes the link's nets alone, and then ``flow/eco_slew.tcl`` as the base does. The slice's revision first runs ``flow/eco_gate_enable.tcl`` on the base's final database and parasitics: a clock gate's enable is timed against the gate's own clock pin, early on the tree, so its setup is tight where its hold is loose. For every clock gate enable with less than 10 ps of setup under the revision's constraints, it takes each hold buffer (a buffer named ``hold*``) off the enable's worst path and puts a buffer of the same cell, at the branch's driver, on each branch that leaves the path after it, so that every other load keeps its delay. Each cell left on the path then takes the SLVT size of its function that gives the enable the most setup, because the changed nets have no wires until the revision's repair routes the level again, and the repair, timing them without wire, would see the enable better than it will be. In the slice that is the base's hold buffer on the stem of ``ret_valid`` (``hold8661``, ``BUFx2``), which also fed the writer's beat gate enable (``u_writer/u_beat_gate.u_icg/ENA``); its new place is in front of the ``beat_valid`` register's logic alone, the port's input buffer becomes ``BUFx12f`` and the AND2 ``AND2x4``, and the enable's setup on the base's database under the revision's constraints, without the new wires, rises from -58.8 to +26.1 ps (``reports/eco_gate_enable.rpt``). The session makes its edits on the database and then checks every connection that it made and that no input pin is left without a net (``GATE_FAULT=1`` leaves the branch's loads off the new net, and the session stops: "1 more input pins without a net after the moves"). The revision's repair then reads that database and routes the level again.
+The late change's revision of every level is built by ``make revision`` in ``build/revision/<level>`` with the same ECO stage on the base's final database, reading ``constraints/<level>_eco_<mode>.sdc`` (``REVISION=eco``). At the top it first runs ``flow/eco_return_pins.tcl``, which moves the ``ret3_*`` ports to the east edge between 2 and 84 um, brings each port buffer to its pin, buffers the link's long wires with every other net held, and routes the link's nets alone; the revision's repair and ``flow/eco_slew.tcl`` then follow as in the base. The slice's revision first runs ``flow/eco_gate_enable.tcl`` on the base's final database and parasitics: a clock gate's enable is timed against the gate's own clock pin, early on the tree, so its setup is tight where its hold is loose. For every clock gate enable with less than 10 ps of setup under the revision's constraints, it takes each hold buffer (a buffer named ``hold*``) off the enable's worst path and puts a buffer of the same cell, at the branch's driver, on each branch that leaves the path after it, so that every other load keeps its delay. Each cell left on the path then takes the SLVT size of its function that gives the enable the most setup, because the changed nets have no wires until the revision's repair routes the level again, and the repair, timing them without wire, would see the enable better than it will be. In the slice that is the base's hold buffer on the stem of ``ret_valid`` (``hold8661``, ``BUFx2``), which also fed the writer's beat gate enable (``u_writer/u_beat_gate.u_icg/ENA``); its new place is in front of the ``beat_valid`` register's logic alone, the port's input buffer becomes ``BUFx12f`` and the AND2 ``AND2x4``, and the enable's setup on the base's database under the revision's constraints, without the new wires, rises from -58.8 to +26.1 ps (``reports/eco_gate_enable.rpt``). The session makes its edits on the database and then checks every connection that it made and that no input pin is left without a net (``GATE_FAULT=1`` leaves the branch's loads off the new net, and the session stops: "1 more input pins without a net after the moves"). The revision's repair then reads that database and routes the level again.
