@@ -107,7 +107,7 @@ The revision's whole run (``signoff run signoff/germander_pa_eco.toml -j 8 --rec
 
 ``make checks-revision`` at ``886eaa8`` (``runs/checks_revision_886eaa8.txt``) fails on the revision's flat timing (setup -10.1 ps at the slow corner on ``ret3_data[102]`` into ``u_slice3/u_writer/beat_data[102]_reg``, TNS -39.3 ps; hold -7.1 ps at the fast corner from ``u_slice3/u_assembler.u_output/setup_valid_inverted_reg`` to the port ``setup3_valid``, TNS -155.4 ps) and core skew (156.3 ps slow, 132.7 ps fast), and passes the frozen macro check (every SRAM and partition where the base has it). ``make checks-faults`` at ``886eaa8`` (``runs/checks_faults_886eaa8.txt``) saw each of the nine checks fail on its spoiled input, and passed.
 
-``.ci/run`` from a fresh clone of ``886eaa8`` with an empty home folder passed in 12.2 minutes.
+``.ci/run`` from a fresh clone with an empty home folder passed at ``886eaa8`` (12.2 minutes) and at ``2383eae`` (10.5 minutes).
 
 What was not run
 ----------------
