@@ -1,9 +1,9 @@
 name,figure,value
 germander_pa,bench_cycles,4049
-germander_pa,bench_list_triangles_per_kcycle,731
-germander_pa,bench_steady_end_ns,3648.5
+germander_pa,bench_list_triangles_per_kcycle,666
+germander_pa,bench_steady_end_ns,2857.5
 germander_pa,bench_steady_start_ns,753.5
-germander_pa,bench_triangles_per_kcycle,1146
+germander_pa,bench_triangles_per_kcycle,1147
 germander_pa,cell_area_um2,5204.94
 germander_pa,core_area_um2,133671
 germander_pa,die_area_um2,135470
@@ -18,10 +18,10 @@ germander_pa,synth_cells,24100
 germander_pa,timed_endpoints,33582
 germander_pa,wire_length_um,975006
 germander_pa_eco,bench_cycles,4049
-germander_pa_eco,bench_list_triangles_per_kcycle,731
-germander_pa_eco,bench_steady_end_ns,3648.5
+germander_pa_eco,bench_list_triangles_per_kcycle,666
+germander_pa_eco,bench_steady_end_ns,2857.5
 germander_pa_eco,bench_steady_start_ns,753.5
-germander_pa_eco,bench_triangles_per_kcycle,1146
+germander_pa_eco,bench_triangles_per_kcycle,1147
 germander_pa_eco,cell_area_um2,5213.56
 germander_pa_eco,core_area_um2,133671
 germander_pa_eco,die_area_um2,135470
@@ -37,10 +37,10 @@ germander_pa_eco,synth_cells,24100
 germander_pa_eco,timed_endpoints,33582
 germander_pa_eco,wire_length_um,974413
 pa_reorder,bench_cycles,4049
-pa_reorder,bench_list_triangles_per_kcycle,731
-pa_reorder,bench_steady_end_ns,3648.5
+pa_reorder,bench_list_triangles_per_kcycle,666
+pa_reorder,bench_steady_end_ns,2857.5
 pa_reorder,bench_steady_start_ns,753.5
-pa_reorder,bench_triangles_per_kcycle,1146
+pa_reorder,bench_triangles_per_kcycle,1147
 pa_reorder,cell_area_um2,3866.31
 pa_reorder,core_area_um2,7678.64
 pa_reorder,die_area_um2,7910.99
@@ -54,10 +54,10 @@ pa_reorder,synth_cells,19041
 pa_reorder,timed_endpoints,22740
 pa_reorder,wire_length_um,149474
 pa_reorder_eco,bench_cycles,4049
-pa_reorder_eco,bench_list_triangles_per_kcycle,731
-pa_reorder_eco,bench_steady_end_ns,3648.5
+pa_reorder_eco,bench_list_triangles_per_kcycle,666
+pa_reorder_eco,bench_steady_end_ns,2857.5
 pa_reorder_eco,bench_steady_start_ns,753.5
-pa_reorder_eco,bench_triangles_per_kcycle,1146
+pa_reorder_eco,bench_triangles_per_kcycle,1147
 pa_reorder_eco,cell_area_um2,3866.82
 pa_reorder_eco,core_area_um2,7678.64
 pa_reorder_eco,die_area_um2,7910.99
@@ -72,10 +72,10 @@ pa_reorder_eco,synth_cells,19041
 pa_reorder_eco,timed_endpoints,22740
 pa_reorder_eco,wire_length_um,149491
 pa_slice,bench_cycles,4049
-pa_slice,bench_list_triangles_per_kcycle,731
-pa_slice,bench_steady_end_ns,3648.5
+pa_slice,bench_list_triangles_per_kcycle,666
+pa_slice,bench_steady_end_ns,2857.5
 pa_slice,bench_steady_start_ns,753.5
-pa_slice,bench_triangles_per_kcycle,1146
+pa_slice,bench_triangles_per_kcycle,1147
 pa_slice,cell_area_um2,7396.99
 pa_slice,core_area_um2,18523.4
 pa_slice,die_area_um2,18825.2
@@ -89,10 +89,10 @@ pa_slice,synth_cells,32119
 pa_slice,timed_endpoints,53226
 pa_slice,wire_length_um,355199
 pa_slice_eco,bench_cycles,4049
-pa_slice_eco,bench_list_triangles_per_kcycle,731
-pa_slice_eco,bench_steady_end_ns,3648.5
+pa_slice_eco,bench_list_triangles_per_kcycle,666
+pa_slice_eco,bench_steady_end_ns,2857.5
 pa_slice_eco,bench_steady_start_ns,753.5
-pa_slice_eco,bench_triangles_per_kcycle,1146
+pa_slice_eco,bench_triangles_per_kcycle,1147
 pa_slice_eco,cell_area_um2,7399.28
 pa_slice_eco,core_area_um2,18523.4
 pa_slice_eco,die_area_um2,18825.2

@@ -261,9 +261,14 @@ module germander_pa_tb;
   longint          run_first_cycle[int];
   longint          run_last_cycle[int];
 
-  // mark the throughput window by batches ended
+  // Mark the throughput window by batches ended. It opens when steady_from_batch batches have
+  // ended and closes at the last batch end before the first beat of the run's last descriptor is
+  // taken: after that no return write meets the slices' reads and the drain would lift the figure.
   int              steady_from_batch = -1;
   int              steady_to_batch = -1;
+  int              steady_min_batches = 0;
+  bit              steady_closed = 1'b0;
+  longint          last_descriptor_cycle = 0;
   longint          steady_start_cycle = 0;
   longint          steady_end_cycle = 0;
   longint          steady_start_triangles = 0;
@@ -575,6 +580,10 @@ module germander_pa_tb;
       if (desc_beat == 0) begin
         model.take(desc_current);
         descriptors_taken++;
+        if (desc_queue.size() == 0 && steady_from_batch >= 0 && !steady_closed) begin
+          steady_closed = 1'b1;
+          last_descriptor_cycle = cycle;
+        end
       end
       desc_beat++;
       if (desc_beat == desc_current.beat_count()) begin
@@ -945,7 +954,8 @@ module germander_pa_tb;
         steady_start_triangles = triangles_total;
         steady_start_time = $realtime;
       end
-      if (steady_to_batch >= 0 && batches_ended >= steady_to_batch && steady_end_cycle == 0) begin
+      if (steady_start_cycle != 0 && !steady_closed && batches_ended > steady_to_batch) begin
+        steady_to_batch = batches_ended;
         steady_end_cycle = cycle;
         steady_end_triangles = triangles_total;
         steady_end_time = $realtime;
@@ -1284,11 +1294,23 @@ module germander_pa_tb;
     window_cycles = steady_end_cycle - steady_start_cycle;
     window_triangles = steady_end_triangles - steady_start_triangles;
     if (steady_start_cycle == 0 || steady_end_cycle == 0 || window_cycles <= 0) begin
-      error("throughput window was not reached");
+      error($sformatf("throughput window was not reached (last descriptor taken at cycle %0d)",
+                      last_descriptor_cycle));
+      return;
+    end
+    if (!steady_closed) begin
+      error("throughput window: the run's last descriptor was never taken");
+      return;
+    end
+    if (steady_to_batch - steady_from_batch < steady_min_batches) begin
+      error($sformatf("throughput window spans %0d batches, under %0d, before the last descriptor",
+                      steady_to_batch - steady_from_batch, steady_min_batches));
       return;
     end
     $display("bench: %0d triangles in %0d cycles between batch %0d and batch %0d", window_triangles,
              window_cycles, steady_from_batch, steady_to_batch);
+    $display("bench: window closed at cycle %0d, the last descriptor taken at cycle %0d",
+             steady_end_cycle, last_descriptor_cycle);
     $display("FIGURE %s %0d", figure, (window_triangles * 1000) / window_cycles);
     if (test_name == "workload") begin
       $display("FIGURE steady_start_ns %0.1f", steady_start_time);
@@ -1305,7 +1327,10 @@ module germander_pa_tb;
     ret_mix = 1'b0;
     set_ready_all(100, 0, 1);
     steady_from_batch = 16;
-    steady_to_batch = count - 8;
+    steady_to_batch = 16;
+    steady_min_batches = 24;
+    steady_closed = 1'b0;
+    last_descriptor_cycle = 0;
     push(gen.ring_batch(0, as_list));
     for (int ring = 1; ring < count; ring++) begin
       push(gen.tube_batch(ring % LINKS, as_list));
@@ -2892,7 +2917,7 @@ module germander_pa_tb;
       end
       "list_mesh": begin
         cycle_limit = 30000;
-        run_tube(64, 1'b1, "list_triangles_per_kcycle");
+        run_tube(128, 1'b1, "list_triangles_per_kcycle");
         expect_peak_rate(240);
       end
       "random": begin
