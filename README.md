@@ -4,7 +4,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 ![Routed top level of the build of commit 886eaa8: the reorder and four slices in one row above the spine, whose wiring is densest in the crossbar near the middle; return links enter at the south, setup links leave at the north](runs/germander_pa_routed_886eaa8.png)
 
-**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze was at commit `2b43d95`; the RTL changed once since, at `275185a`, where the slice's return writer counts the beats of a vertex whose fourth beat has `retN_last` clear up to the next beat with it set as one dropped vertex (record "The return framing repair, and the layout run that carries it"). The die outline is 527.04 x 257.04 um (2.05:1) and the partition outlines are those declared at the freeze (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every level was built from an empty build folder with the repaired RTL and the flow of `6554d1d`; the top's repair after routing, its slew step and its final stage were run again on that build's routed top with the flow of `886eaa8`, and every figure below comes from that build unless it names another commit. The slice and the reorder end their whole runs SIGNOFF PASS (slice +12.4 / +4.5 ps, reorder +50.4 / +3.4 ps). The top's whole run at `886eaa8` ends SIGNOFF FAIL with 27 passed, DRC clean on 276 of 1,378 windows among them: slack (setup +2.6 ps, hold +3.9 ps at FF) and clocks pass, and slew is met at every pin and corner for the first time; electrical failed only on the pending slew row, which had nothing left under it and is removed since (the electrical check alone at `55925c0` on the same layout is open only on the `tool:` row, `runs/germander_pa_electrical_55925c0.txt`), and on the `tool:` port buffer row, and goals stay open on the list mesh's 731 triangles per 1,000 cycles. The slice's ECO revision ends SIGNOFF PASS at `fd2d182` (+6.3 / +3.3 ps, 0.48% of cells changed) and the reorder's at `ba0c24b` (+19.3 / +4.6 ps, 0.02%). The top's ECO revision, built at `886eaa8` on that top and the partitions' revisions, ends its whole run SIGNOFF OPEN with 28 passed and nothing failed (+5.2 / +4.2 ps, 0.64% of the base's cells changed), open only on the `tool:` port buffer row and the list mesh goal. `make checks` at `886eaa8` fails on flat timing (setup -29.4 ps at the slow corner on the return links into the slices, hold -8.3 ps at the fast corner from a slice into the crossbar) and core skew (156.5 ps at the slow corner, all of it the top's own registers), and passes its six other checks. The open items stand in `signoff/pending`. The top's slew step (`flow/eco_slew.tcl`) now follows its repair after routing and sizes the drivers of the nets over 290 ps, buffering again only the few whose wire sets the slew; the earlier version, which buffered 314 nets ahead of the repair, left a crossbar that the router no longer closed (record "Slew at the top's load pins, and the slice revision's beat gate enable").
+**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze was at commit `2b43d95`; the RTL changed once since, at `275185a`, where the slice's return writer counts the beats of a vertex whose fourth beat has `retN_last` clear up to the next beat with it set as one dropped vertex (record "The return framing repair, and the layout run that carries it"). The die outline is 527.04 x 257.04 um (2.05:1) and the partition outlines are those declared at the freeze (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every level was built from an empty build folder with the repaired RTL and the flow of `6554d1d`; the top's repair after routing, its slew step and its final stage were run again on that build's routed top with the flow of `886eaa8`, and every figure below comes from that build unless it names another commit. The slice and the reorder end their whole runs SIGNOFF PASS (slice +12.4 / +4.5 ps, reorder +50.4 / +3.4 ps). The top's whole run at `886eaa8` ends SIGNOFF FAIL with 27 passed, DRC clean on 276 of 1,378 windows among them: slack (setup +2.6 ps, hold +3.9 ps at FF) and clocks pass, and slew is met at every pin and corner for the first time; electrical failed only on the pending slew row, which had nothing left under it and is removed since (the electrical check alone at `55925c0` on the same layout is open only on the `tool:` row, `runs/germander_pa_electrical_55925c0.txt`), and on the `tool:` port buffer row, and goals stay open on the list mesh (see the throughput row). The slice's ECO revision ends SIGNOFF PASS at `fd2d182` (+6.3 / +3.3 ps, 0.48% of cells changed) and the reorder's at `ba0c24b` (+19.3 / +4.6 ps, 0.02%). The top's ECO revision, built at `886eaa8` on that top and the partitions' revisions, ends its whole run SIGNOFF OPEN with 28 passed and nothing failed (+5.2 / +4.2 ps, 0.64% of the base's cells changed), open only on the `tool:` port buffer row and the list mesh goal. `make checks` at `886eaa8` fails on flat timing (setup -29.4 ps at the slow corner on the return links into the slices, hold -8.3 ps at the fast corner from a slice into the crossbar) and core skew (156.5 ps at the slow corner, all of it the top's own registers), and passes its six other checks. The open items stand in `signoff/pending`. The top's slew step (`flow/eco_slew.tcl`) now follows its repair after routing and sizes the drivers of the nets over 290 ps, buffering again only the few whose wire sets the slew; the earlier version, which buffered 314 nets ahead of the repair, left a crossbar that the router no longer closed (record "Slew at the top's load pins, and the slice revision's beat gate enable").
 
 ## Targets and results
 
@@ -18,8 +18,8 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 | Port budgets, ECO revision | 650, 500 and 450 ps | in the revision's SDC and its own port budget file, which its configuration reads before the locked limits; on the base's final databases of this build the slice's return inputs miss them by 104.8 ps before the revision's repair and by 2.6 ps in the revision's whole run at `2a07f14` (one endpoint); met since the gate enable step: the slice's revision +6.3 ps at `fd2d182`, the top's revision +5.2 ps at `886eaa8` | constraints document, revision sign-off runs |
 | `ret3_*` pins, ECO revision | lower half of the east edge | placed by `flow/eco_return_pins.tcl` between 2 and 84 um on the east edge (140 ports) in the top's revision at `886eaa8`, whose frozen check allows exactly those 140 pin changes; the pin order file was written from the build of `e6c4ae0` by the same script and not written again | pin order `doc/pins/germander_pa_eco.csv` |
 | ECO changes | at most 3% of the cells of each level | slice 0.48% in its revision's whole run at `fd2d182`; reorder 0.02% in its revision's whole run at `ba0c24b` (5 added and 1 resized by the repair); top 0.64% in its revision's whole run at `886eaa8`, as sign-off counts them (the return link move added 39 cells, the repair added 25 and resized 2, the slew step sized 9) | revision sign-off runs, repair stage |
-| Throughput, tube workload | at least 1,000 triangles per 1,000 cycles | 1,146 (bench run at `275185a`) | bench `test=workload` |
-| Throughput, list mesh | at least 1,000 triangles per 1,000 cycles | 731, missed (bench run at `275185a`; the same in every whole run of the top before it): a list triangle costs three slice reads where a strip triangle costs one; pending row `germander_pa:goals:bench_list_triangles_per_kcycle`, and the same for the revision | bench `test=list_mesh` |
+| Throughput, tube workload | at least 1,000 triangles per 1,000 cycles | 1,147 (bench run at `84ab8d6`; 128 batches, counted from the 16th batch that ends to the last that ends before the last descriptor is taken, 75 batches) | bench `test=workload` |
+| Throughput, list mesh | at least 1,000 triangles per 1,000 cycles | 666, missed (bench run at `84ab8d6`; 128 batches, counted from the 16th batch that ends to the last that ends before the last descriptor is taken, 90 batches): a list triangle costs three slice reads where a strip triangle costs one; pending row `germander_pa:goals:bench_list_triangles_per_kcycle`, and the same for the revision | bench `test=list_mesh` |
 | Size | about 120,000 placed cells (estimate) | 220,511 placed cells in the build of `6554d1d`, taps and fill aside: slice 40,329 four times, reorder 25,212, top 33,983 (`make checks` at `cc97a0a`; the top's slew step adds 5 cells at `886eaa8`) | `checks/slvt_share.tcl` |
 | SRAMs | 18 | 16 vertex banks and 2 connectivity banks | floorplan check |
 | Partition utilization | 53% | 53.5% slice and 54.1% reorder at the floorplan, 61.0% and 64.6% in the final databases (`make checks` at `886eaa8`) | `checks/utilization.tcl` |
@@ -50,7 +50,7 @@ The check lines are in `runs/pa_slice_signoff_6554d1d.txt`, `runs/pa_reorder_sig
 
 The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. At commit `886eaa8` (`runs/checks_886eaa8.txt`, the build of `6554d1d` with the top's repair, slew step and final stage of `886eaa8`) flat timing (setup -29.4 ps at the slow corner, hold +0.5 ps there and -8.3 ps at the fast corner) and core skew (156.5 ps slow, 133.0 ps fast) fail, and SLVT share, utilization, channels, port buffers (2,194 of 2,194), scan shift (14 chains) and four-state pass. `make checks-faults` at `886eaa8` (`runs/checks_faults_886eaa8.txt`) saw each of the nine checks fail on its spoiled input, and passed. `make checks-revision` at `886eaa8` (`runs/checks_revision_886eaa8.txt`) fails on the revision's flat timing (setup -10.1 ps at the slow corner on `ret3_data[102]` into `u_slice3`, hold -7.1 ps at the fast corner into the port `setup3_valid`) and core skew (156.3 ps slow, 132.7 ps fast), and passes its frozen macro check.
 
-Known weak points: the flow's sessions load the slow and fast corners together and so choose one budget reference register for both (the register whose larger offset from the two corners' means is least), while sign-off times one corner a run with that corner's own reference; at the top no register lies within 44.9 ps of both means, so the tree stage and the repair after routing read -21.2 to -22.3 ps of hold at the fast corner on the descriptor inputs, which abut the reorder's pins and take no cell, where sign-off reads them met (the top's worst hold at FF is +4.1 ps), and they repair the other inputs against a reference 44.9 ps early at that corner; the repair after routing (`flow/eco.tcl`) reads the SDC before the parasitics, and the threshold-swap step after it takes up the difference; the repair reroutes a whole partition (29.9 minutes for the slice on seven threads, 66.6 for the slice's revision on four), and the top's reroute of its changed nets detours crossbar nets (setup -107.0 ps routed, +5.4 ps repaired, -2.7 ps after the reroute, +2.6 ps after the slew step and the swaps at `886eaa8`), and its top-level setup margin at SS is 2.6 ps; the top's global routes read -64.8 ps of setup, whose path was not read; the threshold-swap step reads its parasitics with the scan enable tree's nets still bearing their buffers' names, which the SPEF reader takes for pins (STA-1652), so those nets' parasitics are incomplete there (the final stage renames them first); the top's shift hold is repaired only at the tree stage, where the clk-to-pclk paths still carry 30 ps more hold uncertainty for what the routes take, and no stage after routing times shift; the top's own registers spread 156.1 ps at the slow corner, late behind one branch that no step of the tree stage moves; the same flow gave different figures on different machines from global routing on, so a build is not repeated exactly across machines; the top's slew step (`flow/eco_slew.tcl`) reads the nets that it buffers again without their new wires, so their slack is read only by the final stage (5 nets at `886eaa8`), its 30 ps of margin against sign-off's extraction rests on this one run, its router visits the whole top for a few nets (37 minutes for 37 nets on eight threads), and it raised the top's SLVT share from 3.15% to 3.31% with 101 threshold swaps; the slice's DRC deck judged 41 of 204 windows and the reorder's 36 of 85; of the mutants that survive (slice 11, 14, 92, 101; reorder 11, 21, 27, 97), the records "A new machine, the rebuild of every level, and the top's clock leaves split" and "The return framing repair, and the layout run that carries it" read each as reaching no output under any legal input, but for slice mutant 92's stuck term of entry 1 to 3, which only delays a done that the specification does not time; a stale return offered in the cycles after a descriptor is offered is taken as the new batch's vertex, which the interface description states and the bench does not test; the list mesh runs at 731 triangles per 1,000 cycles against 1,000.
+Known weak points: the flow's sessions load the slow and fast corners together and so choose one budget reference register for both (the register whose larger offset from the two corners' means is least), while sign-off times one corner a run with that corner's own reference; at the top no register lies within 44.9 ps of both means, so the tree stage and the repair after routing read -21.2 to -22.3 ps of hold at the fast corner on the descriptor inputs, which abut the reorder's pins and take no cell, where sign-off reads them met (the top's worst hold at FF is +4.1 ps), and they repair the other inputs against a reference 44.9 ps early at that corner; the repair after routing (`flow/eco.tcl`) reads the SDC before the parasitics, and the threshold-swap step after it takes up the difference; the repair reroutes a whole partition (29.9 minutes for the slice on seven threads, 66.6 for the slice's revision on four), and the top's reroute of its changed nets detours crossbar nets (setup -107.0 ps routed, +5.4 ps repaired, -2.7 ps after the reroute, +2.6 ps after the slew step and the swaps at `886eaa8`), and its top-level setup margin at SS is 2.6 ps; the top's global routes read -64.8 ps of setup, whose path was not read; the threshold-swap step reads its parasitics with the scan enable tree's nets still bearing their buffers' names, which the SPEF reader takes for pins (STA-1652), so those nets' parasitics are incomplete there (the final stage renames them first); the top's shift hold is repaired only at the tree stage, where the clk-to-pclk paths still carry 30 ps more hold uncertainty for what the routes take, and no stage after routing times shift; the top's own registers spread 156.1 ps at the slow corner, late behind one branch that no step of the tree stage moves; the same flow gave different figures on different machines from global routing on, so a build is not repeated exactly across machines; the top's slew step (`flow/eco_slew.tcl`) reads the nets that it buffers again without their new wires, so their slack is read only by the final stage (5 nets at `886eaa8`), its 30 ps of margin against sign-off's extraction rests on this one run, its router visits the whole top for a few nets (37 minutes for 37 nets on eight threads), and it raised the top's SLVT share from 3.15% to 3.31% with 101 threshold swaps; the slice's DRC deck judged 41 of 204 windows and the reorder's 36 of 85; of the mutants that survive (slice 11, 14, 92, 101; reorder 11, 21, 27, 97), the records "A new machine, the rebuild of every level, and the top's clock leaves split" and "The return framing repair, and the layout run that carries it" read each as reaching no output under any legal input, but for slice mutant 92's stuck term of entry 1 to 3, which only delays a done that the specification does not time; a stale return offered in the cycles after a descriptor is offered is taken as the new batch's vertex, which the interface description states and the bench does not test; the list mesh sustains 666 triangles per 1,000 cycles against 1,000.
 
 ## Work items
 
@@ -62,8 +62,9 @@ Known weak points: the flow's sessions load the slow and fast corners together a
 | Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: slice and reorder pass at `6554d1d`; the top's whole run at `886eaa8` ends SIGNOFF FAIL only on the removed slew row (slew met at every pin), the `tool:` port buffer row and the list mesh goal; `make checks` fails on flat timing and core skew |
 | Late change: the ECO revision of every level, hand-off and release 1.0 | open: on this build the reorder's revision passes (`ba0c24b`) and the slice's passes (`fd2d182`); the top's revision ends SIGNOFF OPEN at `886eaa8`, only on the `tool:` port buffer row and the list mesh goal; release 1.0 is not declared |
 | Return framing: the beats after a fourth beat with `retN_last` clear belong to the dropped vertex | resolved: RTL and bench case at `275185a` (the case fails before the repair and passes after it); every level laid out again with it and signed off again: slice and reorder SIGNOFF PASS at `6554d1d`, the top at `886eaa8` failing only on the removed slew row, the `tool:` port buffer row and the list mesh goal; the slice's revision SIGNOFF PASS at `fd2d182`, the reorder's at `ba0c24b`, the top's revision SIGNOFF OPEN at `886eaa8` only on the `tool:` row and the list mesh goal; `make checks` and `make checks-revision` fail on flat timing and core skew, which stay open under closure; no ECO script or metal patch of the framing repair is left over, since every level was laid out again |
-| List mesh held to one triangle per cycle | resolved as a listed miss: the limit is in the top's locked limits, the interface defines the list mesh, and 731 triangles per 1,000 cycles stands in pending rows for the top and its revision |
+| List mesh held to one triangle per cycle | resolved as a listed miss: the limit is in the top's locked limits, the interface defines the list mesh, and the sustained 666 triangles per 1,000 cycles stands in pending rows for the top and its revision |
 | Interface description and specification: a false sentence and eight missing rules | resolved at `5497baa` |
+| Throughput figures measured over the sustained rate, not the drain | resolved at `84ab8d6`: the bench's window closes at the last batch that ends before the run's last descriptor is taken, and the list mesh runs 128 batches; the list mesh sustains 666 and the tube workload 1,147 triangles per 1,000 cycles; the bench fails a run whose window spans under 24 batches |
 
 ## Using the repository
 
