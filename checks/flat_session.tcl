@@ -114,9 +114,27 @@ if {[dict size $unlinked] > 0} {
 progress "linked germander_pa with $leaf_count leaf instances"
 record "linked germander_pa: $leaf_count leaf instances"
 
-# Read the top's constraints before the parasitics
-# OpenSTA misses a port load that is set after the SPEF is read, so the SDC comes first. Its port
-# budgets then pick their reference register without wire delay and time it with the SPEF.
+# Read each level's parasitics onto its instances
+# They are read before the SDC, as sign-off reads them, so that the port budgets pick their reference
+# register (the one nearest the clock's mean arrival) with the wires' delays.
+proc read_parasitics {} {
+  foreach {instance file} $::spefs {
+    if {$instance eq ""} {
+      progress "reading $file onto the top"
+      attempt "reading $file" {
+        read_spef $file
+      }
+    } else {
+      progress "reading $file onto $instance"
+      attempt "reading $file" {
+        read_spef -path $instance $file
+      }
+    }
+  }
+}
+read_parasitics
+
+# Read the top's constraints
 progress "reading $sdc"
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
@@ -126,6 +144,12 @@ attempt "reading $sdc" {
 }
 if {[get_clocks -quiet clk] eq ""} {
   stop "$sdc defines no clock clk"
+}
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] budget_clock budget_pin
+    record "port budgets of $budget_clock counted from $budget_pin"
+  }
 }
 
 # Derate the fakeram instances of the partitions
@@ -145,20 +169,10 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
-# Read each level's parasitics onto its instances
-foreach {instance file} $spefs {
-  if {$instance eq ""} {
-    progress "reading $file onto the top"
-    attempt "reading $file" {
-      read_spef $file
-    }
-  } else {
-    progress "reading $file onto $instance"
-    attempt "reading $file" {
-      read_spef -path $instance $file
-    }
-  }
-}
+# Read the parasitics again
+# Once the SDC has asked for a clock arrival, OpenSTA keeps each net's reduced model, which the
+# SDC's port loads do not reach; reading the SPEF again rebuilds them with those loads.
+read_parasitics
 
 # Count the loaded drivers whose nets carry no parasitics
 # OpenSTA also lists drivers of floating nets, such as the clock tree's dummy loads, which need none.

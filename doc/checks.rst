@@ -179,7 +179,7 @@ Flat session
 
 Both flat checks build the same session. It reads the flow's Liberty for the corner (the R, L and SL libraries) and the two fakeram views. The fakeram views exist at the typical corner only, and both corners read the same file. The three netlists are linked as ``germander_pa``. The session stops unless ``u_reorder`` and ``u_slice0`` to ``u_slice3`` are linked instances of their partitions and each leaf instance has a Liberty cell. Taps, fillers and decaps have no timing view and are left out of that test.
 
-The top's functional SDC is read before the SPEF, because OpenSTA misses a port load that is set after the parasitics are read. With propagated clocks the SDC counts its port budgets from the mean arrival of all registers of the flat design, whereas the top alone counts from its registers. Of the partitions' SDCs the flat design needs only the derate of 0.90 early and 1.10 late on the fakeram cell delays, which the session sets on the 18 fakeram instances by their hierarchical names. It stops when it finds another number of fakeram instances. The partitions' port budgets give way to the real paths, their clocks and case analysis arrive from the top, and they hold no other exceptions.
+The parasitics are read first, then the top's functional SDC, then the parasitics again, in the order in which the sign-off tool reads them. The first read lets the SDC's port budgets choose their reference register, the one nearest the clock's mean arrival, with the wires' delays. The second rebuilds each net's reduced model, which OpenSTA keeps once the SDC has asked for a clock arrival, so that the SDC's port loads reach it. With propagated clocks the SDC counts its port budgets from the mean arrival of all registers of the flat design, whereas the top alone counts from its registers. The report names each clock's reference register. Of the partitions' SDCs the flat design needs only the derate of 0.90 early and 1.10 late on the fakeram cell delays, which the session sets on the 18 fakeram instances by their hierarchical names. It stops when it finds another number of fakeram instances. The partitions' port budgets give way to the real paths, their clocks and case analysis arrive from the top, and they hold no other exceptions.
 
 After the parasitics are read, the session counts the loaded drivers whose nets carry no parasitics or only part of them. Drivers of floating nets, such as the clock tree's dummy loads, are left out. More than ``MAX_UNANNOTATED`` such drivers fail the run, and the report names the first 20.
 
