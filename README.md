@@ -4,16 +4,16 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 ![Routed top level of the build of commit 886eaa8: the reorder and four slices in one row above the spine, whose wiring is densest in the crossbar near the middle; return links enter at the south, setup links leave at the north](runs/germander_pa_routed_886eaa8.png)
 
-**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze was at commit `2b43d95`; the RTL changed once since, at `275185a`, where the slice's return writer counts the beats of a vertex whose fourth beat has `retN_last` clear up to the next beat with it set as one dropped vertex (record "The return framing repair, and the layout run that carries it"). The die outline is 527.04 x 257.04 um (2.05:1) and the partition outlines are those declared at the freeze (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every level was built from an empty build folder with the repaired RTL and the flow of `6554d1d`; the top's repair after routing, its slew step and its final stage were run again on that build's routed top with the flow of `886eaa8`, and every figure below comes from that build unless it names another commit. The slice and the reorder end their whole runs SIGNOFF PASS (slice +12.4 / +4.5 ps, reorder +50.4 / +3.4 ps). The top's whole run at `886eaa8` ends SIGNOFF FAIL with 27 passed, DRC clean on 276 of 1,378 windows among them: slack (setup +2.6 ps, hold +3.9 ps at FF) and clocks pass, and slew is met at every pin and corner for the first time; electrical failed only on the pending slew row, which had nothing left under it and is removed since (the electrical check alone at `55925c0` on the same layout is open only on the `tool:` row, `runs/germander_pa_electrical_55925c0.txt`), and on the `tool:` port buffer row, and goals stay open on the list mesh (see the throughput row). The slice's ECO revision ends SIGNOFF PASS at `fd2d182` (+6.3 / +3.3 ps, 0.48% of cells changed) and the reorder's at `ba0c24b` (+19.3 / +4.6 ps, 0.02%). The top's ECO revision, built at `886eaa8` on that top and the partitions' revisions, ends its whole run SIGNOFF OPEN with 28 passed and nothing failed (+5.2 / +4.2 ps, 0.64% of the base's cells changed), open only on the `tool:` port buffer row and the list mesh goal. `make checks` at `886eaa8` fails on flat timing (setup -29.4 ps at the slow corner on the return links into the slices, hold -8.3 ps at the fast corner from a slice into the crossbar) and core skew (156.5 ps at the slow corner, all of it the top's own registers), and passes its six other checks. The open items stand in `signoff/pending`. The top's slew step (`flow/eco_slew.tcl`) now follows its repair after routing and sizes the drivers of the nets over 290 ps, buffering again only the few whose wire sets the slew; the earlier version, which buffered 314 nets ahead of the repair, left a crossbar that the router no longer closed (record "Slew at the top's load pins, and the slice revision's beat gate enable").
+**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze was at commit `2b43d95`; the RTL changed once since, at `275185a`, where the slice's return writer counts the beats of a vertex whose fourth beat has `retN_last` clear up to the next beat with it set as one dropped vertex (record "The return framing repair, and the layout run that carries it"). The die outline is 527.04 x 257.04 um (2.05:1) and the partition outlines are those declared at the freeze (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every level was built from an empty build folder with the repaired RTL and the flow of `6554d1d`; the top's repair after routing, its slew step and its final stage were run again on that build's routed top with the flow of `886eaa8`, and every figure below comes from that build unless it names another commit. The slice and the reorder end their whole runs SIGNOFF PASS (slice +12.4 / +4.5 ps, reorder +50.4 / +3.4 ps). The top's whole run at `89ea47b` on that layout ends SIGNOFF OPEN with 28 passed, DRC clean on 276 of 1,378 windows among them: slack (setup +2.6 ps, hold +3.9 ps at FF), clocks and slew at every pin and corner pass, and it is open only on the `tool:` port buffer row and the list mesh goal (see the throughput row). The slice's ECO revision ends SIGNOFF PASS at `fd2d182` (+6.3 / +3.3 ps, 0.48% of cells changed) and the reorder's at `ba0c24b` (+19.3 / +4.6 ps, 0.02%). The top's ECO revision, built at `886eaa8` on that top and the partitions' revisions, ends its whole run at `89ea47b` SIGNOFF OPEN with 29 passed and nothing failed (+5.2 / +4.2 ps, 0.64% of the base's cells changed), open only on the `tool:` port buffer row and the list mesh goal. `make checks` at `f7f5eba` fails on flat timing (setup -23.4 ps at the slow corner on the return links into the slices, hold -8.3 ps at the fast corner from a slice into the crossbar) and core skew (156.5 ps at the slow corner, all of it the top's own registers), and passes its six other checks. The open items stand in `signoff/pending`. The top's slew step (`flow/eco_slew.tcl`) now follows its repair after routing and sizes the drivers of the nets over 290 ps, buffering again only the few whose wire sets the slew; the earlier version, which buffered 314 nets ahead of the repair, left a crossbar that the router no longer closed (record "Slew at the top's load pins, and the slice revision's beat gate enable").
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 ns | slice +12.4 ps and reorder +50.4 ps in their whole runs at `6554d1d`; top +2.6 ps in its whole run at `886eaa8` (-64.8 ps on global routes, -107.0 ps routed and extracted, +5.4 ps repaired, -2.7 ps after the changed nets' reroute, +2.6 ps after the slew step's sizing and 2 threshold swaps; +2.4 ps at `cc97a0a`); slice revision +6.3 ps in its whole run at `fd2d182` (-2.6 ps at `2a07f14`); flat across the hierarchy -29.4 ps at the slow corner on `ret3_data[109]` into `u_slice3/u_writer/beat_data[109]_reg` (`make checks` at `886eaa8`; -14.6 ps at `e6c4ae0`) | sign-off runs, stage logs, `checks/flat_timing.tcl` |
-| Hold, fast corner | 8 ps uncertainty | slice +4.5 ps and reorder +3.4 ps in their whole runs at `6554d1d`; top +3.9 ps at FF in func and shift in its whole run at `886eaa8` (+4.1 ps at `cc97a0a`); flat +0.5 ps at the slow corner and -8.3 ps at the fast corner (`make checks` at `886eaa8`), from `u_slice2/read_data[403]_reg` into `u_crossbar/g_source[2].data[403]_reg` | same |
+| Core clock, slow corner | 1.0 ns | slice +12.4 ps and reorder +50.4 ps in their whole runs at `6554d1d`; top +2.6 ps in its whole run at `886eaa8` (-64.8 ps on global routes, -107.0 ps routed and extracted, +5.4 ps repaired, -2.7 ps after the changed nets' reroute, +2.6 ps after the slew step's sizing and 2 threshold swaps; +2.4 ps at `cc97a0a`); slice revision +6.3 ps in its whole run at `fd2d182` (-2.6 ps at `2a07f14`); flat across the hierarchy -23.4 ps at the slow corner on `ret3_data[109]` into `u_slice3/u_writer/beat_data[109]_reg` (`make checks` at `f7f5eba`, with the parasitics read before the SDC as sign-off reads them; -29.4 ps at `886eaa8` with the SDC read first) | sign-off runs, stage logs, `checks/flat_timing.tcl` |
+| Hold, fast corner | 8 ps uncertainty | slice +4.5 ps and reorder +3.4 ps in their whole runs at `6554d1d`; top +3.9 ps at FF in func and shift in its whole run at `886eaa8` (+4.1 ps at `cc97a0a`); flat +0.5 ps at the slow corner and -8.3 ps at the fast corner (`make checks` at `f7f5eba`), from `u_slice2/read_data[403]_reg` into `u_crossbar/g_source[2].data[403]_reg` | same |
 | APB clock | 5.0 ns, asynchronous | constrained; crossings pass at the top with every crossing listed (whole run at `886eaa8`) | top sign-off run |
-| Scan shift | 10 ns | the shift simulation passes all 14 chains of the final netlists (`make checks` at `886eaa8`); the top's shift setup and hold meet at every corner in its whole run at `886eaa8` | `checks/scan_shift.sh`, top tree stage, top sign-off run |
+| Scan shift | 10 ns | the shift simulation passes all 14 chains of the final netlists (`make checks` at `f7f5eba`); the top's shift setup and hold meet at every corner in its whole run at `89ea47b` | `checks/scan_shift.sh`, top tree stage, top sign-off run |
 | Port budgets, base | setup out 600, return in 450, descriptors in 400 ps | in the SDC, counted from the mean register clock arrival; the partition budgets are derived in the constraints document | `signoff run --early` (CI) |
 | Port budgets, ECO revision | 650, 500 and 450 ps | in the revision's SDC and its own port budget file, which its configuration reads before the locked limits; on the base's final databases of this build the slice's return inputs miss them by 104.8 ps before the revision's repair and by 2.6 ps in the revision's whole run at `2a07f14` (one endpoint); met since the gate enable step: the slice's revision +6.3 ps at `fd2d182`, the top's revision +5.2 ps at `886eaa8` | constraints document, revision sign-off runs |
 | `ret3_*` pins, ECO revision | lower half of the east edge | placed by `flow/eco_return_pins.tcl` between 2 and 84 um on the east edge (140 ports) in the top's revision at `886eaa8`, whose frozen check allows exactly those 140 pin changes; the pin order file was written from the build of `e6c4ae0` by the same script and not written again | pin order `doc/pins/germander_pa_eco.csv` |
@@ -22,13 +22,13 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 | Throughput, list mesh | at least 1,000 triangles per 1,000 cycles | 666, missed (bench run at `84ab8d6`; 128 batches, counted from the 16th batch that ends to the last that ends before the last descriptor is taken, 90 batches): a list triangle costs three slice reads where a strip triangle costs one; pending row `germander_pa:goals:bench_list_triangles_per_kcycle`, and the same for the revision | bench `test=list_mesh` |
 | Size | about 120,000 placed cells (estimate) | 220,511 placed cells in the build of `6554d1d`, taps and fill aside: slice 40,329 four times, reorder 25,212, top 33,983 (`make checks` at `cc97a0a`; the top's slew step adds 5 cells at `886eaa8`) | `checks/slvt_share.tcl` |
 | SRAMs | 18 | 16 vertex banks and 2 connectivity banks | floorplan check |
-| Partition utilization | 53% | 53.5% slice and 54.1% reorder at the floorplan, 61.0% and 64.6% in the final databases (`make checks` at `886eaa8`) | `checks/utilization.tcl` |
+| Partition utilization | 53% | 53.5% slice and 54.1% reorder at the floorplan, 61.0% and 64.6% in the final databases (`make checks` at `f7f5eba`) | `checks/utilization.tcl` |
 | Outline | about 2:1, long sides north and south | 527.04 x 257.04 um, 2.05:1; partitions held at their declared outlines | floorplan scripts, sign-off goal `die_area_um2` |
 | Channels | at most 12 um | 4.32 um, spine 85.32 um | `checks/channels.tcl` |
 | Edges | returns south, setup north, the rest west | held by the floorplan check | `flow/check_floorplan.tcl` |
 | Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | set in the route and repair stages; checked at placement | same |
-| SLVT share | at most 25% | 3.31% of placed logic cells at most (the top, after the slew step's threshold swaps), 0.06% slice, 0.13% reorder (`make checks` at `886eaa8`) | `checks/slvt_share.tcl` |
-| Core skew across the hierarchy | at most 100 ps | 156.5 ps at the slow corner and 133.0 ps at the fast corner (`make checks` at `886eaa8`), all of it between the top's own registers, from `u_crossbar/g_source[0].data[409]_reg` to `u_request_network/g_queue[0].u_queue.read_select[2]_inverted_reg`; each partition spreads 62.1 ps (150.0 ps at `e6c4ae0`) | `checks/clock_skew.tcl` |
+| SLVT share | at most 25% | 3.31% of placed logic cells at most (the top, after the slew step's threshold swaps), 0.06% slice, 0.13% reorder (`make checks` at `f7f5eba`) | `checks/slvt_share.tcl` |
+| Core skew across the hierarchy | at most 100 ps | 156.5 ps at the slow corner and 133.0 ps at the fast corner (`make checks` at `f7f5eba`), all of it between the top's own registers, from `u_crossbar/g_source[0].data[409]_reg` to `u_request_network/g_queue[0].u_queue.read_select[2]_inverted_reg`; each partition spreads 62.1 ps (150.0 ps at `e6c4ae0`) | `checks/clock_skew.tcl` |
 | Static IR drop | 3% per rail (2% top, 1% partition) | slice 0.48% and reorder 0.33% (worst rail) in their whole runs at `6554d1d`; top 1.58% (worst rail) in its whole run at `886eaa8`, with each partition at its own run's power, within the top's 2% share | sign-off runs |
 
 The size is over the requirement's estimate at every window depth tried (32, 64 and 96). Depth 32, the nearest, is built, and the run record "First synthesis and the window depth" gives the counts and the cause: the slice's return writer and vertex buffer and the top's crossbar, which hold the function that the specification asks for. The clock trees, the hold buffers and the repairs add about 20% to the synthesized count. Nothing was padded or cut.
@@ -41,14 +41,14 @@ The size is over the requirement's estimate at every window depth tried (32, 64 
 |---|---|---|---|---|---|
 | `pa_slice` | base | `6554d1d` (build: every stage from an empty folder, RTL of `275185a`) | SIGNOFF PASS | 28: every check that applies, among them slack (+12.4 / +4.5 ps), electrical, clocks, routing, DRC (41 of 204 windows), LVS, equiv, rtl, gatesim, IR 0.48%, power 31.3 mW, bench, coverage, mutants | none |
 | `pa_reorder` | base | `6554d1d` (build: every stage from an empty folder) | SIGNOFF PASS | 28: every check that applies, among them slack (+50.4 / +3.4 ps), electrical, clocks, routing, DRC (36 of 85 windows), LVS, equiv, rtl, IR 0.33%, power 12.8 mW, bench, coverage, mutants | none |
-| `germander_pa` | base | `886eaa8` (build: every stage from an empty folder with the flow of `6554d1d`; repair after routing, slew step and final stage again with the flow of `886eaa8`) | SIGNOFF FAIL (27 passed) | lock, size, placement, structure, design, grid, equiv, parasitics, slack (+2.6 / +3.9 ps, every corner and both modes), power (154.1 mW), corners, macros, rtl, coverage, exceptions, clocks, constrained, sdc, ir (1.58%), lvs, routing, gatesim, mutants (no survivor), DRC (276 of 1,378 windows), levels, crossings, bench; slew met at every pin and corner | electrical: the pending slew row, with nothing left under it (removed since), and the `tool:` port buffer row; goals: the list mesh (pending row) |
+| `germander_pa` | base | `89ea47b` (build: every stage from an empty folder with the flow of `6554d1d`; repair after routing, slew step and final stage again with the flow of `886eaa8`) | SIGNOFF OPEN (28 passed) | lock, size, placement, structure, design, grid, equiv, parasitics, slack (+2.6 / +3.9 ps, every corner and both modes), power (154.2 mW), corners, macros, rtl, coverage, exceptions, clocks, constrained, sdc, ir (1.58%), lvs, routing, gatesim, mutants (no survivor), DRC (276 of 1,378 windows), levels, crossings, bench, record; slew met at every pin and corner | electrical: the `tool:` port buffer row; goals: the list mesh, 666 (pending row) |
 | `pa_slice` | ECO | `fd2d182` (build: gate enable step, revision repair and whole reroute on the base of `6554d1d`, flow of `82e9225`) | SIGNOFF PASS | 29: every check that applies, among them frozen, equiv, rtl, slack (+6.3 / +3.3 ps), electrical, clocks, DRC, LVS, gatesim, mutants, the 3% goal (0.48%) | none (at `2a07f14`, before the step: -2.6 ps setup at SS) |
 | `pa_reorder` | ECO | `ba0c24b` (build: revision repair and whole reroute on the base of `6554d1d`) | SIGNOFF PASS | 29: every check that applies, among them frozen, equiv, rtl, slack (+19.3 / +4.6 ps), electrical, DRC, LVS, the 3% goal (0.02%: 5 added, 1 resized) | none |
-| `germander_pa` | ECO | `886eaa8` (build: the return link move, revision repair and slew step on the top's base of `886eaa8`, with the partitions' revisions of `fd2d182` and `ba0c24b`) | SIGNOFF OPEN (28 passed) | every check that applies, among them frozen (the 140 `ret3_` pins), equiv, rtl, slack (+5.2 / +4.2 ps), clocks, electrical slew, DRC (276 of 1,378 windows), LVS, IR 1.58%, gatesim, mutants, the 3% goal (0.64%) | electrical: the `tool:` port buffer row; goals: the list mesh (pending rows) |
+| `germander_pa` | ECO | `89ea47b` (build: the return link move, revision repair and slew step at `886eaa8` on the top's base of `886eaa8`, with the partitions' revisions of `fd2d182` and `ba0c24b`) | SIGNOFF OPEN (29 passed) | every check that applies, among them frozen (the 140 `ret3_` pins), equiv, rtl, slack (+5.2 / +4.2 ps), clocks, electrical slew, DRC (276 of 1,378 windows), LVS, IR 1.58%, gatesim, mutants, the 3% goal (0.64%) | electrical: the `tool:` port buffer row; goals: the list mesh, 666 (pending rows) |
 
-The check lines are in `runs/pa_slice_signoff_6554d1d.txt`, `runs/pa_reorder_signoff_6554d1d.txt`, `runs/germander_pa_signoff_886eaa8.txt`, `runs/germander_pa_eco_signoff_886eaa8.txt`, `runs/pa_slice_eco_signoff_fd2d182.txt` and `runs/pa_reorder_eco_signoff_ba0c24b.txt`; the earlier runs' excerpts stay beside them (those of `e6c4ae0` and before are of the RTL before the return framing repair). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it (2,194 of 2,194 at `886eaa8`); the row was tried again in the top's whole run at `886eaa8`, with the same 2,194 ports. Only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links have a port buffer at their pin.
+The check lines are in `runs/pa_slice_signoff_6554d1d.txt`, `runs/pa_reorder_signoff_6554d1d.txt`, `runs/germander_pa_signoff_89ea47b.txt`, `runs/germander_pa_eco_signoff_89ea47b.txt`, `runs/pa_slice_eco_signoff_fd2d182.txt` and `runs/pa_reorder_eco_signoff_ba0c24b.txt`; the earlier runs' excerpts stay beside them (those of `e6c4ae0` and before are of the RTL before the return framing repair). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it (2,194 of 2,194 at `f7f5eba`); the row was tried again in the whole runs of the top and its revision at `89ea47b`, with the same 2,194 ports. Only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links have a port buffer at their pin.
 
-The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. At commit `886eaa8` (`runs/checks_886eaa8.txt`, the build of `6554d1d` with the top's repair, slew step and final stage of `886eaa8`) flat timing (setup -29.4 ps at the slow corner, hold +0.5 ps there and -8.3 ps at the fast corner) and core skew (156.5 ps slow, 133.0 ps fast) fail, and SLVT share, utilization, channels, port buffers (2,194 of 2,194), scan shift (14 chains) and four-state pass. `make checks-faults` at `886eaa8` (`runs/checks_faults_886eaa8.txt`) saw each of the nine checks fail on its spoiled input, and passed. `make checks-revision` at `886eaa8` (`runs/checks_revision_886eaa8.txt`) fails on the revision's flat timing (setup -10.1 ps at the slow corner on `ret3_data[102]` into `u_slice3`, hold -7.1 ps at the fast corner into the port `setup3_valid`) and core skew (156.3 ps slow, 132.7 ps fast), and passes its frozen macro check.
+The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. The flat checks read the parasitics, then the top's SDC, then the parasitics again, as sign-off does, and name the register from which the port budgets count. At commit `f7f5eba` (`runs/checks_f7f5eba.txt`, the build of `6554d1d` with the top's repair, slew step and final stage of `886eaa8`) flat timing (setup -23.4 ps at the slow corner, hold +0.5 ps there and -8.3 ps at the fast corner) and core skew (156.5 ps slow, 133.0 ps fast) fail, and SLVT share, utilization, channels, port buffers (2,194 of 2,194), scan shift (14 chains) and four-state pass. `make checks-faults` at `f7f5eba` (`runs/checks_faults_f7f5eba.txt`) saw each of the nine checks fail on its spoiled input, and passed. `make checks-revision` at `f7f5eba` (`runs/checks_revision_f7f5eba.txt`) fails on the revision's flat timing (setup -8.0 ps at the slow corner into `u_slice3`, hold -7.1 ps at the fast corner into the port `setup3_valid`) and core skew (156.3 ps slow, 132.7 ps fast), and passes its frozen macro check.
 
 Known weak points: the flow's sessions load the slow and fast corners together and so choose one budget reference register for both (the register whose larger offset from the two corners' means is least), while sign-off times one corner a run with that corner's own reference; at the top no register lies within 44.9 ps of both means, so the tree stage and the repair after routing read -21.2 to -22.3 ps of hold at the fast corner on the descriptor inputs, which abut the reorder's pins and take no cell, where sign-off reads them met (the top's worst hold at FF is +4.1 ps), and they repair the other inputs against a reference 44.9 ps early at that corner; the repair after routing (`flow/eco.tcl`) reads the SDC before the parasitics, and the threshold-swap step after it takes up the difference; the repair reroutes a whole partition (29.9 minutes for the slice on seven threads, 66.6 for the slice's revision on four), and the top's reroute of its changed nets detours crossbar nets (setup -107.0 ps routed, +5.4 ps repaired, -2.7 ps after the reroute, +2.6 ps after the slew step and the swaps at `886eaa8`), and its top-level setup margin at SS is 2.6 ps; the top's global routes read -64.8 ps of setup, whose path was not read; the threshold-swap step reads its parasitics with the scan enable tree's nets still bearing their buffers' names, which the SPEF reader takes for pins (STA-1652), so those nets' parasitics are incomplete there (the final stage renames them first); the top's shift hold is repaired only at the tree stage, where the clk-to-pclk paths still carry 30 ps more hold uncertainty for what the routes take, and no stage after routing times shift; the top's own registers spread 156.1 ps at the slow corner, late behind one branch that no step of the tree stage moves; the same flow gave different figures on different machines from global routing on, so a build is not repeated exactly across machines; the top's slew step (`flow/eco_slew.tcl`) reads the nets that it buffers again without their new wires, so their slack is read only by the final stage (5 nets at `886eaa8`), its 30 ps of margin against sign-off's extraction rests on this one run, its router visits the whole top for a few nets (37 minutes for 37 nets on eight threads), and it raised the top's SLVT share from 3.15% to 3.31% with 101 threshold swaps; the slice's DRC deck judged 41 of 204 windows and the reorder's 36 of 85; of the mutants that survive (slice 11, 14, 92, 101; reorder 11, 21, 27, 97), the records "A new machine, the rebuild of every level, and the top's clock leaves split" and "The return framing repair, and the layout run that carries it" read each as reaching no output under any legal input, but for slice mutant 92's stuck term of entry 1 to 3, which only delays a done that the specification does not time; a stale return offered in the cycles after a descriptor is offered is taken as the new batch's vertex, which the interface description states and the bench does not test; the list mesh sustains 666 triangles per 1,000 cycles against 1,000.
 
@@ -59,8 +59,8 @@ Known weak points: the flow's sessions load the slow and fast corners together a
 | Trial netlist: specification, models, RTL, bench, constraints and flow through placement | resolved; the size estimate is missed at every window depth (see the synthesis record) |
 | Cases from a second review of the plan | resolved; each has its bench case or run, listed in the design review table as R13 to R16 |
 | First full pass: scan, clock trees, routing, GDS, whole sign-off, RTL freeze | resolved at `8066219` |
-| Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: slice and reorder pass at `6554d1d`; the top's whole run at `886eaa8` ends SIGNOFF FAIL only on the removed slew row (slew met at every pin), the `tool:` port buffer row and the list mesh goal; `make checks` fails on flat timing and core skew |
-| Late change: the ECO revision of every level, hand-off and release 1.0 | open: on this build the reorder's revision passes (`ba0c24b`) and the slice's passes (`fd2d182`); the top's revision ends SIGNOFF OPEN at `886eaa8`, only on the `tool:` port buffer row and the list mesh goal; release 1.0 is not declared |
+| Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: slice and reorder pass at `6554d1d`; the top's whole run at `89ea47b` ends SIGNOFF OPEN, only on the `tool:` port buffer row and the list mesh goal; `make checks` at `f7f5eba` fails on flat timing (-23.4 ps setup at SS, -8.3 ps hold at FF) and core skew (156.5 ps) |
+| Late change: the ECO revision of every level, hand-off and release 1.0 | open: on this build the reorder's revision passes (`ba0c24b`) and the slice's passes (`fd2d182`); the top's revision ends SIGNOFF OPEN at `89ea47b`, only on the `tool:` port buffer row and the list mesh goal; release 1.0 is not declared |
 | Return framing: the beats after a fourth beat with `retN_last` clear belong to the dropped vertex | resolved: RTL and bench case at `275185a` (the case fails before the repair and passes after it); every level laid out again with it and signed off again: slice and reorder SIGNOFF PASS at `6554d1d`, the top at `886eaa8` failing only on the removed slew row, the `tool:` port buffer row and the list mesh goal; the slice's revision SIGNOFF PASS at `fd2d182`, the reorder's at `ba0c24b`, the top's revision SIGNOFF OPEN at `886eaa8` only on the `tool:` row and the list mesh goal; `make checks` and `make checks-revision` fail on flat timing and core skew, which stay open under closure; no ECO script or metal patch of the framing repair is left over, since every level was laid out again |
 | List mesh held to one triangle per cycle | resolved as a listed miss: the limit is in the top's locked limits, the interface defines the list mesh, and the sustained 666 triangles per 1,000 cycles stands in pending rows for the top and its revision |
 | Interface description and specification: a false sentence and eight missing rules | resolved at `5497baa` |
