@@ -30,7 +30,7 @@ Trials on a copy of the bench, built with the same Verilator command, changing o
    list mesh,  48 batches: BENCH FAIL, "throughput window spans 10 batches, under 24, before the last descriptor"
    list mesh,  36 batches: BENCH FAIL, "throughput window was not reached (last descriptor taken at cycle 1335)"
 
-The last two are the window check failing on bad input. The list mesh sustains 666 triangles per 1,000 cycles against 1,000 and stays a listed miss. The bench returns each batch's vertices 30 cycles after its descriptor, in order. Returns offered from the cycle in which the descriptor is taken were not run here.
+The last two are the window check failing on bad input. The list mesh sustains 666 triangles per 1,000 cycles against 1,000 and stays a listed miss. The bench offers each batch's vertices on its return link from 30 cycles after the batch's last descriptor beat is taken, as fast as the link takes them. The interface description's condition is returns offered as fast as the links take them. A trial on the same copy with the returns offered from the cycle in which the last descriptor beat is taken gives 662 for the list mesh (batch 16 to 105) and 1,147 for the tube workload. The bench keeps its 30 cycles, so the power workload's stimulus stays as it was.
 
 The whole runs of the top and its revision were run again at ``89ea47b``, on the layouts named above, with ``-j 7`` each and side by side, in 60 minutes:
 

@@ -50,7 +50,7 @@ The check lines are in `runs/pa_slice_signoff_6554d1d.txt`, `runs/pa_reorder_sig
 
 The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. The flat checks read the parasitics, then the top's SDC, then the parasitics again, as sign-off does, and name the register from which the port budgets count. At commit `f7f5eba` (`runs/checks_f7f5eba.txt`, the build of `6554d1d` with the top's repair, slew step and final stage of `886eaa8`) flat timing (setup -23.4 ps at the slow corner, hold +0.5 ps there and -8.3 ps at the fast corner) and core skew (156.5 ps slow, 133.0 ps fast) fail, and SLVT share, utilization, channels, port buffers (2,194 of 2,194), scan shift (14 chains) and four-state pass. `make checks-faults` at `f7f5eba` (`runs/checks_faults_f7f5eba.txt`) saw each of the nine checks fail on its spoiled input, and passed. `make checks-revision` at `f7f5eba` (`runs/checks_revision_f7f5eba.txt`) fails on the revision's flat timing (setup -8.0 ps at the slow corner into `u_slice3`, hold -7.1 ps at the fast corner into the port `setup3_valid`) and core skew (156.3 ps slow, 132.7 ps fast), and passes its frozen macro check.
 
-Known weak points: the flow's sessions load the slow and fast corners together and so choose one budget reference register for both (the register whose larger offset from the two corners' means is least), while sign-off times one corner a run with that corner's own reference; at the top no register lies within 44.9 ps of both means, so the tree stage and the repair after routing read -21.2 to -22.3 ps of hold at the fast corner on the descriptor inputs, which abut the reorder's pins and take no cell, where sign-off reads them met (the top's worst hold at FF is +4.1 ps), and they repair the other inputs against a reference 44.9 ps early at that corner; the repair after routing (`flow/eco.tcl`) reads the SDC before the parasitics, and the threshold-swap step after it takes up the difference; the repair reroutes a whole partition (29.9 minutes for the slice on seven threads, 66.6 for the slice's revision on four), and the top's reroute of its changed nets detours crossbar nets (setup -107.0 ps routed, +5.4 ps repaired, -2.7 ps after the reroute, +2.6 ps after the slew step and the swaps at `886eaa8`), and its top-level setup margin at SS is 2.6 ps; the top's global routes read -64.8 ps of setup, whose path was not read; the threshold-swap step reads its parasitics with the scan enable tree's nets still bearing their buffers' names, which the SPEF reader takes for pins (STA-1652), so those nets' parasitics are incomplete there (the final stage renames them first); the top's shift hold is repaired only at the tree stage, where the clk-to-pclk paths still carry 30 ps more hold uncertainty for what the routes take, and no stage after routing times shift; the top's own registers spread 156.1 ps at the slow corner, late behind one branch that no step of the tree stage moves; the same flow gave different figures on different machines from global routing on, so a build is not repeated exactly across machines; the top's slew step (`flow/eco_slew.tcl`) reads the nets that it buffers again without their new wires, so their slack is read only by the final stage (5 nets at `886eaa8`), its 30 ps of margin against sign-off's extraction rests on this one run, its router visits the whole top for a few nets (37 minutes for 37 nets on eight threads), and it raised the top's SLVT share from 3.15% to 3.31% with 101 threshold swaps; the slice's DRC deck judged 41 of 204 windows and the reorder's 36 of 85; of the mutants that survive (slice 11, 14, 92, 101; reorder 11, 21, 27, 97), the records "A new machine, the rebuild of every level, and the top's clock leaves split" and "The return framing repair, and the layout run that carries it" read each as reaching no output under any legal input, but for slice mutant 92's stuck term of entry 1 to 3, which only delays a done that the specification does not time; a stale return offered in the cycles after a descriptor is offered is taken as the new batch's vertex, which the interface description states and the bench does not test; the list mesh sustains 666 triangles per 1,000 cycles against 1,000.
+Known weak points: the flow's sessions load the slow and fast corners together and so choose one budget reference register for both (the register whose larger offset from the two corners' means is least), while sign-off times one corner a run with that corner's own reference; at the top no register lies within 44.9 ps of both means, so the tree stage and the repair after routing read -21.2 to -22.3 ps of hold at the fast corner on the descriptor inputs, which abut the reorder's pins and take no cell, where sign-off reads them met (the top's worst hold at FF is +4.1 ps), and they repair the other inputs against a reference 44.9 ps early at that corner; the repair after routing (`flow/eco.tcl`) reads the SDC before the parasitics, and the threshold-swap step after it takes up the difference; the repair reroutes a whole partition (29.9 minutes for the slice on seven threads, 66.6 for the slice's revision on four), and the top's reroute of its changed nets detours crossbar nets (setup -107.0 ps routed, +5.4 ps repaired, -2.7 ps after the reroute, +2.6 ps after the slew step and the swaps at `886eaa8`), and its top-level setup margin at SS is 2.6 ps; the top's global routes read -64.8 ps of setup, whose path was not read; the threshold-swap step reads its parasitics with the scan enable tree's nets still bearing their buffers' names, which the SPEF reader takes for pins (STA-1652), so those nets' parasitics are incomplete there (the final stage renames them first); the top's shift hold is repaired only at the tree stage, where the clk-to-pclk paths still carry 30 ps more hold uncertainty for what the routes take, and no stage after routing times shift; the top's own registers spread 156.1 ps at the slow corner, late behind one branch that no step of the tree stage moves; the same flow gave different figures on different machines from global routing on, so a build is not repeated exactly across machines; the top's slew step (`flow/eco_slew.tcl`) reads the nets that it buffers again without their new wires, so their slack is read only by the final stage (5 nets at `886eaa8`), its 30 ps of margin against sign-off's extraction rests on this one run, its router visits the whole top for a few nets (37 minutes for 37 nets on eight threads), and it raised the top's SLVT share from 3.15% to 3.31% with 101 threshold swaps; the slice's DRC deck judged 41 of 204 windows and the reorder's 36 of 85; of the mutants that survive (slice 11, 14, 92, 101; reorder 11, 21, 27, 97), the records "A new machine, the rebuild of every level, and the top's clock leaves split" and "The return framing repair, and the layout run that carries it" read each as reaching no output under any legal input, but for slice mutant 92's stuck term of entry 1 to 3, which only delays a done that the specification does not time; a stale return offered in the cycles after a descriptor is offered is taken as the new batch's vertex, which the interface description states and the bench does not test; the list mesh sustains 666 triangles per 1,000 cycles against 1,000; the bench's tube runs offer each batch's returns from 30 cycles after its last descriptor beat, where the interface description's condition is returns as fast as the links take them (a trial with the returns from that beat's cycle gave 662 for the list mesh and 1,147 for the tube workload, record "The sustained throughput window, and the flat checks' order of parasitics and constraints").
 
 ## Work items
 
