@@ -59,3 +59,5 @@ The worst flat setup path at ``886eaa8`` starts at ``ret3_data[109]``. Its input
      revision, flat hold at FF:  -7.1 ps, TNS -155.4 ps  [the same]
 
 The return inputs into the slices still miss setup in the flat design. The worst path crosses 94 ps of the top (port buffer and 42.9 ps of wire, 132.9 ps of slew at the slice's pin) and two of the slice's hold delay cells (160.5 and 132.0 ps). It is captured by a register of the slice's gated beat clock at 571.7 ps, 83 ps before the reference. The slice's own run sees its pin driven with a BUFx2's slew, and the top's run sees the slice's timing view, so neither shows the slew at the pin. The fix is not made here. The likely ones are a stronger drive or a repeater on these top nets, or a return budget in the slice that allows for the slew.
+
+``.ci/run`` from a fresh clone of ``aa07281`` with an empty home folder ended without error in 11 minutes 19 seconds. The commits after it change only this record, the README and the pending rows.
