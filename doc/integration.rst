@@ -181,7 +181,7 @@ In ``shift`` every port of the setup, return and descriptor links takes its link
 Pins
 ----
 
-Every signal pin of each level is listed in ``doc/pins/<level>.csv`` with its direction, edge, layer and the centre of its shape in um from the level's origin. The pins are ordered by edge (north, south, east, west) and then from west to east or from south to north. The supply pins are not listed, because they are the power grid's straps. The slice's and the top's base files were written from the final databases of the build at commit ``8066219``, and the reorder's from that of ``897bcd4``, whose descriptor pins stand up to 0.192 um lower than at ``8066219`` because its stacked banks keep a gap. The top's descriptor ports follow the reorder's pins, so its file changes with the top's next build. Write each file again from every new base build.
+Every signal pin of each level is listed in ``doc/pins/<level>.csv`` with its direction, edge, layer and the centre of its shape in um from the level's origin. The pins are ordered by edge (north, south, east, west) and then from west to east or from south to north. The supply pins are not listed, because they are the power grid's straps. The top's files were written from the final databases of the build of ``6554d1d``, with the top's repair after routing, slew step and final stage of ``886eaa8``, and of the top's revision built at ``886eaa8``. The slice's and the reorder's files were written from the builds of ``8066219`` and ``897bcd4``, and ``flow/pin_order.tcl`` gives the same rows from the build of ``6554d1d``. The reorder's stacked banks keep a gap, so its descriptor pins stand up to 0.192 um lower than at ``8066219``, and the top's descriptor ports follow them. Write each file again from every new base build.
 
 ================= ================= ================= ================= =====================
 Level             North             South             East              West
@@ -194,9 +194,9 @@ ECO top           2,128, M3 and M5  420, M3 and M5    140, M4 and M6    169, M4 
 
 Each ``setupN_*`` pin of the top stands directly above the matching ``setup_*`` pin of ``u_sliceN``, each ``retN_*`` pin of the base directly below its ``ret_*`` pin, both on the slice pin's layer, and each ``desc_*`` pin level with the reorder's pin. The top's clocks, resets, scan and APB ports are on the west edge beside the spine.
 
-In the ECO revision the 140 ``ret3_*`` pins leave the south edge under ``u_slice3`` (482.4 to 490.0 um) for the east edge, where they stand from 2.3 to 83.7 um, about 0.59 um apart and alternately on M4 and M6. They are taken in the order of their ``u_slice3`` pins from west to east, the westmost lowest, so that no two wires of the link cross. ``doc/pins/germander_pa_eco.csv`` was written from the top's database of ``8066219`` after the pin placement of ``flow/eco_return_pins.tcl`` had moved those ports in memory, without routing, and it differs from the base file in those 140 rows alone. The partitions' pins are frozen in the revision, so the partitions' files hold for both revisions.
+In the ECO revision the 140 ``ret3_*`` pins leave the south edge under ``u_slice3`` (482.4 to 490.0 um) for the east edge, where they stand from 2.3 to 83.7 um, about 0.59 um apart and alternately on M4 and M6. They are taken in the order of their ``u_slice3`` pins from west to east, the westmost lowest, so that no two wires of the link cross. ``doc/pins/germander_pa_eco.csv`` was written from the revision's final database, and it differs from the base file in those 140 rows alone. The partitions' pins are frozen in the revision, so the partitions' files hold for both revisions.
 
-The reorder rebuilt at commit ``897bcd4`` keeps the order and layers of its pins. Its lower bank stands 0.192 um lower, for the gap between the stacked banks, so 57 of its 66 ``desc_*`` pins are 0.048 to 0.192 um lower than in its file, and the top's ``desc_*`` pins will follow them once the top is rebuilt. Write the files again from every new base build.
+The reorder rebuilt at commit ``897bcd4`` keeps the order and layers of its pins. Its lower bank stands 0.192 um lower, for the gap between the stacked banks, so 57 of its 66 ``desc_*`` pins stand 0.048 to 0.192 um lower than at ``8066219``. The top's ``desc_*`` pins follow them in the files written from the build of ``6554d1d``.
 
 ``flow/pin_order.tcl`` writes a level's file from ``$BUILD_DIR/final.odb`` and fails when a port has no pin shape, more than one, or one off the die edge. ``PIN_SOURCE`` names the database in the file's first line and ``REVISION`` the revision, if any. ``FAULT=1`` (a pin moved 1 um off its edge) or ``FAULT=2`` (a pin shape removed) must make it fail.
 
