@@ -58,6 +58,15 @@ The worst flat setup path at ``886eaa8`` starts at ``ret3_data[109]``. Its input
      revision, flat setup at SS: -8.0 ps, TNS -13.3 ps   [-10.1 ps, TNS -39.3 ps]
      revision, flat hold at FF:  -7.1 ps, TNS -155.4 ps  [the same]
 
-The return inputs into the slices still miss setup in the flat design. The worst path crosses 94 ps of the top (port buffer and 42.9 ps of wire, 132.9 ps of slew at the slice's pin) and two of the slice's hold delay cells (160.5 and 132.0 ps). It is captured by a register of the slice's gated beat clock at 571.7 ps, 83 ps before the reference. The slice's own run sees its pin driven with a BUFx2's slew, and the top's run sees the slice's timing view, so neither shows the slew at the pin. The fix is not made here. The likely ones are a stronger drive or a repeater on these top nets, or a return budget in the slice that allows for the slew.
+The return inputs into the slices still miss setup in the flat design. The worst path crosses 94 ps of the top (port buffer and 42.9 ps of wire, 132.9 ps of slew at the slice's pin) and two of the slice's hold delay cells (160.5 and 132.0 ps). It is captured by a register of the slice's gated beat clock at 571.7 ps, 83 ps before the reference. The slice's own run sees its pin driven with a BUFx2's slew, and the top's run sees the slice's timing view, so neither shows the slew at the pin. Two trials in the flat session of ``f7f5eba`` (in memory, nothing written back) point to the fix:
+
+.. code-block:: text
+
+   slow corner, the top's 556 return port buffers (all BUFx6f) resized, wires as extracted:
+     BUFx12f: setup WNS -20.3 ps, TNS -269.9 ps
+     BUFx16f: setup WNS -23.6 ps, TNS -400.7 ps (the larger input pin slows the port, and the slice's first hold cell gains delay)
+   fast corner, hold from every return port: worst +37.4 ps, ret3_tag[4] into u_slice3/u_writer/beat_tag[4]_reg, through one hold cell
+
+A stronger driver does not help, because the 42.9 ps of wire sets the slew at the slice's pin. At the fast corner the return inputs hold by 37 ps or more in the flat design, so the slice's hold cells on them are more than the flat design needs there. The fix is not made here. The likely ones are a slice revision that takes the second hold cell off the return data inputs, under a hold budget drawn from the flat figures, or repeaters on the top's return nets.
 
 ``.ci/run`` from a fresh clone of ``aa07281`` with an empty home folder ended without error in 11 minutes 19 seconds. The commits after it change only this record, the README and the pending rows.
