@@ -64,7 +64,7 @@ The return inputs into the slices still miss setup in the flat design. The worst
 
    slow corner, the top's 556 return port buffers (all BUFx6f) resized, wires as extracted:
      BUFx12f: setup WNS -20.3 ps, TNS -269.9 ps
-     BUFx16f: setup WNS -23.6 ps, TNS -400.7 ps (the larger input pin slows the port, and the slice's first hold cell gains delay)
+     BUFx16f: setup WNS -23.6 ps, TNS -400.7 ps (the larger cell's input pin and its own delay take back what the sharper edge gains)
    fast corner, hold from every return port: worst +37.4 ps, ret3_tag[4] into u_slice3/u_writer/beat_tag[4]_reg, through one hold cell
 
 A stronger driver does not help, because the 42.9 ps of wire sets the slew at the slice's pin. At the fast corner the return inputs hold by 37 ps or more in the flat design, so the slice's hold cells on them are more than the flat design needs there. The fix is not made here. The likely ones are a slice revision that takes the second hold cell off the return data inputs, under a hold budget drawn from the flat figures, or repeaters on the top's return nets.
