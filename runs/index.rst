@@ -140,6 +140,10 @@ slew, whole         886eaa8, 32    germander_pa sign-off      +2.6       0      
 slew, revision      886eaa8, 32    germander_pa sign-off      +5.2       0        +4.2    0       n/a
 window, whole       89ea47b, 32    germander_pa sign-off      +2.6       0        +3.9    0       n/a
 window, revision    89ea47b, 32    germander_pa sign-off      +5.2       0        +4.2    0       n/a
+window, whole       9cbceb4, 32    pa_slice     sign-off      +12.4      0        +4.5    0       n/a
+window, whole       9cbceb4, 32    pa_reorder   sign-off      +50.4      0        +3.4    0       n/a
+window, revision    9cbceb4, 32    pa_slice     sign-off      +6.3       0        +3.3    0       n/a
+window, revision    9cbceb4, 32    pa_reorder   sign-off      +19.3      0        +4.6    0       n/a
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
@@ -176,4 +180,4 @@ The rows marked "framing" are from the record "The return framing repair, and th
 
 The rows marked "gate" and "slew" are from the record "Slew at the top's load pins, and the slice revision's beat gate enable". The gate row is the slice revision's whole run after the gate enable step. The top's slew rows are on the routed top of the build of ``6554d1d``, with the flow of ``886eaa8``: the repair row is the slew step's own timing of the repaired top after the repair's reroute of its changed nets (hold at the fast corner), the sizing row the final stage's timing after the slew step and two threshold swaps, the whole row sign-off's own slack, and the revision row the top's ECO revision's whole run, built at ``886eaa8`` on that top and the partitions' revisions.
 
-The rows marked "window" are from the record "The sustained throughput window, and the flat checks' order of parasitics and constraints": the whole runs of the top and its revision on the layouts of ``886eaa8``, run again with the bench's new throughput window. The base ends SIGNOFF OPEN and the revision SIGNOFF OPEN, both only on the ``tool:`` port buffer row and the list mesh goal (666).
+The rows marked "window" are from the record "The sustained throughput window, and the flat checks' order of parasitics and constraints": the whole runs of the top and its revision on the layouts of ``886eaa8``, run again with the bench's new throughput window. The top's base and revision end SIGNOFF OPEN, both only on the ``tool:`` port buffer row and the list mesh goal (666). The partitions' whole runs at ``9cbceb4``, on their unchanged layouts, and those of their revisions end SIGNOFF PASS.

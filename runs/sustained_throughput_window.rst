@@ -41,6 +41,15 @@ The whole runs of the top and its revision were run again at ``89ea47b``, on the
    germander_pa_eco  SIGNOFF OPEN, 29 passed; open: electrical (tool: port buffer row), goals (list mesh 666)
                      setup +5.2 ps, hold +4.2 ps, power 154.29 mW, 0.64% of cells changed
 
+The partitions and their revisions were run again at ``9cbceb4`` on their unchanged layouts, side by side (``-j 4`` for the slices, ``-j 3`` for the reorders), in 21 to 26 minutes:
+
+.. code-block:: text
+
+   pa_slice        SIGNOFF PASS, 29 passed, +12.4 / +4.5 ps, IR 0.47%, 31.29 mW, record passes
+   pa_reorder      SIGNOFF PASS, 29 passed, +50.4 / +3.4 ps, IR 0.33%, 12.75 mW
+   pa_slice_eco    SIGNOFF PASS, 30 passed, +6.3 / +3.3 ps, 0.48% of cells changed
+   pa_reorder_eco  SIGNOFF PASS, 30 passed, +19.3 / +4.6 ps, 0.02% of cells changed
+
 The top's base run had ended SIGNOFF FAIL at ``886eaa8`` only on the slew row removed since. Gate-level simulation and mutants passed with the longer list mesh. The ``tool:`` port buffer rows list the same 2,194 ports as before.
 
 The flat checks' order of parasitics and constraints

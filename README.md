@@ -4,7 +4,7 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 
 ![Routed top level of the build of commit 886eaa8: the reorder and four slices in one row above the spine, whose wiring is densest in the crossbar near the middle; return links enter at the south, setup links leave at the north](runs/germander_pa_routed_886eaa8.png)
 
-**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze was at commit `2b43d95`; the RTL changed once since, at `275185a`, where the slice's return writer counts the beats of a vertex whose fourth beat has `retN_last` clear up to the next beat with it set as one dropped vertex (record "The return framing repair, and the layout run that carries it"). The die outline is 527.04 x 257.04 um (2.05:1) and the partition outlines are those declared at the freeze (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every level was built from an empty build folder with the repaired RTL and the flow of `6554d1d`; the top's repair after routing, its slew step and its final stage were run again on that build's routed top with the flow of `886eaa8`, and every figure below comes from that build unless it names another commit. The slice and the reorder end their whole runs SIGNOFF PASS (slice +12.4 / +4.5 ps, reorder +50.4 / +3.4 ps). The top's whole run at `89ea47b` on that layout ends SIGNOFF OPEN with 28 passed, DRC clean on 276 of 1,378 windows among them: slack (setup +2.6 ps, hold +3.9 ps at FF), clocks and slew at every pin and corner pass, and it is open only on the `tool:` port buffer row and the list mesh goal (see the throughput row). The slice's ECO revision ends SIGNOFF PASS at `fd2d182` (+6.3 / +3.3 ps, 0.48% of cells changed) and the reorder's at `ba0c24b` (+19.3 / +4.6 ps, 0.02%). The top's ECO revision, built at `886eaa8` on that top and the partitions' revisions, ends its whole run at `89ea47b` SIGNOFF OPEN with 29 passed and nothing failed (+5.2 / +4.2 ps, 0.64% of the base's cells changed), open only on the `tool:` port buffer row and the list mesh goal. `make checks` at `f7f5eba` fails on flat timing (setup -23.4 ps at the slow corner on the return links into the slices, hold -8.3 ps at the fast corner from a slice into the crossbar) and core skew (156.5 ps at the slow corner, all of it the top's own registers), and passes its six other checks. The open items stand in `signoff/pending`. The top's slew step (`flow/eco_slew.tcl`) now follows its repair after routing and sizes the drivers of the nets over 290 ps, buffering again only the few whose wire sets the slew; the earlier version, which buffered 314 nets ahead of the repair, left a crossbar that the router no longer closed (record "Slew at the top's load pins, and the slice revision's beat gate enable").
+**Status.** The design is not signed off, and release 1.0 is not declared. RTL freeze was at commit `2b43d95`; the RTL changed once since, at `275185a`, where the slice's return writer counts the beats of a vertex whose fourth beat has `retN_last` clear up to the next beat with it set as one dropped vertex (record "The return framing repair, and the layout run that carries it"). The die outline is 527.04 x 257.04 um (2.05:1) and the partition outlines are those declared at the freeze (slice 111.024 x 169.56 um, reorder 46.656 x 169.56 um), which the floorplan scripts hold. Every level was built from an empty build folder with the repaired RTL and the flow of `6554d1d`; the top's repair after routing, its slew step and its final stage were run again on that build's routed top with the flow of `886eaa8`, and every figure below comes from that build unless it names another commit. The slice and the reorder end their whole runs SIGNOFF PASS, again at `9cbceb4` with the bench's current throughput window (slice +12.4 / +4.5 ps, reorder +50.4 / +3.4 ps). The top's whole run at `89ea47b` on that layout ends SIGNOFF OPEN with 28 passed, DRC clean on 276 of 1,378 windows among them: slack (setup +2.6 ps, hold +3.9 ps at FF), clocks and slew at every pin and corner pass, and it is open only on the `tool:` port buffer row and the list mesh goal (see the throughput row). The slice's ECO revision (built at `fd2d182`) ends SIGNOFF PASS (+6.3 / +3.3 ps, 0.48% of cells changed) and the reorder's (built at `ba0c24b`) too (+19.3 / +4.6 ps, 0.02%), both again at `9cbceb4`. The top's ECO revision, built at `886eaa8` on that top and the partitions' revisions, ends its whole run at `89ea47b` SIGNOFF OPEN with 29 passed and nothing failed (+5.2 / +4.2 ps, 0.64% of the base's cells changed), open only on the `tool:` port buffer row and the list mesh goal. `make checks` at `f7f5eba` fails on flat timing (setup -23.4 ps at the slow corner on the return links into the slices, hold -8.3 ps at the fast corner from a slice into the crossbar) and core skew (156.5 ps at the slow corner, all of it the top's own registers), and passes its six other checks. The open items stand in `signoff/pending`. The top's slew step (`flow/eco_slew.tcl`) now follows its repair after routing and sizes the drivers of the nets over 290 ps, buffering again only the few whose wire sets the slew; the earlier version, which buffered 314 nets ahead of the repair, left a crossbar that the router no longer closed (record "Slew at the top's load pins, and the slice revision's beat gate enable").
 
 ## Targets and results
 
@@ -39,14 +39,14 @@ The size is over the requirement's estimate at every window depth tried (32, 64 
 
 | Level | Revision | Commit | Verdict | Passed | Open or failed |
 |---|---|---|---|---|---|
-| `pa_slice` | base | `6554d1d` (build: every stage from an empty folder, RTL of `275185a`) | SIGNOFF PASS | 28: every check that applies, among them slack (+12.4 / +4.5 ps), electrical, clocks, routing, DRC (41 of 204 windows), LVS, equiv, rtl, gatesim, IR 0.48%, power 31.3 mW, bench, coverage, mutants | none |
-| `pa_reorder` | base | `6554d1d` (build: every stage from an empty folder) | SIGNOFF PASS | 28: every check that applies, among them slack (+50.4 / +3.4 ps), electrical, clocks, routing, DRC (36 of 85 windows), LVS, equiv, rtl, IR 0.33%, power 12.8 mW, bench, coverage, mutants | none |
+| `pa_slice` | base | `9cbceb4` (build: every stage from an empty folder at `6554d1d`, RTL of `275185a`) | SIGNOFF PASS | 29: every check that applies, among them slack (+12.4 / +4.5 ps), electrical, clocks, routing, DRC (41 of 204 windows), LVS, equiv, rtl, gatesim, IR 0.48%, power 31.3 mW, bench, coverage, mutants | none |
+| `pa_reorder` | base | `9cbceb4` (build: every stage from an empty folder at `6554d1d`) | SIGNOFF PASS | 29: every check that applies, among them slack (+50.4 / +3.4 ps), electrical, clocks, routing, DRC (36 of 85 windows), LVS, equiv, rtl, IR 0.33%, power 12.8 mW, bench, coverage, mutants | none |
 | `germander_pa` | base | `89ea47b` (build: every stage from an empty folder with the flow of `6554d1d`; repair after routing, slew step and final stage again with the flow of `886eaa8`) | SIGNOFF OPEN (28 passed) | lock, size, placement, structure, design, grid, equiv, parasitics, slack (+2.6 / +3.9 ps, every corner and both modes), power (154.2 mW), corners, macros, rtl, coverage, exceptions, clocks, constrained, sdc, ir (1.58%), lvs, routing, gatesim, mutants (no survivor), DRC (276 of 1,378 windows), levels, crossings, bench, record; slew met at every pin and corner | electrical: the `tool:` port buffer row; goals: the list mesh, 666 (pending row) |
-| `pa_slice` | ECO | `fd2d182` (build: gate enable step, revision repair and whole reroute on the base of `6554d1d`, flow of `82e9225`) | SIGNOFF PASS | 29: every check that applies, among them frozen, equiv, rtl, slack (+6.3 / +3.3 ps), electrical, clocks, DRC, LVS, gatesim, mutants, the 3% goal (0.48%) | none (at `2a07f14`, before the step: -2.6 ps setup at SS) |
-| `pa_reorder` | ECO | `ba0c24b` (build: revision repair and whole reroute on the base of `6554d1d`) | SIGNOFF PASS | 29: every check that applies, among them frozen, equiv, rtl, slack (+19.3 / +4.6 ps), electrical, DRC, LVS, the 3% goal (0.02%: 5 added, 1 resized) | none |
+| `pa_slice` | ECO | `9cbceb4` (build at `fd2d182`: gate enable step, revision repair and whole reroute on the base of `6554d1d`, flow of `82e9225`) | SIGNOFF PASS | 30: every check that applies, among them frozen, equiv, rtl, slack (+6.3 / +3.3 ps), electrical, clocks, DRC, LVS, gatesim, mutants, the 3% goal (0.48%) | none (at `2a07f14`, before the step: -2.6 ps setup at SS) |
+| `pa_reorder` | ECO | `9cbceb4` (build at `ba0c24b`: revision repair and whole reroute on the base of `6554d1d`) | SIGNOFF PASS | 30: every check that applies, among them frozen, equiv, rtl, slack (+19.3 / +4.6 ps), electrical, DRC, LVS, the 3% goal (0.02%: 5 added, 1 resized) | none |
 | `germander_pa` | ECO | `89ea47b` (build: the return link move, revision repair and slew step at `886eaa8` on the top's base of `886eaa8`, with the partitions' revisions of `fd2d182` and `ba0c24b`) | SIGNOFF OPEN (29 passed) | every check that applies, among them frozen (the 140 `ret3_` pins), equiv, rtl, slack (+5.2 / +4.2 ps), clocks, electrical slew, DRC (276 of 1,378 windows), LVS, IR 1.58%, gatesim, mutants, the 3% goal (0.64%) | electrical: the `tool:` port buffer row; goals: the list mesh, 666 (pending rows) |
 
-The check lines are in `runs/pa_slice_signoff_6554d1d.txt`, `runs/pa_reorder_signoff_6554d1d.txt`, `runs/germander_pa_signoff_89ea47b.txt`, `runs/germander_pa_eco_signoff_89ea47b.txt`, `runs/pa_slice_eco_signoff_fd2d182.txt` and `runs/pa_reorder_eco_signoff_ba0c24b.txt`; the earlier runs' excerpts stay beside them (those of `e6c4ae0` and before are of the RTL before the return framing repair). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it (2,194 of 2,194 at `f7f5eba`); the row was tried again in the whole runs of the top and its revision at `89ea47b`, with the same 2,194 ports. Only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links have a port buffer at their pin.
+The check lines are in `runs/pa_slice_signoff_9cbceb4.txt`, `runs/pa_reorder_signoff_9cbceb4.txt`, `runs/germander_pa_signoff_89ea47b.txt`, `runs/germander_pa_eco_signoff_89ea47b.txt`, `runs/pa_slice_eco_signoff_9cbceb4.txt` and `runs/pa_reorder_eco_signoff_9cbceb4.txt`; the earlier runs' excerpts stay beside them (those of `e6c4ae0` and before are of the RTL before the return framing repair). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it (2,194 of 2,194 at `f7f5eba`); the row was tried again in the whole runs of the top and its revision at `89ea47b`, with the same 2,194 ports. Only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links have a port buffer at their pin.
 
 The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. The flat checks read the parasitics, then the top's SDC, then the parasitics again, as sign-off does, and name the register from which the port budgets count. At commit `f7f5eba` (`runs/checks_f7f5eba.txt`, the build of `6554d1d` with the top's repair, slew step and final stage of `886eaa8`) flat timing (setup -23.4 ps at the slow corner, hold +0.5 ps there and -8.3 ps at the fast corner) and core skew (156.5 ps slow, 133.0 ps fast) fail, and SLVT share, utilization, channels, port buffers (2,194 of 2,194), scan shift (14 chains) and four-state pass. `make checks-faults` at `f7f5eba` (`runs/checks_faults_f7f5eba.txt`) saw each of the nine checks fail on its spoiled input, and passed. `make checks-revision` at `f7f5eba` (`runs/checks_revision_f7f5eba.txt`) fails on the revision's flat timing (setup -8.0 ps at the slow corner into `u_slice3`, hold -7.1 ps at the fast corner into the port `setup3_valid`) and core skew (156.3 ps slow, 132.7 ps fast), and passes its frozen macro check.
 
@@ -59,8 +59,8 @@ Known weak points: the flow's sessions load the slow and fast corners together a
 | Trial netlist: specification, models, RTL, bench, constraints and flow through placement | resolved; the size estimate is missed at every window depth (see the synthesis record) |
 | Cases from a second review of the plan | resolved; each has its bench case or run, listed in the design review table as R13 to R16 |
 | First full pass: scan, clock trees, routing, GDS, whole sign-off, RTL freeze | resolved at `8066219` |
-| Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: slice and reorder pass at `6554d1d`; the top's whole run at `89ea47b` ends SIGNOFF OPEN, only on the `tool:` port buffer row and the list mesh goal; `make checks` at `f7f5eba` fails on flat timing (-23.4 ps setup at SS, -8.3 ps hold at FF) and core skew (156.5 ps) |
-| Late change: the ECO revision of every level, hand-off and release 1.0 | open: on this build the reorder's revision passes (`ba0c24b`) and the slice's passes (`fd2d182`); the top's revision ends SIGNOFF OPEN at `89ea47b`, only on the `tool:` port buffer row and the list mesh goal; release 1.0 is not declared |
+| Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: slice and reorder pass at `9cbceb4` (built at `6554d1d`); the top's whole run at `89ea47b` ends SIGNOFF OPEN, only on the `tool:` port buffer row and the list mesh goal; `make checks` at `f7f5eba` fails on flat timing (-23.4 ps setup at SS, -8.3 ps hold at FF) and core skew (156.5 ps) |
+| Late change: the ECO revision of every level, hand-off and release 1.0 | open: on this build the reorder's revision (built at `ba0c24b`) and the slice's (built at `fd2d182`) pass at `9cbceb4`; the top's revision ends SIGNOFF OPEN at `89ea47b`, only on the `tool:` port buffer row and the list mesh goal; release 1.0 is not declared |
 | Return framing: the beats after a fourth beat with `retN_last` clear belong to the dropped vertex | resolved: RTL and bench case at `275185a` (the case fails before the repair and passes after it); every level laid out again with it and signed off again: slice and reorder SIGNOFF PASS at `6554d1d`, the top at `886eaa8` failing only on the removed slew row, the `tool:` port buffer row and the list mesh goal; the slice's revision SIGNOFF PASS at `fd2d182`, the reorder's at `ba0c24b`, the top's revision SIGNOFF OPEN at `886eaa8` only on the `tool:` row and the list mesh goal; `make checks` and `make checks-revision` fail on flat timing and core skew, which stay open under closure; no ECO script or metal patch of the framing repair is left over, since every level was laid out again |
 | List mesh held to one triangle per cycle | resolved as a listed miss: the limit is in the top's locked limits, the interface defines the list mesh, and the sustained 666 triangles per 1,000 cycles stands in pending rows for the top and its revision |
 | Interface description and specification: a false sentence and eight missing rules | resolved at `5497baa` |
