@@ -45,7 +45,7 @@ The partitions and their revisions were run again at ``9cbceb4`` on their unchan
 
 .. code-block:: text
 
-   pa_slice        SIGNOFF PASS, 29 passed, +12.4 / +4.5 ps, IR 0.47%, 31.29 mW, record passes
+   pa_slice        SIGNOFF PASS, 29 passed, +12.4 / +4.5 ps, IR 0.48%, 31.29 mW, record passes
    pa_reorder      SIGNOFF PASS, 29 passed, +50.4 / +3.4 ps, IR 0.33%, 12.75 mW
    pa_slice_eco    SIGNOFF PASS, 30 passed, +6.3 / +3.3 ps, 0.48% of cells changed
    pa_reorder_eco  SIGNOFF PASS, 30 passed, +19.3 / +4.6 ps, 0.02% of cells changed
