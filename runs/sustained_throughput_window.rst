@@ -78,4 +78,4 @@ The return inputs into the slices still miss setup in the flat design. The worst
 
 A stronger driver does not help, because the 42.9 ps of wire sets the slew at the slice's pin. At the fast corner the return inputs hold by 37 ps or more in the flat design, so the slice's hold cells on them are more than the flat design needs there. The fix is not made here. The likely ones are a slice revision that takes the second hold cell off the return data inputs, under a hold budget drawn from the flat figures, or repeaters on the top's return nets.
 
-``.ci/run`` from a fresh clone of ``aa07281`` with an empty home folder ended without error in 11 minutes 19 seconds. The commits after it change only this record, the README and the pending rows.
+``.ci/run`` from a fresh clone with an empty home folder ended without error at ``aa07281`` (11 minutes 19 seconds) and at ``c910273`` (10 minutes 42 seconds). The commit after it changes only this record.
