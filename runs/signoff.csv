@@ -1,9 +1,9 @@
 name,figure,value
-germander_pa,bench_cycles,4049
-germander_pa,bench_list_triangles_per_kcycle,666
-germander_pa,bench_steady_end_ns,2857.5
-germander_pa,bench_steady_start_ns,753.5
-germander_pa,bench_triangles_per_kcycle,1147
+germander_pa,bench_cycles,4019
+germander_pa,bench_list_triangles_per_kcycle,658
+germander_pa,bench_steady_end_ns,2828.5
+germander_pa,bench_steady_start_ns,732.5
+germander_pa,bench_triangles_per_kcycle,1150
 germander_pa,cell_area_um2,5204.94
 germander_pa,core_area_um2,133671
 germander_pa,die_area_um2,135470
@@ -17,11 +17,11 @@ germander_pa,setup_slack_ns,0.002556
 germander_pa,synth_cells,24100
 germander_pa,timed_endpoints,33582
 germander_pa,wire_length_um,975006
-germander_pa_eco,bench_cycles,4049
-germander_pa_eco,bench_list_triangles_per_kcycle,666
-germander_pa_eco,bench_steady_end_ns,2857.5
-germander_pa_eco,bench_steady_start_ns,753.5
-germander_pa_eco,bench_triangles_per_kcycle,1147
+germander_pa_eco,bench_cycles,4019
+germander_pa_eco,bench_list_triangles_per_kcycle,658
+germander_pa_eco,bench_steady_end_ns,2828.5
+germander_pa_eco,bench_steady_start_ns,732.5
+germander_pa_eco,bench_triangles_per_kcycle,1150
 germander_pa_eco,cell_area_um2,5213.56
 germander_pa_eco,core_area_um2,133671
 germander_pa_eco,die_area_um2,135470
@@ -36,11 +36,11 @@ germander_pa_eco,setup_slack_ns,0.005199
 germander_pa_eco,synth_cells,24100
 germander_pa_eco,timed_endpoints,33582
 germander_pa_eco,wire_length_um,974413
-pa_reorder,bench_cycles,4049
-pa_reorder,bench_list_triangles_per_kcycle,666
-pa_reorder,bench_steady_end_ns,2857.5
-pa_reorder,bench_steady_start_ns,753.5
-pa_reorder,bench_triangles_per_kcycle,1147
+pa_reorder,bench_cycles,4019
+pa_reorder,bench_list_triangles_per_kcycle,658
+pa_reorder,bench_steady_end_ns,2828.5
+pa_reorder,bench_steady_start_ns,732.5
+pa_reorder,bench_triangles_per_kcycle,1150
 pa_reorder,cell_area_um2,3866.31
 pa_reorder,core_area_um2,7678.64
 pa_reorder,die_area_um2,7910.99
@@ -53,11 +53,11 @@ pa_reorder,setup_slack_ns,0.050413
 pa_reorder,synth_cells,19041
 pa_reorder,timed_endpoints,22740
 pa_reorder,wire_length_um,149474
-pa_reorder_eco,bench_cycles,4049
-pa_reorder_eco,bench_list_triangles_per_kcycle,666
-pa_reorder_eco,bench_steady_end_ns,2857.5
-pa_reorder_eco,bench_steady_start_ns,753.5
-pa_reorder_eco,bench_triangles_per_kcycle,1147
+pa_reorder_eco,bench_cycles,4019
+pa_reorder_eco,bench_list_triangles_per_kcycle,658
+pa_reorder_eco,bench_steady_end_ns,2828.5
+pa_reorder_eco,bench_steady_start_ns,732.5
+pa_reorder_eco,bench_triangles_per_kcycle,1150
 pa_reorder_eco,cell_area_um2,3866.82
 pa_reorder_eco,core_area_um2,7678.64
 pa_reorder_eco,die_area_um2,7910.99
@@ -71,11 +71,11 @@ pa_reorder_eco,setup_slack_ns,0.019279
 pa_reorder_eco,synth_cells,19041
 pa_reorder_eco,timed_endpoints,22740
 pa_reorder_eco,wire_length_um,149491
-pa_slice,bench_cycles,4049
-pa_slice,bench_list_triangles_per_kcycle,666
-pa_slice,bench_steady_end_ns,2857.5
-pa_slice,bench_steady_start_ns,753.5
-pa_slice,bench_triangles_per_kcycle,1147
+pa_slice,bench_cycles,4019
+pa_slice,bench_list_triangles_per_kcycle,658
+pa_slice,bench_steady_end_ns,2828.5
+pa_slice,bench_steady_start_ns,732.5
+pa_slice,bench_triangles_per_kcycle,1150
 pa_slice,cell_area_um2,7396.99
 pa_slice,core_area_um2,18523.4
 pa_slice,die_area_um2,18825.2
@@ -88,11 +88,11 @@ pa_slice,setup_slack_ns,0.012442
 pa_slice,synth_cells,32119
 pa_slice,timed_endpoints,53226
 pa_slice,wire_length_um,355199
-pa_slice_eco,bench_cycles,4049
-pa_slice_eco,bench_list_triangles_per_kcycle,666
-pa_slice_eco,bench_steady_end_ns,2857.5
-pa_slice_eco,bench_steady_start_ns,753.5
-pa_slice_eco,bench_triangles_per_kcycle,1147
+pa_slice_eco,bench_cycles,4019
+pa_slice_eco,bench_list_triangles_per_kcycle,658
+pa_slice_eco,bench_steady_end_ns,2828.5
+pa_slice_eco,bench_steady_start_ns,732.5
+pa_slice_eco,bench_triangles_per_kcycle,1150
 pa_slice_eco,cell_area_um2,7399.28
 pa_slice_eco,core_area_um2,18523.4
 pa_slice_eco,die_area_um2,18825.2

@@ -1318,12 +1318,16 @@ module germander_pa_tb;
     end
   endfunction
 
-  // send a tube of 16-vertex rings, one ring per batch, clusters in turn
+  // Send a tube of 16-vertex rings, one ring per batch, clusters in turn. Every batch, the first
+  // too, is the band between the previous ring and its own with refs_prev set; the first batch's
+  // entries that name the batch before give vertices of unspecified value. Each batch's returns
+  // are offered from the cycle after its last descriptor beat is taken, as fast as the link takes
+  // them, and all four setup links are ready.
   task automatic run_tube(int count, bit as_list, string figure);
     gen.junk = 1'b0;
     gen.next_seq = 16'h0100;
-    ret_latency_min = 30;
-    ret_latency_max = 30;
+    ret_latency_min = 0;
+    ret_latency_max = 0;
     ret_mix = 1'b0;
     set_ready_all(100, 0, 1);
     steady_from_batch = 16;
@@ -1331,8 +1335,7 @@ module germander_pa_tb;
     steady_min_batches = 24;
     steady_closed = 1'b0;
     last_descriptor_cycle = 0;
-    push(gen.ring_batch(0, as_list));
-    for (int ring = 1; ring < count; ring++) begin
+    for (int ring = 0; ring < count; ring++) begin
       push(gen.tube_batch(ring % LINKS, as_list));
     end
     wait_drained("tube");

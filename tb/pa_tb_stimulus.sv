@@ -138,19 +138,6 @@ package pa_tb_stimulus;
       last = batch;
     endfunction
 
-    // build the first ring alone, as a strip of 14 triangles
-    function pa_batch ring_batch(int cluster_number, bit as_list);
-      pa_batch batch;
-      logic [15:0] strip[$];
-      for (int vertex = 0; vertex < 16; vertex++) begin
-        strip.push_back(16'(vertex));
-      end
-      batch = start(cluster_number, 16, as_list ? TYPE_LIST : TYPE_STRIP, 1'b0);
-      fill(batch, strip, as_list);
-      finish(batch);
-      return batch;
-    endfunction
-
     // build the band between the previous ring and this one, 32 triangles
     function pa_batch tube_batch(int cluster_number, bit as_list);
       pa_batch batch;
