@@ -126,7 +126,7 @@ eco_route = $(if $(filter germander_pa,$(1)),changed,whole)
 eco_sdc = $(if $(filter pa_reorder,$(1)),constraints/$(1)_eco_func.sdc)
 # The top's ECO reads the routed partitions' views, in place of the clock-tree-stage views that it
 # was routed against. After its repair the top sizes the drivers whose routes take a load pin over
-# the slew limit (flow/eco_slew.tcl): the repair's database is kept as 6_eco_repair.odb, and the
+# the slew limit and repairs hold on the paths that the partitions launch (flow/eco_slew.tcl): the repair's database is kept as 6_eco_repair.odb, and the
 # slew step writes 6_eco.odb from it and routes the nets of the cells that it added or resized.
 eco_slew_script = $(if $(filter germander_pa,$(1)),flow/eco_slew.tcl)
 eco_slew_run = $(if $(filter germander_pa,$(1)),&& mv $(3)/6_eco.odb $(3)/6_eco_repair.odb && $(2) SLEW_INPUT=$(3)/6_eco_repair.odb SLEW_OUTPUT=$(3)/6_eco.odb openroad -exit -no_init -threads $(THREADS) -log $(3)/eco_slew.log flow/eco_slew.tcl)
@@ -142,13 +142,17 @@ final_outputs = $(addprefix $(BUILD)/$(1)/final.,odb def v spef gds)
 partition_gds = $(if $(filter germander_pa,$(1)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds))
 
 # The last setup misses that the repair's reroute leaves are recovered first by threshold swaps alone
-# (flow/eco_trim.tcl), which route nothing again.
+# (flow/eco_trim.tcl), which route nothing again. The slice then takes the delay cells on its return
+# and reset inputs to SLVT where its hold allows (flow/eco_input_cells.tcl), for the setup that those
+# inputs lose behind the top's port buffers and wires, which the slice alone does not see.
+input_cells_script = $(if $(filter pa_slice,$(1)),flow/eco_input_cells.tcl)
+input_cells_run = $(if $(filter pa_slice,$(1)),$(2) openroad -exit -no_init -threads $(THREADS) -log $(3)/eco_input_cells.log flow/eco_input_cells.tcl &&)
 $(addprefix final-,$(LEVELS)): final-%: eco-%
 	@$(STAGE) $(BUILD)/$*/final.stamp \
-	  --inputs $(call flow_inputs,$*) $(call eco_sdc,$*) flow/eco_trim.tcl flow/final.tcl flow/stream.sh $(BUILD)/$*/6_eco.odb $(call views,$*) $(call partition_gds,$*) \
+	  --inputs $(call flow_inputs,$*) $(call eco_sdc,$*) flow/eco_trim.tcl $(call input_cells_script,$*) flow/final.tcl flow/stream.sh $(BUILD)/$*/6_eco.odb $(call views,$*) $(call partition_gds,$*) \
 	  --outputs $(BUILD)/$*/6_1_trim.odb $(call final_outputs,$*) \
 	  --settings LEVEL=$* \
-	  -- sh -c '$(call stage_env,$*) $(call openroad_run,$*,eco_trim,eco_trim) && $(call stage_env,$*) $(call openroad_run,$*,final,final) && $(call stage_env,$*) flow/stream.sh'
+	  -- sh -c '$(call stage_env,$*) $(call openroad_run,$*,eco_trim,eco_trim) && $(call input_cells_run,$*,$(call stage_env,$*),$(BUILD)/$*) $(call stage_env,$*) $(call openroad_run,$*,final,final) && $(call stage_env,$*) flow/stream.sh'
 
 # Write each level's views from its routed database, one corner a session
 # The top reads the partitions' views; the top's own views are for chip integration.
@@ -193,10 +197,10 @@ $(addprefix revision-,$(LEVELS)): revision-%: final-% $$(call revision_needs,$$*
 
 $(addprefix revision-final-,$(LEVELS)): revision-final-%: revision-%
 	@$(STAGE) $(REVISION_BUILD)/$*/final.stamp \
-	  --inputs $(call revision_inputs,$*) flow/eco_trim.tcl flow/final.tcl flow/stream.sh $(REVISION_BUILD)/$*/6_eco.odb $(call revision_views,$*) $(call revision_gds,$*) \
+	  --inputs $(call revision_inputs,$*) flow/eco_trim.tcl $(call input_cells_script,$*) flow/final.tcl flow/stream.sh $(REVISION_BUILD)/$*/6_eco.odb $(call revision_views,$*) $(call revision_gds,$*) \
 	  --outputs $(REVISION_BUILD)/$*/6_1_trim.odb $(addprefix $(REVISION_BUILD)/$*/final.,odb def v spef gds) \
 	  --settings LEVEL=$* REVISION=eco \
-	  -- sh -c '$(call revision_env,$*) openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$*/eco_trim.log flow/eco_trim.tcl && $(call revision_env,$*) openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$*/final.log flow/final.tcl && $(call revision_env,$*) flow/stream.sh'
+	  -- sh -c '$(call revision_env,$*) openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$*/eco_trim.log flow/eco_trim.tcl && $(call input_cells_run,$*,$(call revision_env,$*),$(REVISION_BUILD)/$*) $(call revision_env,$*) openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$*/final.log flow/final.tcl && $(call revision_env,$*) flow/stream.sh'
 
 revision_view_runs = $(foreach corner,$(view_corners),$(call revision_env,$(1)) CORNERS=$(corner) openroad -exit -no_init -threads $(THREADS) -log $(REVISION_BUILD)/$(1)/abstract_$(corner).log flow/abstract.tcl &&) true
 

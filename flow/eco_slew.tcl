@@ -1,4 +1,5 @@
-# Repair slew at the top's load pins after the repair after routing, by sizing the drivers
+# Repair slew at the top's load pins after the repair after routing, by sizing the drivers, and hold on
+# the paths that the partitions launch, as the flat netlist reads them
 
 source flow/common.tcl
 
@@ -325,6 +326,38 @@ puts [exec cat $report_dir/eco_slew.rpt]
 if {$dry} {
   exit
 }
+
+# Repair hold on the paths that the partitions launch, with their arcs read as the flat netlist reads them
+# A partition's view gives each output one clock-to-output arc, its late one, which the top's SDC
+# derates early by 0.95 for hold. At the fast corner of the build of flow commit 6554d1d the slice's
+# arc to read_data[403] was 247.8 ps at the top's load, where the slice's own early path is 232.1 ps:
+# the top read +4.8 ps of hold into u_crossbar/g_source[2].data[403]_reg where the flat netlist reads
+# -8.3 ps. Counted over the top with the partitions' arcs derated early by 0.90 instead, the worst hold
+# was -7.6 ps (TNS -155 ps) against the flat -8.3 ps (TNS -193 ps); by 0.92 it was -2.6 ps, by 0.89
+# -10.0 ps. So this step derates the partitions' arcs early by 0.90, repairs hold with the repair's
+# 4 ps of margin, setup kept, and gives the SDC's derate back.
+set partitions [get_cells -quiet {u_slice0 u_slice1 u_slice2 u_slice3 u_reorder}]
+if {[llength $partitions] != 5} {
+  error "slew $level: found [llength $partitions] of the five partition instances"
+}
+set partition_early 0.90
+set_timing_derate -early $partition_early -cell_delay $partitions
+foreach name [dict keys $clock_cells] {
+  set_dont_touch [get_cells $name]
+}
+set hold_before [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -scene $corner -min}]]
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin 4
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+set hold_after [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -scene $corner -min}]]
+set_timing_derate -early 0.95 -cell_delay $partitions
+set stream [open $report_dir/eco_slew.rpt a]
+puts $stream [format "hold with the partitions' arcs derated early by %.2f: %.1f ps before, %.1f ps after, %d hold buffers added" \
+  $partition_early $hold_before $hold_after $hold_buffers]
+close $stream
+puts [format "slew %s: hold with the partitions' arcs derated early by %.2f: %.1f ps before, %.1f ps after, %d hold buffers" \
+  $level $partition_early $hold_before $hold_after $hold_buffers]
+report_slack "hold repaired"
 
 # Legalize the new and resized cells only, one site clear on each side
 set locked {}
