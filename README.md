@@ -18,8 +18,8 @@ Germander-PA is the primitive assembler of one quarter of a desktop GPU. Four sh
 | Port budgets, ECO revision | 650, 500 and 450 ps | in the revision's SDC and its own port budget file, which its configuration reads before the locked limits; on the base's final databases of this build the slice's return inputs miss them by 104.8 ps before the revision's repair and by 2.6 ps in the revision's whole run at `2a07f14` (one endpoint); met since the gate enable step: the slice's revision +6.3 ps at `fd2d182`, the top's revision +5.2 ps at `886eaa8` | constraints document, revision sign-off runs |
 | `ret3_*` pins, ECO revision | lower half of the east edge | placed by `flow/eco_return_pins.tcl` between 2 and 84 um on the east edge (140 ports) in the top's revision at `886eaa8`, whose frozen check allows exactly those 140 pin changes; the pin order file was written from the build of `e6c4ae0` by the same script and not written again | pin order `doc/pins/germander_pa_eco.csv` |
 | ECO changes | at most 3% of the cells of each level | slice 0.48% in its revision's whole run at `fd2d182`; reorder 0.02% in its revision's whole run at `ba0c24b` (5 added and 1 resized by the repair); top 0.64% in its revision's whole run at `886eaa8`, as sign-off counts them (the return link move added 39 cells, the repair added 25 and resized 2, the slew step sized 9) | revision sign-off runs, repair stage |
-| Throughput, tube workload | at least 1,000 triangles per 1,000 cycles | 1,147 (bench run at `84ab8d6`; 128 batches, counted from the 16th batch that ends to the last that ends before the last descriptor is taken, 75 batches) | bench `test=workload` |
-| Throughput, list mesh | at least 1,000 triangles per 1,000 cycles | 666, missed (bench run at `84ab8d6`; 128 batches, counted from the 16th batch that ends to the last that ends before the last descriptor is taken, 90 batches): a list triangle costs three slice reads where a strip triangle costs one; pending row `germander_pa:goals:bench_list_triangles_per_kcycle`, and the same for the revision | bench `test=list_mesh` |
+| Throughput, tube workload | at least 1,000 triangles per 1,000 cycles | 1,150 (bench run at `3186f8e`; 128 batches, each a 34-entry band with `refs_prev` set, returns offered from the cycle after each batch's last descriptor beat, counted from the 16th batch that ends to the last that ends before the last descriptor is taken, 75 batches) | bench `test=workload` |
+| Throughput, list mesh | at least 1,000 triangles per 1,000 cycles | 658, missed (bench run at `3186f8e`; 128 batches, each a 96-entry band with `refs_prev` set, returns offered from the cycle after each batch's last descriptor beat, counted from the 16th batch that ends to the last that ends before the last descriptor is taken, 91 batches): a list triangle costs three slice reads where a strip triangle costs one; pending row `germander_pa:goals:bench_list_triangles_per_kcycle`, and the same for the revision | bench `test=list_mesh` |
 | Size | about 120,000 placed cells (estimate) | 220,511 placed cells in the build of `6554d1d`, taps and fill aside: slice 40,329 four times, reorder 25,212, top 33,983 (`make checks` at `cc97a0a`; the top's slew step adds 5 cells at `886eaa8`) | `checks/slvt_share.tcl` |
 | SRAMs | 18 | 16 vertex banks and 2 connectivity banks | floorplan check |
 | Partition utilization | 53% | 53.5% slice and 54.1% reorder at the floorplan, 61.0% and 64.6% in the final databases (`make checks` at `f7f5eba`) | `checks/utilization.tcl` |
@@ -40,17 +40,17 @@ The size is over the requirement's estimate at every window depth tried (32, 64 
 | Level | Revision | Commit | Verdict | Passed | Open or failed |
 |---|---|---|---|---|---|
 | `pa_slice` | base | `9cbceb4` (build: every stage from an empty folder at `6554d1d`, RTL of `275185a`) | SIGNOFF PASS | 29: every check that applies, among them slack (+12.4 / +4.5 ps), electrical, clocks, routing, DRC (41 of 204 windows), LVS, equiv, rtl, gatesim, IR 0.48%, power 31.3 mW, bench, coverage, mutants | none |
-| `pa_reorder` | base | `9cbceb4` (build: every stage from an empty folder at `6554d1d`) | SIGNOFF PASS | 29: every check that applies, among them slack (+50.4 / +3.4 ps), electrical, clocks, routing, DRC (36 of 85 windows), LVS, equiv, rtl, IR 0.33%, power 12.8 mW, bench, coverage, mutants | none |
-| `germander_pa` | base | `89ea47b` (build: every stage from an empty folder with the flow of `6554d1d`; repair after routing, slew step and final stage again with the flow of `886eaa8`) | SIGNOFF OPEN (28 passed) | lock, size, placement, structure, design, grid, equiv, parasitics, slack (+2.6 / +3.9 ps, every corner and both modes), power (154.2 mW), corners, macros, rtl, coverage, exceptions, clocks, constrained, sdc, ir (1.58%), lvs, routing, gatesim, mutants (no survivor), DRC (276 of 1,378 windows), levels, crossings, bench, record; slew met at every pin and corner | electrical: the `tool:` port buffer row; goals: the list mesh, 666 (pending row) |
-| `pa_slice` | ECO | `9cbceb4` (build at `fd2d182`: gate enable step, revision repair and whole reroute on the base of `6554d1d`, flow of `82e9225`) | SIGNOFF PASS | 30: every check that applies, among them frozen, equiv, rtl, slack (+6.3 / +3.3 ps), electrical, clocks, DRC, LVS, gatesim, mutants, the 3% goal (0.48%) | none (at `2a07f14`, before the step: -2.6 ps setup at SS) |
-| `pa_reorder` | ECO | `9cbceb4` (build at `ba0c24b`: revision repair and whole reroute on the base of `6554d1d`) | SIGNOFF PASS | 30: every check that applies, among them frozen, equiv, rtl, slack (+19.3 / +4.6 ps), electrical, DRC, LVS, the 3% goal (0.02%: 5 added, 1 resized) | none |
-| `germander_pa` | ECO | `89ea47b` (build: the return link move, revision repair and slew step at `886eaa8` on the top's base of `886eaa8`, with the partitions' revisions of `fd2d182` and `ba0c24b`) | SIGNOFF OPEN (29 passed) | every check that applies, among them frozen (the 140 `ret3_` pins), equiv, rtl, slack (+5.2 / +4.2 ps), clocks, electrical slew, DRC (276 of 1,378 windows), LVS, IR 1.58%, gatesim, mutants, the 3% goal (0.64%) | electrical: the `tool:` port buffer row; goals: the list mesh, 666 (pending rows) |
+| `pa_reorder` | base | `3186f8e` (build: every stage from an empty folder at `6554d1d`) | SIGNOFF PASS | 29: every check that applies, among them slack (+50.4 / +3.4 ps), electrical, clocks, routing, DRC (36 of 85 windows), LVS, equiv, rtl, IR 0.33%, power 12.8 mW, bench, coverage, mutants | none |
+| `germander_pa` | base | `3186f8e` (build: every stage from an empty folder with the flow of `6554d1d`; repair after routing, slew step and final stage again with the flow of `886eaa8`) | SIGNOFF OPEN (28 passed) | lock, size, placement, structure, design, grid, equiv, parasitics, slack (+2.6 / +3.9 ps, every corner and both modes), power (154.3 mW), corners, macros, rtl, coverage, exceptions, clocks, constrained, sdc, ir (1.58%), lvs, routing, gatesim, mutants (no survivor), DRC (276 of 1,378 windows), levels, crossings, bench, record; slew met at every pin and corner | electrical: the `tool:` port buffer row; goals: the list mesh, 658 (pending row) |
+| `pa_slice` | ECO | `3186f8e` (build at `fd2d182`: gate enable step, revision repair and whole reroute on the base of `6554d1d`, flow of `82e9225`) | SIGNOFF PASS | 30: every check that applies, among them frozen, equiv, rtl, slack (+6.3 / +3.3 ps), electrical, clocks, DRC, LVS, gatesim, mutants, the 3% goal (0.48%) | none (at `2a07f14`, before the step: -2.6 ps setup at SS) |
+| `pa_reorder` | ECO | `3186f8e` (build at `ba0c24b`: revision repair and whole reroute on the base of `6554d1d`) | SIGNOFF PASS | 30: every check that applies, among them frozen, equiv, rtl, slack (+19.3 / +4.6 ps), electrical, DRC, LVS, the 3% goal (0.02%: 5 added, 1 resized) | none |
+| `germander_pa` | ECO | `3186f8e` (build: the return link move, revision repair and slew step at `886eaa8` on the top's base of `886eaa8`, with the partitions' revisions of `fd2d182` and `ba0c24b`) | SIGNOFF OPEN (29 passed) | every check that applies, among them frozen (the 140 `ret3_` pins), equiv, rtl, slack (+5.2 / +4.2 ps), clocks, electrical slew, DRC (276 of 1,378 windows), LVS, IR 1.58%, gatesim, mutants, the 3% goal (0.64%) | electrical: the `tool:` port buffer row; goals: the list mesh, 658 (pending rows) |
 
-The check lines are in `runs/pa_slice_signoff_9cbceb4.txt`, `runs/pa_reorder_signoff_9cbceb4.txt`, `runs/germander_pa_signoff_89ea47b.txt`, `runs/germander_pa_eco_signoff_89ea47b.txt`, `runs/pa_slice_eco_signoff_9cbceb4.txt` and `runs/pa_reorder_eco_signoff_9cbceb4.txt`; the earlier runs' excerpts stay beside them (those of `e6c4ae0` and before are of the RTL before the return framing repair). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it (2,194 of 2,194 at `f7f5eba`); the row was tried again in the whole runs of the top and its revision at `89ea47b`, with the same 2,194 ports. Only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links have a port buffer at their pin.
+The check lines are in `runs/pa_slice_signoff_9cbceb4.txt`, `runs/pa_reorder_signoff_3186f8e.txt`, `runs/germander_pa_signoff_3186f8e.txt`, `runs/germander_pa_eco_signoff_3186f8e.txt`, `runs/pa_slice_eco_signoff_3186f8e.txt` and `runs/pa_reorder_eco_signoff_3186f8e.txt`; the earlier runs' excerpts stay beside them (those of `e6c4ae0` and before are of the RTL before the return framing repair). The port buffer item of the top's electrical check is a pending row that starts with `tool:`: the command reads each partition as a macro and cannot see the partition's own port buffer behind a link that abuts it, and `checks/port_buffers.tcl` stands in for it (2,194 of 2,194 at `f7f5eba`); the row was tried again in the whole runs of the top and its revision at `3186f8e`, with the same 2,194 ports. Only the 2,194 setup and descriptor ports that abut a partition pin stay in that row; the return and scan links have a port buffer at their pin.
 
 The project's own checks are in `checks/` and run by `make checks` (flat timing and core skew across the hierarchy at both corners, SLVT share, partition utilization, channel widths, the partitions' port buffers behind the top's links, a scan shift simulation through every chain and a four-state simulation in Icarus) and `make checks-revision` (the revision's flat timing and skew, and its macros against the base). `make checks-faults` runs each on a spoiled input and passes only if each fails. The flat checks read the parasitics, then the top's SDC, then the parasitics again, as sign-off does, and name the register from which the port budgets count. At commit `f7f5eba` (`runs/checks_f7f5eba.txt`, the build of `6554d1d` with the top's repair, slew step and final stage of `886eaa8`) flat timing (setup -23.4 ps at the slow corner, hold +0.5 ps there and -8.3 ps at the fast corner) and core skew (156.5 ps slow, 133.0 ps fast) fail, and SLVT share, utilization, channels, port buffers (2,194 of 2,194), scan shift (14 chains) and four-state pass. `make checks-faults` at `f7f5eba` (`runs/checks_faults_f7f5eba.txt`) saw each of the nine checks fail on its spoiled input, and passed. `make checks-revision` at `f7f5eba` (`runs/checks_revision_f7f5eba.txt`) fails on the revision's flat timing (setup -8.0 ps at the slow corner into `u_slice3`, hold -7.1 ps at the fast corner into the port `setup3_valid`) and core skew (156.3 ps slow, 132.7 ps fast), and passes its frozen macro check.
 
-Known weak points: the flow's sessions load the slow and fast corners together and so choose one budget reference register for both (the register whose larger offset from the two corners' means is least), while sign-off times one corner a run with that corner's own reference; at the top no register lies within 44.9 ps of both means, so the tree stage and the repair after routing read -21.2 to -22.3 ps of hold at the fast corner on the descriptor inputs, which abut the reorder's pins and take no cell, where sign-off reads them met (the top's worst hold at FF is +4.1 ps), and they repair the other inputs against a reference 44.9 ps early at that corner; the repair after routing (`flow/eco.tcl`) reads the SDC before the parasitics, and the threshold-swap step after it takes up the difference; the repair reroutes a whole partition (29.9 minutes for the slice on seven threads, 66.6 for the slice's revision on four), and the top's reroute of its changed nets detours crossbar nets (setup -107.0 ps routed, +5.4 ps repaired, -2.7 ps after the reroute, +2.6 ps after the slew step and the swaps at `886eaa8`), and its top-level setup margin at SS is 2.6 ps; the top's global routes read -64.8 ps of setup, whose path was not read; the threshold-swap step reads its parasitics with the scan enable tree's nets still bearing their buffers' names, which the SPEF reader takes for pins (STA-1652), so those nets' parasitics are incomplete there (the final stage renames them first); the top's shift hold is repaired only at the tree stage, where the clk-to-pclk paths still carry 30 ps more hold uncertainty for what the routes take, and no stage after routing times shift; the top's own registers spread 156.1 ps at the slow corner, late behind one branch that no step of the tree stage moves; the same flow gave different figures on different machines from global routing on, so a build is not repeated exactly across machines; the top's slew step (`flow/eco_slew.tcl`) reads the nets that it buffers again without their new wires, so their slack is read only by the final stage (5 nets at `886eaa8`), its 30 ps of margin against sign-off's extraction rests on this one run, its router visits the whole top for a few nets (37 minutes for 37 nets on eight threads), and it raised the top's SLVT share from 3.15% to 3.31% with 101 threshold swaps; the slice's DRC deck judged 41 of 204 windows and the reorder's 36 of 85; of the mutants that survive (slice 11, 14, 92, 101; reorder 11, 21, 27, 97), the records "A new machine, the rebuild of every level, and the top's clock leaves split" and "The return framing repair, and the layout run that carries it" read each as reaching no output under any legal input, but for slice mutant 92's stuck term of entry 1 to 3, which only delays a done that the specification does not time; a stale return offered in the cycles after a descriptor is offered is taken as the new batch's vertex, which the interface description states and the bench does not test; the list mesh sustains 666 triangles per 1,000 cycles against 1,000; the bench's tube runs offer each batch's returns from 30 cycles after its last descriptor beat, where the interface description's condition is returns as fast as the links take them (a trial with the returns from that beat's cycle gave 662 for the list mesh and 1,147 for the tube workload, record "The sustained throughput window, and the flat checks' order of parasitics and constraints").
+Known weak points: the flow's sessions load the slow and fast corners together and so choose one budget reference register for both (the register whose larger offset from the two corners' means is least), while sign-off times one corner a run with that corner's own reference; at the top no register lies within 44.9 ps of both means, so the tree stage and the repair after routing read -21.2 to -22.3 ps of hold at the fast corner on the descriptor inputs, which abut the reorder's pins and take no cell, where sign-off reads them met (the top's worst hold at FF is +4.1 ps), and they repair the other inputs against a reference 44.9 ps early at that corner; the repair after routing (`flow/eco.tcl`) reads the SDC before the parasitics, and the threshold-swap step after it takes up the difference; the repair reroutes a whole partition (29.9 minutes for the slice on seven threads, 66.6 for the slice's revision on four), and the top's reroute of its changed nets detours crossbar nets (setup -107.0 ps routed, +5.4 ps repaired, -2.7 ps after the reroute, +2.6 ps after the slew step and the swaps at `886eaa8`), and its top-level setup margin at SS is 2.6 ps; the top's global routes read -64.8 ps of setup, whose path was not read; the threshold-swap step reads its parasitics with the scan enable tree's nets still bearing their buffers' names, which the SPEF reader takes for pins (STA-1652), so those nets' parasitics are incomplete there (the final stage renames them first); the top's shift hold is repaired only at the tree stage, where the clk-to-pclk paths still carry 30 ps more hold uncertainty for what the routes take, and no stage after routing times shift; the top's own registers spread 156.1 ps at the slow corner, late behind one branch that no step of the tree stage moves; the same flow gave different figures on different machines from global routing on, so a build is not repeated exactly across machines; the top's slew step (`flow/eco_slew.tcl`) reads the nets that it buffers again without their new wires, so their slack is read only by the final stage (5 nets at `886eaa8`), its 30 ps of margin against sign-off's extraction rests on this one run, its router visits the whole top for a few nets (37 minutes for 37 nets on eight threads), and it raised the top's SLVT share from 3.15% to 3.31% with 101 threshold swaps; the slice's DRC deck judged 41 of 204 windows and the reorder's 36 of 85; of the mutants that survive (slice 11, 14, 92, 101; reorder 11, 21, 27, 97), the records "A new machine, the rebuild of every level, and the top's clock leaves split" and "The return framing repair, and the layout run that carries it" read each as reaching no output under any legal input, but for slice mutant 92's stuck term of entry 1 to 3, which only delays a done that the specification does not time; a stale return offered in the cycles after a descriptor is offered is taken as the new batch's vertex, which the interface description states and the bench does not test; the list mesh sustains 658 triangles per 1,000 cycles against 1,000; the throughput window opens at a fixed 16th batch end.
 
 ## Work items
 
@@ -62,9 +62,10 @@ Known weak points: the flow's sessions load the slow and fast corners together a
 | Closure: every level to SIGNOFF PASS from one commit, with `make checks` | open: slice and reorder pass at `9cbceb4` (built at `6554d1d`); the top's whole run at `89ea47b` ends SIGNOFF OPEN, only on the `tool:` port buffer row and the list mesh goal; `make checks` at `f7f5eba` fails on flat timing (-23.4 ps setup at SS, -8.3 ps hold at FF) and core skew (156.5 ps) |
 | Late change: the ECO revision of every level, hand-off and release 1.0 | open: on this build the reorder's revision (built at `ba0c24b`) and the slice's (built at `fd2d182`) pass at `9cbceb4`; the top's revision ends SIGNOFF OPEN at `89ea47b`, only on the `tool:` port buffer row and the list mesh goal; release 1.0 is not declared |
 | Return framing: the beats after a fourth beat with `retN_last` clear belong to the dropped vertex | resolved: RTL and bench case at `275185a` (the case fails before the repair and passes after it); every level laid out again with it and signed off again: slice and reorder SIGNOFF PASS at `6554d1d`, the top at `886eaa8` failing only on the removed slew row, the `tool:` port buffer row and the list mesh goal; the slice's revision SIGNOFF PASS at `fd2d182`, the reorder's at `ba0c24b`, the top's revision SIGNOFF OPEN at `886eaa8` only on the `tool:` row and the list mesh goal; `make checks` and `make checks-revision` fail on flat timing and core skew, which stay open under closure; no ECO script or metal patch of the framing repair is left over, since every level was laid out again |
-| List mesh held to one triangle per cycle | resolved as a listed miss: the limit is in the top's locked limits, the interface defines the list mesh, and the sustained 666 triangles per 1,000 cycles stands in pending rows for the top and its revision |
+| List mesh held to one triangle per cycle | resolved as a listed miss: the limit is in the top's locked limits, the interface defines the list mesh, and its sustained figure (see the throughput row) stands in pending rows for the top and its revision |
 | Interface description and specification: a false sentence and eight missing rules | resolved at `5497baa` |
-| Throughput figures measured over the sustained rate, not the drain | resolved at `84ab8d6`: the bench's window closes at the last batch that ends before the run's last descriptor is taken, and the list mesh runs 128 batches; the list mesh sustains 666 and the tube workload 1,147 triangles per 1,000 cycles; the bench fails a run whose window spans under 24 batches |
+| Throughput figures measured over the sustained rate, not the drain | resolved at `84ab8d6`: the bench's window closes at the last batch that ends before the run's last descriptor is taken, and the list mesh runs 128 batches; the bench fails a run whose window spans under 24 batches |
+| The list mesh's figure from the workload as the interface states it | resolved at `3186f8e`: both tube runs send every batch, the first too, as a band with `refs_prev` set and offer each batch's returns from the cycle after its last descriptor beat; the list mesh sustains 658 and the tube workload 1,150 triangles per 1,000 cycles (record "The tube workloads as stated") |
 
 ## Using the repository
 
