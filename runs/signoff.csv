@@ -83,8 +83,8 @@ pa_slice,excepted_endpoints,0
 pa_slice,exceptions,4
 pa_slice,hold_slack_ns,0.004514
 pa_slice,period_ns,1
-pa_slice,power_mw,31.2867
-pa_slice,setup_slack_ns,0.012442
+pa_slice,power_mw,31.4222
+pa_slice,setup_slack_ns,0.038911
 pa_slice,synth_cells,32119
 pa_slice,timed_endpoints,53226
 pa_slice,wire_length_um,355199
