@@ -93,16 +93,16 @@ pa_slice_eco,bench_list_triangles_per_kcycle,658
 pa_slice_eco,bench_steady_end_ns,2828.5
 pa_slice_eco,bench_steady_start_ns,732.5
 pa_slice_eco,bench_triangles_per_kcycle,1150
-pa_slice_eco,cell_area_um2,7399.28
+pa_slice_eco,cell_area_um2,7402.34
 pa_slice_eco,core_area_um2,18523.4
 pa_slice_eco,die_area_um2,18825.2
-pa_slice_eco,eco_changed_cells_pct,0.481043
+pa_slice_eco,eco_changed_cells_pct,0.649657
 pa_slice_eco,excepted_endpoints,0
 pa_slice_eco,exceptions,4
-pa_slice_eco,hold_slack_ns,0.003267
+pa_slice_eco,hold_slack_ns,0.004165
 pa_slice_eco,period_ns,1
-pa_slice_eco,power_mw,31.3209
-pa_slice_eco,setup_slack_ns,0.006324
+pa_slice_eco,power_mw,31.4719
+pa_slice_eco,setup_slack_ns,0.006574
 pa_slice_eco,synth_cells,32119
 pa_slice_eco,timed_endpoints,53226
 pa_slice_eco,wire_length_um,355277
