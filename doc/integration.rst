@@ -35,6 +35,8 @@ Every file is built by ``make`` from the repository and lands under ``build/``. 
 
 The pin order of every level is in its LEF and, as tables, in ``doc/pins/``. The partition budgets are derived in the timing constraints document.
 
+A partition's timing model gives each output one clock-to-output arc, the late one, with the partition's clock tree in it. Used for hold, it reads the output late: at the fast corner the slice's arc to ``read_data[403]`` is 247.8 ps at the top's load, where the slice's own early path takes 232.1 ps. The top's flow therefore repairs hold on the paths that the partitions launch with their arcs derated early by 0.90 in place of the constraints' 0.95 (its slew step), and ``checks/flat_timing.tcl`` times the whole design flat. A chip that reads these models for hold should allow the same; sign-off of the top reads the models as written.
+
 Clock latency
 -------------
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs", "The top's detailed routing and the whole sign-off runs of every level", "The top placed over the whole spine against the routed partitions", "Every level at one commit, and the next build", "Slice routing and the hold buffers at its south corners", "Hold repair that keeps setup", "Repair after routing", "Repair with a whole reroute, and the revision's first repairs" "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair", "Threshold swaps after the repair, and the order of parasitics and constraints", "Tie cells, the shift session's clock gates, a slew step and a second repair round at the top" "Top clock leaves, long-wire margins and the clk-to-pclk shift hold", "A new machine, the rebuild of every level, and the top's clock leaves split", "The return framing repair, and the layout run that carries it", "Slew at the top's load pins, and the slice revision's beat gate enable" "The sustained throughput window, and the flat checks' order of parasitics and constraints" and "The tube workloads as stated".
+One row for each run that decided something. Slack is setup at the slow corner with the 5% derate, 30 ps of uncertainty, ideal clocks and placement parasitics. Hold, global-route overflow and DRC are not measured before the clock tree and routing, so those columns give "not run". The global route row is the spine check of the final record. Area is standard-cell area with taps, placed. The records beside this table are "First synthesis and the window depth", "Slice placement and the setup ready path", "Placement at window depth 32", "Placement of every level at window depth 32", "Clock trees and the first routing of every level", "Detailed routing and the partitions' first whole sign-off runs", "The top's detailed routing and the whole sign-off runs of every level", "The top placed over the whole spine against the routed partitions", "Every level at one commit, and the next build", "Slice routing and the hold buffers at its south corners", "Hold repair that keeps setup", "Repair after routing", "Repair with a whole reroute, and the revision's first repairs" "Rebuild from an empty build folder, the setup_ready hold skew and the descriptor budget in the base repair", "Threshold swaps after the repair, and the order of parasitics and constraints", "Tie cells, the shift session's clock gates, a slew step and a second repair round at the top" "Top clock leaves, long-wire margins and the clk-to-pclk shift hold", "A new machine, the rebuild of every level, and the top's clock leaves split", "The return framing repair, and the layout run that carries it", "Slew at the top's load pins, and the slice revision's beat gate enable" "The sustained throughput window, and the flat checks' order of parasitics and constraints", "The tube workloads as stated" and "Flat timing: the slices' input delay cells and the partitions' hold at the top".
 
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 Run                 Commit, depth  Level        Stage reached WNS (ps)   TNS (ps) Hold    DRC     Area (um2)
@@ -149,6 +149,12 @@ stated, revision    3186f8e, 32    germander_pa sign-off      +5.2       0      
 stated, whole       3186f8e, 32    pa_reorder   sign-off      +50.4      0        +3.4    0       n/a
 stated, revision    3186f8e, 32    pa_slice     sign-off      +6.3       0        +3.3    0       n/a
 stated, revision    3186f8e, 32    pa_reorder   sign-off      +19.3      0        +4.6    0       n/a
+flat, slice final   95b3a17, 32    pa_slice     final stage   +35.1      0        +4.0    0       n/a
+flat, slew step     95b3a17, 32    germander_pa slew step     -2.7       n/a      +4.1    0       n/a
+flat, final         95b3a17, 32    germander_pa final stage   +2.5       0        +4.2    0       n/a
+flat, whole         d122bfc, 32    pa_slice     sign-off      +38.9      0        +4.5    0       n/a
+flat, revision      7c56c7f, 32    pa_slice     sign-off      +6.6       0        +4.2    0       n/a
+flat, whole         7c56c7f, 32    germander_pa sign-off      +2.5       0        +4.2    0       n/a
 =================== ============== ============ ============= ========== ======== ======= ======= ==========
 
 The rows from commit ``d22bc15`` on are from the record "Clock trees and the first routing of every level". Their slack is at the slow corner with the clocks propagated, and hold is the worst hold slack at the fast corner, after repair for the tree and reorder global route rows and before repair for the slice and top global route rows. The reorder's DRC column gives the state of detailed routing at landing (478 violations after three passes). The failed tree is the one whose hold repair ran out of buffers.
@@ -188,3 +194,5 @@ The rows marked "gate" and "slew" are from the record "Slew at the top's load pi
 The rows marked "window" are from the record "The sustained throughput window, and the flat checks' order of parasitics and constraints": the whole runs of the top and its revision on the layouts of ``886eaa8``, run again with the bench's new throughput window. The top's base and revision end SIGNOFF OPEN, both only on the ``tool:`` port buffer row and the list mesh goal (666). The partitions' whole runs at ``9cbceb4``, on their unchanged layouts, and those of their revisions end SIGNOFF PASS.
 
 The rows marked "stated" are from the record "The tube workloads as stated": the whole runs at ``3186f8e``, whose bench sends the tube runs as the interface states them, on the layouts of the rows marked "window". The top's base and revision end SIGNOFF OPEN, both only on the ``tool:`` port buffer row and the list mesh goal (658); the reorder, its revision and the slice's revision end SIGNOFF PASS.
+
+The rows marked "flat" are from the record "Flat timing: the slices' input delay cells and the partitions' hold at the top": the slice's final stage and the top's repair, slew step and final stage run again with the flow of ``95b3a17`` on the build of ``6554d1d``. The slice's final stage row is its input delay cell step's own timing (the slice alone, hold at its floor of 4 ps); the slew step row is the top's slew step after its hold repair against the partitions' arcs derated early by 0.90, before the reroute of its changed nets (hold at the fast corner with the constraints' derate); the final row is the final stage's own timing; the whole rows are sign-off's own slack. ``make checks`` at ``d122bfc`` reads flat setup -1.6 ps and flat hold +2.5 ps at the fast corner on this build.
